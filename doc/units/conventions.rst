@@ -113,9 +113,10 @@ A beat holds positions 16b to 16b + 15 (lane ``l`` in bits ``8l+7:8l``), and
 the buffer has N_cb / 16 = 6R beats. A pass visits beats k0 / 16 to the last,
 then 0 to k0 / 16 - 1, and then beat k0 / 16 again when k0 is not a multiple
 of 16. The first visit of that beat combines its positions from k0 on, and
-the last visit the positions below k0. A pass starts only when every write
-of the pass before has been accepted, and the last visit of the first beat
-is read only after its first write has been accepted.
+the last visit the positions below k0. A pass, the first pass of a job
+included, starts only when every earlier write to the store has been
+accepted, and the last visit of the first beat is read only after its first
+write has been accepted.
 
 Every combined beat is written back to the store. Beats of the last pass also
 go to the turbo decoder. New data (see the interface specification) is read
