@@ -45,7 +45,7 @@ module uci_acs #(
     // compared pair lies within half the metric range.
     assign from_even = even_metric + even_branch;
     assign from_odd = odd_metric + odd_branch;
-    assign difference = even_metric - odd_metric + (even_branch << 1);
+    assign difference = from_even - from_odd;
 
     always_ff @(posedge clk) begin
       if (clear) begin

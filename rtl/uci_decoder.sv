@@ -86,7 +86,7 @@ module uci_decoder
     IDLE,
     VITERBI,
     SEARCH,
-    TRACE,
+    SELECT,
     CHECK,
     CORRELATE,
     REPORT
@@ -143,15 +143,14 @@ module uci_decoder
   // SEQUENCER
   // VITERBI issues 78 reads (three turns of 26 steps) and runs two cycles
   // longer to drain the read and branch-metric stages. SEARCH compares 64
-  // metrics and drains one stage. TRACE pops 52 rows. CORRELATE issues 26
-  // reads and drains two stages.
+  // metrics and drains one stage. CORRELATE issues 26 reads and drains two
+  // stages.
   logic last_count;
 
   always_comb begin
     case (phase)
       VITERBI:   last_count = count == 7'd79;
       SEARCH:    last_count = count == 7'd64;
-      TRACE:     last_count = count == 7'd51;
       CORRELATE: last_count = count == 7'd27;
       default:   last_count = 1'b1;
     endcase
@@ -171,8 +170,8 @@ module uci_decoder
       case (phase)
         IDLE:      phase <= start ? VITERBI : IDLE;
         VITERBI:   phase <= last_count ? SEARCH : VITERBI;
-        SEARCH:    phase <= last_count ? TRACE : SEARCH;
-        TRACE:     phase <= last_count ? CHECK : TRACE;
+        SEARCH:    phase <= last_count ? SELECT : SEARCH;
+        SELECT:    phase <= CHECK;
         CHECK:     phase <= CORRELATE;
         CORRELATE: phase <= last_count ? REPORT : CORRELATE;
         REPORT:    phase <= IDLE;
@@ -183,11 +182,9 @@ module uci_decoder
 
   // SOFT-VALUE READS
   logic       read;
-  logic       read_push;
   logic [1:0] turn;
 
   assign read = (phase == VITERBI && count < 7'd78) || (phase == CORRELATE && count < 7'd26);
-  assign read_push = phase == VITERBI && turn != 2'd0;
   assign rd_alloc = dec_alloc;
 
   always_ff @(posedge clk) begin
@@ -209,9 +206,11 @@ module uci_decoder
 
   // BRANCH METRICS
   logic                  soft_valid;
-  logic                  soft_push;
+  logic [1:0]            soft_turn;
+  logic [4:0]            soft_step;
   logic                  bm_valid;
-  logic                  bm_push;
+  logic [1:0]            bm_turn;
+  logic [4:0]            bm_step;
   logic [8*BRANCH_W-1:0] branch;
   logic [8*BRANCH_W-1:0] next_branch;
 
@@ -226,8 +225,10 @@ module uci_decoder
   end
 
   always_ff @(posedge clk) begin
-    soft_push <= read_push;
-    bm_push <= soft_push;
+    soft_turn <= turn;
+    soft_step <= rd_step;
+    bm_turn <= soft_turn;
+    bm_step <= soft_step;
   end
 
   for (genvar p = 0; p < 8; p++) begin : g_branch
@@ -272,6 +273,7 @@ module uci_decoder
   logic [5:0]          candidate_state;
   logic [METRIC_W-1:0] candidate;
   logic [METRIC_W-1:0] best;
+  logic [5:0]          best_state;
   logic [METRIC_W-1:0] gain;
   logic                better;
 
@@ -296,27 +298,25 @@ module uci_decoder
   always_ff @(posedge clk) begin
     if (candidate_valid && better) begin
       best <= candidate;
+      best_state <= candidate_state;
     end
   end
 
-  // TRACEBACK
+  // SURVIVOR PATHS
+  // The second turn is recorded and the third only moves the paths, so the
+  // decoded word is the middle copy on the best survivor at the end.
   logic [STEPS-1:0] info;
-  logic             trace_step;
-  logic             rotate;
 
-  assign trace_step = phase == TRACE;
-  assign rotate = phase == CORRELATE && count < 7'd26;
-
-  uci_traceback #(.DEPTH(2 * STEPS), .INFO_BITS(STEPS)) u_traceback (
-    .clk        (clk),
-    .push       (acs_step && bm_push),
-    .push_row   (decisions),
-    .load       (candidate_valid && better),
-    .load_state (candidate_state),
-    .step       (trace_step),
-    .capture    (trace_step && count >= 7'(STEPS)),
-    .rotate     (rotate),
-    .info       (info)
+  uci_survivor #(.INFO_BITS(STEPS)) u_survivor (
+    .clk          (clk),
+    .step         (acs_step && bm_turn != 2'd0),
+    .mark         (bm_turn == 2'd1),
+    .column       (bm_step),
+    .decisions    (decisions),
+    .select       (phase == SELECT),
+    .select_state (best_state),
+    .rotate       (phase == CORRELATE && count < 7'd26),
+    .info         (info)
   );
 
   // CRC AND RNTI
