@@ -1,0 +1,60 @@
+include = "signoff/aulrx.limits.toml"
+design = "design.json"
+
+# The two clocks come from one divider in functional mode and from one tester clock in shift mode.
+related_clocks = [["clk", "axi_clk"]]
+
+[files]
+synth = "build/aulrx/1_synth.v"
+def = "build/aulrx/6_final.def"
+gds = "build/aulrx/6_final.gds"
+
+[platform]
+lef = [
+  "build/platform/lef/asap7_tech_1x_201209.lef",
+  "build/platform/lef/asap7sc7p5t_28_L_1x_220121a.lef",
+  "build/platform/lef/asap7sc7p5t_28_R_1x_220121a.lef",
+  "build/platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef",
+]
+
+# MACROS
+[[macro]]
+name = "fakeram_256x64"
+lef = "build/platform/lef/fakeram_256x64.lef"
+lib = "build/platform/lib/NLDM/fakeram_256x64.lib"
+model = ["tb/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+lef = "build/platform/lef/fakeram_256x128.lef"
+lib = "build/platform/lib/NLDM/fakeram_256x128.lib"
+model = ["tb/macros/fakeram_256x128.sv"]
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by placement, so the synthesized netlist has none"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset inputs, each released through the two-flop reset_sync of its own domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_rst_n"]
+modes = ["shift"]
+reason = "the reset synchronizers stay out of the scan chains, so shift mode sees the same two-flop chains"
