@@ -97,41 +97,32 @@ BRANCH_PATTERN = [_pattern(state << 1) for state in range(STATES)]
 
 def viterbi(soft):
     metrics = [0] * STATES
-    decisions = []
+    paths = [[0] * INFO_BITS for _ in range(STATES)]
     for t in range(TURNS * STEPS):
         bm = branch_metrics(soft, t % STEPS)
+        turn = t // STEPS
         new = [0] * STATES
-        row = [0] * STATES
+        new_paths = [None] * STATES
         for state in range(STATES):
             base = (state << 1) & (STATES - 1)
             pattern = BRANCH_PATTERN[state]
-            m0 = metrics[base]
-            m1 = metrics[base | 1]
-            a = _wrap(m0 + bm[pattern], METRIC_BITS)
-            b = _wrap(m1 + bm[pattern ^ 7], METRIC_BITS)
-            diff = _wrap(m0 - m1 + 2 * bm[pattern], METRIC_BITS)
-            if diff < 0:
-                new[state] = b
-                row[state] = 1
-            else:
-                new[state] = a
+            a = _wrap(metrics[base] + bm[pattern], METRIC_BITS)
+            b = _wrap(metrics[base | 1] + bm[pattern ^ 7], METRIC_BITS)
+            chosen = base | 1 if _wrap(a - b, METRIC_BITS) < 0 else base
+            new[state] = b if chosen & 1 else a
+            new_paths[state] = list(paths[chosen])
+            # The middle turn records each state's input bit, the last only moves paths
+            if turn == 1:
+                new_paths[state][t % STEPS] = state >> 5
         metrics = new
-        if t >= STEPS:
-            decisions.append(row)
+        if turn > 0:
+            paths = new_paths
 
     best = 0
     for state in range(1, STATES):
         if _wrap(metrics[state] - metrics[best], METRIC_BITS) > 0:
             best = state
-
-    info = [0] * INFO_BITS
-    state = best
-    for t in range(TURNS * STEPS - 1, STEPS - 1, -1):
-        if t < 2 * STEPS:
-            info[t - STEPS] = state >> 5
-        bit = decisions[t - STEPS][state]
-        state = ((state << 1) & (STATES - 1)) | bit
-    return info
+    return paths[best]
 
 
 def correlation(soft, info):

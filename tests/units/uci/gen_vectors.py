@@ -12,6 +12,7 @@ OP_CTX = 2
 OP_RE = 3
 OP_EXPECT = 4
 OP_WAIT = 5
+OP_RESET = 6
 OP_END = 0
 
 EVENT = {"ok": 1, "crc": 2, "nomatch": 4, "threshold": 8}
@@ -84,12 +85,16 @@ class Allocation:
         return base % 78, packed
 
 
-def subframe(words, bank, allocations, gaps):
+def subframe(words, bank, allocations, gaps, first_gap=SUBFRAME_GAP, reset_column=None):
     for alloc, allocation in enumerate(allocations):
         words.append(ctx_word(bank, alloc, allocation.noise, allocation.thr_scale))
-        words.append(expect_word(bank, alloc, allocation.result))
-    gap = SUBFRAME_GAP
+        if reset_column is None:
+            words.append(expect_word(bank, alloc, allocation.result))
+    gap = first_gap
     for column in range(1, 11):
+        if column == reset_column:
+            words.append(word(OP_RESET, 4))
+            return
         for alloc, allocation in enumerate(allocations):
             for row in range(allocation.rows):
                 idx, packed = allocation.re_llr(row, column)
@@ -98,6 +103,8 @@ def subframe(words, bank, allocations, gaps):
                 words.append(re_word(gap, first, last, bank, alloc, allocation.qam16, idx, packed))
                 gap = gaps[0]
             gap = gaps[1]
+    if reset_column == 11:
+        words.append(word(OP_RESET, 4))
 
 
 def main():
@@ -116,8 +123,8 @@ def main():
 
     cases = []
 
-    def add(*allocations, gaps=(1, 1)):
-        cases.append((list(allocations), gaps))
+    def add(*allocations, gaps=(1, 1), first_gap=SUBFRAME_GAP, reset_column=None):
+        cases.append((list(allocations), gaps, first_gap, reset_column))
 
     # Clean, both modulations
     add(Allocation(rng, table, 0, 4, 6, 0.0, 500, 16))
@@ -155,19 +162,34 @@ def main():
             Allocation(rng, table, rng.randint(0, 1), rng.randint(2, 15), rng.randint(2, 5), 3.0,
                        rng.randint(0, 4000), rng.randint(0, 40)), gaps=(1, 1))
 
+    # Thresholds near the metric
+    for noise in (1200, 1700, 2200, 2700):
+        add(Allocation(rng, table, 0, 4, 5, 1.5, noise, 255))
+
+    # Reset halfway through a subframe, then an RE in the first cycle after it
+    add(Allocation(rng, table, 0, 5, 4, 2.0, 1000, 8),
+        Allocation(rng, table, 1, 3, 4, 2.0, 1000, 8), gaps=(1, 20), reset_column=6)
+    add(Allocation(rng, table, 1, 3, 4, 2.0, 1000, 8),
+        Allocation(rng, table, 0, 6, 4, 2.0, 1000, 8), gaps=(1, 20), first_gap=0)
+
+    # Reset while both allocations are decoded
+    add(Allocation(rng, table, 0, 4, 4, 2.0, 1000, 8),
+        Allocation(rng, table, 1, 2, 4, 2.0, 1000, 8), reset_column=11)
+    add(Allocation(rng, table, 0, 4, 4, 2.0, 1000, 8), first_gap=0)
+
     # Heavy noise, where the decoder often errs
     for _ in range(8):
         add(Allocation(rng, table, rng.randint(0, 1), rng.randint(1, 15), 1, 4.0,
                        rng.randint(0, 65535), rng.randint(0, 255)))
 
-    for number, (allocations, gaps) in enumerate(cases):
-        subframe(words, number % 2, allocations, gaps)
+    for number, (allocations, gaps, first_gap, reset_column) in enumerate(cases):
+        subframe(words, number % 2, allocations, gaps, first_gap, reset_column)
     words.append(word(OP_WAIT, 0))
     words.append(word(OP_END, 0))
 
     reasons = {}
-    for allocations, _ in cases:
-        for allocation in allocations:
+    for allocations, _, _, reset_column in cases:
+        for allocation in allocations if reset_column is None else []:
             reasons[allocation.result["reason"]] = reasons.get(allocation.result["reason"], 0) + 1
 
     path = os.path.join(ROOT, "tests", "cases", "uci", "vectors.hex")

@@ -12,6 +12,7 @@ module tb_uci;
   localparam logic [3:0] OP_RE = 4'd3;
   localparam logic [3:0] OP_EXPECT = 4'd4;
   localparam logic [3:0] OP_WAIT = 4'd5;
+  localparam logic [3:0] OP_RESET = 4'd6;
 
   // CLOCK AND RESET
   logic clk = 1'b0;
@@ -305,6 +306,14 @@ module tb_uci;
         end
         OP_WAIT: begin
           repeat (2 * MAX_LATENCY) @(negedge clk);
+        end
+        OP_RESET: begin
+          // Results still due are lost with the reset
+          expected.delete();
+          last_cycle.delete();
+          rst <= 1'b1;
+          repeat (int'(command[15:0])) @(negedge clk);
+          rst <= 1'b0;
         end
         default: begin
           break;
