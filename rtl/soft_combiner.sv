@@ -1,0 +1,593 @@
+// Soft combiner: job order, HARQ reads and writes, and the turbo decoder output.
+module soft_combiner
+  import aulrx_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst,
+  input  logic                   block,
+  output logic                   clk_en,
+  input  logic [CTX_W-1:0]       ctx0,
+  input  logic [CTX_W-1:0]       ctx1,
+
+  // UCI RESULTS
+  input  logic                   res_valid,
+  input  logic                   res_bank,
+  input  logic                   res_alloc,
+  input  logic                   res_detected,
+  input  logic [5:0]             res_ue,
+  input  logic [3:0]             res_harq,
+  input  logic                   res_ndi,
+  input  logic [1:0]             res_rv,
+  input  logic                   res_start,
+  input  logic                   res_end,
+
+  // STAGING
+  input  logic [1:0]             bank_full,
+  output logic                   release_req,
+  output logic                   release_bank,
+  output logic                   rd_en0,
+  output logic                   rd_en1,
+  output logic                   rd_bank,
+  output logic                   rd_qam16,
+  output logic [7:0]             rd_row0,
+  output logic [1:0]             rd_word0,
+  output logic [7:0]             rd_row1,
+  output logic [1:0]             rd_word1,
+  input  logic [63:0]            rd_data0,
+  input  logic [63:0]            rd_data1,
+
+  // HARQ STORE
+  output logic                   harq_rd_valid,
+  input  logic                   harq_rd_ready,
+  output logic [HARQ_ADDR_W-1:0] harq_rd_addr,
+  output logic [HARQ_LEN_W-1:0]  harq_rd_len,
+  output logic [HARQ_TAG_W-1:0]  harq_rd_tag,
+  output logic                   harq_rd_new,
+  input  logic                   harq_rsp_valid,
+  output logic                   harq_rsp_ready,
+  input  logic [127:0]           harq_rsp_data,
+  input  logic [HARQ_TAG_W-1:0]  harq_rsp_tag,
+  output logic                   harq_wr_valid,
+  input  logic                   harq_wr_ready,
+  output logic [HARQ_ADDR_W-1:0] harq_wr_addr,
+  output logic [127:0]           harq_wr_data,
+
+  // TURBO DECODER
+  output logic                   dec_valid,
+  input  logic                   dec_ready,
+  output logic [127:0]           dec_data,
+  output logic [10:0]            dec_beat,
+  output logic                   dec_last,
+  output logic [5:0]             dec_ue,
+  output logic [3:0]             dec_harq,
+
+  // EVENTS
+  output logic                   ev_refused,
+  output logic                   ev_tag_err
+);
+
+  localparam int RESULT_DEPTH = 4;
+  localparam int FIFO_DEPTH = 32;
+  localparam int MAX_BURSTS = 4;
+  localparam int BURST_BEATS = 16;
+
+  localparam logic [1:0] JOB_IDLE = 2'd0;
+  localparam logic [1:0] JOB_SETUP = 2'd1;
+  localparam logic [1:0] JOB_RUN = 2'd2;
+
+  // RESULT QUEUE
+  localparam int RESULT_W = 18;
+
+  logic [RESULT_W-1:0] result_entry [RESULT_DEPTH];
+  logic [1:0]          result_head;
+  logic [1:0]          result_tail;
+  logic [2:0]          result_count;
+  logic                result_pop;
+
+  logic       head_bank;
+  logic       head_alloc;
+  logic       head_detected;
+  logic [5:0] head_ue;
+  logic [3:0] head_harq;
+  logic       head_ndi;
+  logic [1:0] head_rv;
+  logic       head_start;
+  logic       head_end;
+
+  assign {head_bank, head_alloc, head_detected, head_ue, head_harq, head_ndi, head_rv, head_start, head_end}
+    = result_entry[result_head];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      result_head <= '0;
+      result_tail <= '0;
+      result_count <= '0;
+    end else begin
+      if (res_valid) begin
+        result_entry[result_tail] <= {res_bank, res_alloc, res_detected, res_ue, res_harq, res_ndi,
+                                      res_rv, res_start, res_end};
+        result_tail <= result_tail + 2'd1;
+      end
+      if (result_pop) begin
+        result_head <= result_head + 2'd1;
+      end
+      result_count <= result_count + 3'(res_valid) - 3'(result_pop);
+    end
+  end
+
+  // JOB CONTEXT
+  logic [CTX_W-1:0] head_ctx;
+
+  assign head_ctx = head_bank ? ctx1 : ctx0;
+
+  logic [1:0] job_state;
+  logic       job_bank;
+  logic [5:0] job_ue;
+  logic [3:0] job_harq;
+  logic       job_ndi;
+  logic       job_qam16;
+  logic       job_new;
+  logic       job_start;
+
+  assign job_start = job_state == JOB_IDLE && result_count != '0 && head_detected && bank_full[head_bank];
+
+  // WALKER
+  logic        setup_done;
+  logic        refused;
+  logic [2:0]  passes;
+  logic [10:0] visits;
+  logic [10:0] beats;
+  logic [10:0] first_beat;
+  logic        revisit;
+  logic        walker_busy;
+  logic        walker_ahead;
+  logic        desc_pop;
+  logic [10:0] desc_beat;
+  logic        desc_last_pass;
+  logic        desc_last;
+  logic        desc_rd_en0;
+  logic [7:0]  desc_row0;
+  logic [1:0]  desc_word0;
+  logic        desc_rd_en1;
+  logic [7:0]  desc_row1;
+  logic [1:0]  desc_word1;
+  logic [1:0]  desc_new_words;
+  logic [15:0] desc_keep;
+  logic [95:0] desc_source;
+
+  comb_walker u_walker (
+    .clk            (clk),
+    .rst            (rst),
+    .start          (job_start),
+    .qam16          (ctx_qam16(head_ctx, head_alloc)),
+    .uci_rows       (ctx_uci_rows(head_ctx, head_alloc)),
+    .cb_size        (ctx_cb_size(head_ctx, head_alloc)),
+    .m240           (ctx_m240(head_ctx)),
+    .alloc          (head_alloc),
+    .rv             (head_rv),
+    .sym_start      (head_start),
+    .sym_end        (head_end),
+    .setup_done     (setup_done),
+    .refused        (refused),
+    .passes         (passes),
+    .visits         (visits),
+    .beats          (beats),
+    .first_beat     (first_beat),
+    .revisit        (revisit),
+    .busy           (walker_busy),
+    .ahead          (walker_ahead),
+    .desc_pop       (desc_pop),
+    .desc_beat      (desc_beat),
+    .desc_last_pass (desc_last_pass),
+    .desc_last      (desc_last),
+    .desc_rd_en0    (desc_rd_en0),
+    .desc_row0      (desc_row0),
+    .desc_word0     (desc_word0),
+    .desc_rd_en1    (desc_rd_en1),
+    .desc_row1      (desc_row1),
+    .desc_word1     (desc_word1),
+    .desc_new_words (desc_new_words),
+    .desc_keep      (desc_keep),
+    .desc_source    (desc_source)
+  );
+
+  // NEW DATA STATE
+  // One seen bit and the last NDI per UE and HARQ process, looked up in two
+  // registered steps while the walker sets up.
+  logic [1023:0] seen;
+  logic [1023:0] last_ndi;
+  logic [15:0]   seen_row;
+  logic [15:0]   ndi_row;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      seen <= '0;
+    end else if (setup_done && !refused) begin
+      seen[{job_ue, job_harq}] <= 1'b1;
+    end
+    if (setup_done && !refused) begin
+      last_ndi[{job_ue, job_harq}] <= job_ndi;
+    end
+    seen_row <= seen[16*job_ue +: 16];
+    ndi_row <= last_ndi[16*job_ue +: 16];
+    if (setup_done) begin
+      job_new <= !seen_row[job_harq] || ndi_row[job_harq] != job_ndi;
+    end
+  end
+
+  // OUTPUT SIDE STATUS
+  logic        wr_pending;
+  logic        dec_pending;
+  logic [5:0]  unwritten;     // beats requested and not yet written
+  logic        drained;
+
+  assign drained = unwritten == '0 && !dec_pending;
+
+  // REQUEST SEQUENCE
+  logic [2:0]  request_pass;
+  logic [10:0] request_visit;
+  logic [10:0] request_beat;
+  logic        pass_open;
+  logic        first_written;
+  logic        plan_valid;
+  logic [4:0]  plan_len;
+  logic        plan_revisit;
+  logic [3:0]  tag_count;
+  logic [5:0]  inflight;      // beats requested and not yet in the output register
+  logic [2:0]  bursts_out;
+  logic        all_issued;
+  logic        job_done;
+  logic        issue;
+  logic        drain_done;
+
+  assign all_issued = request_pass == passes;
+  assign job_done = job_state == JOB_RUN && all_issued && drained && !walker_busy;
+
+  logic [10:0] to_buffer_end;
+  logic [10:0] to_pass_end;
+  logic [10:0] span;
+
+  assign to_buffer_end = beats - request_beat;
+  assign to_pass_end = (revisit && request_visit != visits - 11'd1) ? visits - 11'd1 - request_visit
+                                                                   : visits - request_visit;
+  assign span = to_buffer_end < to_pass_end ? to_buffer_end : to_pass_end;
+
+  assign issue = job_state == JOB_RUN && pass_open && plan_valid && !harq_rd_valid && drain_done
+                 && walker_ahead && bursts_out != 3'(MAX_BURSTS)
+                 && 7'(inflight) + 7'(plan_len) <= 7'(FIFO_DEPTH)
+                 && (!plan_revisit || first_written);
+
+  logic [4:0] burst_len [MAX_BURSTS];
+  logic [1:0] burst_head;
+  logic [1:0] burst_tail;
+  logic [3:0] oldest_tag;
+  logic [3:0] beat_in_burst;
+  logic       burst_done;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      harq_rd_valid <= 1'b0;
+      tag_count <= '0;
+      pass_open <= 1'b0;
+      plan_valid <= 1'b0;
+      request_pass <= '0;
+      first_written <= 1'b0;
+      burst_tail <= '0;
+    end else begin
+      if (harq_rd_valid && harq_rd_ready) begin
+        harq_rd_valid <= 1'b0;
+      end
+
+      if (setup_done && !refused) begin
+        request_pass <= '0;
+        request_visit <= '0;
+        request_beat <= first_beat;
+        pass_open <= 1'b0;
+        plan_valid <= 1'b0;
+      end else if (job_state == JOB_RUN && !pass_open && !all_issued && drained && !harq_rd_valid) begin
+        pass_open <= 1'b1;
+        first_written <= 1'b0;
+      end else if (issue) begin
+        harq_rd_valid <= 1'b1;
+        harq_rd_addr <= {job_ue, job_harq, request_beat};
+        harq_rd_len <= 4'(plan_len - 5'd1);
+        harq_rd_tag <= tag_count;
+        harq_rd_new <= job_new && request_pass == '0 && !plan_revisit;
+        tag_count <= tag_count + 4'd1;
+        burst_len[burst_tail] <= plan_len;
+        burst_tail <= burst_tail + 2'd1;
+        plan_valid <= 1'b0;
+        request_visit <= request_visit + 11'(plan_len);
+        request_beat <= (request_beat + 11'(plan_len) == beats) ? 11'd0 : request_beat + 11'(plan_len);
+        if (request_visit + 11'(plan_len) == visits) begin
+          pass_open <= 1'b0;
+          request_pass <= request_pass + 3'd1;
+          request_visit <= '0;
+          request_beat <= first_beat;
+        end
+      end else if (pass_open && !plan_valid) begin
+        plan_valid <= 1'b1;
+        plan_len <= span > 11'(BURST_BEATS) ? 5'(BURST_BEATS) : 5'(span);
+        plan_revisit <= revisit && request_visit == visits - 11'd1;
+      end
+
+      if (pass_open && harq_wr_valid && harq_wr_ready) begin
+        first_written <= 1'b1;
+      end
+    end
+  end
+
+  // RESET DRAIN
+  logic [8:0] drain_count;
+
+  assign drain_done = drain_count[8];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      drain_count <= '0;
+    end else if (!drain_done && !block) begin
+      drain_count <= drain_count + 9'd1;
+    end
+  end
+
+  // RESPONSE INPUT
+  logic         rsp_valid;
+  logic [127:0] rsp_data;
+  logic [3:0]   rsp_tag;
+  logic         accept;
+
+  assign harq_rsp_ready = !block;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rsp_valid <= 1'b0;
+    end else begin
+      rsp_valid <= harq_rsp_valid && harq_rsp_ready;
+    end
+    rsp_data <= harq_rsp_data;
+    rsp_tag <= harq_rsp_tag;
+  end
+
+  assign accept = rsp_valid && drain_done && bursts_out != '0 && rsp_tag == oldest_tag;
+  assign desc_pop = accept;
+  assign burst_done = accept && 5'(beat_in_burst) + 5'd1 == burst_len[burst_head];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      burst_head <= '0;
+      oldest_tag <= '0;
+      beat_in_burst <= '0;
+      bursts_out <= '0;
+      ev_tag_err <= 1'b0;
+    end else begin
+      ev_tag_err <= rsp_valid && drain_done && !accept;
+      if (burst_done) begin
+        burst_head <= burst_head + 2'd1;
+        oldest_tag <= oldest_tag + 4'd1;
+        beat_in_burst <= '0;
+      end else if (accept) begin
+        beat_in_burst <= beat_in_burst + 4'd1;
+      end
+      bursts_out <= bursts_out + 3'(issue) - 3'(burst_done);
+    end
+  end
+
+  // DATAPATH
+  logic         sum_valid;
+  logic [127:0] sum_data;
+  logic [10:0]  sum_beat;
+  logic         sum_dec;
+  logic         sum_last;
+  logic         datapath_busy;
+
+  comb_datapath u_datapath (
+    .clk            (clk),
+    .rst            (rst),
+    .busy           (datapath_busy),
+    .accept         (accept),
+    .in_data        (rsp_data),
+    .rd_qam16_job   (job_qam16),
+    .desc_beat      (desc_beat),
+    .desc_last_pass (desc_last_pass),
+    .desc_last      (desc_last),
+    .desc_rd_en0    (desc_rd_en0),
+    .desc_row0      (desc_row0),
+    .desc_word0     (desc_word0),
+    .desc_rd_en1    (desc_rd_en1),
+    .desc_row1      (desc_row1),
+    .desc_word1     (desc_word1),
+    .desc_new_words (desc_new_words),
+    .desc_keep      (desc_keep),
+    .desc_source    (desc_source),
+    .rd_en0         (rd_en0),
+    .rd_en1         (rd_en1),
+    .rd_qam16       (rd_qam16),
+    .rd_row0        (rd_row0),
+    .rd_word0       (rd_word0),
+    .rd_row1        (rd_row1),
+    .rd_word1       (rd_word1),
+    .rd_data0       (rd_data0),
+    .rd_data1       (rd_data1),
+    .sum_valid      (sum_valid),
+    .sum_data       (sum_data),
+    .sum_beat       (sum_beat),
+    .sum_dec        (sum_dec),
+    .sum_last       (sum_last)
+  );
+
+  assign rd_bank = job_bank;
+
+  // OUTPUT BUFFER
+  localparam int ENTRY_W = 128 + 11 + 2;
+
+  logic [ENTRY_W-1:0] fifo_entry [FIFO_DEPTH];
+  logic [4:0]         fifo_head;
+  logic [4:0]         fifo_tail;
+  logic [5:0]         fifo_count;
+  logic               out_free;
+  logic               load_fifo;
+  logic               bypass;
+  logic               push;
+  logic [127:0]       out_data;
+  logic [10:0]        out_beat;
+  logic               out_last;
+  logic [127:0]       head_data;
+  logic [10:0]        head_beat;
+  logic               head_dec;
+  logic               head_last;
+
+  assign out_free = (!wr_pending || harq_wr_ready) && (!dec_pending || dec_ready);
+  assign load_fifo = out_free && fifo_count != '0;
+  assign bypass = out_free && fifo_count == '0 && sum_valid;
+  assign push = sum_valid && !bypass;
+  assign {head_data, head_beat, head_dec, head_last} = fifo_entry[fifo_head];
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      fifo_entry[fifo_tail] <= {sum_data, sum_beat, sum_dec, sum_last};
+    end
+    if (load_fifo) begin
+      out_data <= head_data;
+      out_beat <= head_beat;
+      out_last <= head_last;
+    end else if (bypass) begin
+      out_data <= sum_data;
+      out_beat <= sum_beat;
+      out_last <= sum_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fifo_head <= '0;
+      fifo_tail <= '0;
+      fifo_count <= '0;
+      wr_pending <= 1'b0;
+      dec_pending <= 1'b0;
+      inflight <= '0;
+      unwritten <= '0;
+    end else begin
+      if (push) begin
+        fifo_tail <= fifo_tail + 5'd1;
+      end
+      if (load_fifo) begin
+        fifo_head <= fifo_head + 5'd1;
+      end
+      fifo_count <= fifo_count + 6'(push) - 6'(load_fifo);
+      if (load_fifo) begin
+        wr_pending <= 1'b1;
+        dec_pending <= head_dec;
+      end else if (bypass) begin
+        wr_pending <= 1'b1;
+        dec_pending <= sum_dec;
+      end else begin
+        wr_pending <= wr_pending && !harq_wr_ready;
+        dec_pending <= dec_pending && !dec_ready;
+      end
+      inflight <= inflight + (issue ? 6'(plan_len) : 6'd0) - 6'(load_fifo || bypass);
+      unwritten <= unwritten + (issue ? 6'(plan_len) : 6'd0) - 6'(wr_pending && harq_wr_ready);
+    end
+  end
+
+  assign harq_wr_valid = wr_pending;
+  assign harq_wr_addr = {dec_ue, dec_harq, out_beat};
+  assign harq_wr_data = out_data;
+  assign dec_valid = dec_pending;
+  assign dec_data = out_data;
+  assign dec_beat = out_beat;
+  assign dec_last = out_last;
+
+  // JOB CONTROL
+  logic [1:0] done_count [2];
+  logic       retire;
+
+  assign retire = (job_state == JOB_IDLE && result_count != '0 && !head_detected)
+                  || (job_state == JOB_SETUP && setup_done && refused)
+                  || job_done;
+  assign result_pop = retire;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      job_state <= JOB_IDLE;
+      ev_refused <= 1'b0;
+      dec_ue <= '0;
+      dec_harq <= '0;
+    end else begin
+      ev_refused <= job_state == JOB_SETUP && setup_done && refused;
+      case (job_state)
+        JOB_IDLE: begin
+          if (job_start) begin
+            job_bank <= head_bank;
+            job_ue <= head_ue;
+            job_harq <= head_harq;
+            job_ndi <= head_ndi;
+            job_qam16 <= ctx_qam16(head_ctx, head_alloc);
+            job_state <= JOB_SETUP;
+          end
+        end
+
+        JOB_SETUP: begin
+          if (setup_done) begin
+            job_state <= refused ? JOB_IDLE : JOB_RUN;
+            if (!refused) begin
+              dec_ue <= job_ue;
+              dec_harq <= job_harq;
+            end
+          end
+        end
+
+        JOB_RUN: begin
+          if (job_done) begin
+            job_state <= JOB_IDLE;
+          end
+        end
+
+        default: job_state <= JOB_IDLE;
+      endcase
+    end
+  end
+
+  // BANK RELEASE
+  logic [1:0] allocs;
+  logic [1:0] release_ready;
+
+  always_comb begin
+    allocs[0] = ctx_two_allocs(ctx0);
+    allocs[1] = ctx_two_allocs(ctx1);
+    for (int b = 0; b < 2; b++) begin
+      release_ready[b] = bank_full[b] && done_count[b] == (allocs[b] ? 2'd2 : 2'd1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      done_count[0] <= '0;
+      done_count[1] <= '0;
+      release_req <= 1'b0;
+      release_bank <= 1'b0;
+    end else begin
+      release_req <= 1'b0;
+      for (int b = 0; b < 2; b++) begin
+        if (retire && head_bank == 1'(b)) begin
+          done_count[b] <= done_count[b] + 2'd1;
+        end
+      end
+      if (!release_req && release_ready[0]) begin
+        release_req <= 1'b1;
+        release_bank <= 1'b0;
+        done_count[0] <= '0;
+      end else if (!release_req && release_ready[1]) begin
+        release_req <= 1'b1;
+        release_bank <= 1'b1;
+        done_count[1] <= '0;
+      end
+    end
+  end
+
+  // CLOCK ENABLE
+  assign clk_en = res_valid || result_count != '0 || job_state != JOB_IDLE || walker_busy
+                  || harq_rsp_valid || rsp_valid || datapath_busy || harq_rd_valid
+                  || wr_pending || dec_pending || fifo_count != '0 || !drain_done
+                  || release_req || done_count[0] != '0 || done_count[1] != '0;
+
+endmodule
