@@ -244,26 +244,32 @@ module uci_decoder
     assign next_branch[p * BRANCH_W +: BRANCH_W] = term[0] + term[1] + term[2];
   end
 
-  always_ff @(posedge clk) begin
-    if (soft_valid) begin
-      branch <= next_branch;
-    end
-  end
-
-  // ADD-COMPARE-SELECT
+  // TRELLIS
+  // The first turn only trains the metrics. The second records the paths
+  // and the third moves them, so the decoded word is the middle copy on
+  // the best survivor.
   logic [64*METRIC_W-1:0] metrics;
-  logic [63:0]            decisions;
   logic                   acs_step;
+  logic [STEPS-1:0]       info;
+  logic [5:0]             best_state;
 
   assign acs_step = bm_valid && phase == VITERBI;
 
-  uci_acs #(.METRIC_W(METRIC_W), .BRANCH_W(BRANCH_W)) u_acs (
-    .clk       (clk),
-    .clear     (start),
-    .step      (acs_step),
-    .branch    (branch),
-    .metrics   (metrics),
-    .decisions (decisions)
+  uci_trellis #(.METRIC_W(METRIC_W), .BRANCH_W(BRANCH_W), .INFO_BITS(STEPS)) u_trellis (
+    .clk          (clk),
+    .load         (soft_valid),
+    .next_branch  (next_branch),
+    .branch       (branch),
+    .clear        (start),
+    .step         (acs_step),
+    .record       (bm_turn != 2'd0),
+    .mark         (bm_turn == 2'd1),
+    .column       (bm_step),
+    .metrics      (metrics),
+    .select       (phase == SELECT),
+    .select_state (best_state),
+    .rotate       (phase == CORRELATE && count < 7'd26),
+    .info         (info)
   );
 
   // BEST FINAL STATE
@@ -273,7 +279,6 @@ module uci_decoder
   logic [5:0]          candidate_state;
   logic [METRIC_W-1:0] candidate;
   logic [METRIC_W-1:0] best;
-  logic [5:0]          best_state;
   logic [METRIC_W-1:0] gain;
   logic                better;
 
@@ -301,23 +306,6 @@ module uci_decoder
       best_state <= candidate_state;
     end
   end
-
-  // SURVIVOR PATHS
-  // The second turn is recorded and the third only moves the paths, so the
-  // decoded word is the middle copy on the best survivor at the end.
-  logic [STEPS-1:0] info;
-
-  uci_survivor #(.INFO_BITS(STEPS)) u_survivor (
-    .clk          (clk),
-    .step         (acs_step && bm_turn != 2'd0),
-    .mark         (bm_turn == 2'd1),
-    .column       (bm_step),
-    .decisions    (decisions),
-    .select       (phase == SELECT),
-    .select_state (best_state),
-    .rotate       (phase == CORRELATE && count < 7'd26),
-    .info         (info)
-  );
 
   // CRC AND RNTI
   // Bit i of the decoded word is info bit i, payload a0 to a9 then the
