@@ -1,0 +1,3 @@
+rtl/aulrx_pkg.sv
+rtl/re_ingress.sv
+tests/units/ingress/tb_ingress.sv
