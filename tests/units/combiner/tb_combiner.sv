@@ -9,6 +9,7 @@ module tb_combiner;
   localparam int WATCHDOG_CYCLES = 4000000;
   localparam int IDLE_TIMEOUT = 500000;
   localparam int DRAIN_CYCLES = 256;
+  localparam realtime DRIVE_DELAY = 0.1;
 
   localparam logic [7:0] OP_SUBFRAME = 8'd1;
   localparam logic [7:0] OP_STAGE_WRITE = 8'd2;
@@ -257,9 +258,9 @@ module tb_combiner;
     end
 
     valid_next = response_data.size() > 0 && response_time[0] <= cycle + 1;
-    harq_rsp_valid <= valid_next;
-    harq_rsp_data <= valid_next ? response_data[0] : 'x;
-    harq_rsp_tag <= valid_next ? response_tag[0] : 'x;
+    harq_rsp_valid <= #DRIVE_DELAY valid_next;
+    harq_rsp_data <= #DRIVE_DELAY valid_next ? response_data[0] : 'x;
+    harq_rsp_tag <= #DRIVE_DELAY valid_next ? response_tag[0] : 'x;
   end
 
   // READY PATTERNS
@@ -272,9 +273,9 @@ module tb_combiner;
   endfunction
 
   always @(posedge clk) begin
-    harq_wr_ready <= ready_pattern(write_mode, 0);
-    dec_ready <= ready_pattern(dec_mode, 450);
-    harq_rd_ready <= ready_pattern(read_mode, 0);
+    harq_wr_ready <= #DRIVE_DELAY ready_pattern(write_mode, 0);
+    dec_ready <= #DRIVE_DELAY ready_pattern(dec_mode, 450);
+    harq_rd_ready <= #DRIVE_DELAY ready_pattern(read_mode, 0);
   end
 
   // WRITE AND DECODER CHECKS
@@ -353,14 +354,21 @@ module tb_combiner;
   end
 
   // COMMAND SEQUENCE
+  // Inputs change a little after the edge, because the units run on gated
+  // clocks and a simulator may otherwise let them sample the new value.
+  task automatic next_cycle();
+    @(posedge clk);
+    #DRIVE_DELAY;
+  endtask
+
   task automatic core_reset();
-    @(posedge clk);
+    next_cycle();
     block <= 1'b1;
-    @(posedge clk);
+    next_cycle();
     rst <= 1'b1;
-    repeat (4) @(posedge clk);
+    repeat (4) next_cycle();
     rst <= 1'b0;
-    repeat (2) @(posedge clk);
+    repeat (2) next_cycle();
     block <= 1'b0;
     drain_end = cycle + DRAIN_CYCLES;
   endtask
@@ -370,7 +378,7 @@ module tb_combiner;
     start = cycle;
     while (expect_write.size() != 0 || expect_dec.size() != 0 || refused_seen != expected_refused
            || bank_free != 2'b11 || harq_wr_valid || dec_valid) begin
-      @(posedge clk);
+      next_cycle();
       if (cycle - start > IDLE_TIMEOUT) begin
         $error("no progress: %0d writes and %0d decoder beats still expected", expect_write.size(),
                expect_dec.size());
@@ -406,9 +414,9 @@ module tb_combiner;
     end
     $readmemh(path, records);
 
-    repeat (8) @(posedge clk);
+    repeat (8) next_cycle();
     rst <= 1'b0;
-    repeat (2) @(posedge clk);
+    repeat (2) next_cycle();
     block <= 1'b0;
     drain_end = cycle + DRAIN_CYCLES;
 
@@ -421,9 +429,9 @@ module tb_combiner;
       case (op)
         OP_SUBFRAME: begin
           while (!bank_free[entry[122]]) begin
-            @(posedge clk);
+            next_cycle();
           end
-          @(posedge clk);
+          next_cycle();
           if (entry[122]) begin
             ctx1 <= entry[121:0];
           end else begin
@@ -431,12 +439,12 @@ module tb_combiner;
           end
           sf_start <= 1'b1;
           sf_bank <= entry[122];
-          @(posedge clk);
+          next_cycle();
           sf_start <= 1'b0;
         end
 
         OP_STAGE_WRITE: begin
-          @(posedge clk);
+          next_cycle();
           wr_valid <= 1'b1;
           wr_llr <= entry[15:0];
           wr_col <= entry[19:16];
@@ -444,12 +452,12 @@ module tb_combiner;
           wr_qam16 <= entry[28];
           wr_bank <= entry[29];
           wr_last <= entry[30];
-          @(posedge clk);
+          next_cycle();
           wr_valid <= 1'b0;
         end
 
         OP_RESULT: begin
-          @(posedge clk);
+          next_cycle();
           res_valid <= 1'b1;
           res_end <= entry[0];
           res_start <= entry[1];
@@ -460,7 +468,7 @@ module tb_combiner;
           res_detected <= entry[15];
           res_alloc <= entry[16];
           res_bank <= entry[17];
-          @(posedge clk);
+          next_cycle();
           res_valid <= 1'b0;
         end
 
@@ -483,7 +491,7 @@ module tb_combiner;
           target = beats_delivered + int'(entry[7:0]);
           ignore_outputs = 1'b1;
           while (beats_delivered < target) begin
-            @(posedge clk);
+            next_cycle();
           end
           core_reset();
           ignore_outputs = 1'b0;
@@ -531,7 +539,7 @@ module tb_combiner;
   end
 
   initial begin
-    repeat (WATCHDOG_CYCLES) @(posedge clk);
+    repeat (WATCHDOG_CYCLES) next_cycle();
     $error("watchdog expired");
     $finish;
   end
