@@ -180,6 +180,7 @@ module tb_uci;
   int          errors = 0;
   int          checks = 0;
   int          cycle = 0;
+  int          min_latency = MAX_LATENCY;
   int          max_latency = 0;
   logic [63:0] expected [$];
   int          last_cycle [$];
@@ -224,6 +225,9 @@ module tb_uci;
           latency = cycle - last_cycle.pop_front();
           if (latency > max_latency) begin
             max_latency = latency;
+          end
+          if (latency < min_latency) begin
+            min_latency = latency;
           end
           check_field("latency within limit", int'(latency <= MAX_LATENCY), 1);
           check_field("res_bank", res_bank, want[0]);
@@ -325,7 +329,7 @@ module tb_uci;
     check_field("results left unchecked", expected.size(), 0);
     if (errors == 0) begin
       $display("uci: %0d checks, all passed", checks);
-      $display("uci: longest latency %0d cycles after the last RE", max_latency);
+      $display("uci: %0d to %0d cycles from the last RE to the result", min_latency, max_latency);
       $display("BENCH PASS");
     end else begin
       $display("uci: %0d checks, %0d failed", checks, errors);
