@@ -381,10 +381,33 @@ LLRs), no-match, invalid-entry, below-threshold and all-zero allocations,
 two allocations interleaved at the demapper's spacing and with their last
 REs close together, both modulations, duplicate RNTIs in the table, heavy
 noise in which the decoder errs, a reset halfway through a subframe, a
-reset during a decode, and an RE in the first cycle after each reset.
+reset during a decode, and an RE in the first cycle after each reset. Sixty
+random subframes follow (``--random`` sets their number and ``--seed`` the
+draw).
 
-The last run of 52 allocations passed with 49,032 checks, with results 179
-to 350 cycles after the last RE. The same bench also builds and passes in
-Verilator. With one expected HARQ value changed in a copy of the vectors
-(``+vectors=`` selects the file), the bench reported two failed checks
-(``res_harq`` and ``uci_harq``) and failed.
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - allocations
+     - checks
+     - result
+   * - ``make unit-uci``, committed vectors
+     - 133
+     - 190,462
+     - pass, results 179 to 350 cycles after the last RE
+   * - the same bench built in Verilator
+     - 133
+     - 190,463
+     - pass
+   * - ``--seed 7 --random 400``, once
+     - 655
+     - 1,123,029
+     - pass
+   * - committed vectors with one expected HARQ value changed
+     - 133
+     - 190,462
+     - fail, ``res_harq`` and ``uci_harq`` reported
+
+The Verilator build counts one more check, because it samples one more
+falling edge before the end.
