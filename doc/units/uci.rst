@@ -408,6 +408,3 @@ draw).
      - 133
      - 190,462
      - fail, ``res_harq`` and ``uci_harq`` reported
-
-The Verilator build counts one more check, because it samples one more
-falling edge before the end.
