@@ -273,7 +273,7 @@ module uci_decoder
   );
 
   // BEST FINAL STATE
-  // Metrics are read one a cycle. A later state replaces the best only when
+  // Metrics are read one per cycle. A later state replaces the best only when
   // its metric is strictly larger, so ties go to the lowest state.
   logic                candidate_valid;
   logic [5:0]          candidate_state;

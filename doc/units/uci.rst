@@ -111,11 +111,11 @@ use.
 Code and trellis
 ~~~~~~~~~~~~~~~~
 
-The code is the one given in "AUL-UCI code". We number its
-states by the last six input bits, newest in bit 5: after step ``i`` the
-state is ``(u_i, u_i-1, ..., u_i-5)``. The register window of step ``i``
-is the 7-bit word ``{S, d}`` of the new state ``S`` and the bit ``d`` that
-leaves the register, and output ``s`` is the parity of the window ANDed
+The code is the one given in "AUL-UCI code". We number its states by
+the last six input bits, newest in bit 5: after step ``i`` the state is
+``(u_i, u_i-1, ..., u_i-5)``. The register window of step ``i`` is the
+7-bit word ``{S, d}`` of the new state ``S`` and the bit ``d`` that leaves
+the register, and output ``s`` is the parity of the window ANDed
 with generator ``s`` (133, 171 and 165 octal). The predecessors of ``S``
 are ``2S mod 64`` (``d`` = 0) and ``2S mod 64 + 1`` (``d`` = 1). Every
 generator taps both ends of the register, so the two branches into a state
@@ -371,8 +371,9 @@ writes from the model (``model/uci.py``). The generator encodes a random
 payload for an RNTI, adds Gaussian noise to the LLRs, saturates them to 4
 bits and orders the REs as the demapper does, symbol by symbol, allocation
 0 then 1. The bench drives them and compares every result field, the
-report and the event of every allocation with the model, and checks the
-latency against 1,000 cycles. A second copy of the decoder runs on the
+report and the event of every allocation with the model, checks the
+latency against 1,000 cycles and fails on any unknown output bit after
+reset. A second copy of the decoder runs on the
 ungated clock, and the bench compares every output and ``clk_en`` of the
 two in every cycle.
 
@@ -399,6 +400,11 @@ draw).
    * - the same bench built in Verilator
      - 133
      - 190,463
+     - pass
+   * - committed vectors from a random start state of both copies, three
+       draws
+     - 133
+     - 190,462 each
      - pass
    * - ``--seed 7 --random 400``, once
      - 655

@@ -1,4 +1,3 @@
-// Unit testbench of the AUL-UCI decoder against the model's vectors.
 module tb_uci;
   import aulrx_pkg::*;
 
@@ -211,6 +210,9 @@ module tb_uci;
       end
       if (clk_en !== clk_en_free) begin
         fail("clock enables differ");
+      end
+      if ($isunknown({out_gated, clk_en})) begin
+        fail($sformatf("unknown output bits %b", out_gated));
       end
       if ((uci_valid || ev_uci_ok || ev_crc_fail || ev_no_match || ev_below_thr) && !res_valid) begin
         fail("report or event without a result");
