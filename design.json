@@ -12,12 +12,12 @@
     "rtl/re_ingress.sv",
     "rtl/cordic.sv",
     "rtl/dmrs_gen.sv",
+    "rtl/est_vector.sv",
     "rtl/chan_est.sv",
     "rtl/mrc_combiner.sv",
     "rtl/idft.sv",
     "rtl/soft_demap.sv",
-    "rtl/uci_acs.sv",
-    "rtl/uci_survivor.sv",
+    "rtl/uci_trellis.sv",
     "rtl/uci_accum.sv",
     "rtl/uci_decoder.sv",
     "rtl/llr_stage.sv",
