@@ -70,6 +70,8 @@ module soft_combiner
   localparam int FIFO_DEPTH = 32;
   localparam int MAX_BURSTS = 4;
   localparam int BURST_BEATS = 16;
+  localparam int SLOT_W = $clog2(FIFO_DEPTH);
+  localparam int COUNT_W = $clog2(FIFO_DEPTH + 2);
 
   localparam logic [1:0] JOB_IDLE = 2'd0;
   localparam logic [1:0] JOB_SETUP = 2'd1;
@@ -218,7 +220,7 @@ module soft_combiner
   // OUTPUT SIDE STATUS
   logic        wr_pending;
   logic        dec_pending;
-  logic [5:0]  unwritten;     // beats requested and not yet written
+  logic [COUNT_W-1:0] unwritten;   // beats requested and not yet written
   logic        drained;
 
   assign drained = unwritten == '0 && !dec_pending;
@@ -233,7 +235,7 @@ module soft_combiner
   logic [4:0]  plan_len;
   logic        plan_revisit;
   logic [3:0]  tag_count;
-  logic [5:0]  inflight;      // beats requested and not yet in the output register
+  logic [COUNT_W-1:0] inflight;    // beats requested and not yet in the output register
   logic [2:0]  bursts_out;
   logic        all_issued;
   logic        job_done;
@@ -254,7 +256,7 @@ module soft_combiner
 
   assign issue = job_state == JOB_RUN && pass_open && plan_valid && !harq_rd_valid && drain_done
                  && walker_ahead && bursts_out != 3'(MAX_BURSTS)
-                 && 7'(inflight) + 7'(plan_len) <= 7'(FIFO_DEPTH)
+                 && (COUNT_W+1)'(inflight) + (COUNT_W+1)'(plan_len) <= (COUNT_W+1)'(FIFO_DEPTH)
                  && (!plan_revisit || first_written);
 
   logic [4:0] burst_len [MAX_BURSTS];
@@ -421,9 +423,9 @@ module soft_combiner
   localparam int ENTRY_W = 128 + 11 + 2;
 
   logic [ENTRY_W-1:0] fifo_entry [FIFO_DEPTH];
-  logic [4:0]         fifo_head;
-  logic [4:0]         fifo_tail;
-  logic [5:0]         fifo_count;
+  logic [SLOT_W-1:0]  fifo_head;
+  logic [SLOT_W-1:0]  fifo_tail;
+  logic [COUNT_W-1:0] fifo_count;
   logic               out_free;
   logic               load_fifo;
   logic               bypass;
@@ -468,12 +470,12 @@ module soft_combiner
       unwritten <= '0;
     end else begin
       if (push) begin
-        fifo_tail <= fifo_tail + 5'd1;
+        fifo_tail <= fifo_tail + SLOT_W'(1);
       end
       if (load_fifo) begin
-        fifo_head <= fifo_head + 5'd1;
+        fifo_head <= fifo_head + SLOT_W'(1);
       end
-      fifo_count <= fifo_count + 6'(push) - 6'(load_fifo);
+      fifo_count <= fifo_count + COUNT_W'(push) - COUNT_W'(load_fifo);
       if (load_fifo) begin
         wr_pending <= 1'b1;
         dec_pending <= head_dec;
@@ -484,8 +486,8 @@ module soft_combiner
         wr_pending <= wr_pending && !harq_wr_ready;
         dec_pending <= dec_pending && !dec_ready;
       end
-      inflight <= inflight + (issue ? 6'(plan_len) : 6'd0) - 6'(load_fifo || bypass);
-      unwritten <= unwritten + (issue ? 6'(plan_len) : 6'd0) - 6'(wr_pending && harq_wr_ready);
+      inflight <= inflight + (issue ? COUNT_W'(plan_len) : '0) - COUNT_W'(load_fifo || bypass);
+      unwritten <= unwritten + (issue ? COUNT_W'(plan_len) : '0) - COUNT_W'(wr_pending && harq_wr_ready);
     end
   end
 
