@@ -53,12 +53,6 @@ def convolve(info):
     return coded
 
 
-def pack_payload(harq, ndi, rv, start, end, cot=0):
-    bits = [(harq >> 3) & 1, (harq >> 2) & 1, (harq >> 1) & 1, harq & 1, ndi & 1,
-            (rv >> 1) & 1, rv & 1, start & 1, end & 1, cot & 1]
-    return bits
-
-
 def encode(payload10, rnti):
     payload = [int(b) & 1 for b in payload10]
     parity = crc16(payload) ^ (rnti & 0xFFFF)
