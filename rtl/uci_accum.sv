@@ -67,10 +67,23 @@ module uci_accum #(
   logic [PAIR_W-1:0] pair_soft [2][PAIRS];
 
   // READ AND ADD
+  // The read arrays are padded to a power of two with zeros, so that no
+  // index value leaves the array.
+  logic [PAIR_W-1:0]   pair_read [2][64];
   logic [4*SOFT_W-1:0] old_soft;
   logic [4*SOFT_W-1:0] new_soft;
 
-  assign old_soft = in_first ? '0 : {pair_soft[in_alloc][in_pair_next], pair_soft[in_alloc][in_pair]};
+  for (genvar a = 0; a < 2; a++) begin : g_read_alloc
+    for (genvar p = 0; p < 64; p++) begin : g_read
+      if (p < PAIRS) begin : g_used
+        assign pair_read[a][p] = pair_soft[a][p];
+      end else begin : g_pad
+        assign pair_read[a][p] = '0;
+      end
+    end
+  end
+
+  assign old_soft = in_first ? '0 : {pair_read[in_alloc][in_pair_next], pair_read[in_alloc][in_pair]};
 
   for (genvar b = 0; b < 4; b++) begin : g_lane
     logic signed [SOFT_W:0] total;
@@ -155,11 +168,15 @@ module uci_accum #(
     end
   end
 
-  logic [3*SOFT_W-1:0] step_soft [2][26];
+  logic [3*SOFT_W-1:0] step_soft [2][32];
 
   for (genvar a = 0; a < 2; a++) begin : g_step_alloc
-    for (genvar i = 0; i < 26; i++) begin : g_step
-      assign step_soft[a][i] = flat_soft[a][i * 3 * SOFT_W +: 3 * SOFT_W];
+    for (genvar i = 0; i < 32; i++) begin : g_step
+      if (i < 26) begin : g_used
+        assign step_soft[a][i] = flat_soft[a][i * 3 * SOFT_W +: 3 * SOFT_W];
+      end else begin : g_pad
+        assign step_soft[a][i] = '0;
+      end
     end
   end
 

@@ -343,21 +343,21 @@ without scan flops (an estimate):
      - flops
      - area (um2)
    * - ``uci_accum``
-     - 5,074
+     - 5,094
      - 1,193
-     - 728
+     - 729
    * - ``uci_trellis``
-     - 16,575
+     - 15,992
      - 2,594
-     - 2,019
+     - 1,984
    * - ``uci_decoder`` (own logic)
-     - 3,887
+     - 3,898
      - 263
-     - 406
+     - 407
    * - total
-     - 25,536
+     - 24,984
      - 4,050
-     - 3,153
+     - 3,120
 
 The flops are mainly the accumulators (2 x 78 x 7 = 1,092), the path
 metrics (64 x 13 = 832) and the survivor paths (64 x 26 = 1,664).
