@@ -12,16 +12,16 @@ module tb_combiner;
   localparam realtime DRIVE_DELAY = 0.1;
 
   localparam logic [7:0] OP_SUBFRAME = 8'd1;
-  localparam logic [7:0] OP_STAGE_WRITE = 8'd2;
+  localparam logic [7:0] OP_STAGE_FILL = 8'd2;
   localparam logic [7:0] OP_RESULT = 8'd3;
-  localparam logic [7:0] OP_STORE_INIT = 8'd4;
+  localparam logic [7:0] OP_STORE_FILL = 8'd4;
   localparam logic [7:0] OP_EXPECT_WRITE = 8'd5;
-  localparam logic [7:0] OP_EXPECT_DEC = 8'd6;
   localparam logic [7:0] OP_EXPECT_REFUSED = 8'd7;
   localparam logic [7:0] OP_MODE = 8'd8;
   localparam logic [7:0] OP_WAIT_IDLE = 8'd9;
   localparam logic [7:0] OP_RESET = 8'd10;
   localparam logic [7:0] OP_CASE = 8'd11;
+  localparam logic [7:0] OP_EXPECT_STAGE = 8'd12;
   localparam logic [7:0] OP_END = 8'd255;
 
   localparam logic [1:0] READY_ALWAYS = 2'd0;
@@ -213,6 +213,7 @@ module tb_combiner;
   int   stale_dropped = 0;
   int   beats_delivered = 0;
   int   worst_latency = 0;
+  int   stage_words_checked = 0;
   logic ignore_outputs = 1'b0;
 
   // STORE MODEL
@@ -334,11 +335,11 @@ module tb_combiner;
       end else begin
         logic [149:0] expected;
         expected = expect_dec.pop_front();
-        if (expected[127:0] != dec_data || expected[138:128] != dec_beat || expected[139] != dec_last
-            || expected[145:140] != dec_ue || expected[149:146] != dec_harq) begin
+        if (expected[127:0] != dec_data || expected[138:128] != dec_beat || expected[149] != dec_last
+            || expected[148:143] != dec_ue || expected[142:139] != dec_harq) begin
           $error("decoder beat %0d: got beat %0d last %b ue %0d harq %0d %h, expected beat %0d last %b ue %0d harq %0d %h",
                  dec_checked, dec_beat, dec_last, dec_ue, dec_harq, dec_data,
-                 expected[138:128], expected[139], expected[145:140], expected[149:146], expected[127:0]);
+                 expected[138:128], expected[149], expected[148:143], expected[142:139], expected[127:0]);
           errors++;
         end
       end
@@ -352,6 +353,37 @@ module tb_combiner;
       tag_errors++;
     end
   end
+
+  // Store contents that the zero-on-new rule must hide
+  function automatic logic [127:0] garbage(input logic [HARQ_ADDR_W-1:0] address);
+    logic [127:0] beat;
+    for (int lane = 0; lane < 16; lane++) begin
+      beat[8*lane +: 8] = 8'(((int'(address) * 37 + lane * 101) ^ (int'(address) >> 3)));
+    end
+    return beat;
+  endfunction
+
+  // LLRs of a staged subframe, expanded from the record's seed
+  function automatic logic [3:0] staged_llr(input logic [31:0] seed, input int row, input int col, input int bit_index);
+    logic [31:0] mixed;
+    mixed = seed + 32'(row) * 32'h9E3779B1 + 32'(col) * 32'h85EBCA6B + 32'(bit_index) * 32'hC2B2AE35;
+    mixed = mixed ^ (mixed >> 15);
+    mixed = mixed * 32'h2C1B3C6D;
+    mixed = mixed ^ (mixed >> 12);
+    return mixed[10:7];
+  endfunction
+
+  // Word of a staging macro, read through the hierarchy
+  function automatic logic [63:0] staged_word(input int macro, input logic [7:0] row);
+    case (macro)
+      0: return u_stage.g_macro[0].u_macro.u_mem.mem[row];
+      1: return u_stage.g_macro[1].u_macro.u_mem.mem[row];
+      2: return u_stage.g_macro[2].u_macro.u_mem.mem[row];
+      3: return u_stage.g_macro[3].u_macro.u_mem.mem[row];
+      4: return u_stage.g_macro[4].u_macro.u_mem.mem[row];
+      default: return u_stage.g_macro[5].u_macro.u_mem.mem[row];
+    endcase
+  endfunction
 
   // COMMAND SEQUENCE
   // Inputs change a little after the edge, because the units run on gated
@@ -371,6 +403,55 @@ module tb_combiner;
     repeat (2) next_cycle();
     block <= 1'b0;
     drain_end = cycle + DRAIN_CYCLES;
+  endtask
+
+  // Writes a bank as the demapper does: symbol by symbol, allocation 0
+  // first, one RE every two cycles
+  task automatic stage_fill(input logic [RECORD_W-1:0] entry);
+    logic        bank;
+    logic [1:0]  alloc_mode;
+    logic [31:0] seed;
+    int          allocs;
+    int          rows;
+    int          total;
+    int          count;
+    bank = entry[0];
+    alloc_mode = entry[2:1];
+    seed = entry[44:13];
+    allocs = alloc_mode == 2'd2 ? 2 : 1;
+    rows = alloc_mode == 2'd0 ? 240 : 120;
+    total = 0;
+    for (int a = 0; a < allocs; a++) begin
+      total += (rows - int'(entry[5 + 4 * a +: 4])) * 12;
+    end
+    count = 0;
+    for (int col = 0; col < 12; col++) begin
+      for (int a = 0; a < allocs; a++) begin
+        logic qam16;
+        qam16 = entry[3 + a];
+        for (int r = int'(entry[5 + 4 * a +: 4]); r < rows; r++) begin
+          logic [15:0] llrs;
+          llrs = '0;
+          for (int b = 0; b < (qam16 ? 4 : 2); b++) begin
+            llrs[4 * b +: 4] = staged_llr(seed, 120 * a + r, col, b);
+          end
+          count++;
+          next_cycle();
+          wr_valid <= 1'b1;
+          wr_bank <= bank;
+          wr_row <= 8'(120 * a + r);
+          wr_col <= 4'(col);
+          wr_qam16 <= qam16;
+          wr_llr <= llrs;
+          wr_last <= count == total;
+          next_cycle();
+          wr_valid <= 1'b0;
+        end
+      end
+    end
+
+    // The last read-modify-write lands two cycles after the RE
+    repeat (3) next_cycle();
   endtask
 
   task automatic wait_idle();
@@ -443,18 +524,7 @@ module tb_combiner;
           sf_start <= 1'b0;
         end
 
-        OP_STAGE_WRITE: begin
-          next_cycle();
-          wr_valid <= 1'b1;
-          wr_llr <= entry[15:0];
-          wr_col <= entry[19:16];
-          wr_row <= entry[27:20];
-          wr_qam16 <= entry[28];
-          wr_bank <= entry[29];
-          wr_last <= entry[30];
-          next_cycle();
-          wr_valid <= 1'b0;
-        end
+        OP_STAGE_FILL: stage_fill(entry);
 
         OP_RESULT: begin
           next_cycle();
@@ -472,9 +542,19 @@ module tb_combiner;
           res_valid <= 1'b0;
         end
 
-        OP_STORE_INIT: store[entry[148:128]] = entry[127:0];
-        OP_EXPECT_WRITE: expect_write.push_back(entry[148:0]);
-        OP_EXPECT_DEC: expect_dec.push_back(entry[149:0]);
+        OP_STORE_FILL: begin
+          for (int beat = 0; beat < int'(entry[20:10]); beat++) begin
+            store[{entry[5:0], entry[9:6], 11'(beat)}] = garbage({entry[5:0], entry[9:6], 11'(beat)});
+          end
+        end
+
+        OP_EXPECT_WRITE: begin
+          expect_write.push_back(entry[148:0]);
+          if (entry[149]) begin
+            expect_dec.push_back({entry[150], entry[148:0]});
+          end
+        end
+
         OP_EXPECT_REFUSED: expected_refused++;
 
         OP_MODE: begin
@@ -498,6 +578,15 @@ module tb_combiner;
           expect_write.delete();
           expect_dec.delete();
           response_sent.delete();
+        end
+
+        OP_EXPECT_STAGE: begin
+          if (staged_word(int'(entry[74:72]), entry[71:64]) != entry[63:0]) begin
+            $error("staging macro %0d row %0d: got %h, expected %h", entry[74:72], entry[71:64],
+                   staged_word(int'(entry[74:72]), entry[71:64]), entry[63:0]);
+            errors++;
+          end
+          stage_words_checked++;
         end
 
         OP_CASE: $display("case %0d at cycle %0d", entry[15:0], cycle);
@@ -527,8 +616,9 @@ module tb_combiner;
       $error("combining path took %0d cycles", worst_latency);
       errors++;
     end
-    $display("%0d HARQ writes and %0d decoder beats checked, %0d refusals, %0d stale beats dropped",
-             writes_checked, dec_checked, refused_seen, stale_dropped);
+    $display("%0d staging words, %0d HARQ writes and %0d decoder beats checked", stage_words_checked,
+             writes_checked, dec_checked);
+    $display("%0d refusals, %0d stale beats dropped", refused_seen, stale_dropped);
     $display("response to write with the output free: %0d cycles", worst_latency);
     if (errors == 0) begin
       $display("1 passed, 0 failed");
