@@ -164,6 +164,10 @@ difference is always the sign of the true difference. The search for the
 best state compares metrics that lie within 2,304 of each other in the same
 way, taking a state only when the wrapped difference is positive.
 
+We ran the model once with unbounded metrics beside the 13-bit ones on
+2,000 random accumulators, a third of them at the extremes -64 and 63. The
+decoded words were the same, and the largest spread seen was 1,140.
+
 ACS timing
 ~~~~~~~~~~
 
