@@ -262,8 +262,9 @@ Size
 
 A synthesis of ``soft_combiner`` alone at the slow corner with the port
 budgets of the east edge gave 37,860 cells, 9,412 of them registers, and met
-930 ps by the layout estimate of the synthesis (no placement, so an
-estimate). The output buffer and the new-data table are most of it. The
+930 ps by the layout estimate of the synthesis. At 800 ps the same run missed
+by 26 ps, mostly on paths from ports, so the internal paths have about 100 ps
+in hand. These are estimates without placement. The output buffer and the new-data table are most of it. The
 buffer depth is ``FIFO_DEPTH``. At 16 entries only one burst can be in flight,
 which halves the rate at a store latency of 16 cycles or more.
 
@@ -271,11 +272,15 @@ Verification
 ~~~~~~~~~~~~
 
 The unit testbench (``make unit-combiner``) runs ``llr_stage`` and
-``soft_combiner`` on their gated clocks. It writes banks as the demapper
-does, gives UCI results, answers reads from a store model that takes the data
-when it accepts the request, returns zeros for ``harq_rd_new`` and answers
-after a set latency, and compares every HARQ write and decoder beat with
-``model/combiner.py``. The records come from
+``soft_combiner`` on their gated clocks, or on the free clock with
+``+ungated``. It writes banks as the demapper does, one RE every two cycles,
+with LLRs expanded from a seed in each record. It gives UCI results and
+answers reads from a store model that takes the data when it accepts the
+request, returns zeros for ``harq_rd_new`` and answers after a set latency.
+Before a new-data job the model fills the job's buffer with garbage that the
+zero rule must hide. Every HARQ write and decoder beat is compared with
+``model/combiner.py``, and for two subframes every written staging word is
+compared with the model's staging image. The records come from
 ``tests/units/combiner/gen_combiner.py``.
 
 .. list-table::
@@ -284,11 +289,11 @@ after a set latency, and compares every HARQ write and decoder beat with
    * - case
      - what it covers
    * - 1
-     - mode 1, QPSK, rv 0, new data over garbage in the store
+     - mode 1, QPSK, rv 0, new data, staging words
    * - 2
      - retransmission of the same process, rv 2, start and end symbol 1
    * - 3
-     - mode 2, QPSK and 16QAM, rv 1 and 3, two passes each
+     - mode 2, QPSK and 16QAM, rv 1 and 3, two passes each, staging words
    * - 4
      - mode 0, 16QAM, K 960, four passes (lowest code rate)
    * - 5
@@ -304,9 +309,32 @@ after a set latency, and compares every HARQ write and decoder beat with
      - store latency of 180 cycles, random stalls, three passes
    * - 9
      - core reset five beats into a burst at a latency of 150, then a new job
+   * - 10
+     - 40 random subframes over both banks: modes, modulations, U, start and
+       end symbols, rv, code block sizes from the whole grid (some refused),
+       undetected allocations, retransmissions, latencies of 1 to 120 cycles
+       and random readies
 
-The run checked 5,627 HARQ writes and 4,222 decoder beats without a
-mismatch, saw both refusals and no tag error, dropped 26 stale beats after the
-reset, and measured six cycles from response to write while the outputs were
-ready. It passes in the simulator of ``make unit-combiner`` and in Verilator.
-With one expected HARQ beat altered by one bit, the run fails on that beat.
+.. list-table::
+   :header-rows: 1
+
+   * - result (gated and ungated runs alike)
+     - figure
+   * - staging words compared
+     - 811
+   * - HARQ writes compared
+     - 27,043
+   * - decoder beats compared
+     - 20,049
+   * - refusals seen and expected
+     - 10
+   * - stale response beats dropped after the reset
+     - 26
+   * - tag errors
+     - 0
+   * - response to write with the outputs ready
+     - 6 cycles
+
+The run passes in the simulator of ``make unit-combiner`` and when built with
+Verilator (``--binary --timing``). With one expected HARQ beat altered by one
+bit, the run fails on that beat.

@@ -107,8 +107,16 @@ module tb_combiner;
   logic gclk_stage;
   logic gclk_comb;
 
-  clock_gate u_cg_stage (.clk(clk), .en(en_stage | block), .test_en(1'b0), .gclk(gclk_stage));
-  clock_gate u_cg_comb  (.clk(clk), .en(en_comb  | block), .test_en(1'b0), .gclk(gclk_comb));
+  logic gated_stage;
+  logic gated_comb;
+  logic ungated = 1'b0;
+
+  // +ungated runs both units on the free clock, which must give the same outputs
+  clock_gate u_cg_stage (.clk(clk), .en(en_stage | block), .test_en(1'b0), .gclk(gated_stage));
+  clock_gate u_cg_comb  (.clk(clk), .en(en_comb  | block), .test_en(1'b0), .gclk(gated_comb));
+
+  assign gclk_stage = ungated ? clk : gated_stage;
+  assign gclk_comb = ungated ? clk : gated_comb;
 
   llr_stage u_stage (
     .clk          (gclk_stage),
@@ -487,6 +495,7 @@ module tb_combiner;
     dec_ready = 1'b1;
     harq_rd_ready = 1'b1;
 
+    ungated = $test$plusargs("ungated");
     if (!$value$plusargs("records=%s", path)) begin
       path = "tests/cases/combiner/records.hex";
     end
