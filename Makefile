@@ -1,0 +1,76 @@
+RESULTS_DIR ?= build/aulrx
+NETLIST ?= $(RESULTS_DIR)/1_synth.v
+FUNC_SDC ?= constraints/func.sdc
+STAMPS := $(RESULTS_DIR)/stamps
+
+.PHONY: all floorplan power_grid place ci-flow check-floorplan FORCE
+all: place
+
+include $(wildcard tools/*.mk)
+
+# CONTENT STAMPS
+# A stamp is rewritten only when the sum of its file changes, so a stage runs
+# again when an input's content changes and not when only its date does.
+$(STAMPS)/%.md5: % FORCE
+	@mkdir -p $(dir $@)
+	@md5sum $* | cmp -s - $@ || md5sum $* > $@
+
+stamp = $(addprefix $(STAMPS)/,$(addsuffix .md5,$(1)))
+
+FLOW_COMMON := flow/settings.tcl $(FUNC_SDC)
+
+# FLOORPLAN
+$(RESULTS_DIR)/2_1_floorplan.odb: $(call stamp,flow/floorplan.tcl $(FLOW_COMMON) $(NETLIST))
+	$(call pnr_stage,flow/floorplan.tcl,2_1_floorplan)
+
+$(RESULTS_DIR)/2_2_power_grid.odb: $(call stamp,flow/power_grid.tcl $(FLOW_COMMON) $(RESULTS_DIR)/2_1_floorplan.odb)
+	$(call pnr_stage,flow/power_grid.tcl,2_2_power_grid)
+
+floorplan: $(RESULTS_DIR)/2_1_floorplan.odb
+power_grid: $(RESULTS_DIR)/2_2_power_grid.odb
+
+# SCAN SWAP
+$(RESULTS_DIR)/2_3_scan_swap.odb: $(call stamp,flow/scan_swap.tcl $(FLOW_COMMON) $(RESULTS_DIR)/2_2_power_grid.odb)
+	$(call pnr_stage,flow/scan_swap.tcl,2_3_scan_swap)
+
+# GLOBAL PLACEMENT
+$(RESULTS_DIR)/3_1_global_place.odb: $(call stamp,flow/global_place.tcl $(FLOW_COMMON) $(RESULTS_DIR)/2_3_scan_swap.odb)
+	$(call pnr_stage,flow/global_place.tcl,3_1_global_place)
+
+# SCAN STITCHING
+$(RESULTS_DIR)/3_2_scan_stitch.odb: $(call stamp,flow/scan_stitch.tcl $(FLOW_COMMON) $(RESULTS_DIR)/3_1_global_place.odb)
+	$(call pnr_stage,flow/scan_stitch.tcl,3_2_scan_stitch)
+
+# CHECKS AFTER PLACEMENT
+# An open constraint, a constraint that names nothing, an illegal macro or a
+# supply pin off the grid stops the flow here.
+$(RESULTS_DIR)/reports/check_placed.txt: $(call stamp,flow/check_placed.tcl $(FLOW_COMMON) $(RESULTS_DIR)/3_2_scan_stitch.odb)
+	$(call pnr_stage,flow/check_placed.tcl,3_3_check_placed)
+
+# DETAILED PLACEMENT
+$(RESULTS_DIR)/3_3_detail_place.odb: $(call stamp,flow/detail_place.tcl $(FLOW_COMMON) $(RESULTS_DIR)/3_2_scan_stitch.odb) \
+  $(RESULTS_DIR)/reports/check_placed.txt
+	$(call pnr_stage,flow/detail_place.tcl,3_3_detail_place)
+
+# FLOORPLAN AND GRID CHECKS
+$(RESULTS_DIR)/reports/strap_share.txt: $(call stamp,scripts/strap_share.tcl flow/settings.tcl $(RESULTS_DIR)/2_2_power_grid.odb)
+	$(call pnr_stage,scripts/strap_share.tcl,strap_share)
+
+$(RESULTS_DIR)/reports/check_floorplan_3_2_scan_stitch.txt: $(call stamp,scripts/check_floorplan.tcl flow/settings.tcl $(RESULTS_DIR)/3_2_scan_stitch.odb)
+	$(call pnr_stage,scripts/check_floorplan.tcl,check_floorplan)
+
+check-floorplan: $(RESULTS_DIR)/reports/check_floorplan_3_2_scan_stitch.txt $(RESULTS_DIR)/reports/strap_share.txt
+	cat $^
+
+# TARGETS
+place: $(RESULTS_DIR)/3_3_detail_place.odb $(RESULTS_DIR)/reports/strap_share.txt
+	CHECK_CHECKPOINT=3_3_detail_place $(call pnr_stage,scripts/check_floorplan.tcl,check_floorplan_placed)
+	cat $(RESULTS_DIR)/reports/strap_share.txt $(RESULTS_DIR)/reports/detail_place_area.txt
+	head -8 $(RESULTS_DIR)/reports/detail_place_timing.txt
+
+ci-flow: $(RESULTS_DIR)/reports/check_placed.txt check-floorplan
+
+# PICTURE
+runs/placement.png: $(RESULTS_DIR)/3_3_detail_place.odb flow/image.tcl
+	IMAGE_DEF=$(RESULTS_DIR)/3_3_detail_place.def IMAGE_PNG=$(abspath $@) \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/image.tcl > $(RESULTS_DIR)/logs/image.log 2>&1

@@ -1,0 +1,43 @@
+source flow/settings.tcl
+open_stage 3_2_scan_stitch
+read_constraints
+
+# REPAIR
+estimate_parasitics -placement
+repair_design
+
+# LEGALIZATION
+detailed_placement
+improve_placement
+optimize_mirroring
+check_placement -verbose -report_file_name $reports_dir/detail_place_faults.txt
+
+# SUPPLIES
+foreach net {VDD VSS} {
+  check_power_grid -net $net -error_file $reports_dir/power_grid_$net.rpt
+}
+
+# TIMING
+estimate_parasitics -placement
+report_worst_slack -max -digits 1 > $reports_dir/detail_place_timing.txt
+report_tns -digits 1 >> $reports_dir/detail_place_timing.txt
+set report [open $reports_dir/detail_place_timing.txt a]
+puts $report ""
+puts $report [format "%-9s %-16s %-16s %s" slack "start unit" "end unit" "startpoint -> endpoint"]
+foreach path [find_timing_paths -path_delay max -group_path_count 40 -endpoint_path_count 1 -sort_by_slack] {
+  set start [get_full_name [get_property $path startpoint]]
+  set end [get_full_name [get_property $path endpoint]]
+  set units {}
+  foreach point [list $start $end] {
+    if {![regexp {^(u_[a-z0-9_]+)[./]} $point -> unit]} {
+      set unit top
+    }
+    lappend units $unit
+  }
+  puts $report [format "%-9.1f %-16s %-16s %s -> %s" [get_property $path slack] {*}$units $start $end]
+}
+close $report
+report_design_area > $reports_dir/detail_place_area.txt
+
+save_stage 3_3_detail_place
+write_def $results_dir/3_3_detail_place.def

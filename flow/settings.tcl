@@ -1,0 +1,113 @@
+# PLATFORM
+set platform_dir build/platform
+set results_dir build/aulrx
+if {[info exists ::env(RESULTS_DIR)]} {
+  set results_dir $::env(RESULTS_DIR)
+}
+set synth_netlist $results_dir/1_synth.v
+if {[info exists ::env(NETLIST)]} {
+  set synth_netlist $::env(NETLIST)
+}
+set reports_dir $results_dir/reports
+file mkdir $reports_dir
+
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_lefs [list \
+  $platform_dir/lef/fakeram_256x64.lef \
+  $platform_dir/lef/fakeram_256x128.lef]
+
+set lib_dir $platform_dir/lib/NLDM
+set slow_libs {}
+foreach vt {LVT RVT SLVT} {
+  foreach group {AO_%_SS_nldm_211120.lib.gz INVBUF_%_SS_nldm_220122.lib.gz OA_%_SS_nldm_211120.lib.gz
+                 SIMPLE_%_SS_nldm_211120.lib.gz SEQ_%_SS_nldm_220123.lib} {
+    lappend slow_libs $lib_dir/asap7sc7p5t_[string map [list % $vt] $group]
+  }
+}
+lappend slow_libs $lib_dir/fakeram_256x64.lib $lib_dir/fakeram_256x128.lib
+
+set func_sdc constraints/func.sdc
+if {[info exists ::env(FUNC_SDC)]} {
+  set func_sdc $::env(FUNC_SDC)
+}
+set design aulrx
+set site asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_L
+
+# FLOORPLAN
+set core_utilization 0.56
+set core_aspect 1.4
+set scan_flop_area 0.3645
+set core_margin 2.16
+set macro_halo 2.16
+set macro_gap 1.08
+set weight_channel 14.0
+set weight_channel_x 0.30
+set staging_channel 14.0
+set staging_strip 20.0
+set tap_distance 25
+
+# PINS
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set axi_pin_span {0.02 0.45}
+set uci_pin_span {0.50 0.68}
+set reset_pin_span {0.45 0.50}
+
+# POWER GRID
+set rail_width 0.018
+set m5_width 0.12
+set m5_pitch 5.4
+set m6_width 0.288
+set m6_pitch 8.64
+set m7_width 0.544
+set m7_pitch 10.8
+set m6_m7_cut_pitch {0.08 0.08}
+set m7_share_limit 0.25
+set m6_share_limit 0.20
+set feed_tile 40.0
+
+# SCAN
+set sync_pattern {u_[a-z]+_sync[./]stage[12]}
+set clk_chains 8
+set axi_chains 1
+set scan_en_fanout 24
+set scan_en_buffer BUFx4f_ASAP7_75t_L
+set scan_out_buffer BUFx2_ASAP7_75t_L
+
+# PLACEMENT
+set routing_layers M2-M7
+set clock_layers M4-M7
+set place_density 0.66
+set thread_count 4
+
+# STAGE HELPERS
+proc read_timing_libraries {} {
+  foreach lib $::slow_libs {
+    read_liberty $lib
+  }
+}
+
+proc open_stage {checkpoint} {
+  read_timing_libraries
+  read_db $::results_dir/$checkpoint.odb
+}
+
+# A constraint that names nothing only warns while it is read, so every
+# warning of the read stops the flow.
+proc read_constraints {} {
+  tee -variable messages [list read_sdc $::func_sdc]
+  if {[regexp -line {^.*(WARNING|ERROR|Warning|Error).*$} $messages problem]} {
+    error "the constraints read with faults, first: $problem"
+  }
+  source $::platform_dir/setRC.tcl
+  set_routing_layers -signal $::routing_layers -clock $::clock_layers
+}
+
+proc save_stage {checkpoint} {
+  write_db $::results_dir/$checkpoint.odb
+}
