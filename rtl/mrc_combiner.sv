@@ -1,0 +1,402 @@
+// Four-antenna MRC with the slot weights and per-symbol drift correction.
+module mrc_combiner
+  import aulrx_pkg::*;
+#(
+  parameter int LANES = COMBINER_LANES
+) (
+  input  logic              clk,
+  input  logic              rst,
+  output logic              clk_en,
+
+  input  logic              sc_valid,
+  output logic              sc_ready,
+  input  logic [BEAT_W-1:0] sc_data,
+  input  logic [3:0]        sc_sym,
+  input  logic              sc_alloc,
+  input  logic [7:0]        sc_index,
+  input  logic              sc_last,
+  input  logic              sc_bank,
+  input  logic [CTX_W-1:0]  ctx0,
+  input  logic [CTX_W-1:0]  ctx1,
+
+  input  logic              est_wr,
+  input  logic              est_alloc,
+  input  logic [15:0]       est_drift,
+
+  output logic              wt_rd_en,
+  output logic              wt_rd_slot,
+  output logic [7:0]        wt_rd_addr,
+  input  logic [127:0]      wt_rd_data,
+
+  output logic              mrc_valid,
+  output logic [15:0]       mrc_i,
+  output logic [15:0]       mrc_q,
+  output logic [3:0]        mrc_sym,
+  output logic              mrc_alloc,
+  output logic [7:0]        mrc_index,
+  output logic              mrc_last,
+  output logic              mrc_bank
+);
+
+  localparam int PHASES = ANTENNAS / LANES;
+  localparam int PHASE_W = (PHASES > 1) ? $clog2(PHASES) : 1;
+  localparam logic [PHASE_W-1:0] LAST_PHASE = PHASE_W'(PHASES - 1);
+
+  function automatic logic [15:0] sat16(input logic signed [35:0] value);
+    if (value > 36'sd32767) begin
+      return 16'h7fff;
+    end
+    if (value < -36'sd32768) begin
+      return 16'h8000;
+    end
+    return value[15:0];
+  endfunction
+
+  function automatic logic [17:0] sat18(input logic signed [35:0] value);
+    if (value > 36'sd131071) begin
+      return 18'h1ffff;
+    end
+    if (value < -36'sd131072) begin
+      return 18'h20000;
+    end
+    return value[17:0];
+  endfunction
+
+  logic accept;
+  logic [CTX_W-1:0] sc_ctx;
+
+  assign accept = sc_valid && sc_ready;
+  assign sc_ctx = sc_bank ? ctx1 : ctx0;
+
+  // DRIFT PER ALLOCATION
+  logic [15:0] drift    [2];
+  logic [1:0]  drift_ok;
+  logic        seg_new;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      drift_ok <= '0;
+    end else begin
+      if (est_wr) begin
+        drift_ok[est_alloc] <= 1'b1;
+      end else if (seg_new && sc_sym == 4'd13) begin
+        drift_ok[sc_alloc] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (est_wr) begin
+      drift[est_alloc] <= est_drift;
+    end
+  end
+
+  // PHASOR BUFFERS
+  // One buffer serves the current (symbol, allocation) segment while the
+  // other is filled for the next. The engine overwrites the old segment's
+  // phasor no sooner than 15 cycles after the new segment starts, by which
+  // time the old beats have passed the rotation.
+  logic [15:0] pb_i     [2];
+  logic [15:0] pb_q     [2];
+  logic [3:0]  pb_sym   [2];
+  logic        pb_alloc [2];
+  logic [1:0]  pb_ok;
+  logic        cur;
+  logic        key_cur;
+  logic        key_new;
+  logic        req_open;
+  logic [3:0]  req_sym;
+  logic        req_alloc;
+  logic        eng_start;
+  logic        eng_busy;
+  logic        eng_done;
+  logic [15:0] eng_i;
+  logic [15:0] eng_q;
+  logic [15:0] eng_angle;
+  logic [3:0]  eng_sym;
+  logic        eng_alloc;
+
+  assign key_cur = pb_ok[cur] && pb_sym[cur] == sc_sym && pb_alloc[cur] == sc_alloc;
+  assign key_new = pb_ok[!cur] && pb_sym[!cur] == sc_sym && pb_alloc[!cur] == sc_alloc;
+  assign seg_new = accept && !key_cur;
+  assign eng_start = req_open && drift_ok[req_alloc] && !eng_busy;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pb_ok <= '0;
+      cur <= 1'b0;
+      req_open <= 1'b1;
+      req_sym <= 4'd2;
+      req_alloc <= 1'b0;
+    end else begin
+      if (seg_new) begin
+        cur <= !cur;
+        pb_ok[cur] <= 1'b0;
+        req_open <= 1'b1;
+        if (ctx_two_allocs(sc_ctx) && !sc_alloc) begin
+          req_sym <= sc_sym;
+          req_alloc <= 1'b1;
+        end else begin
+          req_sym <= (sc_sym == 4'd13) ? 4'd2 : sc_sym + 4'd1;
+          req_alloc <= 1'b0;
+        end
+      end else if (eng_start) begin
+        req_open <= 1'b0;
+      end
+
+      if (eng_done) begin
+        pb_ok[!cur] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (eng_start) begin
+      eng_sym <= req_sym;
+      eng_alloc <= req_alloc;
+    end
+    if (eng_done) begin
+      pb_i[!cur] <= eng_i;
+      pb_q[!cur] <= eng_q;
+      pb_sym[!cur] <= eng_sym;
+      pb_alloc[!cur] <= eng_alloc;
+    end
+  end
+
+  // Phasor angle -drift (l - l_dmrs), with l - l_dmrs = -3, -2, -1, 1, 2, 3 over each slot's data symbols
+  logic [3:0]  slot_symbol;
+  logic [15:0] drift_req;
+  logic [15:0] drift_two;
+  logic [15:0] drift_three;
+
+  assign slot_symbol = (req_sym >= 4'd8) ? req_sym - 4'd8 : req_sym - 4'd2;
+  assign drift_req = drift[req_alloc];
+  assign drift_two = {drift_req[14:0], 1'b0};
+  assign drift_three = drift_req + drift_two;
+
+  always_comb begin
+    case (slot_symbol)
+      4'd0:    eng_angle = drift_three;
+      4'd1:    eng_angle = drift_two;
+      4'd2:    eng_angle = drift_req;
+      4'd3:    eng_angle = -drift_req;
+      4'd4:    eng_angle = -drift_two;
+      default: eng_angle = -drift_three;
+    endcase
+  end
+
+  mrc_phasor u_phasor (
+    .clk   (clk),
+    .rst   (rst),
+    .start (eng_start),
+    .angle (eng_angle),
+    .busy  (eng_busy),
+    .done  (eng_done),
+    .out_i (eng_i),
+    .out_q (eng_q)
+  );
+
+  // ISSUE SLOTS
+  logic               slot_valid;
+  logic [PHASE_W-1:0] slot_phase;
+  logic [BEAT_W-1:0]  beat;
+  logic [3:0]         slot_sym;
+  logic               slot_alloc;
+  logic [7:0]         slot_index;
+  logic               slot_last;
+  logic               slot_bank;
+  logic               slot_ptr;
+  logic               slot_end;
+
+  assign slot_end = !slot_valid || slot_phase == LAST_PHASE;
+  assign sc_ready = slot_end && (key_cur || key_new);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_valid <= 1'b0;
+      slot_phase <= '0;
+    end else if (!slot_end) begin
+      slot_phase <= slot_phase + 1'b1;
+    end else begin
+      slot_valid <= accept;
+      slot_phase <= '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      beat <= sc_data;
+      slot_sym <= sc_sym;
+      slot_alloc <= sc_alloc;
+      slot_index <= sc_index;
+      slot_last <= sc_last;
+      slot_bank <= sc_bank;
+      slot_ptr <= key_cur ? cur : !cur;
+    end
+  end
+
+  // Weights of the subcarrier, read as the beat is taken
+  assign wt_rd_en = accept;
+  assign wt_rd_slot = sc_sym >= 4'd8;
+  assign wt_rd_addr = sc_alloc ? sc_index + 8'd120 : sc_index;
+
+  // LANES
+  logic signed [33:0] lane_re [LANES];
+  logic signed [33:0] lane_im [LANES];
+
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+    int                 antenna;
+    logic signed [15:0] y_i;
+    logic signed [15:0] y_q;
+    logic signed [15:0] w_i;
+    logic signed [15:0] w_q;
+    logic signed [31:0] p_ii;
+    logic signed [31:0] p_qq;
+    logic signed [31:0] p_iq;
+    logic signed [31:0] p_qi;
+
+    always_comb begin
+      antenna = int'(slot_phase) * LANES + l;
+      y_i = beat[32 * antenna +: 16];
+      y_q = beat[32 * antenna + 16 +: 16];
+      w_i = wt_rd_data[32 * antenna +: 16];
+      w_q = wt_rd_data[32 * antenna + 16 +: 16];
+    end
+
+    always_ff @(posedge clk) begin
+      p_ii <= w_i * y_i;
+      p_qq <= w_q * y_q;
+      p_iq <= w_i * y_q;
+      p_qi <= w_q * y_i;
+    end
+
+    always_comb begin
+      lane_re[l] = 34'(p_ii) - 34'(p_qq);
+      lane_im[l] = 34'(p_iq) + 34'(p_qi);
+    end
+  end
+
+  // SUM OVER ANTENNAS
+  localparam int STAGES = 5;
+  logic               st_valid [1:STAGES];
+  logic [PHASE_W-1:0] st_phase [1:3];
+  logic [3:0]         st_sym   [1:STAGES];
+  logic               st_alloc [1:STAGES];
+  logic [7:0]         st_index [1:STAGES];
+  logic               st_last  [1:STAGES];
+  logic               st_bank  [1:STAGES];
+  logic               st_ptr   [1:4];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int k = 1; k <= STAGES; k++) begin
+        st_valid[k] <= 1'b0;
+      end
+    end else begin
+      st_valid[1] <= slot_valid;
+      st_valid[2] <= st_valid[1];
+      st_valid[3] <= st_valid[2];
+      st_valid[4] <= st_valid[3] && st_phase[3] == LAST_PHASE;
+      st_valid[5] <= st_valid[4];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    st_phase[1] <= slot_phase;
+    st_sym[1] <= slot_sym;
+    st_alloc[1] <= slot_alloc;
+    st_index[1] <= slot_index;
+    st_last[1] <= slot_last;
+    st_bank[1] <= slot_bank;
+    st_ptr[1] <= slot_ptr;
+    for (int k = 2; k <= STAGES; k++) begin
+      st_sym[k] <= st_sym[k-1];
+      st_alloc[k] <= st_alloc[k-1];
+      st_index[k] <= st_index[k-1];
+      st_last[k] <= st_last[k-1];
+      st_bank[k] <= st_bank[k-1];
+    end
+    for (int k = 2; k <= 3; k++) begin
+      st_phase[k] <= st_phase[k-1];
+    end
+    for (int k = 2; k <= 4; k++) begin
+      st_ptr[k] <= st_ptr[k-1];
+    end
+  end
+
+  logic signed [35:0] sum_re;
+  logic signed [35:0] sum_im;
+  logic signed [35:0] part_re;
+  logic signed [35:0] part_im;
+  logic signed [35:0] acc_re;
+  logic signed [35:0] acc_im;
+
+  always_comb begin
+    sum_re = '0;
+    sum_im = '0;
+    for (int l = 0; l < LANES; l++) begin
+      sum_re = sum_re + 36'(lane_re[l]);
+      sum_im = sum_im + 36'(lane_im[l]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    part_re <= sum_re;
+    part_im <= sum_im;
+    acc_re <= (st_phase[2] == '0) ? part_re : acc_re + part_re;
+    acc_im <= (st_phase[2] == '0) ? part_im : acc_im + part_im;
+  end
+
+  // SCALING AND DRIFT CORRECTION
+  logic [17:0]        z_i;
+  logic [17:0]        z_q;
+  logic signed [33:0] m_ii;
+  logic signed [33:0] m_qq;
+  logic signed [33:0] m_iq;
+  logic signed [33:0] m_qi;
+  logic signed [15:0] ph_i;
+  logic signed [15:0] ph_q;
+
+  assign ph_i = pb_i[st_ptr[4]];
+  assign ph_q = pb_q[st_ptr[4]];
+
+  always_ff @(posedge clk) begin
+    z_i <= sat18((acc_re + 36'sd1024) >>> 11);
+    z_q <= sat18((acc_im + 36'sd1024) >>> 11);
+    m_ii <= $signed(z_i) * ph_i;
+    m_qq <= $signed(z_q) * ph_q;
+    m_iq <= $signed(z_i) * ph_q;
+    m_qi <= $signed(z_q) * ph_i;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      mrc_valid <= 1'b0;
+    end else begin
+      mrc_valid <= st_valid[5];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    mrc_i <= sat16((36'(m_ii) - 36'(m_qq) + 36'sd8192) >>> 14);
+    mrc_q <= sat16((36'(m_iq) + 36'(m_qi) + 36'sd8192) >>> 14);
+    mrc_sym <= st_sym[5];
+    mrc_alloc <= st_alloc[5];
+    mrc_index <= st_index[5];
+    mrc_last <= st_last[5];
+    mrc_bank <= st_bank[5];
+  end
+
+  // CLOCK ENABLE
+  logic pipe_busy;
+
+  always_comb begin
+    pipe_busy = slot_valid;
+    for (int k = 1; k <= STAGES; k++) begin
+      pipe_busy = pipe_busy || st_valid[k];
+    end
+  end
+
+  assign clk_en = sc_valid || est_wr || pipe_busy || mrc_valid || eng_busy || eng_start;
+
+endmodule
