@@ -1,0 +1,1478 @@
+`timescale 1ns/1ps
+
+module aulrx_tb;
+  import aulrx_pkg::*;
+
+  // VECTOR STORAGE
+  localparam int SF_MAX = 16;
+  localparam int CFG_MAX = 2048;
+  localparam int RE_MAX = 16384;
+  localparam int UCI_MAX = 64;
+  localparam int DEC_MAX = 8192;
+  localparam int WR_MAX = 24576;
+  localparam int STORE_MAX = 8192;
+
+  // Line 0 of the subframe table is the case header, line s + 1 describes subframe s
+  logic [511:0] sf_mem [0:SF_MAX];
+  logic [63:0]  cfg_mem [0:CFG_MAX-1];
+  logic [135:0] re_mem [0:RE_MAX-1];
+  logic [31:0]  uci_mem [0:UCI_MAX-1];
+  logic [151:0] dec_mem [0:DEC_MAX-1];
+  logic [151:0] wr_mem [0:WR_MAX-1];
+  logic [151:0] preload_mem [0:STORE_MAX-1];
+  logic [151:0] final_mem [0:STORE_MAX-1];
+
+  localparam int HDR_SUBFRAMES = 0;
+  localparam int HDR_END_FIRST = 1;
+  localparam int HDR_END_COUNT = 2;
+  localparam int HDR_PRELOAD = 3;
+  localparam int HDR_FINAL = 4;
+  localparam int HDR_FLAGS = 5;
+
+  localparam int SF_RE_FIRST = 0;
+  localparam int SF_RE_COUNT = 1;
+  localparam int SF_UCI_FIRST = 2;
+  localparam int SF_UCI_COUNT = 3;
+  localparam int SF_DEC_FIRST = 4;
+  localparam int SF_DEC_COUNT = 5;
+  localparam int SF_WR_FIRST = 6;
+  localparam int SF_WR_COUNT = 7;
+  localparam int SF_CFG_FIRST = 8;
+  localparam int SF_CFG_COUNT = 9;
+
+  localparam logic [3:0] CFG_WRITE = 4'd0;
+  localparam logic [3:0] CFG_END_READ = 4'd1;
+  localparam logic [3:0] CFG_READBACK = 4'd2;
+
+  localparam logic [1:0] RESP_OKAY = 2'd0;
+  localparam logic [1:0] RESP_SLVERR = 2'd2;
+
+  // CLOCKS
+  real         period_ns;
+  real         skew_ns;
+  logic        clk;
+  logic        axi_clk;
+  longint      cycle;
+
+  // Both clocks change in one process, so every process that waits on either
+  // edge sees the two edges together. axi_clk rises with every second clk edge.
+  initial begin
+    clk = 1'b0;
+    axi_clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 0.93;
+    end
+    skew_ns = period_ns / 4.0;
+    forever begin
+      #(period_ns / 2.0);
+      clk = 1'b1;
+      axi_clk = ~axi_clk;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+    end
+  end
+
+  initial cycle = 0;
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // DUT PORTS
+  logic                   rst_n;
+  logic                   axi_rst_n;
+  logic                   re_valid;
+  logic                   re_ready;
+  logic [BEAT_W-1:0]      re_data;
+  logic [3:0]             re_sym;
+  logic                   re_alloc;
+  logic                   harq_rd_valid;
+  logic                   harq_rd_ready;
+  logic [HARQ_ADDR_W-1:0] harq_rd_addr;
+  logic [HARQ_LEN_W-1:0]  harq_rd_len;
+  logic [HARQ_TAG_W-1:0]  harq_rd_tag;
+  logic                   harq_rd_new;
+  logic                   harq_rsp_valid;
+  logic                   harq_rsp_ready;
+  logic [127:0]           harq_rsp_data;
+  logic [HARQ_TAG_W-1:0]  harq_rsp_tag;
+  logic                   harq_wr_valid;
+  logic                   harq_wr_ready;
+  logic [HARQ_ADDR_W-1:0] harq_wr_addr;
+  logic [127:0]           harq_wr_data;
+  logic                   dec_valid;
+  logic                   dec_ready;
+  logic [127:0]           dec_data;
+  logic [10:0]            dec_beat;
+  logic                   dec_last;
+  logic [5:0]             dec_ue;
+  logic [3:0]             dec_harq;
+  logic                   s_axi_awvalid;
+  logic                   s_axi_awready;
+  logic [AXI_ADDR_W-1:0]  s_axi_awaddr;
+  logic                   s_axi_wvalid;
+  logic                   s_axi_wready;
+  logic [31:0]            s_axi_wdata;
+  logic [3:0]             s_axi_wstrb;
+  logic                   s_axi_bvalid;
+  logic                   s_axi_bready;
+  logic [1:0]             s_axi_bresp;
+  logic                   s_axi_arvalid;
+  logic                   s_axi_arready;
+  logic [AXI_ADDR_W-1:0]  s_axi_araddr;
+  logic                   s_axi_rvalid;
+  logic                   s_axi_rready;
+  logic [31:0]            s_axi_rdata;
+  logic [1:0]             s_axi_rresp;
+  logic                   uci_valid;
+  logic                   uci_alloc;
+  logic [5:0]             uci_ue;
+  logic [3:0]             uci_harq;
+  logic [1:0]             uci_rv;
+  logic                   uci_ndi;
+  logic [3:0]             uci_start_sym;
+  logic [3:0]             uci_end_sym;
+  logic                   scan_en;
+  logic [SCAN_CHAINS-1:0] scan_in;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  aulrx dut (
+    .clk            (clk),
+    .axi_clk        (axi_clk),
+    .rst_n          (rst_n),
+    .axi_rst_n      (axi_rst_n),
+    .re_valid       (re_valid),
+    .re_ready       (re_ready),
+    .re_data        (re_data),
+    .re_sym         (re_sym),
+    .re_alloc       (re_alloc),
+    .harq_rd_valid  (harq_rd_valid),
+    .harq_rd_ready  (harq_rd_ready),
+    .harq_rd_addr   (harq_rd_addr),
+    .harq_rd_len    (harq_rd_len),
+    .harq_rd_tag    (harq_rd_tag),
+    .harq_rd_new    (harq_rd_new),
+    .harq_rsp_valid (harq_rsp_valid),
+    .harq_rsp_ready (harq_rsp_ready),
+    .harq_rsp_data  (harq_rsp_data),
+    .harq_rsp_tag   (harq_rsp_tag),
+    .harq_wr_valid  (harq_wr_valid),
+    .harq_wr_ready  (harq_wr_ready),
+    .harq_wr_addr   (harq_wr_addr),
+    .harq_wr_data   (harq_wr_data),
+    .dec_valid      (dec_valid),
+    .dec_ready      (dec_ready),
+    .dec_data       (dec_data),
+    .dec_beat       (dec_beat),
+    .dec_last       (dec_last),
+    .dec_ue         (dec_ue),
+    .dec_harq       (dec_harq),
+    .s_axi_awvalid  (s_axi_awvalid),
+    .s_axi_awready  (s_axi_awready),
+    .s_axi_awaddr   (s_axi_awaddr),
+    .s_axi_wvalid   (s_axi_wvalid),
+    .s_axi_wready   (s_axi_wready),
+    .s_axi_wdata    (s_axi_wdata),
+    .s_axi_wstrb    (s_axi_wstrb),
+    .s_axi_bvalid   (s_axi_bvalid),
+    .s_axi_bready   (s_axi_bready),
+    .s_axi_bresp    (s_axi_bresp),
+    .s_axi_arvalid  (s_axi_arvalid),
+    .s_axi_arready  (s_axi_arready),
+    .s_axi_araddr   (s_axi_araddr),
+    .s_axi_rvalid   (s_axi_rvalid),
+    .s_axi_rready   (s_axi_rready),
+    .s_axi_rdata    (s_axi_rdata),
+    .s_axi_rresp    (s_axi_rresp),
+    .uci_valid      (uci_valid),
+    .uci_alloc      (uci_alloc),
+    .uci_ue         (uci_ue),
+    .uci_harq       (uci_harq),
+    .uci_rv         (uci_rv),
+    .uci_ndi        (uci_ndi),
+    .uci_start_sym  (uci_start_sym),
+    .uci_end_sym    (uci_end_sym),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  initial begin
+    scan_en = 1'b0;
+    scan_in = '0;
+  end
+
+  // ERRORS AND FINISH
+  int    errors;
+  string test_name;
+  int    seed;
+
+  initial errors = 0;
+
+  function automatic void fail(input string message);
+    errors++;
+    if (errors <= 8) begin
+      $display("BENCH FAIL cycle %0d: %s", cycle, message);
+    end
+  endfunction
+
+  task automatic finish_run();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors in test %s", errors, test_name);
+    end
+    $finish;
+  endtask
+
+  // Stop early once the run has failed, so that mutants cost little time
+  always @(posedge clk) begin
+    if (errors >= 4) begin
+      finish_run();
+    end
+  end
+
+  function automatic logic [31:0] next_random(input logic [31:0] state);
+    logic [31:0] value;
+    value = state;
+    value = value ^ (value << 13);
+    value = value ^ (value >> 17);
+    value = value ^ (value << 5);
+    return value;
+  endfunction
+
+  // VECTOR ACCESS
+  function automatic int header(input int field);
+    return int'(sf_mem[0][32 * field +: 32]);
+  endfunction
+
+  function automatic int sf_field(input int subframe, input int field);
+    return int'(sf_mem[subframe + 1][32 * field +: 32]);
+  endfunction
+
+  function automatic int subframes();
+    return header(HDR_SUBFRAMES);
+  endfunction
+
+  task automatic load_case(input string name);
+    string base;
+    base = {"tests/cases/bench/", name};
+    for (int i = 0; i <= SF_MAX; i++) sf_mem[i] = '0;
+    $readmemh({base, "_sf.hex"}, sf_mem);
+    $readmemh({base, "_cfg.hex"}, cfg_mem);
+    $readmemh({base, "_re.hex"}, re_mem);
+    $readmemh({base, "_uci.hex"}, uci_mem);
+    $readmemh({base, "_dec.hex"}, dec_mem);
+    $readmemh({base, "_wr.hex"}, wr_mem);
+    $readmemh({base, "_preload.hex"}, preload_mem);
+    $readmemh({base, "_final.hex"}, final_mem);
+    if (subframes() == 0 || subframes() > SF_MAX) begin
+      fail($sformatf("case %s has no usable subframe table", name));
+      finish_run();
+    end
+    for (int i = 0; i < header(HDR_PRELOAD); i++) begin
+      store[preload_mem[i][148:128]] = preload_mem[i][127:0];
+    end
+  endtask
+
+  // Check of the checks: a wrong expected value on request
+  task automatic apply_bad_expect();
+    int index;
+    if ($value$plusargs("bad_expect=%d", index)) begin
+      dec_mem[index][0] = ~dec_mem[index][0];
+      $display("BENCH INFO expected dec beat %0d corrupted", index);
+    end
+  endtask
+
+  // RESET PINS
+  int core_low;        // clk edges that saw rst_n low, this assertion
+  int core_high;       // clk edges that saw rst_n high since the release
+  int core_last_low;
+  int axi_low;         // the same counts on axi_clk for axi_rst_n
+  int axi_high;
+  int axi_last_low;
+
+  initial begin
+    rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    core_low = 0;
+    core_high = 0;
+    core_last_low = 0;
+    axi_low = 0;
+    axi_high = 0;
+    axi_last_low = 0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      core_low <= core_low + 1;
+      core_high <= 0;
+    end else begin
+      if (core_high == 0) begin
+        core_last_low <= core_low;
+      end
+      core_low <= 0;
+      core_high <= core_high + 1;
+    end
+  end
+
+  always @(posedge axi_clk) begin
+    if (!axi_rst_n) begin
+      axi_low <= axi_low + 1;
+      axi_high <= 0;
+    end else begin
+      if (axi_high == 0) begin
+        axi_last_low <= axi_low;
+      end
+      axi_low <= 0;
+      axi_high <= axi_high + 1;
+    end
+  end
+
+  // Windows derived from the reset rules: two synchronizer edges, the
+  // readies registered low at the next edge, the register file two edges
+  // behind the datapath, and the AXI front end one axi_clk edge behind that.
+  function automatic bit core_ports_in_reset();
+    return (!rst_n && core_low >= 3) || (rst_n && core_high <= 4 && core_last_low >= 3);
+  endfunction
+
+  function automatic bit axi_ports_in_reset();
+    bit by_core;
+    bit by_axi;
+    by_core = (!rst_n && core_low >= 6) || (rst_n && core_high <= 4 && core_last_low >= 3);
+    by_axi = (!axi_rst_n && axi_low >= 3) || (axi_rst_n && axi_high <= 2 && axi_last_low >= 3);
+    return by_core || by_axi;
+  endfunction
+
+  // Outputs sampled in the first four edges of a core reset still belong to
+  // the traffic that the reset cancels, and are not compared.
+  function automatic bit outputs_ignored();
+    return !monitor_on || (!rst_n && core_low <= 3);
+  endfunction
+
+  function automatic bit near_core_reset();
+    return !rst_n || core_high <= 8;
+  endfunction
+
+  function automatic bit near_axi_reset();
+    return !axi_rst_n || axi_high <= 4 || near_core_reset();
+  endfunction
+
+  // A pin falls a quarter period after a clk edge. Bit 0 of phase picks the
+  // clk edge within the axi_clk period, bit 1 the half of the clk period.
+  task automatic assert_resets(input bit core, input bit axi, input int phase);
+    @(posedge axi_clk);
+    if (phase[0]) begin
+      @(posedge clk);
+    end
+    #(skew_ns);
+    if (phase[1]) begin
+      #(period_ns / 2.0);
+    end
+    if (core) rst_n = 1'b0;
+    if (axi) axi_rst_n = 1'b0;
+  endtask
+
+  task automatic release_resets_after(input int clk_cycles);
+    #(period_ns * clk_cycles);
+    rst_n = 1'b1;
+    axi_rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_resets(input bit core, input bit axi, input int phase);
+    assert_resets(core, axi, phase);
+    release_resets_after(16);
+  endtask
+
+  // MONITOR STATE
+  bit monitor_on;
+  int uci_next;
+  int uci_stop;
+  int dec_next;
+  int dec_stop;
+  int wr_next;
+  int wr_stop;
+  longint last_output_cycle;
+
+  initial begin
+    monitor_on = 1'b0;
+    uci_next = 0;
+    uci_stop = 0;
+    dec_next = 0;
+    dec_stop = 0;
+    wr_next = 0;
+    wr_stop = 0;
+    last_output_cycle = 0;
+  end
+
+  // Expect the outputs of subframes first..last, in order
+  task automatic expect_subframes(input int first, input int last);
+    uci_next = sf_field(first, SF_UCI_FIRST);
+    dec_next = sf_field(first, SF_DEC_FIRST);
+    wr_next = sf_field(first, SF_WR_FIRST);
+    uci_stop = sf_field(last, SF_UCI_FIRST) + sf_field(last, SF_UCI_COUNT);
+    dec_stop = sf_field(last, SF_DEC_FIRST) + sf_field(last, SF_DEC_COUNT);
+    wr_stop = sf_field(last, SF_WR_FIRST) + sf_field(last, SF_WR_COUNT);
+  endtask
+
+  function automatic bit outputs_done();
+    return uci_next == uci_stop && dec_next == dec_stop && wr_next == wr_stop;
+  endfunction
+
+  // UCI REPORT MONITOR
+  always @(posedge clk) begin
+    if (uci_valid && !outputs_ignored()) begin
+      logic [31:0] got;
+      got = {10'd0, uci_end_sym, uci_start_sym, uci_ndi, uci_rv, uci_harq, uci_ue, uci_alloc};
+      last_output_cycle <= cycle;
+      if (uci_next >= uci_stop) begin
+        fail($sformatf("unexpected UCI report %h", got));
+      end else begin
+        if (got !== uci_mem[uci_next][31:0]) begin
+          fail($sformatf("UCI report %0d: got %h, expected %h", uci_next, got, uci_mem[uci_next]));
+        end
+        uci_next <= uci_next + 1;
+      end
+    end
+  end
+
+  // SINK READY PATTERNS
+  localparam int READY_ALWAYS = 0;
+  localparam int READY_RANDOM = 1;
+  localparam int READY_STRETCH = 2;
+
+  int dec_mode;
+  int wr_mode;
+  int rd_mode;
+
+  // Long stretches hold ready low for 300 to 1,323 cycles at a time
+  function automatic bit pick_ready(input int mode, inout logic [31:0] state, inout int run);
+    state = next_random(state);
+    if (mode == READY_RANDOM) begin
+      return state[1:0] != 2'd0;
+    end
+    if (mode == READY_STRETCH) begin
+      if (run > 0) begin
+        run--;
+        return 1'b0;
+      end
+      if (state[12:4] == 9'd0) begin
+        run = 300 + int'(state[21:12]);
+        return 1'b0;
+      end
+      return 1'b1;
+    end
+    return 1'b1;
+  endfunction
+
+  // TURBO DECODER SINK
+  logic [31:0] dec_random;
+  int          dec_run;
+
+  initial begin
+    dec_ready = 1'b0;
+    dec_mode = READY_ALWAYS;
+    dec_random = 32'h1234_5678;
+    dec_run = 0;
+    forever begin
+      @(posedge clk);
+      if (dec_valid && dec_ready && !outputs_ignored()) begin
+        check_dec();
+      end
+      #(skew_ns);
+      dec_ready = pick_ready(dec_mode, dec_random, dec_run);
+    end
+  end
+
+  task automatic check_dec();
+    logic [151:0] got;
+    got = {2'd0, dec_ue, dec_harq, dec_last, dec_beat, dec_data};
+    last_output_cycle = cycle;
+    if (dec_next >= dec_stop) begin
+      fail($sformatf("unexpected decoder beat %0d of UE %0d process %0d", dec_beat, dec_ue, dec_harq));
+      return;
+    end
+    if (got !== dec_mem[dec_next]) begin
+      fail($sformatf("decoder beat %0d: got UE %0d process %0d beat %0d last %0d data %h, expected %h",
+                     dec_next, dec_ue, dec_harq, dec_beat, dec_last, dec_data, dec_mem[dec_next]));
+    end
+    dec_next++;
+  endtask
+
+  // HARQ STORE MODEL
+  typedef struct packed {
+    logic [127:0] data;
+    logic [3:0]   tag;
+    longint       due;
+  } response_t;
+
+  typedef struct packed {
+    logic [HARQ_ADDR_W-1:0] addr;
+    logic                   fresh;
+  } read_beat_t;
+
+  logic [127:0] store [logic [HARQ_ADDR_W-1:0]];
+  response_t    responses [$];
+  read_beat_t   read_beats [$];        // beats read and not yet written back
+  int           latency_mode;
+  logic [31:0]  store_random;
+  int           rd_run;
+  int           wr_run;
+  logic [31:0]  wr_random;
+  int           response_count;
+  int           corrupt_response;
+  int           stale_dropped;
+  bit           written [logic [HARQ_ADDR_W-1:0]];
+
+  localparam int LATENCY_SHORT = 0;
+  localparam int LATENCY_RANDOM = 1;
+  localparam int LATENCY_LONG = 2;
+
+  // In-order responses with the last beat of a burst at most 200 cycles
+  // after the request, while the block keeps harq_rsp_ready high.
+  function automatic longint first_due(input int beats);
+    longint due;
+    int delay;
+    store_random = next_random(store_random);
+    case (latency_mode)
+      LATENCY_RANDOM: delay = 1 + int'(store_random[5:0]);
+      LATENCY_LONG: delay = 100 + int'(store_random[5:0] % 7'd51);
+      default: delay = 4;
+    endcase
+    due = cycle + delay;
+    if (responses.size() > 0 && responses[$].due >= due) begin
+      due = responses[$].due + 1;
+    end
+    return due;
+  endfunction
+
+  task automatic accept_read();
+    logic [HARQ_ADDR_W-1:0] addr;
+    longint due;
+    response_t beat;
+    read_beat_t pending;
+    due = first_due(int'(harq_rd_len) + 1);
+    for (int i = 0; i <= int'(harq_rd_len); i++) begin
+      addr = harq_rd_addr + HARQ_ADDR_W'(i);
+      beat.data = '0;
+      if (!harq_rd_new && store.exists(addr)) begin
+        beat.data = store[addr];
+      end
+      if (response_count == corrupt_response) begin
+        beat.data[0] = ~beat.data[0];
+        $display("BENCH INFO store response beat %0d corrupted", response_count);
+      end
+      response_count++;
+      beat.tag = harq_rd_tag;
+      beat.due = due + i;
+      responses.push_back(beat);
+      pending.addr = addr;
+      pending.fresh = harq_rd_new;
+      read_beats.push_back(pending);
+    end
+    if (harq_rd_addr[10:0] + int'(harq_rd_len) > 11'h7ff) begin
+      fail($sformatf("read burst at %h of %0d beats runs past the buffer", harq_rd_addr, harq_rd_len + 1));
+    end
+  endtask
+
+  task automatic accept_write();
+    read_beat_t pending;
+    logic [151:0] expected;
+    last_output_cycle = cycle;
+    if (!outputs_ignored()) begin
+      if (read_beats.size() == 0) begin
+        fail($sformatf("HARQ write to %h with no beat read for it", harq_wr_addr));
+      end else begin
+        pending = read_beats.pop_front();
+        if (pending.addr !== harq_wr_addr) begin
+          fail($sformatf("HARQ write to %h follows a read of %h", harq_wr_addr, pending.addr));
+        end
+      end
+      if (wr_next >= wr_stop) begin
+        fail($sformatf("unexpected HARQ write to %h", harq_wr_addr));
+      end else begin
+        expected = wr_mem[wr_next];
+        if (harq_wr_addr !== expected[148:128] || harq_wr_data !== expected[127:0]) begin
+          fail($sformatf("HARQ write %0d: got %h data %h, expected %h data %h",
+                         wr_next, harq_wr_addr, harq_wr_data, expected[148:128], expected[127:0]));
+        end else if (pending.fresh !== expected[149]) begin
+          fail($sformatf("HARQ write %0d to %h: its read had harq_rd_new %0d, expected %0d",
+                         wr_next, harq_wr_addr, pending.fresh, expected[149]));
+        end
+        wr_next++;
+      end
+    end else if (read_beats.size() > 0) begin
+      void'(read_beats.pop_front());
+    end
+    store[harq_wr_addr] = harq_wr_data;
+    written[harq_wr_addr] = 1'b1;
+  endtask
+
+  initial begin
+    harq_rd_ready = 1'b0;
+    harq_rsp_valid = 1'b0;
+    harq_rsp_data = '0;
+    harq_rsp_tag = '0;
+    harq_wr_ready = 1'b0;
+    latency_mode = LATENCY_SHORT;
+    rd_mode = READY_ALWAYS;
+    wr_mode = READY_ALWAYS;
+    store_random = 32'h0bad_cafe;
+    wr_random = 32'h7777_1357;
+    rd_run = 0;
+    wr_run = 0;
+    response_count = 0;
+    stale_dropped = 0;
+    if (!$value$plusargs("corrupt_response=%d", corrupt_response)) begin
+      corrupt_response = -1;
+    end
+    forever begin
+      @(posedge clk);
+      // Reads first: a write accepted at the same edge is not yet visible to them
+      if (harq_rd_valid && harq_rd_ready && monitor_on) begin
+        accept_read();
+      end
+      if (harq_rsp_valid && harq_rsp_ready) begin
+        void'(responses.pop_front());
+      end
+      if (harq_wr_valid && harq_wr_ready && monitor_on) begin
+        accept_write();
+      end
+      // The core reset has taken effect, so reads not yet written back are lost
+      if (!rst_n && core_low == 4) begin
+        read_beats.delete();
+      end
+      #(skew_ns);
+      harq_rd_ready = pick_ready(rd_mode == READY_ALWAYS ? READY_ALWAYS : READY_RANDOM, store_random, rd_run);
+      harq_wr_ready = pick_ready(wr_mode, wr_random, wr_run);
+      if (responses.size() > 0 && responses[0].due <= cycle) begin
+        harq_rsp_valid = 1'b1;
+        harq_rsp_data = responses[0].data;
+        harq_rsp_tag = responses[0].tag;
+      end else begin
+        harq_rsp_valid = 1'b0;
+      end
+    end
+  end
+
+  // RE DRIVER
+  int     re_pattern;
+  logic [31:0] re_random;
+  bit     re_abort;
+  bit     sf_config_done [SF_MAX];
+  bit     sf_started [SF_MAX];
+  longint first_beat_cycle;
+  longint last_beat_cycle;
+  int     beats_accepted;
+
+  localparam int RE_FULL_RATE = 0;
+  localparam int RE_GAPS = 1;
+
+  initial begin
+    re_valid = 1'b0;
+    re_data = '0;
+    re_sym = '0;
+    re_alloc = 1'b0;
+    re_pattern = RE_FULL_RATE;
+    re_random = 32'h2468_ace1;
+    re_abort = 1'b0;
+    first_beat_cycle = -1;
+    last_beat_cycle = -1;
+    beats_accepted = 0;
+    for (int s = 0; s < SF_MAX; s++) begin
+      sf_config_done[s] = 1'b0;
+      sf_started[s] = 1'b0;
+    end
+  end
+
+  function automatic int subframe_starting_at(input int beat);
+    for (int s = 0; s < subframes(); s++) begin
+      if (sf_field(s, SF_RE_FIRST) == beat) begin
+        return s;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic bit may_present(input int beat);
+    int s;
+    s = subframe_starting_at(beat);
+    if (s >= 0 && !sf_config_done[s]) begin
+      return 1'b0;
+    end
+    if (re_pattern == RE_GAPS) begin
+      re_random = next_random(re_random);
+      return re_random[2:0] > 3'd1;
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic present_beat(input int beat);
+    re_valid = 1'b1;
+    re_data = re_mem[beat][127:0];
+    re_sym = re_mem[beat][131:128];
+    re_alloc = re_mem[beat][132];
+  endtask
+
+  // Sends beats first..stop-1, called a quarter period after a clk edge. A
+  // valid beat is held until taken. On re_abort the task returns with
+  // re_valid left as it is, so that a reset can find it high.
+  task automatic send_beats(input int first, input int stop);
+    int beat;
+    int s;
+    beat = first;
+    if (re_valid) begin
+      present_beat(beat);
+    end
+    while (beat < stop && !re_abort) begin
+      if (!re_valid && may_present(beat)) begin
+        present_beat(beat);
+      end
+      @(posedge clk);
+      if (re_valid && re_ready) begin
+        s = subframe_starting_at(beat);
+        if (s >= 0) begin
+          sf_started[s] = 1'b1;
+        end
+        if (first_beat_cycle < 0) begin
+          first_beat_cycle = cycle;
+        end
+        last_beat_cycle = cycle;
+        beats_accepted++;
+        beat++;
+        #(skew_ns);
+        re_valid = 1'b0;
+      end else begin
+        #(skew_ns);
+      end
+    end
+  endtask
+
+  // AXI4-LITE MASTER
+  localparam int AXI_TIMEOUT = 600;
+
+  initial begin
+    s_axi_awvalid = 1'b0;
+    s_axi_awaddr = '0;
+    s_axi_wvalid = 1'b0;
+    s_axi_wdata = '0;
+    s_axi_wstrb = '0;
+    s_axi_bready = 1'b0;
+    s_axi_arvalid = 1'b0;
+    s_axi_araddr = '0;
+    s_axi_rready = 1'b0;
+  end
+
+  // Returns done = 0 when an AXI reset cut the access short. With start_now
+  // the valids rise at once, else a quarter period after the next axi_clk edge.
+  task automatic axi_write(input logic [11:0] addr, input logic [31:0] data, input bit start_now,
+                           output logic [1:0] resp, output bit done);
+    bit address_taken;
+    bit data_taken;
+    int waited;
+    if (!start_now) begin
+      @(posedge axi_clk);
+      #(skew_ns);
+    end
+    s_axi_awaddr = addr;
+    s_axi_awvalid = 1'b1;
+    s_axi_wdata = data;
+    s_axi_wstrb = 4'hf;
+    s_axi_wvalid = 1'b1;
+    address_taken = 1'b0;
+    data_taken = 1'b0;
+    done = 1'b0;
+    resp = 2'b11;
+    waited = 0;
+    while (!(address_taken && data_taken)) begin
+      @(posedge axi_clk);
+      if (!axi_rst_n) begin
+        #(skew_ns);
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+        return;
+      end
+      if (s_axi_awvalid && s_axi_awready) address_taken = 1'b1;
+      if (s_axi_wvalid && s_axi_wready) data_taken = 1'b1;
+      #(skew_ns);
+      if (address_taken) s_axi_awvalid = 1'b0;
+      if (data_taken) s_axi_wvalid = 1'b0;
+      waited++;
+      if (waited > AXI_TIMEOUT) begin
+        fail($sformatf("AXI write to %h not accepted", addr));
+        finish_run();
+      end
+    end
+    s_axi_bready = 1'b1;
+    waited = 0;
+    forever begin
+      @(posedge axi_clk);
+      if (!axi_rst_n) begin
+        #(skew_ns);
+        s_axi_bready = 1'b0;
+        return;
+      end
+      if (s_axi_bvalid) begin
+        resp = s_axi_bresp;
+        done = 1'b1;
+        #(skew_ns);
+        s_axi_bready = 1'b0;
+        return;
+      end
+      waited++;
+      if (waited > AXI_TIMEOUT) begin
+        fail($sformatf("AXI write to %h accepted but never answered", addr));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic axi_read(input logic [11:0] addr, input bit start_now,
+                          output logic [31:0] data, output logic [1:0] resp, output bit done);
+    int waited;
+    if (!start_now) begin
+      @(posedge axi_clk);
+      #(skew_ns);
+    end
+    s_axi_araddr = addr;
+    s_axi_arvalid = 1'b1;
+    done = 1'b0;
+    resp = 2'b11;
+    data = '0;
+    waited = 0;
+    forever begin
+      @(posedge axi_clk);
+      if (!axi_rst_n) begin
+        #(skew_ns);
+        s_axi_arvalid = 1'b0;
+        return;
+      end
+      if (s_axi_arready) begin
+        #(skew_ns);
+        s_axi_arvalid = 1'b0;
+        break;
+      end
+      #(skew_ns);
+      waited++;
+      if (waited > AXI_TIMEOUT) begin
+        fail($sformatf("AXI read of %h not accepted", addr));
+        finish_run();
+      end
+    end
+    s_axi_rready = 1'b1;
+    waited = 0;
+    forever begin
+      @(posedge axi_clk);
+      if (!axi_rst_n) begin
+        #(skew_ns);
+        s_axi_rready = 1'b0;
+        return;
+      end
+      if (s_axi_rvalid) begin
+        data = s_axi_rdata;
+        resp = s_axi_rresp;
+        done = 1'b1;
+        #(skew_ns);
+        s_axi_rready = 1'b0;
+        return;
+      end
+      waited++;
+      if (waited > AXI_TIMEOUT) begin
+        fail($sformatf("AXI read of %h accepted but never answered", addr));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic write_checked(input logic [11:0] addr, input logic [31:0] data);
+    logic [1:0] resp;
+    bit done;
+    axi_write(addr, data, 1'b0, resp, done);
+    if (!done || resp != RESP_OKAY) begin
+      fail($sformatf("AXI write of %h to %h: response %0d, done %0d", data, addr, resp, done));
+    end
+  endtask
+
+  task automatic read_checked(input logic [11:0] addr, input logic [31:0] expected);
+    logic [31:0] data;
+    logic [1:0] resp;
+    bit done;
+    axi_read(addr, 1'b0, data, resp, done);
+    if (!done || resp != RESP_OKAY) begin
+      fail($sformatf("AXI read of %h: response %0d, done %0d", addr, resp, done));
+    end else if (data !== expected) begin
+      fail($sformatf("register %h: got %h, expected %h", addr, data, expected));
+    end
+  endtask
+
+  // CONFIGURATION FROM THE VECTORS
+  task automatic configure(input int subframe);
+    int first;
+    first = sf_field(subframe, SF_CFG_FIRST);
+    for (int i = first; i < first + sf_field(subframe, SF_CFG_COUNT); i++) begin
+      if (cfg_mem[i][63:60] == CFG_WRITE) begin
+        write_checked(cfg_mem[i][43:32], cfg_mem[i][31:0]);
+      end
+    end
+    sf_config_done[subframe] = 1'b1;
+  endtask
+
+  task automatic read_back(input int subframe);
+    int first;
+    first = sf_field(subframe, SF_CFG_FIRST);
+    for (int i = first; i < first + sf_field(subframe, SF_CFG_COUNT); i++) begin
+      if (cfg_mem[i][63:60] == CFG_READBACK) begin
+        read_checked(cfg_mem[i][43:32], cfg_mem[i][31:0]);
+      end
+    end
+  endtask
+
+  // Waits until every expected output has come, then for a quiet spell in
+  // which nothing more may come.
+  task automatic wait_outputs(input int limit);
+    longint start;
+    start = cycle;
+    while (!outputs_done()) begin
+      @(posedge clk);
+      if (cycle - last_output_cycle > longint'(limit) && cycle - start > longint'(limit)) begin
+        fail($sformatf("outputs stalled: UCI %0d of %0d, decoder %0d of %0d, writes %0d of %0d",
+                       uci_next, uci_stop, dec_next, dec_stop, wr_next, wr_stop));
+        finish_run();
+      end
+    end
+    repeat (400) @(posedge clk);
+    #(skew_ns);
+  endtask
+
+  task automatic end_checks();
+    int first;
+    int unlisted;
+    bit listed [logic [HARQ_ADDR_W-1:0]];
+    for (int i = 0; i < header(HDR_FINAL); i++) begin
+      logic [HARQ_ADDR_W-1:0] addr;
+      addr = final_mem[i][148:128];
+      listed[addr] = 1'b1;
+      if (!store.exists(addr)) begin
+        fail($sformatf("store beat %h never written", addr));
+      end else if (store[addr] !== final_mem[i][127:0]) begin
+        fail($sformatf("store beat %h: got %h, expected %h", addr, store[addr], final_mem[i][127:0]));
+      end
+    end
+    if (header(HDR_FLAGS) == 0) begin
+      unlisted = 0;
+      foreach (written[addr]) begin
+        if (!listed.exists(addr)) unlisted++;
+      end
+      if (unlisted > 0) begin
+        fail($sformatf("%0d store beats written that no transmission covers", unlisted));
+      end
+    end
+    first = header(HDR_END_FIRST);
+    for (int i = first; i < first + header(HDR_END_COUNT); i++) begin
+      read_checked(cfg_mem[i][43:32], cfg_mem[i][31:0]);
+    end
+  endtask
+
+  // PROTOCOL CHECKS ON CLK
+  logic                   dec_held;
+  logic [151:0]           dec_payload;
+  logic                   wr_held;
+  logic [148:0]           wr_payload;
+  logic                   rd_held;
+  logic [29:0]            rd_payload;
+
+  initial begin
+    dec_held = 1'b0;
+    wr_held = 1'b0;
+    rd_held = 1'b0;
+    dec_payload = '0;
+    wr_payload = '0;
+    rd_payload = '0;
+  end
+
+  always @(posedge clk) begin
+    if (monitor_on && !near_core_reset()) begin
+      if (dec_held && (!dec_valid || {2'd0, dec_ue, dec_harq, dec_last, dec_beat, dec_data} !== dec_payload)) begin
+        fail("decoder beat changed or dropped before it was taken");
+      end
+      if (wr_held && (!harq_wr_valid || {harq_wr_addr, harq_wr_data} !== wr_payload)) begin
+        fail("HARQ write changed or dropped before it was taken");
+      end
+      if (rd_held && (!harq_rd_valid || {harq_rd_new, harq_rd_tag, harq_rd_len, harq_rd_addr} !== rd_payload)) begin
+        fail("HARQ read request changed or dropped before it was taken");
+      end
+      if ($isunknown({re_ready, harq_rd_valid, harq_rsp_ready, harq_wr_valid, dec_valid, uci_valid})) begin
+        fail("unknown value on a control output of the clk domain");
+      end
+    end
+    if (monitor_on && core_ports_in_reset()) begin
+      if (re_ready !== 1'b0) fail("re_ready high while the core is in reset");
+      if (harq_rsp_ready !== 1'b0) fail("harq_rsp_ready high while the core is in reset");
+    end
+    dec_held <= dec_valid && !dec_ready;
+    dec_payload <= {2'd0, dec_ue, dec_harq, dec_last, dec_beat, dec_data};
+    wr_held <= harq_wr_valid && !harq_wr_ready;
+    wr_payload <= {harq_wr_addr, harq_wr_data};
+    rd_held <= harq_rd_valid && !harq_rd_ready;
+    rd_payload <= {harq_rd_new, harq_rd_tag, harq_rd_len, harq_rd_addr};
+  end
+
+  // PROTOCOL CHECKS ON AXI_CLK
+  logic b_held;
+  logic r_held;
+  logic [33:0] r_payload;
+  logic [1:0]  b_payload;
+
+  initial begin
+    b_held = 1'b0;
+    r_held = 1'b0;
+    r_payload = '0;
+    b_payload = '0;
+  end
+
+  always @(posedge axi_clk) begin
+    if (monitor_on && !near_axi_reset()) begin
+      if (b_held && (!s_axi_bvalid || s_axi_bresp !== b_payload)) begin
+        fail("AXI write response changed or dropped before it was taken");
+      end
+      if (r_held && (!s_axi_rvalid || {s_axi_rresp, s_axi_rdata} !== r_payload)) begin
+        fail("AXI read data changed or dropped before it was taken");
+      end
+      if ($isunknown({s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid})) begin
+        fail("unknown value on a control output of the AXI port");
+      end
+    end
+    if (monitor_on && axi_ports_in_reset()) begin
+      if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0) begin
+        fail("AXI ready high while the logic behind it is in reset");
+      end
+    end
+    b_held <= s_axi_bvalid && !s_axi_bready;
+    b_payload <= s_axi_bresp;
+    r_held <= s_axi_rvalid && !s_axi_rready;
+    r_payload <= {s_axi_rresp, s_axi_rdata};
+  end
+
+  // WATCHDOG
+  longint watchdog_cycles;
+
+  initial begin
+    watchdog_cycles = 200000;
+    wait (cycle > 0);
+    while (cycle < watchdog_cycles) begin
+      @(posedge clk);
+    end
+    fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog_cycles));
+    finish_run();
+  end
+
+  // RUN HELPERS
+  bit playing;
+
+  initial playing = 1'b0;
+
+  // Both resets are low from time zero and rise a quarter period after the
+  // given clk edge, so they are seen low at exactly that many edges.
+  task automatic power_on(input int clk_edges);
+    repeat (clk_edges) @(posedge clk);
+    #(skew_ns);
+    rst_n = 1'b1;
+    axi_rst_n = 1'b1;
+    monitor_on = 1'b1;
+  endtask
+
+  task automatic play(input int first, input int last);
+    int stop;
+    playing = 1'b1;
+    for (int s = first + 1; s <= last; s++) begin
+      sf_config_done[s] = 1'b0;
+    end
+    for (int s = first; s <= last; s++) begin
+      sf_started[s] = 1'b0;
+    end
+    stop = sf_field(last, SF_RE_FIRST) + sf_field(last, SF_RE_COUNT);
+    fork
+      send_beats(sf_field(first, SF_RE_FIRST), stop);
+      begin
+        for (int s = first + 1; s <= last; s++) begin
+          wait (sf_started[s - 1] || re_abort);
+          if (re_abort) break;
+          configure(s);
+        end
+      end
+    join
+    playing = 1'b0;
+  endtask
+
+  // After a core reset: the first configuration write and the first beat
+  // start in the first cycle after the release. The enable is the last
+  // write of a configuration, so the block cannot take the beat earlier.
+  task automatic play_after_release(input int first, input int last);
+    logic [1:0] resp;
+    bit done;
+    int index;
+    index = sf_field(first, SF_CFG_FIRST);
+    sf_config_done[first] = 1'b1;
+    fork
+      play(first, last);
+      begin
+        axi_write(cfg_mem[index][43:32], cfg_mem[index][31:0], 1'b1, resp, done);
+        if (!done || resp != RESP_OKAY) begin
+          fail($sformatf("first AXI write after the reset: response %0d, done %0d", resp, done));
+        end
+        for (int i = index + 1; i < index + sf_field(first, SF_CFG_COUNT); i++) begin
+          if (cfg_mem[i][63:60] == CFG_WRITE) begin
+            write_checked(cfg_mem[i][43:32], cfg_mem[i][31:0]);
+          end
+        end
+      end
+    join
+  endtask
+
+  task automatic stop_play();
+    re_abort = 1'b1;
+    wait (!playing);
+    re_abort = 1'b0;
+  endtask
+
+  task automatic wait_beats(input int count);
+    while (beats_accepted < count) begin
+      @(posedge clk);
+    end
+    #(skew_ns);
+  endtask
+
+  // Spare writes: register writes that the reset runs issue at chosen moments
+  localparam logic [3:0] CFG_SPARE = 4'd3;
+
+  function automatic int spare_write(input int subframe, input int which);
+    int found;
+    int first;
+    found = 0;
+    first = sf_field(subframe, SF_CFG_FIRST);
+    for (int i = first; i < first + sf_field(subframe, SF_CFG_COUNT); i++) begin
+      if (cfg_mem[i][63:60] == CFG_SPARE) begin
+        if (found == which) return i;
+        found++;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic check_late_response(input string what, input bit done, input logic [1:0] resp);
+    if (!done) begin
+      fail($sformatf("%s got no response", what));
+    end else if (resp != RESP_OKAY && resp != RESP_SLVERR) begin
+      fail($sformatf("%s answered %0d", what, resp));
+    end
+  endtask
+
+  task automatic run_plain(input string name);
+    load_case(name);
+    apply_bad_expect();
+    power_on(20);
+    configure(0);
+    expect_subframes(0, subframes() - 1);
+    play(0, subframes() - 1);
+    wait_outputs(20000);
+  endtask
+
+  // TESTS
+  task automatic test_workload();
+    watchdog_cycles = 60000;
+    run_plain("workload");
+    $display("FIGURE re_cycles %0d", (last_beat_cycle - first_beat_cycle) / 4);
+    end_checks();
+  endtask
+
+  task automatic test_alloc();
+    watchdog_cycles = 40000;
+    re_pattern = RE_GAPS;
+    dec_mode = READY_RANDOM;
+    wr_mode = READY_RANDOM;
+    rd_mode = READY_RANDOM;
+    latency_mode = LATENCY_RANDOM;
+    run_plain("alloc");
+    end_checks();
+  endtask
+
+  task automatic test_rates();
+    watchdog_cycles = 60000;
+    dec_mode = READY_RANDOM;
+    latency_mode = LATENCY_RANDOM;
+    run_plain("rates");
+    end_checks();
+  endtask
+
+  task automatic test_uci_fail();
+    watchdog_cycles = 40000;
+    wr_mode = READY_RANDOM;
+    run_plain("uci_fail");
+    end_checks();
+  endtask
+
+  // Core reset while subframe 1 streams in and subframe 0 is combined
+  task automatic test_core_reset();
+    watchdog_cycles = 40000;
+    load_case("core_reset");
+    apply_bad_expect();
+    power_on(20);
+    configure(0);
+    expect_subframes(0, 1);
+    fork
+      play(0, 1);
+    join_none
+    wait_beats(sf_field(1, SF_RE_FIRST) + sf_field(1, SF_RE_COUNT) / 2);
+    stop_play();
+    assert_resets(1'b1, 1'b0, 0);
+    expect_subframes(2, 3);
+    release_resets_after(16);
+    play_after_release(2, 3);
+    wait_outputs(20000);
+    end_checks();
+  endtask
+
+  // AXI reset in the middle of a write, while subframe 0 streams in
+  task automatic test_axi_reset();
+    logic [1:0] resp;
+    bit done;
+    int spare;
+    watchdog_cycles = 30000;
+    load_case("axi_reset");
+    apply_bad_expect();
+    power_on(20);
+    configure(0);
+    expect_subframes(0, 1);
+    fork
+      play(0, 1);
+    join_none
+    wait_beats(sf_field(0, SF_RE_COUNT) / 2);
+    spare = spare_write(1, 0);
+    fork
+      axi_write(cfg_mem[spare][43:32], cfg_mem[spare][31:0], 1'b0, resp, done);
+      begin
+        @(posedge axi_clk);
+        assert_resets(1'b0, 1'b1, 1);
+        release_resets_after(16);
+      end
+    join
+    spare = spare_write(1, 1);
+    axi_write(cfg_mem[spare][43:32], cfg_mem[spare][31:0], 1'b1, resp, done);
+    if (!done || resp != RESP_OKAY) begin
+      fail($sformatf("first AXI write after the AXI reset: response %0d, done %0d", resp, done));
+    end
+    read_back(1);
+    wait (!playing);
+    wait_outputs(20000);
+    end_checks();
+  endtask
+
+  // Both resets at their minimum length from the start and in mid-traffic
+  task automatic test_both_resets();
+    watchdog_cycles = 40000;
+    load_case("both_resets");
+    apply_bad_expect();
+    power_on(16);
+    configure(0);
+    expect_subframes(0, 1);
+    fork
+      play(0, 1);
+    join_none
+    wait_beats(sf_field(1, SF_RE_FIRST) + sf_field(1, SF_RE_COUNT) / 3);
+    stop_play();
+    assert_resets(1'b1, 1'b1, 1);
+    expect_subframes(2, 2);
+    release_resets_after(16);
+    play_after_release(2, 2);
+    wait_outputs(20000);
+    end_checks();
+  endtask
+
+  // A core reset at every clk edge of a write and of a read
+  task automatic test_reset_phases();
+    logic [1:0] resp;
+    logic [31:0] data;
+    bit done;
+    int spare;
+    watchdog_cycles = 40000;
+    load_case("reset_phases");
+    apply_bad_expect();
+    power_on(20);
+    spare = spare_write(0, 0);
+    for (int offset = 0; offset < 48; offset++) begin
+      fork
+        begin
+          if (offset % 2 == 0) begin
+            axi_write(cfg_mem[spare][43:32], cfg_mem[spare][31:0], 1'b0, resp, done);
+            check_late_response($sformatf("write with a core reset %0d cycles in", offset / 2), done, resp);
+          end else begin
+            axi_read(cfg_mem[spare][43:32], 1'b0, data, resp, done);
+            check_late_response($sformatf("read with a core reset %0d cycles in", offset / 2), done, resp);
+          end
+        end
+        begin
+          @(posedge axi_clk);
+          repeat (offset / 2) @(posedge clk);
+          #(skew_ns);
+          rst_n = 1'b0;
+          #(16 * period_ns);
+          rst_n = 1'b1;
+        end
+      join
+      while (core_high < 12) @(posedge clk);
+    end
+    configure(0);
+    expect_subframes(0, 0);
+    play(0, 0);
+    wait_outputs(20000);
+    end_checks();
+  endtask
+
+  // Resets while every unit is idle with its clock gate closed
+  task automatic test_idle_reset();
+    watchdog_cycles = 40000;
+    load_case("idle_reset");
+    apply_bad_expect();
+    power_on(20);
+    configure(0);
+    expect_subframes(0, 0);
+    play(0, 0);
+    wait_outputs(20000);
+    repeat (300) @(posedge clk);
+    pulse_resets(1'b0, 1'b1, 0);
+    repeat (40) @(posedge clk);
+    read_back(0);
+    pulse_resets(1'b1, 1'b0, 1);
+    repeat (40) @(posedge clk);
+    pulse_resets(1'b1, 1'b1, 2);
+    repeat (40) @(posedge clk);
+    #(skew_ns);
+    configure(1);
+    expect_subframes(1, 1);
+    play(1, 1);
+    wait_outputs(20000);
+    end_checks();
+  endtask
+
+  // Resets asserted with a beat waiting on re_valid and an AXI write pending,
+  // in each phase of clk and axi_clk
+  task automatic test_reset_valid();
+    logic [1:0] resp;
+    bit done;
+    int spare;
+    watchdog_cycles = 40000;
+    load_case("reset_valid");
+    apply_bad_expect();
+    power_on(20);
+    spare = spare_write(0, 0);
+    for (int phase = 0; phase < 4; phase++) begin
+      configure(0);
+      expect_subframes(0, 0);
+      beats_accepted = 0;
+      fork
+        play(0, 0);
+      join_none
+      wait_beats(200 + 37 * phase);
+      while (!re_valid) begin
+        @(posedge clk);
+        #(skew_ns);
+      end
+      stop_play();
+      fork
+        assert_resets(1'b1, 1'b0, phase);
+        begin
+          @(posedge axi_clk);
+          if (phase[0]) @(posedge clk);
+          #(skew_ns);
+          axi_write(cfg_mem[spare][43:32], cfg_mem[spare][31:0], 1'b1, resp, done);
+          check_late_response($sformatf("write pending at a core reset in phase %0d", phase), done, resp);
+        end
+        begin
+          wait (!rst_n);
+          if (!re_valid) fail("re_valid fell before the reset");
+          release_resets_after(16);
+        end
+      join
+      repeat (12) @(posedge clk);
+      #(skew_ns);
+    end
+    expect_subframes(1, 1);
+    fork
+      play_after_release(1, 1);
+      for (int phase = 0; phase < 4; phase++) begin
+        repeat (300) @(posedge clk);
+        fork
+          assert_resets(1'b0, 1'b1, phase);
+          begin
+            @(posedge axi_clk);
+            if (phase[0]) @(posedge clk);
+            #(skew_ns);
+            axi_write(cfg_mem[spare][43:32], cfg_mem[spare][31:0], 1'b1, resp, done);
+          end
+        join
+        release_resets_after(16);
+      end
+    join
+    wait_outputs(20000);
+    end_checks();
+  endtask
+
+  // Core reset with HARQ bursts outstanding at a slow store, then traffic
+  // against decoder and write ports that stall for long stretches
+  task automatic test_reset_burst();
+    watchdog_cycles = 120000;
+    latency_mode = LATENCY_LONG;
+    rd_mode = READY_RANDOM;
+    load_case("reset_burst");
+    apply_bad_expect();
+    power_on(20);
+    configure(0);
+    expect_subframes(0, 1);
+    fork
+      play(0, 1);
+    join_none
+    while (responses.size() < 8) begin
+      @(posedge clk);
+      if (cycle > 40000) begin
+        fail("no HARQ burst outstanding for the reset to cut");
+        finish_run();
+      end
+    end
+    #(skew_ns);
+    stop_play();
+    assert_resets(1'b1, 1'b0, 3);
+    expect_subframes(2, 3);
+    release_resets_after(16);
+    dec_mode = READY_STRETCH;
+    wr_mode = READY_STRETCH;
+    play_after_release(2, 3);
+    wait_outputs(40000);
+    end_checks();
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    re_random = next_random(re_random ^ seed);
+    dec_random = next_random(dec_random ^ seed);
+    wr_random = next_random(wr_random ^ seed);
+    store_random = next_random(store_random ^ seed);
+    case (test_name)
+      "workload": test_workload();
+      "alloc": test_alloc();
+      "rates": test_rates();
+      "uci_fail": test_uci_fail();
+      "core_reset": test_core_reset();
+      "axi_reset": test_axi_reset();
+      "both_resets": test_both_resets();
+      "reset_phases": test_reset_phases();
+      "idle_reset": test_idle_reset();
+      "reset_valid": test_reset_valid();
+      "reset_burst": test_reset_burst();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
