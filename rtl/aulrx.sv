@@ -260,6 +260,7 @@ module aulrx
 
   // REFERENCE SEQUENCES AND CHANNEL ESTIMATION
   logic        dmrs_start;
+  logic        dmrs_ready;
   logic [4:0]  dmrs_u;
   logic [3:0]  dmrs_cs;
   logic        dmrs_m240;
@@ -278,6 +279,7 @@ module aulrx
     .rst       (core_rst),
     .clk_en    (en_dmrs),
     .start     (dmrs_start),
+    .start_ready (dmrs_ready),
     .u         (dmrs_u),
     .cs        (dmrs_cs),
     .m240      (dmrs_m240),
@@ -304,6 +306,7 @@ module aulrx
     .ctx0       (ctx0),
     .ctx1       (ctx1),
     .dmrs_start (dmrs_start),
+    .dmrs_ready (dmrs_ready),
     .dmrs_u     (dmrs_u),
     .dmrs_cs    (dmrs_cs),
     .dmrs_m240  (dmrs_m240),
