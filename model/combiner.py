@@ -1,5 +1,3 @@
-"""Bit-exact model of the LLR staging layout and the soft combiner."""
-
 MAX_PASSES = 4
 BEAT_LANES = 16
 HARQ_UE_SHIFT = 15

@@ -309,33 +309,33 @@ module comb_walker (
   // CANDIDATE NULL POSITIONS
   // Null positions lie on multiples of R only, apart from the last position
   // of the second parity stream.
-  logic        cand_valid;
-  logic [10:0] cand_beat;
-  logic        cand_region;
-  logic        cand_first;
-  logic        cand_revisit;
-  logic        cand_last_pass;
-  logic        cand_last;
-  logic        cand_end_beat;
-  logic [7:0]  cand_null1;
-  logic [7:0]  cand_null2;
-  logic [3:0]  cand_offset [8];
+  logic        candidate_valid;
+  logic [10:0] candidate_beat;
+  logic        candidate_region;
+  logic        candidate_first;
+  logic        candidate_revisit;
+  logic        candidate_last_pass;
+  logic        candidate_last;
+  logic        candidate_end_beat;
+  logic [7:0]  candidate_null1;
+  logic [7:0]  candidate_null2;
+  logic [3:0]  candidate_offset [8];
 
   logic [8:0] first_offset;
   assign first_offset = (visit_r == '0) ? 9'd0 : r_rows - visit_r;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      cand_valid <= 1'b0;
+      candidate_valid <= 1'b0;
     end else if (advance) begin
-      cand_valid <= visit_valid;
-      cand_beat <= visit_beat;
-      cand_region <= visit_region;
-      cand_first <= visit_index == '0;
-      cand_revisit <= last_visit && start_lane != 4'd0;
-      cand_last_pass <= last_pass_flag;
-      cand_last <= last_pass_flag && last_visit;
-      cand_end_beat <= visit_beat + 11'd1 == beats;
+      candidate_valid <= visit_valid;
+      candidate_beat <= visit_beat;
+      candidate_region <= visit_region;
+      candidate_first <= visit_index == '0;
+      candidate_revisit <= last_visit && start_lane != 4'd0;
+      candidate_last_pass <= last_pass_flag;
+      candidate_last <= last_pass_flag && last_visit;
+      candidate_end_beat <= visit_beat + 11'd1 == beats;
       for (int i = 0; i < 8; i++) begin
         logic [5:0] offset;
         logic [5:0] column;
@@ -345,9 +345,9 @@ module comb_walker (
         column = visit_q + 6'(visit_r != '0) + 6'(i);
         permuted = permute(column[4:0]);
         in_span = first_offset < 9'd16 && offset < (visit_region ? 6'd8 : 6'd16) && column < 6'd32;
-        cand_offset[i] <= offset[3:0];
-        cand_null1[i] <= in_span && permuted < dummies;
-        cand_null2[i] <= in_span && 6'(permuted) + 6'd1 < 6'(dummies);
+        candidate_offset[i] <= offset[3:0];
+        candidate_null1[i] <= in_span && permuted < dummies;
+        candidate_null2[i] <= in_span && 6'(permuted) + 6'd1 < 6'(dummies);
       end
     end
   end
@@ -366,31 +366,31 @@ module comb_walker (
     for (int l = 0; l < 16; l++) begin
       null_lanes[l] = 1'b0;
       for (int i = 0; i < 8; i++) begin
-        if (cand_region) begin
-          null_lanes[l] = null_lanes[l] | (cand_offset[i] == 4'(l >> 1) && ((l % 2) == 1 ? cand_null2[i] : cand_null1[i]));
+        if (candidate_region) begin
+          null_lanes[l] = null_lanes[l] | (candidate_offset[i] == 4'(l >> 1) && ((l % 2) == 1 ? candidate_null2[i] : candidate_null1[i]));
         end else begin
-          null_lanes[l] = null_lanes[l] | (cand_offset[i] == 4'(l) && cand_null1[i]);
+          null_lanes[l] = null_lanes[l] | (candidate_offset[i] == 4'(l) && candidate_null1[i]);
         end
       end
-      if (cand_first) begin
+      if (candidate_first) begin
         range_lanes[l] = 4'(l) >= start_lane;
-      end else if (cand_revisit) begin
+      end else if (candidate_revisit) begin
         range_lanes[l] = 4'(l) < start_lane;
       end else begin
         range_lanes[l] = 1'b1;
       end
     end
-    null_lanes[15] = null_lanes[15] | (cand_region && cand_end_beat && dummies != '0);
+    null_lanes[15] = null_lanes[15] | (candidate_region && candidate_end_beat && dummies != '0);
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       mask_valid <= 1'b0;
     end else if (advance) begin
-      mask_valid <= cand_valid;
-      mask_beat <= cand_beat;
-      mask_last_pass <= cand_last_pass;
-      mask_last <= cand_last;
+      mask_valid <= candidate_valid;
+      mask_beat <= candidate_beat;
+      mask_last_pass <= candidate_last_pass;
+      mask_last <= candidate_last;
       mask_lanes <= ~null_lanes & range_lanes;
     end
   end
@@ -592,11 +592,11 @@ module comb_walker (
   end
 
   // STATUS
-  assign gen_done = !visit_valid && !cand_valid && !mask_valid && !count_valid && !keep_valid && !walk_valid
+  assign gen_done = !visit_valid && !candidate_valid && !mask_valid && !count_valid && !keep_valid && !walk_valid
                     && state == ST_RUN;
   assign busy = state != ST_IDLE || queue_count != '0;
   // With the pipeline empty the queue holds every descriptor still to come
-  assign ahead = queue_count == 2'd2 || !(visit_valid || cand_valid || mask_valid || count_valid || keep_valid
+  assign ahead = queue_count == 2'd2 || !(visit_valid || candidate_valid || mask_valid || count_valid || keep_valid
                                           || walk_valid);
 
 endmodule

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Writes the command and expectation records of the combiner unit bench."""
 
 import os
 import random
