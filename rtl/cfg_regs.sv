@@ -163,19 +163,19 @@ module cfg_regs
         end
         ADDR_ALLOC0_MOD,
         ADDR_ALLOC1_MOD: begin
-          qam16[acc_addr[2]] <= merged[0];
-          dmrs_u[acc_addr[2]] <= merged[12:8];
-          dmrs_cs[acc_addr[2]] <= merged[19:16];
-          uci_rows[acc_addr[2]] <= merged[27:24];
+          qam16[acc_addr[3]] <= merged[0];
+          dmrs_u[acc_addr[3]] <= merged[12:8];
+          dmrs_cs[acc_addr[3]] <= merged[19:16];
+          uci_rows[acc_addr[3]] <= merged[27:24];
         end
         ADDR_ALLOC0_CB,
         ADDR_ALLOC1_CB: begin
-          cb_size[acc_addr[2]] <= merged[12:0];
+          cb_size[acc_addr[3]] <= merged[12:0];
         end
         ADDR_ALLOC0_SCALE,
         ADDR_ALLOC1_SCALE: begin
-          thr_scale[acc_addr[2]] <= merged[7:0];
-          llr_gain[acc_addr[2]] <= merged[15:8];
+          thr_scale[acc_addr[3]] <= merged[7:0];
+          llr_gain[acc_addr[3]] <= merged[15:8];
         end
         default: begin
         end

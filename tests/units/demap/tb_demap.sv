@@ -135,35 +135,35 @@ module tb_demap;
     ctx0 = '0;
     ctx1 = '0;
     case_now = -1;
-    repeat (4) @(posedge clk);
-    rst <= 1'b0;
-    repeat (3) @(posedge clk);
+    repeat (4) @(negedge clk);
+    rst = 1'b0;
+    repeat (3) @(negedge clk);
 
     for (int n = 0; n < int'(counts[1]); n++) begin
       word = inputs[n];
       if (int'(word[51:48]) != case_now) begin
-        repeat (12) @(posedge clk);
+        repeat (12) @(negedge clk);
         case_now = int'(word[51:48]);
-        ctx0 <= contexts[2 * case_now];
-        ctx1 <= contexts[2 * case_now + 1];
-        repeat (2) @(posedge clk);
+        ctx0 = contexts[2 * case_now];
+        ctx1 = contexts[2 * case_now + 1];
+        repeat (2) @(negedge clk);
       end
-      in_valid <= 1'b1;
-      in_bank <= word[47];
-      in_alloc <= word[46];
-      in_last <= word[45];
-      in_index <= word[44:37];
-      in_sym <= word[36:33];
-      in_q <= word[31:16];
-      in_i <= word[15:0];
-      @(posedge clk);
-      in_valid <= 1'b0;
-      in_i <= 16'hxxxx;
-      in_q <= 16'hxxxx;
-      repeat (1 + (($urandom % 4 == 0) ? $urandom % 5 : 0)) @(posedge clk);
+      in_valid = 1'b1;
+      in_bank = word[47];
+      in_alloc = word[46];
+      in_last = word[45];
+      in_index = word[44:37];
+      in_sym = word[36:33];
+      in_q = word[31:16];
+      in_i = word[15:0];
+      @(negedge clk);
+      in_valid = 1'b0;
+      in_i = 16'hxxxx;
+      in_q = 16'hxxxx;
+      repeat (1 + (($urandom % 4 == 0) ? $urandom % 5 : 0)) @(negedge clk);
     end
 
-    repeat (20) @(posedge clk);
+    repeat (20) @(negedge clk);
     if (uci_seen != int'(counts[2])) begin
       errors++;
       $display("MISMATCH ucil count %0d, expected %0d", uci_seen, counts[2]);
