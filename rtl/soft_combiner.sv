@@ -590,6 +590,6 @@ module soft_combiner
   assign clk_en = res_valid || result_count != '0 || job_state != JOB_IDLE || walker_busy
                   || harq_rsp_valid || rsp_valid || datapath_busy || harq_rd_valid
                   || wr_pending || dec_pending || fifo_count != '0 || !drain_done
-                  || release_req || done_count[0] != '0 || done_count[1] != '0;
+                  || release_req || done_count[0] != '0 || done_count[1] != '0 || ev_refused || ev_tag_err;
 
 endmodule

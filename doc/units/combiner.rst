@@ -289,7 +289,8 @@ compared with the model's staging image. The records come from
    * - case
      - what it covers
    * - 1
-     - mode 1, QPSK, rv 0, new data, staging words
+     - mode 1, QPSK, rv 0, new data, staging words, a response beat with a
+       wrong tag inside a burst
    * - 2
      - retransmission of the same process, rv 2, start and end symbol 1
    * - 3
@@ -301,7 +302,7 @@ compared with the model's staging image. The records come from
        rate)
    * - 6
      - refusal by pass count and by code block size, an undetected
-       allocation
+       allocation, a response beat while no burst is outstanding
    * - 7
      - new data on a seen process, long stalls of both readies and of the
        read request ready
@@ -330,8 +331,8 @@ compared with the model's staging image. The records come from
      - 10
    * - stale response beats dropped after the reset
      - 26
-   * - tag errors
-     - 0
+   * - tag errors (both injected beats)
+     - 2
    * - response to write with the outputs ready
      - 6 cycles
 

@@ -21,6 +21,7 @@ OP_WAIT_IDLE = 9
 OP_RESET = 10
 OP_CASE = 11
 OP_EXPECT_STAGE = 12
+OP_INJECT = 13
 OP_END = 255
 
 # Subframe context fields, as in the package
@@ -149,6 +150,9 @@ class Bench:
                 print(f"  alloc {index}: passes {outcome['passes']} refused {outcome['refused']}"
                       f" writes {len(outcome['writes'])}")
 
+    def inject(self, beats_before):
+        self.record(OP_INJECT, beats_before)
+
     def reset(self, beats_before):
         self.record(OP_RESET, beats_before)
         self.ndi_state.clear()
@@ -216,9 +220,10 @@ def random_subframes(bench, count):
 def main():
     bench = Bench(seed=7)
 
-    bench.case("one interlace, QPSK, rv 0, new data")
+    bench.case("one interlace, QPSK, rv 0, new data, a response with a wrong tag mid-burst")
     bench.mode(latency=4)
     bench.subframe(1, [alloc(0, 4, 1024)], [result(3, 5, 0, 0, 0, 0)], check_staging=True)
+    bench.inject(beats_before=20)
     bench.wait_idle()
 
     bench.case("retransmission of the same process, rv 2, start and end symbol 1")
@@ -239,10 +244,12 @@ def main():
     bench.subframe(1, [alloc(1, 2, 6144)], [result(22, 2, 1, 1, 0, 0)])
     bench.wait_idle()
 
-    bench.case("refused configurations (passes, code block size) beside an undetected allocation")
+    bench.case("refused configurations (passes, code block size) beside an undetected allocation, a stray response")
     bench.subframe(2, [alloc(1, 2, 40), alloc(0, 4, 800)],
                    [result(30, 3, 0, 0, 0, 0), result(31, 4, 0, 0, 0, 0, detected=0)])
     bench.subframe(1, [alloc(0, 4, 1000)], [result(32, 1, 0, 0, 0, 0)])
+    bench.wait_idle()
+    bench.inject(beats_before=0)
     bench.wait_idle()
 
     bench.case("new data on a seen process, then long write and decoder stalls")

@@ -22,6 +22,7 @@ module tb_combiner;
   localparam logic [7:0] OP_RESET = 8'd10;
   localparam logic [7:0] OP_CASE = 8'd11;
   localparam logic [7:0] OP_EXPECT_STAGE = 8'd12;
+  localparam logic [7:0] OP_INJECT = 8'd13;
   localparam logic [7:0] OP_END = 8'd255;
 
   localparam logic [1:0] READY_ALWAYS = 2'd0;
@@ -222,6 +223,7 @@ module tb_combiner;
   int   beats_delivered = 0;
   int   worst_latency = 0;
   int   stage_words_checked = 0;
+  int   expected_tag_errors = 0;
   logic ignore_outputs = 1'b0;
 
   // STORE MODEL
@@ -231,17 +233,20 @@ module tb_combiner;
   logic [3:0]   response_tag [$];
   int           response_time [$];
   int           response_sent [$];
+  logic         response_bogus [$];
 
   always @(posedge clk) begin
     logic valid_next;
+    logic bogus;
     if (harq_rsp_valid && harq_rsp_ready) begin
       void'(response_data.pop_front());
       void'(response_tag.pop_front());
       void'(response_time.pop_front());
+      bogus = response_bogus.pop_front();
       beats_delivered++;
       if (cycle <= drain_end) begin
         stale_dropped++;
-      end else begin
+      end else if (!bogus) begin
         response_sent.push_back(cycle);
       end
     end
@@ -259,6 +264,7 @@ module tb_combiner;
         end
         response_tag.push_back(harq_rd_tag);
         response_time.push_back(cycle + latency + i);
+        response_bogus.push_back(1'b0);
       end
       if (cycle < drain_end) begin
         $error("read request during the reset drain at cycle %0d", cycle);
@@ -598,6 +604,28 @@ module tb_combiner;
           stage_words_checked++;
         end
 
+        // A response beat with a tag of no outstanding burst, behind the beat
+        // now presented or alone
+        OP_INJECT: begin
+          int target;
+          target = beats_delivered + int'(entry[7:0]);
+          while (beats_delivered < target) begin
+            next_cycle();
+          end
+          if (response_data.size() == 0) begin
+            response_data.push_back(garbage('0));
+            response_tag.push_back(4'd8);
+            response_time.push_back(cycle);
+            response_bogus.push_back(1'b1);
+          end else begin
+            response_data.insert(1, garbage('0));
+            response_tag.insert(1, response_tag[0] + 4'd8);
+            response_time.insert(1, response_time[0]);
+            response_bogus.insert(1, 1'b1);
+          end
+          expected_tag_errors++;
+        end
+
         OP_CASE: $display("case %0d at cycle %0d", entry[15:0], cycle);
         OP_END: ;
         default: begin
@@ -609,8 +637,8 @@ module tb_combiner;
     end
 
     wait_idle();
-    if (tag_errors != 0) begin
-      $error("%0d tag errors", tag_errors);
+    if (tag_errors != expected_tag_errors) begin
+      $error("%0d tag errors, expected %0d", tag_errors, expected_tag_errors);
       errors++;
     end
     if (refused_seen != expected_refused) begin
@@ -627,7 +655,7 @@ module tb_combiner;
     end
     $display("%0d staging words, %0d HARQ writes and %0d decoder beats checked", stage_words_checked,
              writes_checked, dec_checked);
-    $display("%0d refusals, %0d stale beats dropped", refused_seen, stale_dropped);
+    $display("%0d refusals, %0d tag errors, %0d stale beats dropped", refused_seen, tag_errors, stale_dropped);
     $display("response to write with the output free: %0d cycles", worst_latency);
     if (errors == 0) begin
       $display("1 passed, 0 failed");
