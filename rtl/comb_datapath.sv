@@ -129,9 +129,10 @@ module comb_datapath (
   end
 
   // ALIGNMENT
-  // The window is the held word, then the first and second new word.
+  // The window is the held word, then the first and second new word. Slot 3
+  // is never selected for a lane that takes an LLR and reads as zero.
   logic [63:0]  held_word;
-  logic [191:0] window;
+  logic [255:0] window;
   logic         align_valid;
   logic [127:0] align_data;
   logic [10:0]  align_beat;
@@ -140,7 +141,7 @@ module comb_datapath (
   logic [15:0]  align_keep;
   logic [63:0]  align_llr;
 
-  assign window = {word_b, word_a, held_word};
+  assign window = {64'd0, word_b, word_a, held_word};
 
   always_ff @(posedge clk) begin
     if (rst) begin

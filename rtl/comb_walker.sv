@@ -458,8 +458,8 @@ module comb_walker (
   end
 
   // STREAM POSITION
-  // The sequence walks rows from row_first on, each row a slice of
-  // slice_len LLRs from position slice_start; a word is 16 positions.
+  // The sequence walks rows from row_first on, and each row gives slice_len
+  // LLRs from position slice_start, in words of 16 positions.
   logic [5:0] offset;
   logic [7:0] row;
 

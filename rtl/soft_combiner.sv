@@ -1,4 +1,4 @@
-// Soft combiner: job order, HARQ reads and writes, and the turbo decoder output.
+// Combining jobs in result order, with their HARQ reads and writes and the turbo decoder output.
 module soft_combiner
   import aulrx_pkg::*;
 (

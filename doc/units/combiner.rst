@@ -58,7 +58,7 @@ computes, in registered steps:
      - 1 to 4
    * - k0
      - R (24 rv + 2)
-     -
+     - up to 14,282
    * - beats, visits
      - 6R, and 6R + 1 when k0 is not a multiple of 16
      - up to 1,159 visits
