@@ -8,9 +8,6 @@ module comb_datapath (
   input  logic         accept,
   input  logic [127:0] in_data,
   input  logic         rd_qam16_job,
-  input  logic [10:0]  desc_beat,
-  input  logic         desc_last_pass,
-  input  logic         desc_last,
   input  logic         desc_rd_en0,
   input  logic [7:0]   desc_row0,
   input  logic [1:0]   desc_word0,
@@ -34,18 +31,12 @@ module comb_datapath (
 
   // SUM
   output logic         sum_valid,
-  output logic [127:0] sum_data,
-  output logic [10:0]  sum_beat,
-  output logic         sum_dec,
-  output logic         sum_last
+  output logic [127:0] sum_data
 );
 
   // STAGING ADDRESS
   logic         addr_valid;
   logic [127:0] addr_data;
-  logic [10:0]  addr_beat;
-  logic         addr_dec;
-  logic         addr_last;
   logic [1:0]   addr_new_words;
   logic [15:0]  addr_keep;
   logic [95:0]  addr_source;
@@ -66,9 +57,6 @@ module comb_datapath (
     rd_row1 <= desc_row1;
     rd_word1 <= desc_word1;
     addr_data <= in_data;
-    addr_beat <= desc_beat;
-    addr_dec <= desc_last_pass;
-    addr_last <= desc_last;
     addr_new_words <= desc_new_words;
     addr_keep <= desc_keep;
     addr_source <= desc_source;
@@ -77,9 +65,6 @@ module comb_datapath (
   // SRAM READ
   logic         read_valid;
   logic [127:0] read_data;
-  logic [10:0]  read_beat;
-  logic         read_dec;
-  logic         read_last;
   logic [1:0]   read_new_words;
   logic [15:0]  read_keep;
   logic [95:0]  read_source;
@@ -91,9 +76,6 @@ module comb_datapath (
       read_valid <= addr_valid;
     end
     read_data <= addr_data;
-    read_beat <= addr_beat;
-    read_dec <= addr_dec;
-    read_last <= addr_last;
     read_new_words <= addr_new_words;
     read_keep <= addr_keep;
     read_source <= addr_source;
@@ -102,9 +84,6 @@ module comb_datapath (
   // READ DATA REGISTER
   logic         word_valid;
   logic [127:0] word_data;
-  logic [10:0]  word_beat;
-  logic         word_dec;
-  logic         word_last;
   logic [1:0]   word_new_words;
   logic [15:0]  word_keep;
   logic [95:0]  word_source;
@@ -118,9 +97,6 @@ module comb_datapath (
       word_valid <= read_valid;
     end
     word_data <= read_data;
-    word_beat <= read_beat;
-    word_dec <= read_dec;
-    word_last <= read_last;
     word_new_words <= read_new_words;
     word_keep <= read_keep;
     word_source <= read_source;
@@ -135,9 +111,6 @@ module comb_datapath (
   logic [255:0] window;
   logic         align_valid;
   logic [127:0] align_data;
-  logic [10:0]  align_beat;
-  logic         align_dec;
-  logic         align_last;
   logic [15:0]  align_keep;
   logic [63:0]  align_llr;
 
@@ -155,9 +128,6 @@ module comb_datapath (
       held_word <= word_b;
     end
     align_data <= word_data;
-    align_beat <= word_beat;
-    align_dec <= word_dec;
-    align_last <= word_last;
     align_keep <= word_keep;
     for (int l = 0; l < 16; l++) begin
       align_llr[4*l +: 4] <= window[4*word_source[6*l +: 6] +: 4];
@@ -182,9 +152,6 @@ module comb_datapath (
   end
 
   assign sum_valid = align_valid;
-  assign sum_beat = align_beat;
-  assign sum_dec = align_dec;
-  assign sum_last = align_last;
   assign busy = addr_valid || read_valid || word_valid || align_valid;
 
 endmodule

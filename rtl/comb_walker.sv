@@ -25,9 +25,6 @@ module comb_walker (
 
   // DESCRIPTORS
   input  logic        desc_pop,
-  output logic [10:0] desc_beat,
-  output logic        desc_last_pass,
-  output logic        desc_last,
   output logic        desc_rd_en0,
   output logic [7:0]  desc_row0,
   output logic [1:0]  desc_word0,
@@ -46,7 +43,7 @@ module comb_walker (
   localparam logic [2:0] ST_DIVIDE = 3'd4;
   localparam logic [2:0] ST_RUN = 3'd5;
 
-  localparam int DESC_W = 11 + 1 + 1 + 2 + 1 + 10 + 1 + 10 + 16 + 96;
+  localparam int DESC_W = 2 + 1 + 10 + 1 + 10 + 16 + 96;
 
   // Column permutation of the sub-block interleaver
   function automatic logic [4:0] permute(input logic [4:0] column);
@@ -310,12 +307,9 @@ module comb_walker (
   // Null positions lie on multiples of R only, apart from the last position
   // of the second parity stream.
   logic        candidate_valid;
-  logic [10:0] candidate_beat;
   logic        candidate_region;
   logic        candidate_first;
   logic        candidate_revisit;
-  logic        candidate_last_pass;
-  logic        candidate_last;
   logic        candidate_end_beat;
   logic [7:0]  candidate_null1;
   logic [7:0]  candidate_null2;
@@ -329,12 +323,9 @@ module comb_walker (
       candidate_valid <= 1'b0;
     end else if (advance) begin
       candidate_valid <= visit_valid;
-      candidate_beat <= visit_beat;
       candidate_region <= visit_region;
       candidate_first <= visit_index == '0;
       candidate_revisit <= last_visit && start_lane != 4'd0;
-      candidate_last_pass <= last_pass_flag;
-      candidate_last <= last_pass_flag && last_visit;
       candidate_end_beat <= visit_beat + 11'd1 == beats;
       for (int i = 0; i < 8; i++) begin
         logic [5:0] offset;
@@ -354,9 +345,6 @@ module comb_walker (
 
   // LANES TO COMBINE
   logic        mask_valid;
-  logic [10:0] mask_beat;
-  logic        mask_last_pass;
-  logic        mask_last;
   logic [15:0] mask_lanes;
 
   logic [15:0] null_lanes;
@@ -388,18 +376,12 @@ module comb_walker (
       mask_valid <= 1'b0;
     end else if (advance) begin
       mask_valid <= candidate_valid;
-      mask_beat <= candidate_beat;
-      mask_last_pass <= candidate_last_pass;
-      mask_last <= candidate_last;
       mask_lanes <= ~null_lanes & range_lanes;
     end
   end
 
   // PREFIX COUNTS
   logic        count_valid;
-  logic [10:0] count_beat;
-  logic        count_last_pass;
-  logic        count_last;
   logic [15:0] count_lanes;
   logic [4:0]  count_total;
   logic [4:0]  count_prefix [16];
@@ -409,9 +391,6 @@ module comb_walker (
       count_valid <= 1'b0;
     end else if (advance) begin
       count_valid <= mask_valid;
-      count_beat <= mask_beat;
-      count_last_pass <= mask_last_pass;
-      count_last <= mask_last;
       count_lanes <= mask_lanes;
       count_total <= count_ones(mask_lanes);
       for (int l = 0; l < 16; l++) begin
@@ -429,9 +408,6 @@ module comb_walker (
   assign take = count_total < remaining_cap ? count_total : remaining_cap;
 
   logic        keep_valid;
-  logic [10:0] keep_beat;
-  logic        keep_last_pass;
-  logic        keep_last;
   logic [15:0] keep_lanes;
   logic [4:0]  keep_take;
   logic [4:0]  keep_prefix [16];
@@ -443,9 +419,6 @@ module comb_walker (
       remaining <= e_total;
     end else if (advance) begin
       keep_valid <= count_valid;
-      keep_beat <= count_beat;
-      keep_last_pass <= count_last_pass;
-      keep_last <= count_last;
       keep_take <= take;
       keep_prefix <= count_prefix;
       for (int l = 0; l < 16; l++) begin
@@ -494,9 +467,6 @@ module comb_walker (
   endfunction
 
   logic        walk_valid;
-  logic [10:0] walk_beat;
-  logic        walk_last_pass;
-  logic        walk_last;
   logic [15:0] walk_lanes;
   logic [4:0]  walk_prefix [16];
   logic [5:0]  walk_offset;
@@ -515,9 +485,6 @@ module comb_walker (
       row <= row_first;
     end else if (advance) begin
       walk_valid <= keep_valid;
-      walk_beat <= keep_beat;
-      walk_last_pass <= keep_last_pass;
-      walk_last <= keep_last;
       walk_lanes <= keep_lanes;
       walk_prefix <= keep_prefix;
       walk_offset <= offset;
@@ -565,13 +532,13 @@ module comb_walker (
 
   assign advance = queue_count != 2'd2;
   assign queue_write = walk_valid && advance;
-  assign queue_in = {walk_beat, walk_last_pass, walk_last, walk_new_words,
+  assign queue_in = {walk_new_words,
                      walk_new_words != 2'd0, walk_address0,
                      walk_new_words == 2'd2, walk_address1,
                      walk_lanes, source};
   assign queue_out = queue[queue_read];
   assign queue_valid = queue_count != 2'd0;
-  assign {desc_beat, desc_last_pass, desc_last, desc_new_words,
+  assign {desc_new_words,
           desc_rd_en0, desc_row0, desc_word0,
           desc_rd_en1, desc_row1, desc_word1,
           desc_keep, desc_source} = queue_out;

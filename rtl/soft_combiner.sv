@@ -144,9 +144,6 @@ module soft_combiner
   logic        walker_busy;
   logic        walker_ahead;
   logic        desc_pop;
-  logic [10:0] desc_beat;
-  logic        desc_last_pass;
-  logic        desc_last;
   logic        desc_rd_en0;
   logic [7:0]  desc_row0;
   logic [1:0]  desc_word0;
@@ -179,9 +176,6 @@ module soft_combiner
     .busy           (walker_busy),
     .ahead          (walker_ahead),
     .desc_pop       (desc_pop),
-    .desc_beat      (desc_beat),
-    .desc_last_pass (desc_last_pass),
-    .desc_last      (desc_last),
     .desc_rd_en0    (desc_rd_en0),
     .desc_row0      (desc_row0),
     .desc_word0     (desc_word0),
@@ -377,9 +371,6 @@ module soft_combiner
   // DATAPATH
   logic         sum_valid;
   logic [127:0] sum_data;
-  logic [10:0]  sum_beat;
-  logic         sum_dec;
-  logic         sum_last;
   logic         datapath_busy;
 
   comb_datapath u_datapath (
@@ -389,9 +380,6 @@ module soft_combiner
     .accept         (accept),
     .in_data        (rsp_data),
     .rd_qam16_job   (job_qam16),
-    .desc_beat      (desc_beat),
-    .desc_last_pass (desc_last_pass),
-    .desc_last      (desc_last),
     .desc_rd_en0    (desc_rd_en0),
     .desc_row0      (desc_row0),
     .desc_word0     (desc_word0),
@@ -411,18 +399,13 @@ module soft_combiner
     .rd_data0       (rd_data0),
     .rd_data1       (rd_data1),
     .sum_valid      (sum_valid),
-    .sum_data       (sum_data),
-    .sum_beat       (sum_beat),
-    .sum_dec        (sum_dec),
-    .sum_last       (sum_last)
+    .sum_data       (sum_data)
   );
 
   assign rd_bank = job_bank;
 
   // OUTPUT BUFFER
-  localparam int ENTRY_W = 128 + 11 + 2;
-
-  logic [ENTRY_W-1:0] fifo_entry [FIFO_DEPTH];
+  logic [127:0]       fifo_entry [FIFO_DEPTH];
   logic [SLOT_W-1:0]  fifo_head;
   logic [SLOT_W-1:0]  fifo_tail;
   logic [COUNT_W-1:0] fifo_count;
@@ -433,29 +416,53 @@ module soft_combiner
   logic [127:0]       out_data;
   logic [10:0]        out_beat;
   logic               out_last;
-  logic [127:0]       head_data;
-  logic [10:0]        head_beat;
-  logic               head_dec;
-  logic               head_last;
 
   assign out_free = (!wr_pending || harq_wr_ready) && (!dec_pending || dec_ready);
   assign load_fifo = out_free && fifo_count != '0;
   assign bypass = out_free && fifo_count == '0 && sum_valid;
   assign push = sum_valid && !bypass;
-  assign {head_data, head_beat, head_dec, head_last} = fifo_entry[fifo_head];
-
   always_ff @(posedge clk) begin
     if (push) begin
-      fifo_entry[fifo_tail] <= {sum_data, sum_beat, sum_dec, sum_last};
+      fifo_entry[fifo_tail] <= sum_data;
     end
     if (load_fifo) begin
-      out_data <= head_data;
-      out_beat <= head_beat;
-      out_last <= head_last;
+      out_data <= fifo_entry[fifo_head];
     end else if (bypass) begin
       out_data <= sum_data;
-      out_beat <= sum_beat;
-      out_last <= sum_last;
+    end
+  end
+
+  // OUTPUT ORDER
+  // Beats leave in visit order, so their index and pass are counted here
+  // rather than carried through the path and the buffer.
+  logic [10:0] out_visit;
+  logic [2:0]  out_pass;
+  logic [10:0] out_next_beat;
+  logic        out_last_pass;
+  logic        out_load;
+
+  assign out_load = load_fifo || bypass;
+  assign out_last_pass = out_pass == passes - 3'd1;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_beat <= '0;
+      out_last <= 1'b0;
+    end else if (setup_done && !refused) begin
+      out_visit <= '0;
+      out_pass <= '0;
+      out_next_beat <= first_beat;
+    end else if (out_load) begin
+      out_beat <= out_next_beat;
+      out_last <= out_last_pass && out_visit == visits - 11'd1;
+      if (out_visit == visits - 11'd1) begin
+        out_visit <= '0;
+        out_pass <= out_pass + 3'd1;
+        out_next_beat <= first_beat;
+      end else begin
+        out_visit <= out_visit + 11'd1;
+        out_next_beat <= (out_next_beat + 11'd1 == beats) ? 11'd0 : out_next_beat + 11'd1;
+      end
     end
   end
 
@@ -476,17 +483,14 @@ module soft_combiner
         fifo_head <= fifo_head + SLOT_W'(1);
       end
       fifo_count <= fifo_count + COUNT_W'(push) - COUNT_W'(load_fifo);
-      if (load_fifo) begin
+      if (out_load) begin
         wr_pending <= 1'b1;
-        dec_pending <= head_dec;
-      end else if (bypass) begin
-        wr_pending <= 1'b1;
-        dec_pending <= sum_dec;
+        dec_pending <= out_last_pass;
       end else begin
         wr_pending <= wr_pending && !harq_wr_ready;
         dec_pending <= dec_pending && !dec_ready;
       end
-      inflight <= inflight + (issue ? COUNT_W'(plan_len) : '0) - COUNT_W'(load_fifo || bypass);
+      inflight <= inflight + (issue ? COUNT_W'(plan_len) : '0) - COUNT_W'(out_load);
       unwritten <= unwritten + (issue ? COUNT_W'(plan_len) : '0) - COUNT_W'(wr_pending && harq_wr_ready);
     end
   end

@@ -207,8 +207,10 @@ Output
 
 The output register drives ``harq_wr_*`` and, for beats of the last pass,
 ``dec_*``. Each side has its own pending bit, cleared by its own ready, and
-the register takes the next beat only once both are clear. ``dec_last`` marks
-the last visit of the last pass. ``harq_wr_addr`` and ``dec_ue``, ``dec_harq``
+the register takes the next beat only once both are clear. Beats leave in
+visit order, so the beat index, the pass and ``dec_last`` (the last visit of
+the last pass) are counted at the output register rather than stored with the
+beat. ``harq_wr_addr`` and ``dec_ue``, ``dec_harq``
 come from registers set when the job starts, which is only after the outputs
 of the job before have drained.
 
@@ -241,8 +243,8 @@ Size
      - 2,048
      - 64 UEs x 16 processes x (seen, NDI)
    * - output buffer
-     - 4,512
-     - 32 entries x (128 data, 11 beat, last pass, last)
+     - 4,096
+     - 32 entries x 128 bits
    * - output register
      - 142
      - data, beat, last, two pending bits
@@ -250,23 +252,24 @@ Size
      - 72
      - 4 entries x 18 bits
    * - combining path
-     - 1,205
+     - 1,153
      - four 128-bit HARQ stages, two staging words, the held word, the
        descriptor fields that travel along
    * - walker
-     - 1,086
-     - setup figures, seven stages and two descriptors of 149 bits
+     - 995
+     - setup figures, seven stages and two descriptors of 136 bits
    * - control
-     - 347
-     - job, requests, bursts, counters, drain
+     - 372
+     - job, requests, bursts, counters, output order, drain
 
 A synthesis of ``soft_combiner`` alone at the slow corner with the port
-budgets of the east edge gave 37,860 cells, 9,412 of them registers, and met
+budgets of the east edge gave 36,723 cells, 8,878 of them registers, and met
 930 ps by the layout estimate of the synthesis. At 800 ps the same run missed
-by 26 ps, mostly on paths from ports, so the internal paths have about 100 ps
-in hand. These are estimates without placement. The output buffer and the new-data table are most of it. The
-buffer depth is ``FIFO_DEPTH``. At 16 entries only one burst can be in flight,
-which halves the rate at a store latency of 16 cycles or more.
+by 27 ps, mostly on paths from ports, so the internal paths have about 100 ps
+in hand. These are estimates without placement. The output buffer and the
+new-data table are most of the flops. The buffer depth is ``FIFO_DEPTH``. At
+16 entries only one burst can be in flight, which halves the rate at a store
+latency of 16 cycles or more.
 
 Verification
 ~~~~~~~~~~~~
