@@ -134,11 +134,12 @@ module cfg_regs
   end
 
   // Register contents with the strobed bytes of the write replaced
-  function automatic logic [31:0] strobed(input logic [31:0] current);
-    return (current & ~strobe_mask) | (acc_wdata & strobe_mask);
+  function automatic logic [31:0] strobed(input logic [31:0] current, input logic [31:0] data,
+                                          input logic [31:0] mask);
+    return (current & ~mask) | (data & mask);
   endfunction
 
-  assign merged = strobed(register_value);
+  assign merged = strobed(register_value, acc_wdata, strobe_mask);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -205,7 +206,7 @@ module cfg_regs
       ue_table <= '0;
     end else if (write_now & acc_ue) begin
       ue_table[UE_ENTRY_W * acc_entry +: UE_ENTRY_W] <=
-        UE_ENTRY_W'(strobed({15'd0, ue_table[UE_ENTRY_W * acc_entry +: UE_ENTRY_W]}));
+        UE_ENTRY_W'(strobed({15'd0, ue_table[UE_ENTRY_W * acc_entry +: UE_ENTRY_W]}, acc_wdata, strobe_mask));
     end
   end
 
