@@ -341,4 +341,6 @@ compared with the model's staging image. The records come from
 
 The run passes in the simulator of ``make unit-combiner`` and when built with
 Verilator (``--binary --timing``). With one expected HARQ beat altered by one
-bit, the run fails on that beat.
+bit, the run fails on that beat. The generator takes ``--seed`` and
+``--output``, and the bench takes ``+records=FILE``. Records from seeds 11 to
+46, run the same way but not kept, passed as well.

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 
+import argparse
 import os
 import random
 import sys
@@ -218,7 +219,11 @@ def random_subframes(bench, count):
 
 
 def main():
-    bench = Bench(seed=7)
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--seed", type=int, default=7)
+    parser.add_argument("--output", default=OUTPUT)
+    options = parser.parse_args()
+    bench = Bench(seed=options.seed)
 
     bench.case("one interlace, QPSK, rv 0, new data, a response with a wrong tag mid-burst")
     bench.mode(latency=4)
@@ -275,8 +280,8 @@ def main():
     random_subframes(bench, count=40)
     bench.wait_idle()
 
-    os.makedirs(os.path.dirname(OUTPUT), exist_ok=True)
-    bench.write(OUTPUT)
+    os.makedirs(os.path.dirname(os.path.abspath(options.output)), exist_ok=True)
+    bench.write(options.output)
 
 
 if __name__ == "__main__":
