@@ -106,6 +106,9 @@ module axi_lite_if
   assign w_full_next = (w_full & ~write_done) | w_take;
   assign ar_full_next = (ar_full & ~read_done) | ar_take;
 
+  // The reset returns req_toggle to 0, so the register file may see one
+  // request that nobody issued. req_write and req_addr reset with it, which
+  // makes that request a read of the ID word with no effect.
   always_ff @(posedge axi_clk) begin
     if (axi_rst) begin
       state <= IDLE;
