@@ -180,6 +180,10 @@ A monitor fails the run if a channel is accepted while ``axi_rst`` or
      - 13 of 16
      - pass
 
+The simulator run also passes from a random two-state start of
+``cfg_regs``, of ``axi_lite_if`` and of ``reset_ctrl`` (seeds 3 and 7, one
+module at a time).
+
 A trial synthesis at the slow corner with LVT cells gave 5,764 cells (1,391
 flops, 1,088 of them the UE table) for the register file and 510 cells (148
 flops) for the front end, both meeting 930 ps (estimates before placement).

@@ -227,6 +227,9 @@ every output write.
      - 12,516
      - fails on staging write 100, as it must
 
+The simulator run also passes from a random two-state start of
+``soft_demap`` (seeds 3 and 7).
+
 A trial synthesis of the unit alone at the slow corner with LVT cells gave
 3,289 cells, 617 of them flops, and met 930 ps (an estimate before
 placement).

@@ -166,6 +166,9 @@ covers:
      - 3,360 cycles
      - pass
 
+The simulator run also passes from a random two-state start of
+``re_ingress`` (seeds 3 and 7).
+
 A trial synthesis of the unit alone at the slow corner with LVT cells gave
 2,185 cells, 850 of them flops, and met 930 ps with 200 ps of input and
 output delay on every port (an estimate before placement).
