@@ -382,6 +382,7 @@ module aulrx
     .clk        (gclk_idft),
     .rst        (core_rst),
     .clk_en     (en_idft),
+    .scan_en    (scan_en),
     .ctx0       (ctx0),
     .ctx1       (ctx1),
     .in_valid   (mrc_valid),

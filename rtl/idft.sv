@@ -5,6 +5,7 @@ module idft
   input  logic             clk,
   input  logic             rst,
   output logic             clk_en,
+  input  logic             scan_en,
   input  logic [CTX_W-1:0] ctx0,
   input  logic [CTX_W-1:0] ctx1,
   input  logic             in_valid,
@@ -78,6 +79,18 @@ module idft
     end
   end
 
+  // Every register of the transform takes this clock, so the delay lines
+  // need no enable multiplexer. It stays open in reset for the synchronous
+  // resets behind it.
+  logic step_clk;
+
+  clock_gate u_step_gate (
+    .clk     (clk),
+    .en      (step | rst),
+    .test_en (scan_en),
+    .gclk    (step_clk)
+  );
+
   // 16-POINT (8-POINT) PART
   logic               a_valid;
   logic signed [16:0] a_i;
@@ -106,9 +119,8 @@ module idft
   logic               d_busy;
 
   idft_radix2 #(.DELAY(120), .IN_W(16), .OUT_W(17), .BYPASS_120(1'b1)) u_stage_a (
-    .clk       (clk),
+    .clk       (step_clk),
     .rst       (rst),
-    .step      (step),
     .in_valid  (hold_valid),
     .in_i      (hold_i),
     .in_q      (hold_q),
@@ -121,9 +133,8 @@ module idft
   );
 
   idft_radix2 #(.DELAY(60), .IN_W(17), .OUT_W(18), .MINUS_J_240(1'b1)) u_stage_b (
-    .clk       (clk),
+    .clk       (step_clk),
     .rst       (rst),
-    .step      (step),
     .in_valid  (a_valid),
     .in_i      (a_i),
     .in_q      (a_q),
@@ -137,8 +148,8 @@ module idft
 
   idft_rotate #(.BOUNDARY(1'b0), .IN_W(18), .OUT_W(19)) u_rotate_inner (
     .clk        (clk),
+    .step_clk   (step_clk),
     .rst        (rst),
-    .step       (step),
     .after_step (after_step),
     .in_valid   (b_valid),
     .in_i       (b_i),
@@ -152,9 +163,8 @@ module idft
   );
 
   idft_radix2 #(.DELAY(30), .IN_W(19), .OUT_W(20)) u_stage_c (
-    .clk       (clk),
+    .clk       (step_clk),
     .rst       (rst),
-    .step      (step),
     .in_valid  (r1_valid),
     .in_i      (r1_i),
     .in_q      (r1_q),
@@ -167,9 +177,8 @@ module idft
   );
 
   idft_radix2 #(.DELAY(15), .IN_W(20), .OUT_W(21), .MINUS_J(1'b1)) u_stage_d (
-    .clk       (clk),
+    .clk       (step_clk),
     .rst       (rst),
-    .step      (step),
     .in_valid  (c_valid),
     .in_i      (c_i),
     .in_q      (c_q),
@@ -200,8 +209,8 @@ module idft
 
   idft_rotate #(.BOUNDARY(1'b1), .IN_W(21), .OUT_W(19)) u_rotate_boundary (
     .clk        (clk),
+    .step_clk   (step_clk),
     .rst        (rst),
-    .step       (step),
     .after_step (after_step),
     .in_valid   (d_valid),
     .in_i       (d_i),
@@ -215,9 +224,8 @@ module idft
   );
 
   idft_radix3 #(.IN_W(19), .OUT_W(22)) u_radix3 (
-    .clk       (clk),
+    .clk       (step_clk),
     .rst       (rst),
-    .step      (step),
     .in_valid  (r2_valid),
     .in_i      (r2_i),
     .in_q      (r2_q),
@@ -230,9 +238,8 @@ module idft
   );
 
   idft_radix5 #(.IN_W(22), .OUT_W(26)) u_radix5 (
-    .clk       (clk),
+    .clk       (step_clk),
     .rst       (rst),
-    .step      (step),
     .in_valid  (t3_valid),
     .in_i      (t3_i),
     .in_q      (t3_q),

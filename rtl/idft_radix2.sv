@@ -7,9 +7,8 @@ module idft_radix2 #(
   parameter bit MINUS_J = 1'b0,      // -j on the second half of odd groups
   parameter bit MINUS_J_240 = 1'b0   // the same, for 240-point symbols only
 ) (
-  input  logic                    clk,
+  input  logic                    clk,      // ticks once per step
   input  logic                    rst,
-  input  logic                    step,
   input  logic                    in_valid,
   input  logic signed [IN_W-1:0]  in_i,
   input  logic signed [IN_W-1:0]  in_q,
@@ -27,13 +26,17 @@ module idft_radix2 #(
   // DELAY LINE
   // Element DELAY-1 is the oldest. The line shifts on every step, bubbles
   // included, so that a symbol's tail drains when no input follows.
+  // Odd elements hold the complement, so that each flop takes its
+  // neighbour's inverted output and the line needs no inverters.
+  localparam bit HEAD_INVERTED = (DELAY - 1) % 2 == 1;
+
   logic signed [OUT_W-1:0] line_i [DELAY];
   logic signed [OUT_W-1:0] line_q [DELAY];
   logic signed [OUT_W-1:0] head_i;
   logic signed [OUT_W-1:0] head_q;
 
-  assign head_i = line_i[DELAY-1];
-  assign head_q = line_q[DELAY-1];
+  assign head_i = HEAD_INVERTED ? ~line_i[DELAY-1] : line_i[DELAY-1];
+  assign head_q = HEAD_INVERTED ? ~line_q[DELAY-1] : line_q[DELAY-1];
 
   // CONTROL
   logic [CNT_W-1:0]  count;         // valid inputs within the group
@@ -56,7 +59,7 @@ module idft_radix2 #(
       odd_group <= 1'b0;
       pending <= '0;
       pending_m240 <= 1'b0;
-    end else if (step) begin
+    end else begin
       if (active) begin
         if (count == CNT_W'(2 * DELAY - 1)) begin
           count <= '0;
@@ -97,18 +100,16 @@ module idft_radix2 #(
   assign diff_q = rotate ? head_q + operand_q : head_q - operand_q;
 
   always_ff @(posedge clk) begin
-    if (step) begin
-      for (int k = DELAY - 1; k > 0; k--) begin
-        line_i[k] <= line_i[k-1];
-        line_q[k] <= line_q[k-1];
-      end
-      if (active && second_half) begin
-        line_i[0] <= diff_i;
-        line_q[0] <= diff_q;
-      end else begin
-        line_i[0] <= x_i;
-        line_q[0] <= x_q;
-      end
+    for (int k = DELAY - 1; k > 0; k--) begin
+      line_i[k] <= ~line_i[k-1];
+      line_q[k] <= ~line_q[k-1];
+    end
+    if (active && second_half) begin
+      line_i[0] <= diff_i;
+      line_q[0] <= diff_q;
+    end else begin
+      line_i[0] <= x_i;
+      line_q[0] <= x_q;
     end
   end
 
@@ -116,26 +117,24 @@ module idft_radix2 #(
   always_ff @(posedge clk) begin
     if (rst) begin
       out_valid <= 1'b0;
-    end else if (step) begin
+    end else begin
       out_valid <= bypass || (active && second_half) || pending != '0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (step) begin
-      if (bypass) begin
-        out_i <= x_i;
-        out_q <= x_q;
-        out_m240 <= 1'b0;
-      end else if (active && second_half) begin
-        out_i <= sum_i;
-        out_q <= sum_q;
-        out_m240 <= in_m240;
-      end else begin
-        out_i <= head_i;
-        out_q <= head_q;
-        out_m240 <= pending_m240;
-      end
+    if (bypass) begin
+      out_i <= x_i;
+      out_q <= x_q;
+      out_m240 <= 1'b0;
+    end else if (active && second_half) begin
+      out_i <= sum_i;
+      out_q <= sum_q;
+      out_m240 <= in_m240;
+    end else begin
+      out_i <= head_i;
+      out_q <= head_q;
+      out_m240 <= pending_m240;
     end
   end
 

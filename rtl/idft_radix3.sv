@@ -3,9 +3,8 @@ module idft_radix3 #(
   parameter int IN_W = 19,
   parameter int OUT_W = 22
 ) (
-  input  logic                    clk,
+  input  logic                    clk,      // ticks once per step
   input  logic                    rst,
-  input  logic                    step,
   input  logic                    in_valid,
   input  logic signed [IN_W-1:0]  in_i,
   input  logic signed [IN_W-1:0]  in_q,
@@ -24,6 +23,8 @@ module idft_radix3 #(
   // inputs of one position reach elements 14, 9 and 4 together. They are
   // read two steps earlier at elements 12, 7 and 2, and the two later
   // results replace the inputs that would move into elements 10 and 5.
+  // Odd elements hold the complement of their value, as in the radix-2
+  // delay lines.
   logic                    chain_valid [15];
   logic                    chain_raw   [15];   // an input, not yet transformed
   logic                    chain_m240  [15];
@@ -44,8 +45,8 @@ module idft_radix3 #(
   assign launch = chain_valid[12] && chain_raw[12];
   assign e0_i = chain_i[12];
   assign e0_q = chain_q[12];
-  assign e1_i = chain_i[7];
-  assign e1_q = chain_q[7];
+  assign e1_i = ~chain_i[7];
+  assign e1_q = ~chain_q[7];
   assign e2_i = chain_i[2];
   assign e2_q = chain_q[2];
 
@@ -61,7 +62,7 @@ module idft_radix3 #(
   always_ff @(posedge clk) begin
     if (rst) begin
       position <= '0;
-    end else if (step && launch) begin
+    end else if (launch) begin
       position <= (position == 3'd4) ? 3'd0 : position + 3'd1;
     end
   end
@@ -116,21 +117,19 @@ module idft_radix3 #(
   always_ff @(posedge clk) begin
     if (rst) begin
       s1_valid <= 1'b0;
-    end else if (step) begin
+    end else begin
       s1_valid <= launch;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (step) begin
-      s1_m240 <= chain_m240[12];
-      s1_x0_i <= x0_i;
-      s1_x0_q <= x0_q;
-      s1_sum_i <= x1_i + x2_i;
-      s1_sum_q <= x1_q + x2_q;
-      s1_diff_i <= x1_i - x2_i;
-      s1_diff_q <= x1_q - x2_q;
-    end
+    s1_m240 <= chain_m240[12];
+    s1_x0_i <= x0_i;
+    s1_x0_q <= x0_q;
+    s1_sum_i <= x1_i + x2_i;
+    s1_sum_q <= x1_q + x2_q;
+    s1_diff_i <= x1_i - x2_i;
+    s1_diff_q <= x1_q - x2_q;
   end
 
   // STAGE 2: DC TERM, REAL PART AND SINE PRODUCT
@@ -151,21 +150,19 @@ module idft_radix3 #(
   always_ff @(posedge clk) begin
     if (rst) begin
       s2_valid <= 1'b0;
-    end else if (step) begin
+    end else begin
       s2_valid <= s1_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (step) begin
-      s2_m240 <= s1_m240;
-      s2_dc_i <= s1_x0_i + s1_sum_i;
-      s2_dc_q <= s1_x0_q + s1_sum_q;
-      s2_real_i <= (s1_x0_i <<< 1) - s1_sum_i;
-      s2_real_q <= (s1_x0_q <<< 1) - s1_sum_q;
-      s2_sine_i <= OUT_W'(sine_i >>> 13);
-      s2_sine_q <= OUT_W'(sine_q >>> 13);
-    end
+    s2_m240 <= s1_m240;
+    s2_dc_i <= s1_x0_i + s1_sum_i;
+    s2_dc_q <= s1_x0_q + s1_sum_q;
+    s2_real_i <= (s1_x0_i <<< 1) - s1_sum_i;
+    s2_real_q <= (s1_x0_q <<< 1) - s1_sum_q;
+    s2_sine_i <= OUT_W'(sine_i >>> 13);
+    s2_sine_q <= OUT_W'(sine_q >>> 13);
   end
 
   // RESULTS
@@ -186,7 +183,7 @@ module idft_radix3 #(
         chain_valid[k] <= 1'b0;
         chain_raw[k] <= 1'b0;
       end
-    end else if (step) begin
+    end else begin
       for (int k = 14; k > 0; k--) begin
         chain_valid[k] <= chain_valid[k-1];
         chain_raw[k] <= chain_raw[k-1];
@@ -203,23 +200,21 @@ module idft_radix3 #(
   end
 
   always_ff @(posedge clk) begin
-    if (step) begin
-      for (int k = 14; k > 0; k--) begin
-        chain_m240[k] <= chain_m240[k-1];
-        chain_i[k] <= chain_i[k-1];
-        chain_q[k] <= chain_q[k-1];
-      end
-      chain_m240[0] <= in_m240;
-      chain_i[0] <= OUT_W'(in_i);
-      chain_q[0] <= OUT_W'(in_q);
-      if (s2_valid) begin
-        chain_m240[10] <= s2_m240;
-        chain_i[10] <= y1_i;
-        chain_q[10] <= y1_q;
-        chain_m240[5] <= s2_m240;
-        chain_i[5] <= y2_i;
-        chain_q[5] <= y2_q;
-      end
+    for (int k = 14; k > 0; k--) begin
+      chain_m240[k] <= chain_m240[k-1];
+      chain_i[k] <= ~chain_i[k-1];
+      chain_q[k] <= ~chain_q[k-1];
+    end
+    chain_m240[0] <= in_m240;
+    chain_i[0] <= OUT_W'(in_i);
+    chain_q[0] <= OUT_W'(in_q);
+    if (s2_valid) begin
+      chain_m240[10] <= s2_m240;
+      chain_i[10] <= y1_i;
+      chain_q[10] <= y1_q;
+      chain_m240[5] <= s2_m240;
+      chain_i[5] <= ~y2_i;
+      chain_q[5] <= ~y2_q;
     end
   end
 
@@ -229,22 +224,20 @@ module idft_radix3 #(
   always_ff @(posedge clk) begin
     if (rst) begin
       out_valid <= 1'b0;
-    end else if (step) begin
+    end else begin
       out_valid <= s2_valid || (chain_valid[14] && !chain_raw[14]);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (step) begin
-      if (s2_valid) begin
-        out_i <= s2_dc_i <<< 1;
-        out_q <= s2_dc_q <<< 1;
-        out_m240 <= s2_m240;
-      end else begin
-        out_i <= chain_i[14];
-        out_q <= chain_q[14];
-        out_m240 <= chain_m240[14];
-      end
+    if (s2_valid) begin
+      out_i <= s2_dc_i <<< 1;
+      out_q <= s2_dc_q <<< 1;
+      out_m240 <= s2_m240;
+    end else begin
+      out_i <= chain_i[14];
+      out_q <= chain_q[14];
+      out_m240 <= chain_m240[14];
     end
   end
 

@@ -3,9 +3,8 @@ module idft_radix5 #(
   parameter int IN_W = 22,
   parameter int OUT_W = 26
 ) (
-  input  logic                    clk,
+  input  logic                    clk,      // ticks once per step
   input  logic                    rst,
-  input  logic                    step,
   input  logic                    in_valid,
   input  logic signed [IN_W-1:0]  in_i,
   input  logic signed [IN_W-1:0]  in_q,
@@ -30,7 +29,8 @@ module idft_radix5 #(
   // Seven elements, element 6 the oldest. The five inputs of a block are
   // read at elements 4 to 0 two steps before the first reaches element 6,
   // and the four later results replace the inputs that would move into
-  // elements 6 to 3.
+  // elements 6 to 3. Odd elements hold the complement of their value, as in
+  // the radix-2 delay lines.
   logic                    chain_valid [7];
   logic                    chain_raw   [7];
   logic                    chain_first [7];   // first input of a block
@@ -46,7 +46,7 @@ module idft_radix5 #(
   always_ff @(posedge clk) begin
     if (rst) begin
       in_position <= '0;
-    end else if (step && in_valid) begin
+    end else if (in_valid) begin
       in_position <= (in_position == 3'd4) ? 3'd0 : in_position + 3'd1;
     end
   end
@@ -65,12 +65,12 @@ module idft_radix5 #(
 
   assign x0_i = SUM_W'(chain_i[4]);
   assign x0_q = SUM_W'(chain_q[4]);
-  assign x1_i = SUM_W'(chain_i[3]);
-  assign x1_q = SUM_W'(chain_q[3]);
+  assign x1_i = SUM_W'(~chain_i[3]);
+  assign x1_q = SUM_W'(~chain_q[3]);
   assign x2_i = SUM_W'(chain_i[2]);
   assign x2_q = SUM_W'(chain_q[2]);
-  assign x3_i = SUM_W'(chain_i[1]);
-  assign x3_q = SUM_W'(chain_q[1]);
+  assign x3_i = SUM_W'(~chain_i[1]);
+  assign x3_q = SUM_W'(~chain_q[1]);
   assign x4_i = SUM_W'(chain_i[0]);
   assign x4_q = SUM_W'(chain_q[0]);
 
@@ -92,27 +92,25 @@ module idft_radix5 #(
   always_ff @(posedge clk) begin
     if (rst) begin
       s1_valid <= 1'b0;
-    end else if (step) begin
+    end else begin
       s1_valid <= launch;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (step) begin
-      s1_m240 <= chain_m240[4];
-      s1_x0_i <= x0_i;
-      s1_x0_q <= x0_q;
-      s1_sum_i <= x1_i + x4_i + x2_i + x3_i;
-      s1_sum_q <= x1_q + x4_q + x2_q + x3_q;
-      s1_cos_i <= x1_i + x4_i - x2_i - x3_i;
-      s1_cos_q <= x1_q + x4_q - x2_q - x3_q;
-      s1_sin_i <= x1_i - x4_i + x2_i - x3_i;
-      s1_sin_q <= x1_q - x4_q + x2_q - x3_q;
-      s1_diff14_i <= x1_i - x4_i;
-      s1_diff14_q <= x1_q - x4_q;
-      s1_diff23_i <= x2_i - x3_i;
-      s1_diff23_q <= x2_q - x3_q;
-    end
+    s1_m240 <= chain_m240[4];
+    s1_x0_i <= x0_i;
+    s1_x0_q <= x0_q;
+    s1_sum_i <= x1_i + x4_i + x2_i + x3_i;
+    s1_sum_q <= x1_q + x4_q + x2_q + x3_q;
+    s1_cos_i <= x1_i + x4_i - x2_i - x3_i;
+    s1_cos_q <= x1_q + x4_q - x2_q - x3_q;
+    s1_sin_i <= x1_i - x4_i + x2_i - x3_i;
+    s1_sin_q <= x1_q - x4_q + x2_q - x3_q;
+    s1_diff14_i <= x1_i - x4_i;
+    s1_diff14_q <= x1_q - x4_q;
+    s1_diff23_i <= x2_i - x3_i;
+    s1_diff23_q <= x2_q - x3_q;
   end
 
   // STAGE 2: DC TERM, REAL PART AND CONSTANT PRODUCTS
@@ -141,48 +139,46 @@ module idft_radix5 #(
   always_ff @(posedge clk) begin
     if (rst) begin
       s2_valid <= 1'b0;
-    end else if (step) begin
+    end else begin
       s2_valid <= s1_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (step) begin
-      s2_m240 <= s1_m240;
-      s2_dc_i <= WIDE_W'(s1_x0_i) + WIDE_W'(s1_sum_i);
-      s2_dc_q <= WIDE_W'(s1_x0_q) + WIDE_W'(s1_sum_q);
-      s2_real_i <= (WIDE_W'(s1_x0_i) <<< 2) - WIDE_W'(s1_sum_i);
-      s2_real_q <= (WIDE_W'(s1_x0_q) <<< 2) - WIDE_W'(s1_sum_q);
-      s2_m2_i <= times(s1_cos_i, COS_DIFF);
-      s2_m2_q <= times(s1_cos_q, COS_DIFF);
-      s2_m3_i <= times(s1_sin_i, SIN_F);
-      s2_m3_q <= times(s1_sin_q, SIN_F);
-      s2_m4_i <= times(s1_diff14_i, SIN_E_MINUS_F);
-      s2_m4_q <= times(s1_diff14_q, SIN_E_MINUS_F);
-      s2_m5_i <= times(s1_diff23_i, SIN_E_PLUS_F);
-      s2_m5_q <= times(s1_diff23_q, SIN_E_PLUS_F);
-    end
+    s2_m240 <= s1_m240;
+    s2_dc_i <= WIDE_W'(s1_x0_i) + WIDE_W'(s1_sum_i);
+    s2_dc_q <= WIDE_W'(s1_x0_q) + WIDE_W'(s1_sum_q);
+    s2_real_i <= (WIDE_W'(s1_x0_i) <<< 2) - WIDE_W'(s1_sum_i);
+    s2_real_q <= (WIDE_W'(s1_x0_q) <<< 2) - WIDE_W'(s1_sum_q);
+    s2_m2_i <= times(s1_cos_i, COS_DIFF);
+    s2_m2_q <= times(s1_cos_q, COS_DIFF);
+    s2_m3_i <= times(s1_sin_i, SIN_F);
+    s2_m3_q <= times(s1_sin_q, SIN_F);
+    s2_m4_i <= times(s1_diff14_i, SIN_E_MINUS_F);
+    s2_m4_q <= times(s1_diff14_q, SIN_E_MINUS_F);
+    s2_m5_i <= times(s1_diff23_i, SIN_E_PLUS_F);
+    s2_m5_q <= times(s1_diff23_q, SIN_E_PLUS_F);
   end
 
   // RESULTS
   // y1, y4 = real + m2 +- j (m3 + m4), y2, y3 = real - m2 +- j (m3 - m5)
-  logic signed [WIDE_W-1:0] y1_i;
-  logic signed [WIDE_W-1:0] y1_q;
-  logic signed [WIDE_W-1:0] y2_i;
-  logic signed [WIDE_W-1:0] y2_q;
-  logic signed [WIDE_W-1:0] y3_i;
-  logic signed [WIDE_W-1:0] y3_q;
-  logic signed [WIDE_W-1:0] y4_i;
-  logic signed [WIDE_W-1:0] y4_q;
+  logic signed [OUT_W-1:0]  y1_i;
+  logic signed [OUT_W-1:0]  y1_q;
+  logic signed [OUT_W-1:0]  y2_i;
+  logic signed [OUT_W-1:0]  y2_q;
+  logic signed [OUT_W-1:0]  y3_i;
+  logic signed [OUT_W-1:0]  y3_q;
+  logic signed [OUT_W-1:0]  y4_i;
+  logic signed [OUT_W-1:0]  y4_q;
 
-  assign y1_i = s2_real_i + s2_m2_i - s2_m3_q - s2_m4_q;
-  assign y1_q = s2_real_q + s2_m2_q + s2_m3_i + s2_m4_i;
-  assign y4_i = s2_real_i + s2_m2_i + s2_m3_q + s2_m4_q;
-  assign y4_q = s2_real_q + s2_m2_q - s2_m3_i - s2_m4_i;
-  assign y2_i = s2_real_i - s2_m2_i - s2_m3_q + s2_m5_q;
-  assign y2_q = s2_real_q - s2_m2_q + s2_m3_i - s2_m5_i;
-  assign y3_i = s2_real_i - s2_m2_i + s2_m3_q - s2_m5_q;
-  assign y3_q = s2_real_q - s2_m2_q - s2_m3_i + s2_m5_i;
+  assign y1_i = OUT_W'(s2_real_i + s2_m2_i - s2_m3_q - s2_m4_q);
+  assign y1_q = OUT_W'(s2_real_q + s2_m2_q + s2_m3_i + s2_m4_i);
+  assign y4_i = OUT_W'(s2_real_i + s2_m2_i + s2_m3_q + s2_m4_q);
+  assign y4_q = OUT_W'(s2_real_q + s2_m2_q - s2_m3_i - s2_m4_i);
+  assign y2_i = OUT_W'(s2_real_i - s2_m2_i - s2_m3_q + s2_m5_q);
+  assign y2_q = OUT_W'(s2_real_q - s2_m2_q + s2_m3_i - s2_m5_i);
+  assign y3_i = OUT_W'(s2_real_i - s2_m2_i + s2_m3_q - s2_m5_q);
+  assign y3_q = OUT_W'(s2_real_q - s2_m2_q - s2_m3_i + s2_m5_i);
 
   // CHAIN UPDATE
   always_ff @(posedge clk) begin
@@ -192,7 +188,7 @@ module idft_radix5 #(
         chain_raw[k] <= 1'b0;
         chain_first[k] <= 1'b0;
       end
-    end else if (step) begin
+    end else begin
       for (int k = 6; k > 0; k--) begin
         chain_valid[k] <= chain_valid[k-1];
         chain_raw[k] <= chain_raw[k-1];
@@ -212,28 +208,26 @@ module idft_radix5 #(
   end
 
   always_ff @(posedge clk) begin
-    if (step) begin
-      for (int k = 6; k > 0; k--) begin
-        chain_m240[k] <= chain_m240[k-1];
-        chain_i[k] <= chain_i[k-1];
-        chain_q[k] <= chain_q[k-1];
+    for (int k = 6; k > 0; k--) begin
+      chain_m240[k] <= chain_m240[k-1];
+      chain_i[k] <= ~chain_i[k-1];
+      chain_q[k] <= ~chain_q[k-1];
+    end
+    chain_m240[0] <= in_m240;
+    chain_i[0] <= OUT_W'(in_i);
+    chain_q[0] <= OUT_W'(in_q);
+    if (s2_valid) begin
+      for (int k = 3; k < 7; k++) begin
+        chain_m240[k] <= s2_m240;
       end
-      chain_m240[0] <= in_m240;
-      chain_i[0] <= OUT_W'(in_i);
-      chain_q[0] <= OUT_W'(in_q);
-      if (s2_valid) begin
-        for (int k = 3; k < 7; k++) begin
-          chain_m240[k] <= s2_m240;
-        end
-        chain_i[6] <= OUT_W'(y1_i);
-        chain_q[6] <= OUT_W'(y1_q);
-        chain_i[5] <= OUT_W'(y2_i);
-        chain_q[5] <= OUT_W'(y2_q);
-        chain_i[4] <= OUT_W'(y3_i);
-        chain_q[4] <= OUT_W'(y3_q);
-        chain_i[3] <= OUT_W'(y4_i);
-        chain_q[3] <= OUT_W'(y4_q);
-      end
+      chain_i[6] <= y1_i;
+      chain_q[6] <= y1_q;
+      chain_i[5] <= ~y2_i;
+      chain_q[5] <= ~y2_q;
+      chain_i[4] <= y3_i;
+      chain_q[4] <= y3_q;
+      chain_i[3] <= ~y4_i;
+      chain_q[3] <= ~y4_q;
     end
   end
 
@@ -241,22 +235,20 @@ module idft_radix5 #(
   always_ff @(posedge clk) begin
     if (rst) begin
       out_valid <= 1'b0;
-    end else if (step) begin
+    end else begin
       out_valid <= s2_valid || (chain_valid[6] && !chain_raw[6]);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (step) begin
-      if (s2_valid) begin
-        out_i <= OUT_W'(s2_dc_i <<< 2);
-        out_q <= OUT_W'(s2_dc_q <<< 2);
-        out_m240 <= s2_m240;
-      end else begin
-        out_i <= chain_i[6];
-        out_q <= chain_q[6];
-        out_m240 <= chain_m240[6];
-      end
+    if (s2_valid) begin
+      out_i <= OUT_W'(s2_dc_i <<< 2);
+      out_q <= OUT_W'(s2_dc_q <<< 2);
+      out_m240 <= s2_m240;
+    end else begin
+      out_i <= chain_i[6];
+      out_q <= chain_q[6];
+      out_m240 <= chain_m240[6];
     end
   end
 

@@ -5,8 +5,8 @@ module idft_rotate #(
   parameter int OUT_W = 19
 ) (
   input  logic                    clk,
+  input  logic                    step_clk,  // ticks once per step
   input  logic                    rst,
-  input  logic                    step,
   input  logic                    after_step,
   input  logic                    in_valid,
   input  logic signed [IN_W-1:0]  in_i,
@@ -22,7 +22,7 @@ module idft_rotate #(
   // Q14 unit circle inside the 16-point part, Q16 with the gain 4/sqrt(M)
   // at the boundary
   localparam int SHIFT = BOUNDARY ? 16 : 14;
-  localparam int PROD_W = IN_W + 17;
+  localparam int PROD_W = IN_W + 19;
 
   // QUARTER TABLE
   // Entry r is the cosine of r x 22.5 degrees.
@@ -118,13 +118,13 @@ module idft_rotate #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge step_clk) begin
     if (rst) begin
       position <= '0;
       run <= '0;
       frequency <= '0;
       exponent <= '0;
-    end else if (step && in_valid) begin
+    end else if (in_valid) begin
       position <= run_end ? 4'd0 : position + 4'd1;
       if (run_end) begin
         run <= symbol_end ? 4'd0 : run + 4'd1;
@@ -134,64 +134,72 @@ module idft_rotate #(
     end
   end
 
-  // COEFFICIENT
-  // Loaded in the cycle after a step from the waiting input's exponent, so
-  // that the multipliers start from flops.
-  logic [15:0]        cos_low;
-  logic [15:0]        cos_high;
-  logic signed [16:0] coef_cos;
-  logic signed [16:0] coef_sin;
+  // COEFFICIENT AND PRE-SUM
+  // Loaded in the cycle after a step from the waiting input, so that the
+  // multipliers start from flops. The product (a + jb)(c + js) takes three
+  // multipliers: c (a + b), a (s - c) and b (c + s).
+  logic [15:0]              cos_low;
+  logic [15:0]              cos_high;
+  logic signed [16:0]       cos_value;
+  logic signed [16:0]       sin_value;
+  logic signed [17:0]       coef_cos;
+  logic signed [17:0]       coef_diff;     // s - c
+  logic signed [17:0]       coef_sum;      // c + s
+  logic signed [IN_W:0]     in_sum;
 
   assign cos_low = quarter(in_m240, {1'b0, exponent[1:0]});
   assign cos_high = quarter(in_m240, 3'd4 - {1'b0, exponent[1:0]});
 
+  always_comb begin
+    case (exponent[3:2])
+      2'd0: begin
+        cos_value = $signed({1'b0, cos_low});
+        sin_value = $signed({1'b0, cos_high});
+      end
+      2'd1: begin
+        cos_value = -$signed({1'b0, cos_high});
+        sin_value = $signed({1'b0, cos_low});
+      end
+      2'd2: begin
+        cos_value = -$signed({1'b0, cos_low});
+        sin_value = -$signed({1'b0, cos_high});
+      end
+      default: begin
+        cos_value = $signed({1'b0, cos_high});
+        sin_value = -$signed({1'b0, cos_low});
+      end
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (after_step) begin
-      case (exponent[3:2])
-        2'd0: begin
-          coef_cos <= $signed({1'b0, cos_low});
-          coef_sin <= $signed({1'b0, cos_high});
-        end
-        2'd1: begin
-          coef_cos <= -$signed({1'b0, cos_high});
-          coef_sin <= $signed({1'b0, cos_low});
-        end
-        2'd2: begin
-          coef_cos <= -$signed({1'b0, cos_low});
-          coef_sin <= -$signed({1'b0, cos_high});
-        end
-        default: begin
-          coef_cos <= $signed({1'b0, cos_high});
-          coef_sin <= -$signed({1'b0, cos_low});
-        end
-      endcase
+      coef_cos <= 18'(cos_value);
+      coef_diff <= 18'(sin_value) - 18'(cos_value);
+      coef_sum <= 18'(cos_value) + 18'(sin_value);
+      in_sum <= (IN_W+1)'(in_i) + (IN_W+1)'(in_q);
     end
   end
 
   // PRODUCTS
-  logic signed [PROD_W-1:0] prod_ic;
-  logic signed [PROD_W-1:0] prod_qs;
-  logic signed [PROD_W-1:0] prod_is;
-  logic signed [PROD_W-1:0] prod_qc;
+  logic signed [PROD_W-1:0] prod_sum;
+  logic signed [PROD_W-1:0] prod_i;
+  logic signed [PROD_W-1:0] prod_q;
   logic                     prod_valid;
   logic                     prod_m240;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge step_clk) begin
     if (rst) begin
       prod_valid <= 1'b0;
-    end else if (step) begin
+    end else begin
       prod_valid <= in_valid;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (step) begin
-      prod_ic <= in_i * coef_cos;
-      prod_qs <= in_q * coef_sin;
-      prod_is <= in_i * coef_sin;
-      prod_qc <= in_q * coef_cos;
-      prod_m240 <= in_m240;
-    end
+  always_ff @(posedge step_clk) begin
+    prod_sum <= in_sum * coef_cos;
+    prod_i <= in_i * coef_diff;
+    prod_q <= in_q * coef_sum;
+    prod_m240 <= in_m240;
   end
 
   // SUMS
@@ -200,23 +208,21 @@ module idft_rotate #(
   logic signed [PROD_W-1:0] sum_i;
   logic signed [PROD_W-1:0] sum_q;
 
-  assign sum_i = prod_ic - prod_qs + HALF;
-  assign sum_q = prod_is + prod_qc + HALF;
+  assign sum_i = prod_sum - prod_q + HALF;
+  assign sum_q = prod_sum + prod_i + HALF;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge step_clk) begin
     if (rst) begin
       out_valid <= 1'b0;
-    end else if (step) begin
+    end else begin
       out_valid <= prod_valid;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (step) begin
-      out_i <= OUT_W'(sum_i >>> SHIFT);
-      out_q <= OUT_W'(sum_q >>> SHIFT);
-      out_m240 <= prod_m240;
-    end
+  always_ff @(posedge step_clk) begin
+    out_i <= OUT_W'(sum_i >>> SHIFT);
+    out_q <= OUT_W'(sum_q >>> SHIFT);
+    out_m240 <= prod_m240;
   end
 
   assign busy = prod_valid || out_valid;
