@@ -273,6 +273,11 @@ module aulrx
   logic        wt_rd_slot;
   logic [7:0]  wt_rd_addr;
   logic [127:0] wt_rd_data;
+  logic        drift_valid;
+  logic [1:0]  drift_phase;
+  logic [32*COMBINER_LANES-1:0] drift_h;
+  logic [17:0] drift_q_i;
+  logic [17:0] drift_q_q;
 
   dmrs_gen u_dmrs_gen (
     .clk       (gclk_est),
@@ -322,7 +327,12 @@ module aulrx
     .wt_rd_en   (wt_rd_en),
     .wt_rd_slot (wt_rd_slot),
     .wt_rd_addr (wt_rd_addr),
-    .wt_rd_data (wt_rd_data)
+    .wt_rd_data (wt_rd_data),
+    .drift_valid (drift_valid),
+    .drift_phase (drift_phase),
+    .drift_h     (drift_h),
+    .drift_q_i   (drift_q_i),
+    .drift_q_q   (drift_q_q)
   );
 
   assign en_est = en_dmrs | en_chan;
@@ -358,6 +368,11 @@ module aulrx
     .wt_rd_slot (wt_rd_slot),
     .wt_rd_addr (wt_rd_addr),
     .wt_rd_data (wt_rd_data),
+    .drift_valid (drift_valid),
+    .drift_phase (drift_phase),
+    .drift_h     (drift_h),
+    .drift_q_i   (drift_q_i),
+    .drift_q_q   (drift_q_q),
     .mrc_valid  (mrc_valid),
     .mrc_i      (mrc_i),
     .mrc_q      (mrc_q),

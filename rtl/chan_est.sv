@@ -38,7 +38,13 @@ module chan_est
   input  logic              wt_rd_en,
   input  logic              wt_rd_slot,
   input  logic [7:0]        wt_rd_addr,
-  output logic [127:0]      wt_rd_data
+  output logic [127:0]      wt_rd_data,
+
+  output logic              drift_valid,
+  output logic [1:0]        drift_phase,
+  output logic [32*LANES-1:0] drift_h,
+  input  logic [17:0]       drift_q_i,
+  input  logic [17:0]       drift_q_q
 );
 
   localparam int PHASES = ANTENNAS / LANES;
@@ -243,7 +249,9 @@ module chan_est
       slot_first <= sc_index == 8'd0;
       slot_last <= sc_last;
       slot_index <= sc_index;
-    end else if (slot_next && slot_valid && slot_real && slot_last) begin
+    end else if (!slot_next) begin
+      beat <= beat >> (32 * LANES);
+    end else if (slot_valid && slot_real && slot_last) begin
       slot_out <= 1'b1;
       slot_row <= prev_row;
       slot_left <= prev_pos == 4'd0;
@@ -252,7 +260,7 @@ module chan_est
   end
 
   // TAG PIPELINE
-  localparam int TAG_STAGES = 5;
+  localparam int TAG_STAGES = 6;
   logic               t_valid [1:TAG_STAGES];
   logic               t_real  [1:TAG_STAGES];
   logic [PHASE_W-1:0] t_phase [1:TAG_STAGES];
@@ -365,6 +373,8 @@ module chan_est
       rd_slot_r <= 1'b0;
     end else if (wt_rd_en) begin
       rd_slot_r <= wt_rd_slot;
+    end else if (drift_rd) begin
+      rd_slot_r <= 1'b0;
     end
   end
 
@@ -388,8 +398,6 @@ module chan_est
   logic signed [15:0] s_q    [LANES];
   logic signed [31:0] sq_i   [LANES];
   logic signed [31:0] sq_q   [LANES];
-  logic signed [33:0] lane_re [LANES];
-  logic signed [33:0] lane_im [LANES];
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     logic signed [15:0] y_i;
@@ -398,15 +406,10 @@ module chan_est
     logic signed [31:0] p_qq;
     logic signed [31:0] p_qi;
     logic signed [31:0] p_iq;
-    int                 antenna;
-    int                 antenna_h;
 
-    // Least squares, y conj(r)
-    always_comb begin
-      antenna = int'(slot_phase) * LANES + l;
-      y_i = beat[32 * antenna +: 16];
-      y_q = beat[32 * antenna + 16 +: 16];
-    end
+    // Least squares, y conj(r); the beat register shifts the next antennas in
+    assign y_i = beat[32 * l +: 16];
+    assign y_q = beat[32 * l + 16 +: 16];
 
     always_ff @(posedge clk) begin
       p_ii <= y_i * $signed(ref_i_r);
@@ -465,56 +468,11 @@ module chan_est
       sq_q[l] <= s_q[l] * s_q[l];
     end
 
-    // Drift product, h1 times the slot-0 weight
-    logic signed [15:0] w0_i;
-    logic signed [15:0] w0_q;
-    logic signed [31:0] a_ii;
-    logic signed [31:0] a_qq;
-    logic signed [31:0] a_iq;
-    logic signed [31:0] a_qi;
-
-    always_comb begin
-      antenna_h = int'(t_phase[2]) * LANES + l;
-      w0_i = rdata0[32 * antenna_h +: 16];
-      w0_q = rdata0[32 * antenna_h + 16 +: 16];
-    end
-
-    always_ff @(posedge clk) begin
-      a_ii <= h_i[l] * w0_i;
-      a_qq <= h_q[l] * w0_q;
-      a_iq <= h_i[l] * w0_q;
-      a_qi <= h_q[l] * w0_i;
-    end
-
-    always_comb begin
-      lane_re[l] = 34'(a_ii) - 34'(a_qq);
-      lane_im[l] = 34'(a_iq) + 34'(a_qi);
-    end
+    assign drift_h[32 * l +: 32] = {h_q[l], h_i[l]};
   end
 
   // SUMS OVER ANTENNAS
   logic [33:0]        power_sum;
-  logic signed [35:0] drift_lane_re;
-  logic signed [35:0] drift_lane_im;
-  logic signed [35:0] prod_re;
-  logic signed [35:0] prod_im;
-  logic signed [35:0] prod_acc_re;
-  logic signed [35:0] prod_acc_im;
-
-  always_comb begin
-    drift_lane_re = '0;
-    drift_lane_im = '0;
-    for (int l = 0; l < LANES; l++) begin
-      drift_lane_re = drift_lane_re + 36'(lane_re[l]);
-      drift_lane_im = drift_lane_im + 36'(lane_im[l]);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    prod_re <= drift_lane_re;
-    prod_im <= drift_lane_im;
-  end
-
   logic [33:0] power_add;
 
   always_comb begin
@@ -526,8 +484,6 @@ module chan_est
 
   always_ff @(posedge clk) begin
     power_sum <= (t_phase[4] == '0) ? power_add : power_sum + power_add;
-    prod_acc_re <= (t_phase[4] == '0) ? prod_re : prod_acc_re + prod_re;
-    prod_acc_im <= (t_phase[4] == '0) ? prod_im : prod_acc_im + prod_im;
   end
 
   // RECIPROCAL OF THE POWER
@@ -757,6 +713,14 @@ module chan_est
   logic        q_valid;
   logic [17:0] q_i;
   logic [17:0] q_q;
+
+  // The combiner's idle lanes form the drift product h1 w0 during the
+  // second DMRS symbol and return it five cycles later, as the phase tags
+  // here reach q.
+  assign drift_valid = t_valid[2] && t_real[2] && t_sym[2];
+  assign drift_phase = 2'(t_phase[2]);
+  assign q_i = drift_q_i;
+  assign q_q = drift_q_q;
   logic        q_first;
   logic        q_last;
   logic        q_m240;
@@ -767,18 +731,16 @@ module chan_est
     if (rst) begin
       q_valid <= 1'b0;
     end else begin
-      q_valid <= t_valid[5] && t_real[5] && t_sym[5] && t_phase[5] == LAST_PHASE;
+      q_valid <= t_valid[6] && t_real[6] && t_sym[6] && t_phase[6] == LAST_PHASE;
     end
   end
 
   always_ff @(posedge clk) begin
-    q_i <= sat18(prod_acc_re >>> 8);
-    q_q <= sat18(prod_acc_im >>> 8);
-    q_first <= t_first[5];
-    q_last <= t_last[5];
-    q_m240 <= t_m240[5];
-    q_alloc <= t_alloc[5];
-    q_bank <= t_bank[5];
+    q_first <= t_first[6];
+    q_last <= t_last[6];
+    q_m240 <= t_m240[6];
+    q_alloc <= t_alloc[6];
+    q_bank <= t_bank[6];
   end
 
   // Drift sum, normalised by shifting right until it fits 18 bits

@@ -28,6 +28,12 @@ module mrc_combiner
   output logic [7:0]        wt_rd_addr,
   input  logic [127:0]      wt_rd_data,
 
+  input  logic              drift_valid,
+  input  logic [1:0]        drift_phase,
+  input  logic [32*LANES-1:0] drift_h,
+  output logic [17:0]       drift_q_i,
+  output logic [17:0]       drift_q_q,
+
   output logic              mrc_valid,
   output logic [15:0]       mrc_i,
   output logic [15:0]       mrc_q,
@@ -241,6 +247,13 @@ module mrc_combiner
   assign wt_rd_addr = sc_alloc ? sc_index + 8'd120 : sc_index;
 
   // LANES
+  // During the second DMRS symbol the lanes take the estimator's h1 with the
+  // slot-0 weights instead of a data beat. Operands are registered first,
+  // because the weights come straight from the macro.
+  logic [PHASE_W-1:0] lane_phase;
+
+  assign lane_phase = drift_valid ? PHASE_W'(drift_phase) : slot_phase;
+
   logic signed [33:0] lane_re [LANES];
   logic signed [33:0] lane_im [LANES];
 
@@ -255,12 +268,18 @@ module mrc_combiner
     logic signed [31:0] p_iq;
     logic signed [31:0] p_qi;
 
-    always_comb begin
-      antenna = int'(slot_phase) * LANES + l;
-      y_i = beat[32 * antenna +: 16];
-      y_q = beat[32 * antenna + 16 +: 16];
-      w_i = wt_rd_data[32 * antenna +: 16];
-      w_q = wt_rd_data[32 * antenna + 16 +: 16];
+    assign antenna = int'(lane_phase) * LANES + l;
+
+    always_ff @(posedge clk) begin
+      if (drift_valid) begin
+        y_i <= drift_h[32 * l +: 16];
+        y_q <= drift_h[32 * l + 16 +: 16];
+      end else begin
+        y_i <= beat[32 * antenna +: 16];
+        y_q <= beat[32 * antenna + 16 +: 16];
+      end
+      w_i <= wt_rd_data[32 * antenna +: 16];
+      w_q <= wt_rd_data[32 * antenna + 16 +: 16];
     end
 
     always_ff @(posedge clk) begin
@@ -277,15 +296,15 @@ module mrc_combiner
   end
 
   // SUM OVER ANTENNAS
-  localparam int STAGES = 5;
+  localparam int STAGES = 4;
   logic               st_valid [1:STAGES];
-  logic [PHASE_W-1:0] st_phase [1:3];
+  logic [PHASE_W-1:0] st_phase [1:STAGES];
   logic [3:0]         st_sym   [1:STAGES];
   logic               st_alloc [1:STAGES];
   logic [7:0]         st_index [1:STAGES];
   logic               st_last  [1:STAGES];
   logic               st_bank  [1:STAGES];
-  logic               st_ptr   [1:4];
+  logic               st_ptr   [1:STAGES];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -294,15 +313,14 @@ module mrc_combiner
       end
     end else begin
       st_valid[1] <= slot_valid;
-      st_valid[2] <= st_valid[1];
-      st_valid[3] <= st_valid[2];
-      st_valid[4] <= st_valid[3] && st_phase[3] == LAST_PHASE;
-      st_valid[5] <= st_valid[4];
+      for (int k = 2; k <= STAGES; k++) begin
+        st_valid[k] <= st_valid[k-1];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    st_phase[1] <= slot_phase;
+    st_phase[1] <= lane_phase;
     st_sym[1] <= slot_sym;
     st_alloc[1] <= slot_alloc;
     st_index[1] <= slot_index;
@@ -310,16 +328,12 @@ module mrc_combiner
     st_bank[1] <= slot_bank;
     st_ptr[1] <= slot_ptr;
     for (int k = 2; k <= STAGES; k++) begin
+      st_phase[k] <= st_phase[k-1];
       st_sym[k] <= st_sym[k-1];
       st_alloc[k] <= st_alloc[k-1];
       st_index[k] <= st_index[k-1];
       st_last[k] <= st_last[k-1];
       st_bank[k] <= st_bank[k-1];
-    end
-    for (int k = 2; k <= 3; k++) begin
-      st_phase[k] <= st_phase[k-1];
-    end
-    for (int k = 2; k <= 4; k++) begin
       st_ptr[k] <= st_ptr[k-1];
     end
   end
@@ -343,60 +357,142 @@ module mrc_combiner
   always_ff @(posedge clk) begin
     part_re <= sum_re;
     part_im <= sum_im;
-    acc_re <= (st_phase[2] == '0) ? part_re : acc_re + part_re;
-    acc_im <= (st_phase[2] == '0) ? part_im : acc_im + part_im;
+    acc_re <= (st_phase[3] == '0) ? part_re : acc_re + part_re;
+    acc_im <= (st_phase[3] == '0) ? part_im : acc_im + part_im;
+    drift_q_i <= sat18(acc_re >>> 8);
+    drift_q_q <= sat18(acc_im >>> 8);
   end
 
-  // SCALING AND DRIFT CORRECTION
-  logic [17:0]        z_i;
-  logic [17:0]        z_q;
-  logic signed [33:0] m_ii;
-  logic signed [33:0] m_qq;
-  logic signed [33:0] m_iq;
-  logic signed [33:0] m_qi;
-  logic signed [15:0] ph_i;
-  logic signed [15:0] ph_q;
+  // SCALING
+  logic               z_load;
+  logic signed [17:0] z_i;
+  logic signed [17:0] z_q;
+  logic [3:0]         z_sym;
+  logic               z_alloc;
+  logic [7:0]         z_index;
+  logic               z_last;
+  logic               z_bank;
+  logic               z_ptr;
 
-  assign ph_i = pb_i[st_ptr[4]];
-  assign ph_q = pb_q[st_ptr[4]];
+  assign z_load = st_valid[4] && st_phase[4] == LAST_PHASE;
 
   always_ff @(posedge clk) begin
-    z_i <= sat18((acc_re + 36'sd1024) >>> 11);
-    z_q <= sat18((acc_im + 36'sd1024) >>> 11);
-    m_ii <= $signed(z_i) * ph_i;
-    m_qq <= $signed(z_q) * ph_q;
-    m_iq <= $signed(z_i) * ph_q;
-    m_qi <= $signed(z_q) * ph_i;
+    if (z_load) begin
+      z_i <= sat18((acc_re + 36'sd1024) >>> 11);
+      z_q <= sat18((acc_im + 36'sd1024) >>> 11);
+      z_sym <= st_sym[4];
+      z_alloc <= st_alloc[4];
+      z_index <= st_index[4];
+      z_last <= st_last[4];
+      z_bank <= st_bank[4];
+      z_ptr <= st_ptr[4];
+    end
+  end
+
+  // DRIFT CORRECTION
+  // The four products of z and the phasor share 4 / PHASES multipliers over
+  // the PHASES cycles that a subcarrier lasts.
+  localparam int ROT_MULTS = ANTENNAS / PHASES;
+
+  logic               rot_active;
+  logic [PHASE_W-1:0] rot_step;
+  logic               rot_done;
+  logic signed [15:0] ph_i;
+  logic signed [15:0] ph_q;
+  logic signed [33:0] rot_prod [4];
+
+  assign ph_i = pb_i[z_ptr];
+  assign ph_q = pb_q[z_ptr];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rot_active <= 1'b0;
+      rot_step <= '0;
+      rot_done <= 1'b0;
+    end else begin
+      rot_done <= rot_active && rot_step == LAST_PHASE;
+      if (z_load) begin
+        rot_active <= 1'b1;
+        rot_step <= '0;
+      end else if (rot_active) begin
+        rot_step <= rot_step + 1'b1;
+        if (rot_step == LAST_PHASE) begin
+          rot_active <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Product order: zI pI, zQ pQ, zI pQ, zQ pI
+  logic signed [33:0] rot_now [ROT_MULTS];
+
+  always_comb begin
+    for (int m = 0; m < ROT_MULTS; m++) begin
+      int                 term;
+      logic signed [17:0] factor_z;
+      logic signed [15:0] factor_p;
+      term = int'(rot_step) * ROT_MULTS + m;
+      factor_z = term[0] ? z_q : z_i;
+      factor_p = (term == 0 || term == 3) ? ph_i : ph_q;
+      rot_now[m] = factor_z * factor_p;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rot_active) begin
+      for (int m = 0; m < ROT_MULTS; m++) begin
+        rot_prod[int'(rot_step) * ROT_MULTS + m] <= rot_now[m];
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       mrc_valid <= 1'b0;
     end else begin
-      mrc_valid <= st_valid[5];
+      mrc_valid <= rot_done;
     end
   end
 
+  // Tags leave z at the last step, before the next subcarrier can load it
   always_ff @(posedge clk) begin
-    mrc_i <= sat16((36'(m_ii) - 36'(m_qq) + 36'sd8192) >>> 14);
-    mrc_q <= sat16((36'(m_iq) + 36'(m_qi) + 36'sd8192) >>> 14);
-    mrc_sym <= st_sym[5];
-    mrc_alloc <= st_alloc[5];
-    mrc_index <= st_index[5];
-    mrc_last <= st_last[5];
-    mrc_bank <= st_bank[5];
+    mrc_i <= sat16((36'(rot_prod[0]) - 36'(rot_prod[1]) + 36'sd8192) >>> 14);
+    mrc_q <= sat16((36'(rot_prod[2]) + 36'(rot_prod[3]) + 36'sd8192) >>> 14);
+    if (rot_active && rot_step == LAST_PHASE) begin
+      mrc_sym <= z_sym;
+      mrc_alloc <= z_alloc;
+      mrc_index <= z_index;
+      mrc_last <= z_last;
+      mrc_bank <= z_bank;
+    end
   end
 
   // CLOCK ENABLE
-  logic pipe_busy;
+  logic [3:0] drift_busy;
+  logic       pipe_busy;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      drift_busy <= '0;
+    end else begin
+      drift_busy <= {drift_busy[2:0], drift_valid};
+    end
+  end
 
   always_comb begin
-    pipe_busy = slot_valid;
+    pipe_busy = slot_valid || drift_busy != '0 || rot_active || rot_done;
     for (int k = 1; k <= STAGES; k++) begin
       pipe_busy = pipe_busy || st_valid[k];
     end
   end
 
-  assign clk_en = sc_valid || est_wr || pipe_busy || mrc_valid || eng_busy || eng_start;
+  assign clk_en = sc_valid || est_wr || drift_valid || pipe_busy || mrc_valid || eng_busy || eng_start;
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(drift_valid && slot_valid))
+        else $error("drift product requested while a data beat is combined");
+    end
+  end
 
 endmodule

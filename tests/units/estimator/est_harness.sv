@@ -85,6 +85,11 @@ module est_harness
   logic              wt_rd_slot;
   logic [7:0]        wt_rd_addr;
   logic [127:0]      wt_rd_data;
+  logic              drift_valid;
+  logic [1:0]        drift_phase;
+  logic [32*LANES-1:0] drift_h;
+  logic [17:0]       drift_q_i;
+  logic [17:0]       drift_q_q;
   logic              mrc_valid;
   logic [15:0]       mrc_i;
   logic [15:0]       mrc_q;
@@ -140,7 +145,12 @@ module est_harness
     .wt_rd_en   (wt_rd_en),
     .wt_rd_slot (wt_rd_slot),
     .wt_rd_addr (wt_rd_addr),
-    .wt_rd_data (wt_rd_data)
+    .wt_rd_data (wt_rd_data),
+    .drift_valid (drift_valid),
+    .drift_phase (drift_phase),
+    .drift_h     (drift_h),
+    .drift_q_i   (drift_q_i),
+    .drift_q_q   (drift_q_q)
   );
 
   mrc_combiner #(.LANES(LANES)) u_mrc (
@@ -164,6 +174,11 @@ module est_harness
     .wt_rd_slot (wt_rd_slot),
     .wt_rd_addr (wt_rd_addr),
     .wt_rd_data (wt_rd_data),
+    .drift_valid (drift_valid),
+    .drift_phase (drift_phase),
+    .drift_h     (drift_h),
+    .drift_q_i   (drift_q_i),
+    .drift_q_q   (drift_q_q),
     .mrc_valid  (mrc_valid),
     .mrc_i      (mrc_i),
     .mrc_q      (mrc_q),
