@@ -12,6 +12,7 @@ import idft  # noqa: E402
 OP_END = 0
 OP_POINT = 1
 OP_EXPECT = 2
+OP_RESET = 3
 
 QPSK = [-2896, 2896]
 QAM16 = [-3886, -1295, 1295, 3886]
@@ -91,11 +92,18 @@ class Bench:
             self.words.append(word(OP_EXPECT, 0, mode, sym, alloc, bank, int(index == m - 1), 0,
                                    index, point))
 
-    def subframe(self, rng, mode, bank, kinds, gaps, timed):
+    def reset(self, cycles):
+        # Outputs still due are lost with the reset
+        self.words.append(word(OP_RESET, cycles))
+
+    def subframe(self, rng, mode, bank, kinds, gaps, timed, after_reset=False):
         # The two DMRS symbols of the subframe, four-antenna beats at two
         # cycles each, come before its data
         m = 240 if mode == 0 else 120
-        if self.words:
+        if after_reset:
+            # The first point comes in the first cycle after the reset
+            self.pending_gap = -1
+        elif self.words:
             self.pending_gap = 2 * (120 if mode == 1 else 240) * 2
         for number in range(12):
             kind = kinds[number % len(kinds)]
@@ -129,6 +137,8 @@ def main():
     bench.subframe(rng, 2, 1, ["noise", "qpsk", "matched"], loose, 0)
     bench.subframe(rng, 1, 0, ["qam16", "uniform", "tone"], loose, 0)
     bench.subframe(rng, 0, 1, ["qpsk", "qam16"], tight, 1)
+    bench.reset(3)
+    bench.subframe(rng, 2, 0, ["qam16", "tone"], tight, 1, after_reset=True)
     bench.words.append(word(OP_END))
 
     with open(args.out, "w") as out:

@@ -8,6 +8,7 @@ module tb_idft;
   localparam logic [3:0] OP_END = 4'd0;
   localparam logic [3:0] OP_POINT = 4'd1;
   localparam logic [3:0] OP_EXPECT = 4'd2;
+  localparam logic [3:0] OP_RESET = 4'd3;
 
   // CLOCK AND RESET
   logic clk = 1'b0;
@@ -192,11 +193,6 @@ module tb_idft;
       vectors[i] = {OP_END, 76'd0};
     end
     $readmemh(path, vectors);
-    for (int i = 0; i < MAX_WORDS; i++) begin
-      if (vectors[i][79:76] == OP_EXPECT) begin
-        expected.push_back(vectors[i]);
-      end
-    end
 
     repeat (4) @(negedge clk);
     rst <= 1'b0;
@@ -206,6 +202,19 @@ module tb_idft;
       command = vectors[i];
       if (command[79:76] == OP_END) begin
         break;
+      end
+      if (command[79:76] == OP_EXPECT) begin
+        expected.push_back(command);
+      end
+      if (command[79:76] == OP_RESET) begin
+        // Points still due are lost with the reset
+        expected.delete();
+        last_cycle.delete();
+        last_timed.delete();
+        last_size.delete();
+        rst <= 1'b1;
+        repeat (int'(command[75:60])) @(negedge clk);
+        rst <= 1'b0;
       end
       if (command[79:76] == OP_POINT) begin
         repeat (int'(command[75:60])) @(negedge clk);
