@@ -64,13 +64,16 @@ check-floorplan: $(RESULTS_DIR)/reports/check_floorplan_3_2_scan_stitch.txt $(RE
 
 # TARGETS
 place: $(RESULTS_DIR)/3_3_detail_place.odb $(RESULTS_DIR)/reports/strap_share.txt
-	CHECK_CHECKPOINT=3_3_detail_place $(call pnr_stage,scripts/check_floorplan.tcl,check_floorplan_placed)
+	export CHECK_CHECKPOINT=3_3_detail_place; $(call pnr_stage,scripts/check_floorplan.tcl,check_floorplan_placed)
 	cat $(RESULTS_DIR)/reports/strap_share.txt $(RESULTS_DIR)/reports/detail_place_area.txt
 	head -8 $(RESULTS_DIR)/reports/detail_place_timing.txt
 
 ci-flow: $(RESULTS_DIR)/reports/check_placed.txt check-floorplan
 
 # PICTURE
+# Cells are drawn only at a large size, so the picture is drawn wide and
+# then shrunk for the repository.
 runs/placement.png: $(RESULTS_DIR)/3_3_detail_place.odb flow/image.tcl
-	IMAGE_DEF=$(RESULTS_DIR)/3_3_detail_place.def IMAGE_PNG=$(abspath $@) \
+	IMAGE_DEF=$(RESULTS_DIR)/3_3_detail_place.def IMAGE_PNG=$(abspath $(RESULTS_DIR)/placement_full.png) \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/image.tcl > $(RESULTS_DIR)/logs/image.log 2>&1
+	convert $(RESULTS_DIR)/placement_full.png -resize 700x -colors 32 $@

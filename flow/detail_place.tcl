@@ -21,10 +21,15 @@ foreach net {VDD VSS} {
 estimate_parasitics -placement
 report_worst_slack -max -digits 1 > $reports_dir/detail_place_timing.txt
 report_tns -digits 1 >> $reports_dir/detail_place_timing.txt
+# Worst path of each pair of units, for the owners of the RTL
 set report [open $reports_dir/detail_place_timing.txt a]
 puts $report ""
 puts $report [format "%-9s %-16s %-16s %s" slack "start unit" "end unit" "startpoint -> endpoint"]
-foreach path [find_timing_paths -path_delay max -group_path_count 40 -endpoint_path_count 1 -sort_by_slack] {
+set seen {}
+foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -sort_by_slack] {
+  if {[get_property $path slack] >= 0} {
+    break
+  }
   set start [get_full_name [get_property $path startpoint]]
   set end [get_full_name [get_property $path endpoint]]
   set units {}
@@ -34,6 +39,10 @@ foreach path [find_timing_paths -path_delay max -group_path_count 40 -endpoint_p
     }
     lappend units $unit
   }
+  if {$units in $seen} {
+    continue
+  }
+  lappend seen $units
   puts $report [format "%-9.1f %-16s %-16s %s -> %s" [get_property $path slack] {*}$units $start $end]
 }
 close $report

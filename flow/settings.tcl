@@ -38,6 +38,10 @@ set design aulrx
 set site asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_L
 
+# The platform's bars on the smallest cells, as synthesis has them, and flops
+# without a scan twin. Scan flops are free for the swap.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
+
 # FLOORPLAN
 set core_utilization 0.56
 set core_aspect 1.4
@@ -61,11 +65,11 @@ set reset_pin_span {0.45 0.50}
 # POWER GRID
 set rail_width 0.018
 set m5_width 0.12
-set m5_pitch 5.4
-set m6_width 0.288
+set m5_pitch 1.62
+set m6_width 0.544
 set m6_pitch 8.64
 set m7_width 0.544
-set m7_pitch 10.8
+set m7_pitch 6.48
 set m6_m7_cut_pitch {0.08 0.08}
 set m7_share_limit 0.25
 set m6_share_limit 0.20
@@ -105,6 +109,7 @@ proc read_constraints {} {
     error "the constraints read with faults, first: $problem"
   }
   source $::platform_dir/setRC.tcl
+  set_dont_use $::dont_use_cells
   set_routing_layers -signal $::routing_layers -clock $::clock_layers
 }
 

@@ -1,0 +1,215 @@
+Floorplan
+---------
+
+The layout follows the data flow from west to east. REs enter on the west
+edge into the estimator, which lies between the west pins and the two weight
+macros. The combiner's multiplier array sits above the weight macros, the
+IDFT in the middle beside its reorder macro, and the demapper and UCI
+decoder west of the staging macros. The soft combiner and the east port
+registers fill a strip between the staging macros and the east edge. The
+configuration logic lies under the AXI pins in the north-west. Routes over
+the macros use M5 to M7, which the macros leave free.
+
+The floorplan script finds every macro by its master and the unit that holds
+it, and places it relative to the core outline, so the macros follow the
+outline when the netlist grows.
+
+Core size
+~~~~~~~~~
+
+The core is 1.4 wide to 1 tall and sized for 56% utilization: the standard
+cells after scan insertion, plus the macros, over the core. The script
+measures the synthesized netlist and counts every flop at the area of its
+scan twin (0.3645 um2 for ``SDFHx1``), except the four reset synchronizer
+stages, which stay plain flops. Taps and end caps are not counted. Then
+
+- core area = (cells after scan swap + macros) / 0.56,
+- width = sqrt(1.4 x core area), height = width / 1.4,
+- the width is rounded up to whole sites (0.054 um) and the height to an
+  even number of rows (0.27 um).
+
+The macros take 2 x 16.72 x 84 + 7 x 16.72 x 42 = 7,724.6 um2. The die
+adds a margin of 2.16 um (eight rows) around the core for the pins. The
+figures of the latest netlist are in the placement run record. For the first
+netlist of the full top they were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - cells after scan swap
+     - 13,405.9 um2
+   * - macros
+     - 7,724.6 um2
+   * - core
+     - 229.878 x 164.700 um (37,860.9 um2)
+   * - utilization at the floorplan
+     - 55.8%
+
+The plan's estimate of 8,600 um2 of cells gave a core near 202 x 144 um. The
+outline is fixed at RTL freeze.
+
+Macros
+~~~~~~
+
+Every SRAM has all its signal pins on its west edge in R0, on M4, so a macro
+stands in R0 or MY (mirrored, pins on the east edge) to face the logic that
+uses it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macros
+     - instances
+     - place
+     - orientation
+   * - weights
+     - ``u_chan_est`` (2 of ``fakeram_256x128``)
+     - south edge, pin channel centred at 30% of the core width
+     - west MY, east R0
+   * - reorder
+     - ``u_idft`` (1 of ``fakeram_256x64``)
+     - south edge, centred
+     - R0, pins west towards the IDFT
+   * - staging bank 0
+     - ``u_stage``, macros 0 to 2
+     - west column, centred in height
+     - MY
+   * - staging bank 1
+     - ``u_stage``, macros 3 to 5
+     - east column, 20 um from the east core edge
+     - R0
+
+Each pair of facing macros shares a channel of 14 um between their pin
+edges. That is two keep-outs of 2.16 um and about 9.7 um of rows, which hold
+the hold buffers on the macro inputs (about five on each of the 138 inputs
+of a weight macro, some 70 um2) and the first register stage. The macros of
+a staging column stand about 1.1 um apart, inside their keep-outs, so no row
+runs between them.
+
+Keep-outs and taps
+~~~~~~~~~~~~~~~~~~
+
+The tap step cuts the rows 2.16 um around every macro, so no cell can stand
+there and the M4 pins keep their access. Taps (``TAPCELL_ASAP7_75t_L``) stand
+at both ends of every row piece and every 25 um along it, inside the kit's
+30 um. Row pieces too short to take a tap are dropped.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - place
+   * - ``re_*``
+     - west
+     - anywhere on the edge, ``re_data`` in bit order
+   * - ``harq_*``, ``dec_*``
+     - east
+     - anywhere on the edge, data buses in bit order
+   * - ``s_axi_*``
+     - north
+     - 2% to 45% of the die width
+   * - ``rst_n``, ``axi_rst_n``
+     - north
+     - 45% to 50%
+   * - ``clk``, ``axi_clk``
+     - north
+     - side by side at the middle
+   * - ``uci_*``
+     - north
+     - 50% to 68%
+   * - ``scan_*``
+     - south
+     - spread over the stretches that no macro covers
+
+Pins on the west and east edges are on M4, those on the north and south
+edges on M5. The two clock pins stand together at the middle of the north
+edge. Both trees then start half a core height from the macros' clock pins,
+and the ``axi_clk`` tree, which must match the insertion delay of the
+``clk`` tree, starts from the same point. The scan pins run from west to
+east in the order ``scan_in[8]``, ``scan_out[8]``, then the pair of each
+``clk`` chain from 0 to 7, then ``scan_en``.
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - use
+     - width
+     - pitch of a VDD and VSS pair
+   * - M1, M2
+     - rails along the rows
+     - 0.018 um
+     - 0.54 um
+   * - M5
+     - straps over cells and across every SRAM
+     - 0.12 um
+     - 1.62 um
+   * - M6
+     - straps
+     - 0.544 um
+     - 8.64 um
+   * - M7
+     - straps, the block's supply pins
+     - 0.544 um
+     - 6.48 um
+
+Over each SRAM the M5 straps drop onto its horizontal M4 supply pins and
+join the M6 straps above, so every macro is fed from the grid. Vias between
+M6 and M7 use a cut pitch of 0.08 um, because the default arrays put cuts
+34 nm apart where the rules ask for 45. Nothing is drawn above M7.
+
+The chip feeds each rail on M7 at one point per 40 x 40 um tile. Straps must
+take at most 25% of the M7 tracks and 20% of the M6 tracks. A track counts
+as taken where a wire of least width on it would break the spacing to a
+strap. Our measure on the placed database gives 21.8% on M7 and 15.4% on M6.
+
+The M5 pitch is set by static IR drop. With one feed point per tile, 3 mW
+on each SRAM and an activity of 0.1 at the slow corner, the grid's own
+analysis gave 2.48% on VDD at an M5 pitch of 2.16 um and 2.02% at 1.62 um,
+against the limit of 2.5%. These are estimates before the clock tree, on
+SRAM power that rests on a typical-only model.
+
+Scan chains
+~~~~~~~~~~~
+
+Every flop but the synchronizer stages becomes its scan twin after the
+floorplan (``DFFHQNx*`` to ``SDFHx*`` of the same drive and threshold).
+After global placement the flops are stitched by location:
+
+- eight chains on ``clk`` and one on ``axi_clk`` (``scan_in[8]`` to
+  ``scan_out[8]``), never mixed;
+- the flops of a domain are cut into chains by x, with lengths that differ by
+  one at most;
+- each chain snakes up and down an even number of columns about 8 um wide, so
+  it starts and ends at the south edge near its pins;
+- a buffer drives each scan output from the chain's last flop, in place of
+  the RTL's tie to zero.
+
+The chain runs through ``QN``, so each flop inverts the data that it shifts.
+The chain list, in shift order from ``scan_in``, is written with the
+placement reports for the scan shift simulation. ``scan_en`` reaches the
+flops and the clock gates through a tree of ``BUFx4f`` buffers with at most
+24 loads each, each buffer at the centre of its group.
+
+Checks
+~~~~~~
+
+The flow stops after global placement and stitching on an unconstrained
+endpoint or any other gap that ``check_setup`` reports, on a constraint that
+names nothing when the constraints are read, on a macro that is not fixed,
+turned, outside the core, overlapping another or with rows in its keep-out,
+and on a supply pin that is not on a supply net or a grid that is not
+connected. A separate check holds the placed design and the flow's settings
+to the targets of this section: utilization within 2 points of 56%, the
+aspect ratio, the keep-outs, pin sides, macro orientations and pairs, the
+strip width, the chains (count, domain, balance, ends) and the layers up to
+M7. Detailed placement checks legality and the grid with every cell.

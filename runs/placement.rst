@@ -1,0 +1,179 @@
+Placement runs
+==============
+
+Each run went through floorplan, power grid, scan swap, global placement,
+scan stitching, the placement checks and detailed placement, with four
+threads. Timing is the slow corner (SS, 0.63 V, 100 C) with the functional
+constraints, scan flops and clock gates in, 5% derate and 28 ps of setup
+uncertainty, on parasitics estimated from placement and ideal clocks.
+
+Stand-in netlist and the first checks
+-------------------------------------
+
+Before the units were written we placed a stand-in netlist of our own: the
+real top ports, reset controller and clock gates, the nine macros in
+``u_chan_est``, ``u_idft`` and ``u_stage``, and register pipelines in the
+other units (34,178 cells, 7,199 flops). It served to bring up the scripts,
+and each check of the flow was run once on a broken input:
+
+.. list-table::
+   :header-rows: 1
+
+   * - broken input
+     - check
+     - what it reported
+   * - a false path to pins that do not exist
+     - reading the constraints
+     - ``[WARNING STA-0363] pin 'u_cfg/stage_reg*/D' not found.``, stop
+   * - the committed functional constraints
+     - ``check_setup``
+     - 2 input ports missing set_input_delay, 2 unconstrained endpoints
+   * - grid built without the SRAM grid
+     - supply check
+     - ``Cut off from the main part of net VSS: 9 part(s) with 0 cell and 9
+       block pins``, stop
+   * - one staging macro moved 20 um west onto its neighbour and turned R180
+     - macro check
+     - overlap, not fixed, turned R180, rows in the keep-out (176 faults)
+   * - the same database
+     - floorplan check
+     - 175 faults, stop
+   * - M7 straps at a pitch of 3.6 um and M6 at 4.32 um
+     - strap share
+     - ``M7 straps take 38.6% of the tracks, limit 25%``, stop
+
+The two reported gaps of the committed constraints are real. ``rst_n`` and
+``axi_rst_n`` carry a ``set_max_delay`` but no input delay, so the timer
+leaves them and the D pins of the two first synchronizer stages unconstrained.
+Until the constraints get an input delay on both, the flow stops at the
+placement checks. The runs below used a local copy of the constraints with
+``set_input_delay 0`` on the two ports. The committed flow reads the
+committed file.
+
+Power grid pitch
+----------------
+
+The first grid had M5 straps every 5.4 um, M6 (0.288 um) every 8.64 um and
+M7 every 10.8 um. We estimated static drop with the grid's own analysis, one
+feed point per 40 x 40 um tile on the nearest M7 strap, 3 mW on each SRAM and
+an input activity of 0.1, on the placed design. This is an estimate: no
+clock tree, slow-corner power, and SRAM power from a typical-only model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - M5 pitch
+     - M6
+     - M7 pitch
+     - VDD drop
+   * - stand-in
+     - 5.4 um
+     - 0.288 um, 8.64 um
+     - 10.8 um
+     - 4.18%
+   * - stand-in
+     - 2.16 um
+     - 0.544 um, 8.64 um
+     - 6.48 um
+     - 2.74%
+   * - full top
+     - 2.16 um
+     - 0.544 um, 8.64 um
+     - 6.48 um
+     - 2.48%
+   * - full top
+     - 2.16 um
+     - 0.544 um, 7.56 um
+     - 6.48 um
+     - 2.26%
+   * - full top
+     - 1.62 um
+     - 0.544 um, 8.64 um
+     - 6.48 um
+     - 2.02%
+
+With the feed points at every M7 strap instead, the first grid dropped 1.70%
+on the stand-in, so most of the drop lies in spreading the current from the
+sparse feed points. The worst spot lay between the east weight macro and the
+reorder macro, where two SRAMs draw from the same straps. A denser M5 helped
+most there, and a denser M6 little once M5 was at 1.62 um. We kept M6 at
+8.64 um to leave its tracks for long routes. The strap shares are now 15.4%
+on M6 and 21.8% on M7.
+
+First placement of the full top
+-------------------------------
+
+The first netlist of the full top had 85,764 cells and 17,513 flops, with
+the estimator and combiner units still small. The core came to
+229.878 x 164.700 um.
+
+In the first run the floorplan check found chain 5 cut after 1,450 flops.
+Placement repair had put ``HB1xp67`` and ``INVxp33`` cells on the chain,
+because the flow set none of the platform's bars on the smallest cells. We
+added the same bars that synthesis uses. The repair then used only ``BUF``
+cells, and the check follows chains through buffers. The M5 pitch changed
+from 2.16 to 1.62 um between the two runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage
+     - WNS
+     - TNS
+     - overflow
+     - cell area
+     - utilization
+   * - before the bars
+     - detailed placement
+     - -97.0 ps
+     - -7,814 ps
+     - 0.099
+     - 21,475 um2 with macros
+     - 57%
+   * - with the bars
+     - detailed placement
+     - -49.8 ps
+     - -4,061 ps
+     - 0.100
+     - 21,820 um2 with macros
+     - 58%
+
+The worst path of each pair of units after the second run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - slack
+     - from
+     - to
+     - endpoint
+   * - -49.8 ps
+     - ``u_dmrs_gen``
+     - ``u_dmrs_gen``
+     - ``u_cordic.y[2][17]``
+   * - -47.9 ps
+     - ``u_demap``
+     - ``u_demap``
+     - ``s4_prod_q[30]``
+   * - -47.9 ps
+     - port ``harq_wr_ready``
+     - ``u_comb``
+     - ``out_data[103]``
+   * - -43.7 ps
+     - ``u_ingress``
+     - ``u_mrc``
+     - ``mix[0]``
+   * - -24.4 ps
+     - ``u_comb``
+     - ``u_comb``
+     - ``u_walker.passes[1]``
+   * - -4.3 ps
+     - ``u_uci``
+     - ``u_uci``
+     - ``u_trellis.path[1][16]``
+
+The goal is a WNS no worse than -47 ps. These paths go back to the owners of
+the units. Not yet checked: hold, the clock tree and routing, which are later
+stages.
