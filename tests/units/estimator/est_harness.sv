@@ -4,6 +4,7 @@ module est_harness
 #(
   parameter int LANES = 2,
   parameter bit GATED = 1'b1,
+  parameter bit GAPS = 1'b1,
   parameter int SEED = 1
 ) (
   input  logic clk,
@@ -247,7 +248,7 @@ module est_harness
           present(next_beat);
           sc_valid <= 1'b1;
           next_beat <= next_beat + 1;
-          if (random_state[31:28] == 4'd0) begin
+          if (GAPS && random_state[31:28] == 4'd0) begin
             gap <= int'(random_state[5:4]);
           end
         end else begin
@@ -261,6 +262,18 @@ module est_harness
   int mrc_seen;
   int est_seen;
   int cycles;
+  int first_taken [8];
+  int last_taken  [8];
+
+  // Cycles from the first to the last beat taken of each subframe
+  always_ff @(posedge clk) begin
+    if (!rst && taken) begin
+      if (sc_index == 8'd0 && sc_sym == 4'd0 && !sc_alloc) begin
+        first_taken[subframe - 1] <= cycles;
+      end
+      last_taken[subframe - 1] <= cycles;
+    end
+  end
 
   task automatic fail(input string message);
     errors <= errors + 1;
@@ -307,6 +320,11 @@ module est_harness
   final begin
     $display("lanes %0d gated %0d: %0d beats, %0d MRC outputs, %0d estimates, %0d cycles, %0d errors",
              LANES, GATED, next_beat, mrc_seen, est_seen, cycles, errors);
+    if (!GAPS) begin
+      for (int k = 0; k < subframe; k++) begin
+        $display("lanes %0d: subframe %0d taken in %0d cycles", LANES, k, last_taken[k] - first_taken[k] + 1);
+      end
+    end
   end
 
 endmodule

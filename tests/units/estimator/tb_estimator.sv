@@ -22,7 +22,7 @@ module tb_estimator;
     .clk (clk), .rst (rst), .done (done_two), .errors (errors_two)
   );
 
-  est_harness #(.LANES(2), .GATED(1'b0), .SEED(33)) u_free (
+  est_harness #(.LANES(2), .GATED(1'b0), .GAPS(1'b0), .SEED(33)) u_free (
     .clk (clk), .rst (rst), .done (done_free), .errors (errors_free)
   );
 
