@@ -240,6 +240,7 @@ module idft
   idft_radix5 #(.IN_W(22), .OUT_W(26)) u_radix5 (
     .clk       (step_clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .in_valid  (t3_valid),
     .in_i      (t3_i),
     .in_q      (t3_q),

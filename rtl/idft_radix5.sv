@@ -5,6 +5,7 @@ module idft_radix5 #(
 ) (
   input  logic                    clk,      // ticks once per step
   input  logic                    rst,
+  input  logic                    scan_en,
   input  logic                    in_valid,
   input  logic signed [IN_W-1:0]  in_i,
   input  logic signed [IN_W-1:0]  in_q,
@@ -26,22 +27,19 @@ module idft_radix5 #(
   localparam logic signed [15:0] SIN_E_PLUS_F = 16'sd25212;
 
   // CHAIN
-  // Seven elements, element 6 the oldest. The five inputs of a block are
-  // read at elements 4 to 0 two steps before the first reaches element 6,
-  // and the four later results replace the inputs that would move into
-  // elements 6 to 3. Odd elements hold the complement of their value, as in
-  // the radix-2 delay lines.
-  logic                    chain_valid [7];
-  logic                    chain_raw   [7];
-  logic                    chain_first [7];   // first input of a block
-  logic                    chain_m240  [7];
-  logic signed [OUT_W-1:0] chain_i     [7];
-  logic signed [OUT_W-1:0] chain_q     [7];
+  // Five inputs, element 4 the oldest. A block is complete when its first
+  // input reaches element 4. Odd elements hold the complement of their
+  // value, as in the radix-2 delay lines.
+  logic                   chain_valid [5];
+  logic                   chain_first [5];   // first input of a block
+  logic                   chain_m240  [5];
+  logic signed [IN_W-1:0] chain_i     [5];
+  logic signed [IN_W-1:0] chain_q     [5];
 
   logic [2:0] in_position;
   logic       launch;
 
-  assign launch = chain_valid[4] && chain_raw[4] && chain_first[4];
+  assign launch = chain_valid[4] && chain_first[4];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -49,6 +47,33 @@ module idft_radix5 #(
     end else if (in_valid) begin
       in_position <= (in_position == 3'd4) ? 3'd0 : in_position + 3'd1;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int k = 0; k < 5; k++) begin
+        chain_valid[k] <= 1'b0;
+        chain_first[k] <= 1'b0;
+      end
+    end else begin
+      for (int k = 4; k > 0; k--) begin
+        chain_valid[k] <= chain_valid[k-1];
+        chain_first[k] <= chain_first[k-1];
+      end
+      chain_valid[0] <= in_valid;
+      chain_first[0] <= in_position == 3'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 4; k > 0; k--) begin
+      chain_m240[k] <= chain_m240[k-1];
+      chain_i[k] <= ~chain_i[k-1];
+      chain_q[k] <= ~chain_q[k-1];
+    end
+    chain_m240[0] <= in_m240;
+    chain_i[0] <= in_i;
+    chain_q[0] <= in_q;
   end
 
   // STAGE 1: SUMS AND DIFFERENCES OF THE PAIRED INPUTS
@@ -114,7 +139,6 @@ module idft_radix5 #(
   end
 
   // STAGE 2: DC TERM, REAL PART AND CONSTANT PRODUCTS
-  logic                     s2_valid;
   logic                     s2_m240;
   logic signed [WIDE_W-1:0] s2_dc_i;
   logic signed [WIDE_W-1:0] s2_dc_q;
@@ -136,15 +160,18 @@ module idft_radix5 #(
     return WIDE_W'(product >>> 12);
   endfunction
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      s2_valid <= 1'b0;
-    end else begin
-      s2_valid <= s1_valid;
-    end
-  end
+  // The products of a block are held for its five outputs, so this stage
+  // takes a clock of its own that ticks only when a block arrives.
+  logic block_clk;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_block_gate (
+    .clk     (clk),
+    .en      (s1_valid | rst),
+    .test_en (scan_en),
+    .gclk    (block_clk)
+  );
+
+  always_ff @(posedge block_clk) begin
     s2_m240 <= s1_m240;
     s2_dc_i <= WIDE_W'(s1_x0_i) + WIDE_W'(s1_sum_i);
     s2_dc_q <= WIDE_W'(s1_x0_q) + WIDE_W'(s1_sum_q);
@@ -160,101 +187,73 @@ module idft_radix5 #(
     s2_m5_q <= times(s1_diff23_q, SIN_E_PLUS_F);
   end
 
-  // RESULTS
-  // y1, y4 = real + m2 +- j (m3 + m4), y2, y3 = real - m2 +- j (m3 - m5)
-  logic signed [OUT_W-1:0]  y1_i;
-  logic signed [OUT_W-1:0]  y1_q;
-  logic signed [OUT_W-1:0]  y2_i;
-  logic signed [OUT_W-1:0]  y2_q;
-  logic signed [OUT_W-1:0]  y3_i;
-  logic signed [OUT_W-1:0]  y3_q;
-  logic signed [OUT_W-1:0]  y4_i;
-  logic signed [OUT_W-1:0]  y4_q;
+  // OUTPUT
+  // The outputs leave in the order y0 to y4, one per step, from the held
+  // block: y1, y4 = real + m2 +- j (m3 + m4) and y2, y3 = real - m2 +- j (m3 - m5).
+  logic [2:0] phase;
+  logic       sending;
+  logic       first_pair;   // y1 or y4
+  logic       plus_j;       // y1 or y2
 
-  assign y1_i = OUT_W'(s2_real_i + s2_m2_i - s2_m3_q - s2_m4_q);
-  assign y1_q = OUT_W'(s2_real_q + s2_m2_q + s2_m3_i + s2_m4_i);
-  assign y4_i = OUT_W'(s2_real_i + s2_m2_i + s2_m3_q + s2_m4_q);
-  assign y4_q = OUT_W'(s2_real_q + s2_m2_q - s2_m3_i - s2_m4_i);
-  assign y2_i = OUT_W'(s2_real_i - s2_m2_i - s2_m3_q + s2_m5_q);
-  assign y2_q = OUT_W'(s2_real_q - s2_m2_q + s2_m3_i - s2_m5_i);
-  assign y3_i = OUT_W'(s2_real_i - s2_m2_i + s2_m3_q - s2_m5_q);
-  assign y3_q = OUT_W'(s2_real_q - s2_m2_q - s2_m3_i + s2_m5_i);
-
-  // CHAIN UPDATE
   always_ff @(posedge clk) begin
     if (rst) begin
-      for (int k = 0; k < 7; k++) begin
-        chain_valid[k] <= 1'b0;
-        chain_raw[k] <= 1'b0;
-        chain_first[k] <= 1'b0;
-      end
-    end else begin
-      for (int k = 6; k > 0; k--) begin
-        chain_valid[k] <= chain_valid[k-1];
-        chain_raw[k] <= chain_raw[k-1];
-        chain_first[k] <= chain_first[k-1];
-      end
-      chain_valid[0] <= in_valid;
-      chain_raw[0] <= 1'b1;
-      chain_first[0] <= in_position == 3'd0;
-      if (s2_valid) begin
-        for (int k = 3; k < 7; k++) begin
-          chain_valid[k] <= 1'b1;
-          chain_raw[k] <= 1'b0;
-          chain_first[k] <= 1'b0;
-        end
+      phase <= '0;
+      sending <= 1'b0;
+    end else if (s1_valid) begin
+      phase <= '0;
+      sending <= 1'b1;
+    end else if (sending) begin
+      phase <= phase + 3'd1;
+      if (phase == 3'd4) begin
+        sending <= 1'b0;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int k = 6; k > 0; k--) begin
-      chain_m240[k] <= chain_m240[k-1];
-      chain_i[k] <= ~chain_i[k-1];
-      chain_q[k] <= ~chain_q[k-1];
-    end
-    chain_m240[0] <= in_m240;
-    chain_i[0] <= OUT_W'(in_i);
-    chain_q[0] <= OUT_W'(in_q);
-    if (s2_valid) begin
-      for (int k = 3; k < 7; k++) begin
-        chain_m240[k] <= s2_m240;
-      end
-      chain_i[6] <= y1_i;
-      chain_q[6] <= y1_q;
-      chain_i[5] <= ~y2_i;
-      chain_q[5] <= ~y2_q;
-      chain_i[4] <= y3_i;
-      chain_q[4] <= y3_q;
-      chain_i[3] <= ~y4_i;
-      chain_q[3] <= ~y4_q;
-    end
-  end
+  assign first_pair = phase == 3'd1 || phase == 3'd4;
+  assign plus_j = phase == 3'd1 || phase == 3'd2;
 
-  // OUTPUT
+  logic signed [WIDE_W-1:0] cos_term_i;
+  logic signed [WIDE_W-1:0] cos_term_q;
+  logic signed [WIDE_W-1:0] sin_main_i;
+  logic signed [WIDE_W-1:0] sin_main_q;
+  logic signed [WIDE_W-1:0] sin_side_i;
+  logic signed [WIDE_W-1:0] sin_side_q;
+  logic signed [OUT_W-1:0]  sum_i;
+  logic signed [OUT_W-1:0]  sum_q;
+
+  // The j of the sine terms moves Q into I with a minus and I into Q
+  assign cos_term_i = first_pair ? s2_m2_i : -s2_m2_i;
+  assign cos_term_q = first_pair ? s2_m2_q : -s2_m2_q;
+  assign sin_main_i = plus_j ? -s2_m3_q : s2_m3_q;
+  assign sin_main_q = plus_j ? s2_m3_i : -s2_m3_i;
+  assign sin_side_i = first_pair ? (plus_j ? -s2_m4_q : s2_m4_q) : (plus_j ? s2_m5_q : -s2_m5_q);
+  assign sin_side_q = first_pair ? (plus_j ? s2_m4_i : -s2_m4_i) : (plus_j ? -s2_m5_i : s2_m5_i);
+  assign sum_i = OUT_W'(s2_real_i + cos_term_i + sin_main_i + sin_side_i);
+  assign sum_q = OUT_W'(s2_real_q + cos_term_q + sin_main_q + sin_side_q);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       out_valid <= 1'b0;
     end else begin
-      out_valid <= s2_valid || (chain_valid[6] && !chain_raw[6]);
+      out_valid <= sending;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (s2_valid) begin
+    if (phase == 3'd0) begin
       out_i <= OUT_W'(s2_dc_i <<< 2);
       out_q <= OUT_W'(s2_dc_q <<< 2);
-      out_m240 <= s2_m240;
     end else begin
-      out_i <= chain_i[6];
-      out_q <= chain_q[6];
-      out_m240 <= chain_m240[6];
+      out_i <= sum_i;
+      out_q <= sum_q;
     end
+    out_m240 <= s2_m240;
   end
 
   always_comb begin
-    busy = s1_valid || s2_valid || out_valid;
-    for (int k = 0; k < 7; k++) begin
+    busy = s1_valid || sending || out_valid;
+    for (int k = 0; k < 5; k++) begin
       busy = busy || chain_valid[k];
     end
   end
