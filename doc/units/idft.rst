@@ -130,22 +130,25 @@ Pipeline and storage
      - 660
    * - radix 5
      - ``idft_radix5``
-     - 7
-     - 26
-     - 364
+     - 5
+     - 22
+     - 220
    * - total
      -
      -
      -
-     - 9,094
+     - 8,950
 
 A radix-2 stage with delay D keeps the first half of each group of 2D points
 in its line. With the second half it sends the sums at once and puts the
 differences into the line, where they wait for the next group. The radix-3
-and radix-5 stages keep a whole block of 15 or 5 inputs and read each
-position's inputs two steps before they reach the end of the chain, so their
-arithmetic has two register stages. Their later results replace inputs in
-the chain and leave from its end.
+stage keeps a whole block of 15 inputs and reads each position's three
+inputs two steps before they reach the end of its chain, so its arithmetic
+has two register stages. Its second and third results replace inputs in the
+chain and leave from its end five and ten steps later. The radix-5 stage
+reads a block of five when it is complete, forms the products in two
+register stages, holds them, and sends one output per step from them. The
+held stage has a clock gate of its own that ticks once per block.
 
 Every stage moves on a step. A step comes with a point, or, after the last
 point of a symbol, without one while any stage still holds a point. Steps
@@ -282,43 +285,43 @@ the figures below. They are estimates before layout.
      - cells
      - of them flops
    * - stage A
-     - 4,419
+     - 4,414
      - 4,132
    * - stage B
-     - 2,614
+     - 2,588
      - 2,213
    * - stage C
-     - 1,607
+     - 1,603
      - 1,254
    * - stage D
-     - 1,153
+     - 1,133
      - 685
    * - rotation inside the P-point part
-     - 2,722
+     - 2,706
      - 230
    * - boundary rotation
-     - 3,230
+     - 3,097
      - 239
    * - radix 3
-     - 3,149
+     - 3,020
      - 1,018
    * - radix 5
-     - 6,265
-     - 1,029
+     - 5,151
+     - 893
    * - reorder and control
-     - 1,208
+     - 1,215
      - 286
    * - total
-     - 26,368
-     - 11,086
+     - 24,928
+     - 10,950
 
-The stored bits of the pipeline (9,094) come close to one flop each. The
-logic takes about 15,300 cells, against the 4,000 to 8,000 that the plan's
-aim of 12,000 to 16,000 cells left for it. The radix-5 stage is the largest
-part, with eight constant products and eight four-operand sums for a
-transform that it needs once every five steps. About 1,900 pipeline and
-control flops outside the lines drive an inverter, because the kit's flops
-have only an inverted output. The two rotations use three multipliers each.
+The stored bits of the pipeline (8,950) come close to one flop each. The
+logic takes about 14,000 cells, against the 4,000 to 8,000 that the plan's
+aim of 12,000 to 16,000 cells left for it, so the unit is about 9,000 cells
+over the aim. The radix-5 stage is still the largest part, with eight
+constant products for a transform that it needs once every five steps.
+About 1,800 flops, most of them outside the lines, drive an inverter,
+because the kit's flops have only an inverted output. The two rotations use three multipliers each.
 Sharing two multipliers over the two cycles of a step would need another
 register stage on each rotation, because a step interval is sure to hold
 only one cycle besides the step itself.
