@@ -316,15 +316,15 @@ the figures below. They are estimates before layout.
      - 10,950
 
 The stored bits of the pipeline (8,950) come close to one flop each. The
-logic takes about 14,000 cells, against the 4,000 to 8,000 that the plan's
-aim of 12,000 to 16,000 cells left for it, so the unit is about 9,000 cells
-over the aim. The radix-5 stage is still the largest part, with eight
-constant products for a transform that it needs once every five steps.
-About 1,800 flops, most of them outside the lines, drive an inverter,
-because the kit's flops have only an inverted output. The two rotations use three multipliers each.
-Sharing two multipliers over the two cycles of a step would need another
-register stage on each rotation, because a step interval is sure to hold
-only one cycle besides the step itself.
+logic takes about 14,000 cells. Against an aim of 12,000 to 16,000 cells for
+the unit, which left 4,000 to 8,000 for the logic, the unit is about 9,000
+cells over. The radix-5 stage is still the largest part, with eight constant
+products for a transform that it needs once every five steps. About 1,800
+flops, most of them outside the delay lines, drive an inverter, because the
+kit's flops have only an inverted output. The two rotations use three
+multipliers each. Sharing two multipliers over the two cycles of a step
+would need another register stage on each rotation, because a step interval
+is sure to hold only one cycle besides the step itself.
 
 Unit testbench
 ~~~~~~~~~~~~~~
