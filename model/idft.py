@@ -1,10 +1,3 @@
-"""Bit-exact model of the transform-precoding IDFT (120 and 240 points).
-
-The model follows the RTL stage by stage and keeps each stage's output in
-the order in which the RTL produces it, so that the production order and the
-reorder addresses can be checked as well as the values.
-"""
-
 # TWIDDLES
 # Q14 cosine of k * 22.5 degrees, k = 0..4
 COS16 = [16384, 15137, 11585, 6270, 0]
