@@ -78,9 +78,10 @@ The 16-point transform is split 4 x 4 and the 8-point transform 2 x 4. Both
 end in the same 4-point pair of radix-2 stages, so the 8-point transform is
 the 16-point pipeline without its first stage. Inside each 4-point transform
 the twiddle is -j, which only swaps and negates parts. Between the two
-factors a rotation by exp(-j 2 pi e / 16) is applied, with e = j_l k_l for
-240 points and e = 2 j_l c0 for 120 points (j_l the 15-point run within a
-60-point block, k_l or c0 from the block number).
+factors a rotation by exp(-j 2 pi e / 16) is applied. With q the 60-point
+block of the stream (0 to 3, or 0 and 1) and j_l the 15-point run within it,
+e = j_l rev2(q) for 240 points and e = 2 j_l q for 120 points, where rev2
+reverses two bits.
 
 Pipeline and storage
 ~~~~~~~~~~~~~~~~~~~~
@@ -178,12 +179,13 @@ as in the numeric conventions. The widths above hold the largest values that
 - Stages A to D add and subtract without scaling. The -j of stage B (odd
   groups of a 240-point symbol) and stage D (odd groups) applies to the
   second half of the group.
-- A rotation computes re = round((a c - b s) / 2^S) and
-  im = round((a s + b c) / 2^S) with three multipliers, c (a + b),
-  a (s - c) and b (c + s), which give the same integers. The coefficients are
-  built from the quarter tables below by symmetry.
-- The radix-3 stage takes (x0, x1, x2) = (e_s, e_(s+2), e_(s+1)) with
-  s = m mod 3 for position m of the block, t = x1 + x2, d = x1 - x2, and sends
+- A rotation of a + jb by the coefficient c + js gives
+  re = round((a c - b s) / 2^S) and im = round((a s + b c) / 2^S). It uses
+  three multipliers, c (a + b), a (s - c) and b (c + s), which give the same
+  integers. The coefficients come from the quarter tables below by symmetry.
+- For position m = 0 to 4 of a 15-point block, the radix-3 stage takes the
+  inputs e_i at m + 5i, forms (x0, x1, x2) = (e_s, e_(s+2), e_(s+1)) with
+  s = m mod 3 and indices mod 3, t = x1 + x2 and d = x1 - x2, and sends
   y0 = 2 (x0 + t), y1 = (2 x0 - t) + j u and y2 = (2 x0 - t) - j u with
   u = round(d * 14189 / 2^13).
 - The radix-5 stage computes s = x1 + x2 + x3 + x4 and sends
@@ -248,7 +250,7 @@ between symbols, so the macro holds two symbols of up to 240 points.
      - when
    * - write of a pair
      - 0.25 a cycle
-     - any cycle without a read, at most one cycle after the pair is complete
+     - the first cycle without a read after the pair is complete
    * - read of one word for each output point
      - 0.5 a cycle
      - every second cycle while a symbol is read
