@@ -266,9 +266,10 @@ Latency and clock enable
 
 At one point every two cycles the first output of a symbol leaves 998 cycles
 after its first input for 240 points and 518 cycles for 120 points, about
-two symbol periods. The last output follows 2M - 2 cycles later. With slower
-input a symbol's tail drains at the step rate after its last point, so the
-latency grows only by the gaps inside the symbol.
+two symbol periods. The last output follows 2M - 2 cycles later. A symbol's
+tail is pushed out by the points of the next symbol, or by steps without a
+point while no next symbol has started, so gaps inside the next symbol
+delay it by their length.
 
 ``clk_en`` is high while a point arrives or waits, in a step cycle and the
 cycle after it, while any stage holds a point, and while the reorder has a
