@@ -289,14 +289,22 @@ product path.
 Verification
 ~~~~~~~~~~~~
 
-``make unit-estimator`` runs ``tb_estimator``, which holds three copies of
-the generator, estimator, combiner and macros: one lane with clock gates, two
-lanes with clock gates, and two lanes on the free clock without gaps between
-beats. ``tests/units/estimator/gen_estimator.py`` writes the vectors in
+``make unit-estimator`` runs ``tb_estimator``. It holds five copies of the
+generator, estimator, combiner and macros and one generator alone:
+
+- one lane and two lanes with clock gates and random gaps between beats;
+- two lanes on the free clock without gaps, which gives the times above;
+- two lanes with a reset of four cycles in DMRS symbol 1 of subframe 1, and
+  one lane with one in the data of subframe 3, each going on with the next
+  subframe;
+- the generator over every group code at both sizes (cyclic shift 5u mod 12)
+  with random stalls on ``ref_ready``.
+
+``tests/units/estimator/gen_estimator.py`` writes the vectors in
 ``tests/cases/estimator`` from a channel simulation (two paths per antenna
 with random gain and delay, a random drift between the slots, noise, the
-exact DMRS, DFT-spread QPSK or 16QAM data) and the model. Every MRC output
-with its tags and every estimate is compared exactly.
+exact DMRS, DFT-spread QPSK or 16QAM data) and the model. Every reference,
+every MRC output with its tags and every estimate is compared exactly.
 
 .. list-table::
    :header-rows: 1
@@ -304,27 +312,50 @@ with its tags and every estimate is compared exactly.
    * - subframe
      - mode
      - SNR per antenna
+     - channel
      - est_noise
      - est_drift
-   * - 0, bank 0
+   * - 0
      - 2
      - 24 dB
+     - gain 1,200 to 6,000
      - 307, 303
      - -260, -209
-   * - 1, bank 1
+   * - 1
      - 0
      - 14 dB
+     - gain 1,200 to 6,000
      - 935
      - -59
-   * - 2, bank 0
+   * - 2
      - 1
      - 32 dB
+     - gain 1,200 to 6,000
      - 128
      - -229
+   * - 3
+     - 2
+     - 5 dB
+     - gain 800 to 3,000
+     - 3,084, 3,335
+     - 52, 347
+   * - 4
+     - 1
+     - 30 dB
+     - gain 30 to 110 (186 weights saturate), 24 full-scale REs (24 outputs saturate)
+     - 168
+     - -232
+   * - 5
+     - 0
+     - 20 dB
+     - gain 12,000 to 26,000 (893 input samples clip)
+     - 450
+     - 174
 
-All three copies passed with 8,400 beats, 7,200 MRC outputs and 4 estimates
-each, and the bench also builds and passes in Verilator. With ``+corrupt``
-one expected MRC value is changed, and each copy then reports exactly that
-output as a mismatch and the bench fails. Not run: a reset in mid-subframe,
-allocations with saturated weights, synthesis at one lane, and the chain
-behind the combiner.
+Every copy passed, with 16,800 beats, 14,400 MRC outputs and 8 estimates
+each and 11,520 references in the sweep, in the simulator and in a Verilator
+build. With ``+corrupt`` one expected MRC value is changed, each copy then
+reports exactly that output as a mismatch, and the bench fails. With the
+reset of the combiner's drift flags removed, the copy with the reset in the
+data symbols failed on 1,198 outputs. Not run: synthesis at one lane, and a
+reset shorter than four cycles.

@@ -5,7 +5,9 @@ module est_harness
   parameter int LANES = 2,
   parameter bit GATED = 1'b1,
   parameter bit GAPS = 1'b1,
-  parameter int SEED = 1
+  parameter int SEED = 1,
+  parameter int RESET_SUBFRAME = -1,   // reset the units inside this subframe
+  parameter int RESET_OFFSET = 0       // at this beat of it, then go on with the next
 ) (
   input  logic clk,
   input  logic rst,
@@ -13,8 +15,8 @@ module est_harness
   output int   errors
 );
 
-  localparam int MAX_BEATS = 16384;
-  localparam int MAX_OUT = 8192;
+  localparam int MAX_BEATS = 32768;
+  localparam int MAX_OUT = 16384;
 
   // VECTORS
   logic [143:0]     beats   [MAX_BEATS];
@@ -22,6 +24,7 @@ module est_harness
   logic [39:0]      est_exp [16];
   logic [CTX_W-1:0] ctx_mem [8];
   logic [31:0]      counts  [4];
+  logic [95:0]      offsets [8];
   int               beat_count;
   int               mrc_count;
   int               est_count;
@@ -32,6 +35,7 @@ module est_harness
     $readmemh("tests/cases/estimator/mrc.hex", mrc_exp);
     $readmemh("tests/cases/estimator/est.hex", est_exp);
     $readmemh("tests/cases/estimator/ctx.hex", ctx_mem);
+    $readmemh("tests/cases/estimator/offsets.hex", offsets);
     beat_count = int'(counts[1]);
     mrc_count = int'(counts[2]);
     est_count = int'(counts[3]);
@@ -39,6 +43,17 @@ module est_harness
       mrc_exp[100][32] = !mrc_exp[100][32];
     end
   end
+
+  // LOCAL RESET
+  logic unit_rst;
+  logic local_rst;
+  logic reset_start;
+  int   reset_beat;
+  int   reset_cycles;
+  logic reset_done;
+
+  assign unit_rst = rst || local_rst;
+  assign reset_beat = (RESET_SUBFRAME >= 0) ? int'(offsets[RESET_SUBFRAME][95:64]) + RESET_OFFSET : -1;
 
   // CLOCK GATES
   logic en_dmrs;
@@ -48,8 +63,8 @@ module est_harness
   logic gclk_mrc;
 
   if (GATED) begin : g_gated
-    clock_gate u_cg_est (.clk(clk), .en(en_dmrs | en_chan | rst), .test_en(1'b0), .gclk(gclk_est));
-    clock_gate u_cg_mrc (.clk(clk), .en(en_mrc | rst), .test_en(1'b0), .gclk(gclk_mrc));
+    clock_gate u_cg_est (.clk(clk), .en(en_dmrs | en_chan | unit_rst), .test_en(1'b0), .gclk(gclk_est));
+    clock_gate u_cg_mrc (.clk(clk), .en(en_mrc | unit_rst), .test_en(1'b0), .gclk(gclk_mrc));
   end else begin : g_free
     assign gclk_est = clk;
     assign gclk_mrc = clk;
@@ -102,7 +117,7 @@ module est_harness
 
   dmrs_gen u_dmrs_gen (
     .clk         (gclk_est),
-    .rst         (rst),
+    .rst         (unit_rst),
     .clk_en      (en_dmrs),
     .start       (dmrs_start),
     .start_ready (dmrs_ready),
@@ -117,7 +132,7 @@ module est_harness
 
   chan_est #(.LANES(LANES)) u_chan_est (
     .clk        (gclk_est),
-    .rst        (rst),
+    .rst        (unit_rst),
     .clk_en     (en_chan),
     .sc_valid   (sc_valid & sc_dmrs),
     .sc_ready   (sc_dmrs_ready),
@@ -156,7 +171,7 @@ module est_harness
 
   mrc_combiner #(.LANES(LANES)) u_mrc (
     .clk        (gclk_mrc),
-    .rst        (rst),
+    .rst        (unit_rst),
     .clk_en     (en_mrc),
     .sc_valid   (sc_valid & ~sc_dmrs),
     .sc_ready   (sc_data_ready),
@@ -219,6 +234,8 @@ module est_harness
     sc_dmrs <= word[128];
   endtask
 
+  assign reset_start = !rst && !local_rst && !reset_done && (taken || !sc_valid) && next_beat == reset_beat;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       sc_valid <= 1'b0;
@@ -228,6 +245,21 @@ module est_harness
       random_state <= SEED;
       ctx0 <= '0;
       ctx1 <= '0;
+      local_rst <= 1'b0;
+      reset_done <= 1'b0;
+      reset_cycles <= 0;
+    end else if (reset_start) begin
+      sc_valid <= 1'b0;
+      local_rst <= 1'b1;
+      reset_done <= 1'b1;
+      reset_cycles <= 0;
+      next_beat <= int'(offsets[RESET_SUBFRAME + 1][95:64]);
+      subframe <= RESET_SUBFRAME + 1;
+    end else if (local_rst) begin
+      reset_cycles <= reset_cycles + 1;
+      if (reset_cycles == 3) begin
+        local_rst <= 1'b0;
+      end
     end else begin
       random_state <= next_random(random_state);
       if (taken || !sc_valid) begin
@@ -267,7 +299,7 @@ module est_harness
 
   // Cycles from the first to the last beat taken of each subframe
   always_ff @(posedge clk) begin
-    if (!rst && taken) begin
+    if (!unit_rst && taken) begin
       if (sc_index == 8'd0 && sc_sym == 4'd0 && !sc_alloc) begin
         first_taken[subframe - 1] <= cycles;
       end
@@ -286,6 +318,13 @@ module est_harness
       est_seen <= 0;
       errors <= 0;
       cycles <= 0;
+    end else if (reset_start || local_rst) begin
+      // Outputs of the subframe cut by the reset are dropped
+      cycles <= cycles + 1;
+      if (reset_start) begin
+        mrc_seen <= int'(offsets[RESET_SUBFRAME + 1][63:32]);
+        est_seen <= int'(offsets[RESET_SUBFRAME + 1][31:0]);
+      end
     end else begin
       cycles <= cycles + 1;
       if (mrc_valid) begin
@@ -318,8 +357,8 @@ module est_harness
   assign done = !rst && next_beat == beat_count && !sc_valid && mrc_seen == mrc_count && est_seen == est_count;
 
   final begin
-    $display("lanes %0d gated %0d: %0d beats, %0d MRC outputs, %0d estimates, %0d cycles, %0d errors",
-             LANES, GATED, next_beat, mrc_seen, est_seen, cycles, errors);
+    $display("lanes %0d gated %0d reset %0d: %0d beats, %0d MRC outputs, %0d estimates, %0d cycles, %0d errors",
+             LANES, GATED, reset_beat, next_beat, mrc_seen, est_seen, cycles, errors);
     if (!GAPS) begin
       for (int k = 0; k < subframe; k++) begin
         $display("lanes %0d: subframe %0d taken in %0d cycles", LANES, k, last_taken[k] - first_taken[k] + 1);

@@ -10,4 +10,5 @@ rtl/mrc_combiner.sv
 tb/macros/icg_model.sv
 tb/macros/fakeram_256x128.sv
 tests/units/estimator/est_harness.sv
+tests/units/estimator/ref_sweep.sv
 tests/units/estimator/tb_estimator.sv

@@ -22,12 +22,26 @@ CTX_DMRS_CS = 14
 # SC-FDMA symbol of each transmission index
 SC_FDMA = [3, 10, 0, 1, 2, 4, 5, 6, 7, 8, 9, 11, 12, 13]
 
+# Gains are the amplitude range of the main path per antenna. Subframe 4 is
+# weak enough to saturate weights and takes an interference burst that
+# saturates outputs, subframe 5 is strong enough to clip inputs.
 SUBFRAMES = [
-    {"alloc_mode": 2, "snr_db": 24.0, "alloc": [{"qam16": 1, "dmrs_u": 7, "dmrs_cs": 3},
-                                                 {"qam16": 0, "dmrs_u": 22, "dmrs_cs": 10}]},
-    {"alloc_mode": 0, "snr_db": 14.0, "alloc": [{"qam16": 1, "dmrs_u": 29, "dmrs_cs": 0}]},
-    {"alloc_mode": 1, "snr_db": 32.0, "alloc": [{"qam16": 0, "dmrs_u": 0, "dmrs_cs": 11}]},
+    {"alloc_mode": 2, "snr_db": 24.0, "gain": (1200.0, 6000.0),
+     "alloc": [{"qam16": 1, "dmrs_u": 7, "dmrs_cs": 3}, {"qam16": 0, "dmrs_u": 22, "dmrs_cs": 10}]},
+    {"alloc_mode": 0, "snr_db": 14.0, "gain": (1200.0, 6000.0),
+     "alloc": [{"qam16": 1, "dmrs_u": 29, "dmrs_cs": 0}]},
+    {"alloc_mode": 1, "snr_db": 32.0, "gain": (1200.0, 6000.0),
+     "alloc": [{"qam16": 0, "dmrs_u": 0, "dmrs_cs": 11}]},
+    {"alloc_mode": 2, "snr_db": 5.0, "gain": (800.0, 3000.0),
+     "alloc": [{"qam16": 0, "dmrs_u": 13, "dmrs_cs": 6}, {"qam16": 1, "dmrs_u": 29, "dmrs_cs": 1}]},
+    {"alloc_mode": 1, "snr_db": 30.0, "gain": (30.0, 110.0), "burst": 24,
+     "alloc": [{"qam16": 1, "dmrs_u": 18, "dmrs_cs": 8}]},
+    {"alloc_mode": 0, "snr_db": 20.0, "gain": (12000.0, 26000.0),
+     "alloc": [{"qam16": 0, "dmrs_u": 3, "dmrs_cs": 5}]},
 ]
+
+# Sequences for the generator alone: every group at both sizes
+SWEEP = [(u, (5 * u) % 12, m) for m in (120, 240) for u in range(32)]
 
 
 def context(cfg):
@@ -82,7 +96,7 @@ def subframe_beats(rng, cfg):
     for alloc, m in enumerate(sizes):
         taps = []
         for _ in range(frontend.ANTENNAS):
-            gain = rng.uniform(1200.0, 6000.0)
+            gain = rng.uniform(*cfg["gain"])
             taps.append((cmath.rect(gain, rng.uniform(0, 2 * math.pi)),
                          cmath.rect(gain * rng.uniform(0.1, 0.5), rng.uniform(0, 2 * math.pi)),
                          rng.uniform(0.2e-6, 1.0e-6)))
@@ -111,7 +125,14 @@ def subframe_beats(rng, cfg):
                     beat.append(quantise(h * sent[n] + noise))
                 row_beats.append((sym, alloc, n, n == m - 1, beat))
         symbols.append(row_beats)
-    return [beat for symbol in symbols for beat in symbol]
+    beats = [beat for symbol in symbols for beat in symbol]
+    per_symbol = sum(sizes)
+    for _ in range(cfg.get("burst", 0)):
+        number = rng.randrange(2 * per_symbol, len(beats))
+        sym, alloc, n, last, _ = beats[number]
+        loud = [(rng.choice([-32768, 32767]), rng.choice([-32768, 32767])) for _ in range(frontend.ANTENNAS)]
+        beats[number] = (sym, alloc, n, last, loud)
+    return beats
 
 
 def pack_data(beat):
@@ -129,7 +150,9 @@ def main():
     mrc_lines = []
     est_lines = []
     ctx_lines = []
+    offsets = []
     for number, cfg in enumerate(SUBFRAMES):
+        offsets.append(f"{len(beat_lines):08x}{len(mrc_lines):08x}{len(est_lines):08x}")
         bank = number % 2
         beats = subframe_beats(rng, cfg)
         points, est = frontend.frontend_subframe(cfg, [beat[4] for beat in beats])
@@ -154,6 +177,21 @@ def main():
     with open(os.path.join(OUTPUT, "counts.hex"), "w") as handle:
         handle.write(HEADER)
         handle.write(f"{len(SUBFRAMES):08x}\n{len(beat_lines):08x}\n{len(mrc_lines):08x}\n{len(est_lines):08x}\n")
+    with open(os.path.join(OUTPUT, "offsets.hex"), "w") as handle:
+        handle.write(HEADER)
+        handle.write("\n".join(offsets) + "\n")
+
+    sweep_lines = []
+    ref_lines = []
+    for u, cs, m in SWEEP:
+        sweep_lines.append(f"{int(m == 240):x}{cs:x}{u:02x}")
+        ref_lines.extend(f"{i & 0xFFFF:04x}{q & 0xFFFF:04x}" for i, q in frontend.dmrs_sequence(u, cs, m))
+    with open(os.path.join(OUTPUT, "sweep.hex"), "w") as handle:
+        handle.write(HEADER)
+        handle.write("\n".join(sweep_lines) + "\n")
+    with open(os.path.join(OUTPUT, "refs.hex"), "w") as handle:
+        handle.write(HEADER)
+        handle.write("\n".join(ref_lines) + "\n")
 
 
 if __name__ == "__main__":
