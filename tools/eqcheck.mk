@@ -1,0 +1,33 @@
+# EQUIVALENCE
+# eqcheck proves the last netlist of the flow against the RTL of design.json,
+# with scan_en held low and the scan outputs taken off both sides. It refuses
+# paths through links and inputs in its own folder, so it runs in the real
+# folder behind build/ with its inputs in a folder below.
+EQ_NETLIST ?= build/aulrx/6_stitch.v
+EQ_STAGES ?= $(SYNTH_OUT)/synth_stages
+EQ_RTL ?= $(RTL_FILES)
+EQ_DIR = $(realpath build)/eqcheck
+EQ_LIB_DIR = $(realpath $(PLATFORM_DIR))/lib/NLDM
+EQ_LIBS = $(foreach vt,LVT RVT SLVT,$(wildcard $(EQ_LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) \
+          $(EQ_LIB_DIR)/fakeram_256x64.lib $(EQ_LIB_DIR)/fakeram_256x128.lib
+eq_comma := ,
+eq_empty :=
+eq_space := $(eq_empty) $(eq_empty)
+EQ_LIB_LIST = $(subst $(eq_space),$(eq_comma),$(strip $(foreach lib,$(EQ_LIBS),"$(lib)")))
+
+.PHONY: eqcheck
+
+eqcheck: $(EQ_NETLIST)
+	test -n "$(realpath build)"
+	rm -rf $(EQ_DIR)
+	mkdir -p $(EQ_DIR)/in
+	gatesyn ref --top aulrx $(addprefix --lib ,$(EQ_LIBS)) --ignore-assertions --remove-port scan_out \
+	  --findings $(EQ_DIR)/in/ref.findings -o $(EQ_DIR)/in/ref.v $(EQ_RTL) > $(EQ_DIR)/ref.log 2>&1 \
+	  || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
+	perl -0pe 's/(module\s+aulrx\s*\([^;]*?)\s*,\s*scan_out\b/$$1/s; s/\boutput\s+(\[[^\]]*\]\s*)?scan_out\s*;/wire $$1scan_out;/' \
+	  $(EQ_NETLIST) > $(EQ_DIR)/in/net.v
+	! grep -q 'output.*scan_out' $(EQ_DIR)/in/net.v
+	cp -r $(EQ_STAGES) $(EQ_DIR)/in/stages
+	sed 's|@LIBS@|$(EQ_LIB_LIST)|' tools/eqcheck.job > $(EQ_DIR)/job.yaml
+	cd $(EQ_DIR) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
+	  grep -h 'Verdict' run.log; exit $$status
