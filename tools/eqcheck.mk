@@ -3,7 +3,7 @@
 # with scan_en held low and the scan outputs taken off both sides. It refuses
 # paths through links and inputs in its own folder, so it runs in the real
 # folder behind build/ with its inputs in a folder below.
-EQ_NETLIST ?= build/aulrx/6_stitch.v
+EQ_NETLIST ?= build/aulrx/3_2_scan_stitch.v
 EQ_STAGES ?= $(SYNTH_OUT)/synth_stages
 EQ_RTL ?= $(RTL_FILES)
 EQ_DIR = $(realpath build)/eqcheck
