@@ -8,14 +8,44 @@ set faults {}
 # CONSTRAINTS
 read_constraints
 check_setup -verbose > $reports_dir/check_setup.txt
-set report [open $reports_dir/check_setup.txt]
-set setup_text [read $report]
-close $report
-foreach line [split $setup_text \n] {
-  if {[regexp {^Warning: (.*)$} $line -> text]} {
-    lappend faults "constraints: $text"
+
+# An asynchronous input is timed by its set_max_delay alone and has no input
+# delay, so the timer lists it, and the endpoints that it reaches, as open.
+# Those are taken out. Every other gap is a fault.
+write_sdc $reports_dir/constraints_as_read.sdc
+set file [open $reports_dir/constraints_as_read.sdc]
+set written [string map [list "\\\n" " "] [read $file]]
+close $file
+set asynchronous {}
+foreach command [split $written \n] {
+  if {[regexp {^set_max_delay .*-from (.*)$} $command -> from]} {
+    regsub { -to .*$} $from {} from
+    foreach {match port} [regexp -all -inline {get_ports \{([^\}]+)\}} $from] {
+      lappend asynchronous $port
+    }
   }
 }
+set reached {}
+if {[llength $asynchronous] > 0} {
+  set reached [lmap pin [get_fanout -from [get_ports $asynchronous] -endpoints_only] {get_full_name $pin}]
+}
+
+set file [open $reports_dir/check_setup.txt]
+set section {}
+foreach line [split [read $file] \n] {
+  if {[regexp {^Warning: (.*)$} $line -> section]} {
+    if {![regexp {missing set_input_delay|unconstrained endpoints} $section]} {
+      lappend faults "constraints: $section"
+    }
+  } elseif {[regexp {^\s+(\S+)$} $line -> name]} {
+    if {[string match *missing\ set_input_delay* $section] && $name ni $asynchronous} {
+      lappend faults "constraints: input $name has no input delay"
+    } elseif {[string match *unconstrained* $section] && $name ni $reached} {
+      lappend faults "constraints: endpoint $name is unconstrained"
+    }
+  }
+}
+close $file
 
 # MACROS
 set core [$block getCoreArea]

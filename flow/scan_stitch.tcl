@@ -249,5 +249,5 @@ while {[llength $loads] > $scan_en_fanout} {
 global_connect
 
 save_stage 3_2_scan_stitch
-write_verilog $results_dir/3_2_scan_stitch.v
+write_verilog -remove_cells [list $tap_master] $results_dir/3_2_scan_stitch.v
 write_def $results_dir/3_2_scan_stitch.def

@@ -26,8 +26,11 @@ and each check of the flow was run once on a broken input:
      - reading the constraints
      - ``[WARNING STA-0363] pin 'u_cfg/stage_reg*/D' not found.``, stop
    * - the committed functional constraints
-     - ``check_setup``
+     - ``check_setup``, first version
      - 2 input ports missing set_input_delay, 2 unconstrained endpoints
+   * - the functional constraints without the ``re_`` input delays
+     - ``check_setup``, as now
+     - ``input re_alloc has no input delay`` and 266 more, stop
    * - grid built without the SRAM grid
      - supply check
      - ``Cut off from the main part of net VSS: 9 part(s) with 0 cell and 9
@@ -42,13 +45,14 @@ and each check of the flow was run once on a broken input:
      - strap share
      - ``M7 straps take 38.6% of the tracks, limit 25%``, stop
 
-The two reported gaps of the committed constraints are real. ``rst_n`` and
-``axi_rst_n`` carry a ``set_max_delay`` but no input delay, so the timer
-leaves them and the D pins of the two first synchronizer stages unconstrained.
-Until the constraints get an input delay on both, the flow stops at the
-placement checks. The runs below used a local copy of the constraints with
-``set_input_delay 0`` on the two ports. The committed flow reads the
-committed file.
+The two gaps of the first version were ``rst_n`` and ``axi_rst_n``, which
+carry a ``set_max_delay`` and no input delay, and the D pins of the two first
+synchronizer stages behind them. Sign-off's early run on the stitched layout
+passes them with the note "timed by set_max_delay alone". The check now takes
+out inputs that a ``set_max_delay -from`` names, and the endpoints that they
+reach, and holds every other gap as a fault. The first runs below used a
+local copy of the constraints with an input delay on the two ports, the
+later ones the committed file.
 
 Power grid pitch
 ----------------
@@ -173,6 +177,10 @@ The worst path of each pair of units after the second run:
      - ``u_uci``
      - ``u_uci``
      - ``u_trellis.path[1][16]``
+
+Sign-off's early run (lock, placement taps, exceptions, constraints, SDC)
+on the stitched layout of this run ended SIGNOFF PARTIAL with all five
+groups passed.
 
 The goal is a WNS no worse than -47 ps. These paths go back to the owners of
 the units. Not yet checked: hold, the clock tree and routing, which are later

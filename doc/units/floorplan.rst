@@ -204,7 +204,9 @@ Checks
 ~~~~~~
 
 The flow stops after global placement and stitching on an unconstrained
-endpoint or any other gap that ``check_setup`` reports, on a constraint that
+endpoint or any other gap that ``check_setup`` reports, except the reset
+inputs that a ``set_max_delay`` bounds and the synchronizer stages behind
+them, on a constraint that
 names nothing when the constraints are read, on a macro that is not fixed,
 turned, outside the core, overlapping another or with rows in its keep-out,
 and on a supply pin that is not on a supply net or a grid that is not
