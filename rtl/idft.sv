@@ -101,6 +101,7 @@ module idft
   logic signed [17:0] b_i;
   logic signed [17:0] b_q;
   logic               b_m240;
+  logic               b_next_m240;
   logic               b_busy;
   logic               r1_valid;
   logic signed [18:0] r1_i;
@@ -116,6 +117,7 @@ module idft
   logic signed [20:0] d_i;
   logic signed [20:0] d_q;
   logic               d_m240;
+  logic               d_next_m240;
   logic               d_busy;
 
   idft_radix2 #(.DELAY(120), .IN_W(16), .OUT_W(17), .BYPASS_120(1'b1)) u_stage_a (
@@ -129,6 +131,7 @@ module idft
     .out_i     (a_i),
     .out_q     (a_q),
     .out_m240  (a_m240),
+    .next_m240 (),
     .busy      (a_busy)
   );
 
@@ -143,6 +146,7 @@ module idft
     .out_i     (b_i),
     .out_q     (b_q),
     .out_m240  (b_m240),
+    .next_m240 (b_next_m240),
     .busy      (b_busy)
   );
 
@@ -150,11 +154,13 @@ module idft
     .clk        (clk),
     .step_clk   (step_clk),
     .rst        (rst),
+    .step       (step),
     .after_step (after_step),
     .in_valid   (b_valid),
     .in_i       (b_i),
     .in_q       (b_q),
     .in_m240    (b_m240),
+    .next_m240  (b_next_m240),
     .out_valid  (r1_valid),
     .out_i      (r1_i),
     .out_q      (r1_q),
@@ -173,6 +179,7 @@ module idft
     .out_i     (c_i),
     .out_q     (c_q),
     .out_m240  (c_m240),
+    .next_m240 (),
     .busy      (c_busy)
   );
 
@@ -187,6 +194,7 @@ module idft
     .out_i     (d_i),
     .out_q     (d_q),
     .out_m240  (d_m240),
+    .next_m240 (d_next_m240),
     .busy      (d_busy)
   );
 
@@ -211,11 +219,13 @@ module idft
     .clk        (clk),
     .step_clk   (step_clk),
     .rst        (rst),
+    .step       (step),
     .after_step (after_step),
     .in_valid   (d_valid),
     .in_i       (d_i),
     .in_q       (d_q),
     .in_m240    (d_m240),
+    .next_m240  (d_next_m240),
     .out_valid  (r2_valid),
     .out_i      (r2_i),
     .out_q      (r2_q),

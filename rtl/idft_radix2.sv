@@ -17,6 +17,7 @@ module idft_radix2 #(
   output logic signed [OUT_W-1:0] out_i,
   output logic signed [OUT_W-1:0] out_q,
   output logic                    out_m240,
+  output logic                    next_m240,   // out_m240 after the next step
   output logic                    busy
 );
 
@@ -114,6 +115,8 @@ module idft_radix2 #(
   end
 
   // OUTPUT
+  assign next_m240 = bypass ? 1'b0 : (active && second_half) ? in_m240 : pending_m240;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       out_valid <= 1'b0;
@@ -126,16 +129,14 @@ module idft_radix2 #(
     if (bypass) begin
       out_i <= x_i;
       out_q <= x_q;
-      out_m240 <= 1'b0;
     end else if (active && second_half) begin
       out_i <= sum_i;
       out_q <= sum_q;
-      out_m240 <= in_m240;
     end else begin
       out_i <= head_i;
       out_q <= head_q;
-      out_m240 <= pending_m240;
     end
+    out_m240 <= next_m240;
   end
 
   assign busy = pending != '0 || out_valid;

@@ -7,11 +7,13 @@ module idft_rotate #(
   input  logic                    clk,
   input  logic                    step_clk,  // ticks once per step
   input  logic                    rst,
+  input  logic                    step,
   input  logic                    after_step,
   input  logic                    in_valid,
   input  logic signed [IN_W-1:0]  in_i,
   input  logic signed [IN_W-1:0]  in_q,
   input  logic                    in_m240,
+  input  logic                    next_m240,  // size of the point that the next step brings
   output logic                    out_valid,
   output logic signed [OUT_W-1:0] out_i,
   output logic signed [OUT_W-1:0] out_q,
@@ -22,7 +24,7 @@ module idft_rotate #(
   // Q14 unit circle inside the 16-point part, Q16 with the gain 4/sqrt(M)
   // at the boundary
   localparam int SHIFT = BOUNDARY ? 16 : 14;
-  localparam int PROD_W = IN_W + 19;
+  localparam int PROD_W = IN_W + 17;
 
   // QUARTER TABLE
   // Entry r is the cosine of r x 22.5 degrees.
@@ -134,24 +136,27 @@ module idft_rotate #(
     end
   end
 
-  // COEFFICIENT AND PRE-SUM
-  // Loaded in the cycle after a step from the waiting input, so that the
-  // multipliers start from flops. The product (a + jb)(c + js) takes three
-  // multipliers: c (a + b), a (s - c) and b (c + s).
-  logic [15:0]              cos_low;
-  logic [15:0]              cos_high;
-  logic signed [16:0]       cos_value;
-  logic signed [16:0]       sin_value;
-  logic signed [17:0]       coef_cos;
-  logic signed [17:0]       coef_diff;     // s - c
-  logic signed [17:0]       coef_sum;      // c + s
-  logic signed [IN_W:0]     in_sum;
+  // COEFFICIENTS
+  // Two multipliers serve one rotation, a c and b s in the cycle after a
+  // step and a s and b c up to the next step. Each multiplier keeps its
+  // data input, and its coefficient register swaps cosine and sine in the
+  // cycle after the step. The registers are loaded at the step at which the
+  // point arrives, so the boundary table takes the size from the stage
+  // before.
+  logic [3:0]         arriving_exponent;
+  logic [15:0]        cos_low;
+  logic [15:0]        cos_high;
+  logic signed [16:0] cos_value;
+  logic signed [16:0] sin_value;
+  logic signed [16:0] coef_i;   // multiplies the I part
+  logic signed [16:0] coef_q;   // multiplies the Q part
 
-  assign cos_low = quarter(in_m240, {1'b0, exponent[1:0]});
-  assign cos_high = quarter(in_m240, 3'd4 - {1'b0, exponent[1:0]});
+  assign arriving_exponent = in_valid ? next_exponent : exponent;
+  assign cos_low = quarter(next_m240, {1'b0, arriving_exponent[1:0]});
+  assign cos_high = quarter(next_m240, 3'd4 - {1'b0, arriving_exponent[1:0]});
 
   always_comb begin
-    case (exponent[3:2])
+    case (arriving_exponent[3:2])
       2'd0: begin
         cos_value = $signed({1'b0, cos_low});
         sin_value = $signed({1'b0, cos_high});
@@ -172,20 +177,37 @@ module idft_rotate #(
   end
 
   always_ff @(posedge clk) begin
-    if (after_step) begin
-      coef_cos <= 18'(cos_value);
-      coef_diff <= 18'(sin_value) - 18'(cos_value);
-      coef_sum <= 18'(cos_value) + 18'(sin_value);
-      in_sum <= (IN_W+1)'(in_i) + (IN_W+1)'(in_q);
+    if (step) begin
+      coef_i <= cos_value;
+      coef_q <= sin_value;
+    end else if (after_step) begin
+      coef_i <= coef_q;
+      coef_q <= coef_i;
     end
   end
 
   // PRODUCTS
-  logic signed [PROD_W-1:0] prod_sum;
-  logic signed [PROD_W-1:0] prod_i;
-  logic signed [PROD_W-1:0] prod_q;
+  logic signed [PROD_W-1:0] product_i;
+  logic signed [PROD_W-1:0] product_q;
+  logic signed [PROD_W-1:0] prod_ic;
+  logic signed [PROD_W-1:0] prod_qs;
+  logic signed [PROD_W-1:0] prod_is;
+  logic signed [PROD_W-1:0] prod_qc;
+  logic signed [PROD_W-1:0] real_sum;
   logic                     prod_valid;
   logic                     prod_m240;
+
+  localparam logic signed [PROD_W-1:0] HALF = PROD_W'(1) <<< (SHIFT - 1);
+
+  assign product_i = in_i * coef_i;
+  assign product_q = in_q * coef_q;
+
+  always_ff @(posedge clk) begin
+    if (after_step) begin
+      prod_ic <= product_i;
+      prod_qs <= product_q;
+    end
+  end
 
   always_ff @(posedge step_clk) begin
     if (rst) begin
@@ -196,20 +218,16 @@ module idft_rotate #(
   end
 
   always_ff @(posedge step_clk) begin
-    prod_sum <= in_sum * coef_cos;
-    prod_i <= in_i * coef_diff;
-    prod_q <= in_q * coef_sum;
+    prod_is <= product_i;
+    prod_qc <= product_q;
+    real_sum <= prod_ic - prod_qs + HALF;
     prod_m240 <= in_m240;
   end
 
   // SUMS
-  localparam logic signed [PROD_W-1:0] HALF = PROD_W'(1) <<< (SHIFT - 1);
+  logic signed [PROD_W-1:0] imag_sum;
 
-  logic signed [PROD_W-1:0] sum_i;
-  logic signed [PROD_W-1:0] sum_q;
-
-  assign sum_i = prod_sum - prod_q + HALF;
-  assign sum_q = prod_sum + prod_i + HALF;
+  assign imag_sum = prod_is + prod_qc + HALF;
 
   always_ff @(posedge step_clk) begin
     if (rst) begin
@@ -220,8 +238,8 @@ module idft_rotate #(
   end
 
   always_ff @(posedge step_clk) begin
-    out_i <= OUT_W'(sum_i >>> SHIFT);
-    out_q <= OUT_W'(sum_q >>> SHIFT);
+    out_i <= OUT_W'(real_sum >>> SHIFT);
+    out_q <= OUT_W'(imag_sum >>> SHIFT);
     out_m240 <= prod_m240;
   end
 
