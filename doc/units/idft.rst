@@ -180,9 +180,11 @@ as in the numeric conventions. The widths above hold the largest values that
   groups of a 240-point symbol) and stage D (odd groups) applies to the
   second half of the group.
 - A rotation of a + jb by the coefficient c + js gives
-  re = round((a c - b s) / 2^S) and im = round((a s + b c) / 2^S). It uses
-  three multipliers, c (a + b), a (s - c) and b (c + s), which give the same
-  integers. The coefficients come from the quarter tables below by symmetry.
+  re = round((a c - b s) / 2^S) and im = round((a s + b c) / 2^S). Two
+  multipliers form a c and b s in the cycle after a step and a s and b c up
+  to the next step. The coefficients come from the quarter tables below by
+  symmetry. They are loaded at the step at which the point arrives, so the
+  boundary rotation takes the point's size from the stage before it.
 - For position m = 0 to 4 of a 15-point block, the radix-3 stage takes the
   inputs e_i at m + 5i, forms (x0, x1, x2) = (e_s, e_(s+2), e_(s+1)) with
   s = m mod 3 and indices mod 3, t = x1 + x2 and d = x1 - x2, and sends
@@ -291,43 +293,41 @@ the figures below. They are estimates before layout.
      - 4,414
      - 4,132
    * - stage B
-     - 2,588
+     - 2,616
      - 2,213
    * - stage C
-     - 1,603
+     - 1,597
      - 1,254
    * - stage D
-     - 1,133
+     - 1,136
      - 685
    * - rotation inside the P-point part
-     - 2,706
-     - 230
+     - 2,098
+     - 243
    * - boundary rotation
-     - 3,097
-     - 239
+     - 2,387
+     - 251
    * - radix 3
-     - 3,020
+     - 3,108
      - 1,018
    * - radix 5
-     - 5,151
+     - 5,222
      - 893
    * - reorder and control
-     - 1,215
+     - 1,232
      - 286
    * - total
-     - 24,928
-     - 10,950
+     - 23,811
+     - 10,975
 
 The stored bits of the pipeline (8,950) come close to one flop each. The
-logic takes about 14,000 cells. Against an aim of 12,000 to 16,000 cells for
-the unit, which left 4,000 to 8,000 for the logic, the unit is about 9,000
-cells over. The radix-5 stage is still the largest part, with eight constant
+logic takes about 12,800 cells. Against an aim of 12,000 to 16,000 cells for
+the unit, which left 4,000 to 8,000 for the logic, the unit is about 7,800
+cells over. The radix-5 stage is the largest part, with eight constant
 products for a transform that it needs once every five steps. About 1,800
 flops, most of them outside the delay lines, drive an inverter, because the
-kit's flops have only an inverted output. The two rotations use three
-multipliers each. Sharing two multipliers over the two cycles of a step
-would need another register stage on each rotation, because a step interval
-is sure to hold only one cycle besides the step itself.
+kit's flops have only an inverted output. The two rotations use two general
+multipliers each, the fewest for one complex product per step.
 
 Unit testbench
 ~~~~~~~~~~~~~~
