@@ -264,18 +264,18 @@ module chan_est
   logic               t_valid [1:TAG_STAGES];
   logic               t_real  [1:TAG_STAGES];
   logic [PHASE_W-1:0] t_phase [1:TAG_STAGES];
-  logic               t_out   [1:TAG_STAGES];
-  logic [7:0]         t_row   [1:TAG_STAGES];
-  logic               t_left  [1:TAG_STAGES];
-  logic               t_right [1:TAG_STAGES];
+  logic               t_out   [1:5];
+  logic [7:0]         t_row   [1:5];
+  logic               t_left  [1:2];
+  logic               t_right [1:2];
   logic               t_sym   [1:TAG_STAGES];
   logic               t_alloc [1:TAG_STAGES];
   logic               t_bank  [1:TAG_STAGES];
   logic               t_m240  [1:TAG_STAGES];
   logic               t_first [1:TAG_STAGES];
   logic               t_last  [1:TAG_STAGES];
-  logic               t_flush [1:TAG_STAGES];   // the flush slot after the last beat
-  logic [7:0]         t_index [1:TAG_STAGES];
+  logic               t_flush [1:5];            // the flush slot after the last beat
+  logic [7:0]         t_index;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -304,22 +304,23 @@ module chan_est
     t_first[1] <= slot_first;
     t_last[1] <= slot_last;
     t_flush[1] <= !slot_real;
-    t_index[1] <= slot_index;
+    t_index <= slot_index;
+    t_left[2] <= t_left[1];
+    t_right[2] <= t_right[1];
+    for (int k = 2; k <= 5; k++) begin
+      t_out[k] <= t_out[k-1];
+      t_row[k] <= t_row[k-1];
+      t_flush[k] <= t_flush[k-1];
+    end
     for (int k = 2; k <= TAG_STAGES; k++) begin
       t_real[k] <= t_real[k-1];
       t_phase[k] <= t_phase[k-1];
-      t_out[k] <= t_out[k-1];
-      t_row[k] <= t_row[k-1];
-      t_left[k] <= t_left[k-1];
-      t_right[k] <= t_right[k-1];
       t_sym[k] <= t_sym[k-1];
       t_alloc[k] <= t_alloc[k-1];
       t_bank[k] <= t_bank[k-1];
       t_m240[k] <= t_m240[k-1];
       t_first[k] <= t_first[k-1];
       t_last[k] <= t_last[k-1];
-      t_flush[k] <= t_flush[k-1];
-      t_index[k] <= t_index[k-1];
     end
   end
 
@@ -341,7 +342,7 @@ module chan_est
   logic         rd_slot_r;
 
   assign drift_rd = t_valid[1] && t_real[1] && t_sym[1] && t_phase[1] == '0;
-  assign drift_addr = t_alloc[1] ? t_index[1] + 8'd120 : t_index[1];
+  assign drift_addr = t_alloc[1] ? t_index + 8'd120 : t_index;
 
   assign we0 = wr_en && !wr_slot;
   assign we1 = wr_en && wr_slot;

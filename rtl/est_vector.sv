@@ -35,8 +35,8 @@ module est_vector #(
   endfunction
 
   logic                    valid [0:STAGES];
-  logic signed [19:0]      x     [0:STAGES];
-  logic signed [19:0]      y     [0:STAGES];
+  logic signed [19:0]      x     [0:STAGES-1];
+  logic signed [19:0]      y     [0:STAGES-1];
   logic [19:0]             z     [0:STAGES];
   logic [TAG_W-1:0]        tag   [0:STAGES];
 
@@ -108,10 +108,16 @@ module est_vector #(
     end
 
     always_ff @(posedge clk) begin
-      x[s+1] <= x_next;
-      y[s+1] <= y_next;
       z[s+1] <= z_next;
       tag[s+1] <= tag[s];
+    end
+
+    // The last stage leaves the angle alone
+    if (s < STAGES - 1) begin : g_vector
+      always_ff @(posedge clk) begin
+        x[s+1] <= x_next;
+        y[s+1] <= y_next;
+      end
     end
   end
 
