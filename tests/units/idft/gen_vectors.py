@@ -8,11 +8,17 @@ ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", "..", "..")
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
 import idft  # noqa: E402
+import numpy  # noqa: E402
 
 OP_END = 0
 OP_POINT = 1
 OP_EXPECT = 2
 OP_RESET = 3
+
+# The model is held to the exact transform, saturated to 16 bits: every part
+# of every output within 2 LSB plus 1/4,096 of the symbol's largest exact
+# part, and the rms error within 0.5 LSB plus 1/65,536 of it. Coefficient
+# rounding makes the error grow with the amplitude.
 
 QPSK = [-2896, 2896]
 QAM16 = [-3886, -1295, 1295, 3886]
@@ -76,6 +82,22 @@ def symbol_points(rng, m, kind):
     return corners(rng, m, kind)
 
 
+def check_model(points, outputs):
+    m = len(points)
+    exact = numpy.fft.ifft(numpy.array([complex(i, q) for i, q in points])) * math.sqrt(m)
+    want = numpy.clip(numpy.concatenate([exact.real, exact.imag]), -32768.0, 32767.0)
+    got = numpy.array([i for i, _ in outputs] + [q for _, q in outputs], dtype=float)
+    peak = numpy.max(numpy.abs(want))
+    error = got - want
+    worst = int(numpy.argmax(numpy.abs(error)))
+    if abs(error[worst]) > 2 + peak / 4096:
+        raise SystemExit("model output part %d is %d, the exact transform gives %.2f"
+                         % (worst, got[worst], want[worst]))
+    rms = math.sqrt(numpy.mean(error ** 2))
+    if rms > 0.5 + peak / 65536:
+        raise SystemExit("model error of %.3f LSB rms" % rms)
+
+
 class Bench:
     def __init__(self):
         self.words = []
@@ -88,7 +110,9 @@ class Bench:
             self.pending_gap = 0
             self.words.append(word(OP_POINT, gap, mode, sym, alloc, bank, int(index == m - 1),
                                    timed, index, point))
-        for index, point in enumerate(idft.idft(points, m)):
+        outputs = idft.idft(points, m)
+        check_model(points, outputs)
+        for index, point in enumerate(outputs):
             self.words.append(word(OP_EXPECT, 0, mode, sym, alloc, bank, int(index == m - 1), 0,
                                    index, point))
 
