@@ -225,7 +225,12 @@ Against an exact transform of random QPSK, 16QAM and Gaussian symbols of
 unit power, the model's outputs differ by 0.43 LSB rms per part at both
 sizes. Rounding the exact result alone gives 0.29 LSB, so the pipeline adds
 about 0.32 LSB rms. In these runs no output differed from the rounded exact
-value by more than 2 LSB.
+value by more than 2 LSB. The coefficient rounding adds error in proportion
+to the amplitude, so full-scale inputs see more, up to 8 LSB on one output
+when every input is aligned with another output's kernel. The vector
+generator holds the model to the exact transform, saturated to 16 bits,
+within 2 LSB plus 1/4,096 of the symbol's largest exact part on every part,
+and within 0.5 LSB plus 1/65,536 of it in rms.
 
 Reorder
 ~~~~~~~
