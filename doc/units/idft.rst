@@ -91,7 +91,7 @@ Pipeline and storage
 
    * - stage
      - module
-     - delay or elements
+     - delay, elements or latency
      - width (bits per part)
      - stored bits
    * - A, radix 2, 240 points only
@@ -106,7 +106,7 @@ Pipeline and storage
      - 2,160
    * - rotation inside the P-point part
      - ``idft_rotate``
-     - 2 registers
+     - 2 steps
      - 19
      - none
    * - C, radix 2
@@ -121,7 +121,7 @@ Pipeline and storage
      - 630
    * - rotation with the gain, before the 15-point part
      - ``idft_rotate``
-     - 2 registers
+     - 2 steps
      - 19
      - none
    * - radix 3
