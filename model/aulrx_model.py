@@ -1,5 +1,3 @@
-"""Receiver chain of the block: the unit models in the order of the data flow."""
-
 import os
 import sys
 

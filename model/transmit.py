@@ -1,5 +1,3 @@
-"""UE transmitter and radio channel that make the RE beats of a subframe."""
-
 import os
 import sys
 

@@ -358,6 +358,7 @@ module aulrx_tb;
   // A pin falls a quarter period after a clk edge. Bit 0 of phase picks the
   // clk edge within the axi_clk period, bit 1 the half of the clk period.
   task automatic assert_resets(input bit core, input bit axi, input int phase);
+    string which;
     @(posedge axi_clk);
     if (phase[0]) begin
       @(posedge clk);
@@ -366,14 +367,19 @@ module aulrx_tb;
     if (phase[1]) begin
       #(period_ns / 2.0);
     end
+    which = core && axi ? "core and AXI" : core ? "core" : "AXI";
     if (core) rst_n = 1'b0;
     if (axi) axi_rst_n = 1'b0;
+    $display("BENCH INFO %s reset at cycle %0d: %0d beats taken, %0d response beats queued, %0d read beats unwritten",
+             which, cycle, beats_accepted, responses.size(), read_beats.size());
   endtask
 
   task automatic release_resets_after(input int clk_cycles);
     #(period_ns * clk_cycles);
+    beat_after_release = !rst_n;
     rst_n = 1'b1;
     axi_rst_n = 1'b1;
+    release_cycle = cycle;
   endtask
 
   task automatic pulse_resets(input bit core, input bit axi, input int phase);
@@ -501,6 +507,7 @@ module aulrx_tb;
     logic [127:0] data;
     logic [3:0]   tag;
     longint       due;
+    int           epoch;         // core resets seen before the request
   } response_t;
 
   typedef struct packed {
@@ -518,7 +525,8 @@ module aulrx_tb;
   logic [31:0]  wr_random;
   int           response_count;
   int           corrupt_response;
-  int           stale_dropped;
+  int           stale_taken;
+  int           epoch;
   bit           written [logic [HARQ_ADDR_W-1:0]];
 
   localparam int LATENCY_SHORT = 0;
@@ -562,6 +570,7 @@ module aulrx_tb;
       response_count++;
       beat.tag = harq_rd_tag;
       beat.due = due + i;
+      beat.epoch = epoch;
       responses.push_back(beat);
       pending.addr = addr;
       pending.fresh = harq_rd_new;
@@ -619,7 +628,8 @@ module aulrx_tb;
     rd_run = 0;
     wr_run = 0;
     response_count = 0;
-    stale_dropped = 0;
+    stale_taken = 0;
+    epoch = 0;
     if (!$value$plusargs("corrupt_response=%d", corrupt_response)) begin
       corrupt_response = -1;
     end
@@ -630,6 +640,9 @@ module aulrx_tb;
         accept_read();
       end
       if (harq_rsp_valid && harq_rsp_ready) begin
+        if (responses[0].epoch != epoch) begin
+          stale_taken++;
+        end
         void'(responses.pop_front());
       end
       if (harq_wr_valid && harq_wr_ready && monitor_on) begin
@@ -638,6 +651,7 @@ module aulrx_tb;
       // The core reset has taken effect, so reads not yet written back are lost
       if (!rst_n && core_low == 4) begin
         read_beats.delete();
+        epoch++;
       end
       #(skew_ns);
       harq_rd_ready = pick_ready(rd_mode == READY_ALWAYS ? READY_ALWAYS : READY_RANDOM, store_random, rd_run);
@@ -661,6 +675,8 @@ module aulrx_tb;
   longint first_beat_cycle;
   longint last_beat_cycle;
   int     beats_accepted;
+  longint release_cycle;
+  bit     beat_after_release;
 
   localparam int RE_FULL_RATE = 0;
   localparam int RE_GAPS = 1;
@@ -676,6 +692,8 @@ module aulrx_tb;
     first_beat_cycle = -1;
     last_beat_cycle = -1;
     beats_accepted = 0;
+    release_cycle = 0;
+    beat_after_release = 1'b0;
     for (int s = 0; s < SF_MAX; s++) begin
       sf_config_done[s] = 1'b0;
       sf_started[s] = 1'b0;
@@ -736,6 +754,10 @@ module aulrx_tb;
         end
         last_beat_cycle = cycle;
         beats_accepted++;
+        if (beat_after_release) begin
+          $display("BENCH INFO first beat after the reset taken %0d cycles after the release", cycle - release_cycle);
+          beat_after_release = 1'b0;
+        end
         beat++;
         #(skew_ns);
         re_valid = 1'b0;
@@ -964,6 +986,9 @@ module aulrx_tb;
         fail($sformatf("%0d store beats written that no transmission covers", unlisted));
       end
     end
+    if (responses.size() > 0) begin
+      fail($sformatf("%0d store response beats never taken", responses.size()));
+    end
     first = header(HDR_END_FIRST);
     for (int i = first; i < first + header(HDR_END_COUNT); i++) begin
       read_checked(cfg_mem[i][43:32], cfg_mem[i][31:0]);
@@ -1117,6 +1142,8 @@ module aulrx_tb;
         if (!done || resp != RESP_OKAY) begin
           fail($sformatf("first AXI write after the reset: response %0d, done %0d", resp, done));
         end
+        $display("BENCH INFO first AXI write after the reset answered %0d cycles after the release",
+                 cycle - release_cycle);
         for (int i = index + 1; i < index + sf_field(first, SF_CFG_COUNT); i++) begin
           if (cfg_mem[i][63:60] == CFG_WRITE) begin
             write_checked(cfg_mem[i][43:32], cfg_mem[i][31:0]);
@@ -1253,6 +1280,7 @@ module aulrx_tb;
         release_resets_after(16);
       end
     join
+    $display("BENCH INFO write cut by the AXI reset: %s", done ? $sformatf("answered %0d", resp) : "dropped");
     spare = spare_write(1, 1);
     axi_write(cfg_mem[spare][43:32], cfg_mem[spare][31:0], 1'b1, resp, done);
     if (!done || resp != RESP_OKAY) begin
@@ -1444,6 +1472,10 @@ module aulrx_tb;
     wr_mode = READY_STRETCH;
     play_after_release(2, 3);
     wait_outputs(40000);
+    $display("BENCH INFO %0d response beats of bursts cut by the reset were drained", stale_taken);
+    if (stale_taken == 0) begin
+      fail("the reset left no response outstanding to drain");
+    end
     end_checks();
   endtask
 

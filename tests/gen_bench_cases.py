@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Writes the top-level testbench vectors into tests/cases/bench/."""
-
 import os
 import sys
 
@@ -11,6 +9,8 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 
 import aulrx_model  # noqa: E402
 import combiner  # noqa: E402
+import demap  # noqa: E402
+import frontend  # noqa: E402
 import transmit  # noqa: E402
 
 OUT_DIR = os.path.join(ROOT, "tests", "cases", "bench")
@@ -69,9 +69,23 @@ def pack_soft(values):
     return value
 
 
-def alloc_cfg(qam16, dmrs_u, dmrs_cs, uci_rows, cb_size, thr_scale=24, llr_gain=96):
+def alloc_cfg(qam16, dmrs_u, dmrs_cs, uci_rows, cb_size, thr_scale=24, llr_gain=None):
     return {"qam16": qam16, "dmrs_u": dmrs_u, "dmrs_cs": dmrs_cs, "uci_rows": uci_rows,
             "cb_size": cb_size, "thr_scale": thr_scale, "llr_gain": llr_gain}
+
+
+# The LLR gain puts a clean QPSK point near 4 and an outer 16QAM level near 6,
+# so that the 4-bit LLRs use their range without pinning at the limits.
+LLR_TARGET = {0: (4.0, 2896), 1: (6.0, 3886)}
+
+
+def set_llr_gains(cfg, beats):
+    _, est = frontend.frontend_subframe(cfg, beats)
+    for alloc, entry in enumerate(cfg["alloc"]):
+        if entry["llr_gain"] is None:
+            target, amplitude = LLR_TARGET[entry["qam16"]]
+            product, shift = demap.noise_gain(est[alloc]["noise"], 1)
+            entry["llr_gain"] = max(1, min(255, round(target * 2 ** shift / (amplitude * product))))
 
 
 def channel(seed, snr_db, drift, gain=3000.0):
@@ -130,13 +144,14 @@ class Case:
     def subframe(self, cfg, ues, channels, seed, outcomes, with_table=False, victim=False,
                  spare=(), readback=False, write_config=True, bad_tag=None):
         """Adds one subframe; outcomes lists the UCI result each allocation must have."""
+        beats, tags = transmit.transmit_subframe(cfg, ues, channels, seed)
+        set_llr_gains(cfg, beats)
         writes = self.config_writes(cfg, with_table) if write_config else []
         for address, data in spare:
             index = (address - REG_UE_TABLE) // 4
             if address >= REG_UE_TABLE:
                 valid, rnti = data >> 16, data & 0xFFFF
                 self.receiver.set_ue(index, valid, rnti)
-        beats, tags = transmit.transmit_subframe(cfg, ues, channels, seed)
         if bad_tag is not None:
             sym, alloc = tags[bad_tag]
             tags[bad_tag] = ((sym + 1) % 14, alloc)
@@ -156,6 +171,7 @@ class Case:
             self.cfg += [(KIND_READBACK, REG_UE_TABLE + 4 * index, ue_word(*entry))
                          for index, entry in sorted(UE_TABLE.items())]
         record["cfg_count"] = len(self.cfg) - record["cfg_first"]
+        record["passes"] = ["refused" if job["refused"] else job["passes"] for job in out["jobs"]]
         record["victim"] = victim
         self.subframes.append(record)
 
@@ -209,7 +225,8 @@ class Case:
         self.dump("preload", [(address << 128) | pack_soft(data) for address, data in sorted(self.preload.items())], 38)
         self.dump("final", [(address << 128) | pack_soft(data) for address, data in sorted(final.items())], 38)
         print(f"{self.name}: {len(self.subframes)} subframes, {len(self.re)} beats, {len(self.uci)} reports, "
-              f"{len(self.dec)} decoder beats, {len(self.writes)} writes")
+              f"{len(self.dec)} decoder beats, {len(self.writes)} writes, passes "
+              f"{[record['passes'] for record in self.subframes]}")
 
     @staticmethod
     def pack_fields(fields):
