@@ -221,4 +221,3 @@ foreach pin $scan_pins index [lsearch -all $scan_pins *] {
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
 
 save_stage 2_1_floorplan
-write_def $results_dir/2_1_floorplan.def

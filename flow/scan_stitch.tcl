@@ -179,7 +179,7 @@ foreach chain $chain_ports order $chain_orders {
   set clock [expr {$chain == 8 ? "axi_clk" : "clk"}]
   puts $chain_file "chain $chain $clock [llength $order] scan_in\[$chain\] scan_out\[$chain\]"
   foreach inst $order {
-    puts $chain_file "  [$inst getName]"
+    puts $chain_file "  [string map {\\ {}} [$inst getName]]"
   }
 }
 close $chain_file

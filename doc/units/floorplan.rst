@@ -195,8 +195,10 @@ After global placement the flops are stitched by location:
   the RTL's tie to zero.
 
 The chain runs through ``QN``, so each flop inverts the data that it shifts.
-The chain list, in shift order from ``scan_in``, is written with the
-placement reports for the scan shift simulation. ``scan_en`` reaches the
+The stitch writes the chain list for the scan shift simulation
+(``reports/chains.txt`` beside the layout). Each chain has a line
+``chain N CLOCK LENGTH scan_in[N] scan_out[N]``, followed by its flops in
+shift order from ``scan_in``, one netlist name a line. ``scan_en`` reaches the
 flops and the clock gates through a tree of ``BUFx4f`` buffers with at most
 24 loads each, each buffer at the centre of its group.
 
