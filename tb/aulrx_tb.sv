@@ -199,6 +199,27 @@ module aulrx_tb;
     scan_in = '0;
   end
 
+  // SHARED STATE
+  typedef struct packed {
+    logic [127:0] data;
+    logic [3:0]   tag;
+    longint       due;
+    int           epoch;         // core resets seen before the request
+  } response_t;
+
+  typedef struct packed {
+    logic [HARQ_ADDR_W-1:0] addr;
+    logic                   fresh;
+  } read_beat_t;
+
+  logic [127:0] store [logic [HARQ_ADDR_W-1:0]];
+  response_t    responses [$];
+  read_beat_t   read_beats [$];        // beats read and not yet written back
+  bit           monitor_on;
+  int           beats_accepted;
+  longint       release_cycle;
+  bit           beat_after_release;
+
   // ERRORS AND FINISH
   int    errors;
   string test_name;
@@ -388,7 +409,6 @@ module aulrx_tb;
   endtask
 
   // MONITOR STATE
-  bit monitor_on;
   int uci_next;
   int uci_stop;
   int dec_next;
@@ -503,21 +523,6 @@ module aulrx_tb;
   endtask
 
   // HARQ STORE MODEL
-  typedef struct packed {
-    logic [127:0] data;
-    logic [3:0]   tag;
-    longint       due;
-    int           epoch;         // core resets seen before the request
-  } response_t;
-
-  typedef struct packed {
-    logic [HARQ_ADDR_W-1:0] addr;
-    logic                   fresh;
-  } read_beat_t;
-
-  logic [127:0] store [logic [HARQ_ADDR_W-1:0]];
-  response_t    responses [$];
-  read_beat_t   read_beats [$];        // beats read and not yet written back
   int           latency_mode;
   logic [31:0]  store_random;
   int           rd_run;
@@ -674,9 +679,6 @@ module aulrx_tb;
   bit     sf_started [SF_MAX];
   longint first_beat_cycle;
   longint last_beat_cycle;
-  int     beats_accepted;
-  longint release_cycle;
-  bit     beat_after_release;
 
   localparam int RE_FULL_RATE = 0;
   localparam int RE_GAPS = 1;
