@@ -270,21 +270,22 @@ before layout:
    * - unit
      - cells
    * - ``chan_est`` (with ``est_vector`` and the two macros)
-     - 21,716
+     - 21,309
    * - ``mrc_combiner`` (with ``mrc_phasor``)
-     - 10,852
+     - 10,681
    * - ``dmrs_gen`` (with ``cordic``)
-     - 6,388
+     - 6,399
    * - total
-     - 38,956
+     - 38,389
 
 This is more than twice the 12,000 to 16,000 cells planned. A registered
 16 x 16 multiplier takes about 520 cells in this library, and the units hold
 the equivalent of about 36 (least squares, power, weights and reciprocal in
 the estimator, lanes and rotation in the combiner, the phase scaling in the
 generator), besides three CORDICs of 3,700 to 5,000 cells each. The
-synthesis estimate misses the clock by 21 ps on the combiner's operand to
-product path.
+synthesis estimate misses the clock by 12 ps on the combiner's operand to
+product path, a plain 16 x 16 multiply between registers. The three units
+synthesized alone meet 930 ps with 1 ps to spare on the same kind of path.
 
 Verification
 ~~~~~~~~~~~~
