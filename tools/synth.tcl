@@ -21,6 +21,12 @@ read_lef [glob $platform/lef/asap7sc7p5t_28_{L,R,SL}_1x_220121a.lef]
 read_lef [glob $platform/lef/fakeram_256x*.lef]
 flow_source $platform/setRC.tcl
 
+# The port budgets count from the mean clock arrival at the registers, which
+# the constraints pick up once the tree is built. Before that they name the
+# clock's source, so the estimate gets no tree depth, which it would else
+# charge to every port path.
+set_layout_estimate -figures {latency 0}
+
 # CELLS
 # The platform's bars, and every flop without a rising-edge scan twin: the scan
 # swap replaces DFFHQN by SDFH after the floorplan.
