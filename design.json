@@ -14,7 +14,13 @@
     "rtl/dmrs_gen.sv",
     "rtl/est_vector.sv",
     "rtl/chan_est.sv",
+    "rtl/mrc_phasor.sv",
     "rtl/mrc_combiner.sv",
+    "rtl/idft_radix3.sv",
+    "rtl/idft_rotate.sv",
+    "rtl/idft_radix5.sv",
+    "rtl/idft_radix2.sv",
+    "rtl/idft_reorder.sv",
     "rtl/idft.sv",
     "rtl/soft_demap.sv",
     "rtl/uci_trellis.sv",
