@@ -79,9 +79,9 @@ module idft
     end
   end
 
-  // Every register of the transform takes this clock, so the delay lines
-  // need no enable multiplexer. It stays open in reset for the synchronous
-  // resets behind it.
+  // The stages' registers take this clock, so the delay lines need no
+  // enable multiplexer. It stays open in reset for the synchronous resets
+  // behind it.
   logic step_clk;
 
   clock_gate u_step_gate (

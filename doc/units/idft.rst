@@ -158,8 +158,10 @@ between symbols, every stage sees each symbol as one unbroken run, and a
 symbol drains without waiting for the next one. A point that arrives waits
 at most one cycle for its step.
 
-All registers of the pipeline take the step clock, which the unit's own
-clock gate makes from ``step`` (a register) and opens during reset. The
+The registers of the stages take the step clock, which the unit's own clock
+gate makes from ``step`` (a register) and opens during reset. Only the
+rotations' coefficients and first products, loaded in the cycle after a
+step, use the unit clock. The
 delay lines therefore need no enable multiplexer. The QN-only flops of the
 kit would also need an inverter on each line element, so odd line elements
 hold the complement of their value.
