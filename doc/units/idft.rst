@@ -160,8 +160,8 @@ at most one cycle for its step.
 
 The registers of the stages take the step clock, which the unit's own clock
 gate makes from ``step`` (a register) and opens during reset. Only the
-rotations' coefficients and first products, loaded in the cycle after a
-step, use the unit clock. The
+rotations' coefficients and first products, which also change in the cycle
+after a step, use the unit clock. The
 delay lines therefore need no enable multiplexer. The QN-only flops of the
 kit would also need an inverter on each line element, so odd line elements
 hold the complement of their value.
