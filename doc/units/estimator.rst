@@ -305,7 +305,9 @@ generator, estimator, combiner and macros and one generator alone:
 ``tests/cases/estimator`` from a channel simulation (two paths per antenna
 with random gain and delay, a random drift between the slots, noise, the
 exact DMRS, DFT-spread QPSK or 16QAM data) and the model. Every reference,
-every MRC output with its tags and every estimate is compared exactly.
+every MRC output with its tags and every estimate is compared exactly, and
+every control output (readies, valids, requests and ``clk_en``) must be
+known in every cycle after reset.
 
 .. list-table::
    :header-rows: 1
@@ -355,8 +357,12 @@ every MRC output with its tags and every estimate is compared exactly.
 
 Every copy passed, with 16,800 beats, 14,400 MRC outputs and 8 estimates
 each and 11,520 references in the sweep, in the simulator and in a Verilator
-build. With ``+corrupt`` one expected MRC value is changed, each copy then
+build, and also from random two-state start states of the three units
+(``--two-state=random:1`` and ``:2``). With ``+corrupt`` one expected MRC
+value is changed, each copy then
 reports exactly that output as a mismatch, and the bench fails. With the
 reset of the combiner's drift flags removed, the copy with the reset in the
-data symbols failed on 1,198 outputs. Not run: synthesis at one lane, and a
+data symbols failed on 1,198 outputs. A reset of one cycle is enough for
+these units, because every control register resets synchronously and the
+gates are held open during reset. Not run: synthesis at one lane, and a
 reset shorter than four cycles.

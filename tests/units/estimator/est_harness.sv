@@ -327,6 +327,10 @@ module est_harness
       end
     end else begin
       cycles <= cycles + 1;
+      if ($isunknown({sc_dmrs_ready, sc_data_ready, dmrs_start, ref_valid, wt_rd_en, drift_valid, est_wr,
+                      mrc_valid, en_dmrs, en_chan, en_mrc})) begin
+        fail("a control output is unknown");
+      end
       if (mrc_valid) begin
         logic [47:0] expect_word;
         expect_word = mrc_exp[mrc_seen];
