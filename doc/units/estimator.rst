@@ -357,8 +357,8 @@ known in every cycle after reset.
 
 Every copy passed, with 16,800 beats, 14,400 MRC outputs and 8 estimates
 each and 11,520 references in the sweep, in the simulator and in a Verilator
-build, and also from random two-state start states of the three units
-(``--two-state=random:1`` and ``:2``). With ``+corrupt`` one expected MRC
+build, and also from two random start states of the three units'
+registers. With ``+corrupt`` one expected MRC
 value is changed, each copy then
 reports exactly that output as a mismatch, and the bench fails. With the
 reset of the combiner's drift flags removed, the copy with the reset in the
