@@ -194,8 +194,8 @@ foreach inst $macros {
   set free_spans $remaining
 }
 
-set scan_pins [list scan_in\[8\] scan_out\[8\]]
-for {set chain 0} {$chain < 8} {incr chain} {
+set scan_pins [list scan_in\[$clk_chains\] scan_out\[$clk_chains\]]
+for {set chain 0} {$chain < $clk_chains} {incr chain} {
   lappend scan_pins scan_in\[$chain\] scan_out\[$chain\]
 }
 lappend scan_pins scan_en
@@ -205,8 +205,9 @@ foreach span $free_spans {
   set free_length [expr {$free_length + [lindex $span 1] - [lindex $span 0]}]
 }
 set step [expr {$free_length / [llength $scan_pins]}]
-foreach pin $scan_pins index [lsearch -all $scan_pins *] {
-  set position [expr {($index + 0.5) * $step}]
+set along [expr {$step / 2}]
+foreach pin $scan_pins {
+  set position $along
   foreach span $free_spans {
     lassign $span from to
     if {$position <= $to - $from} {
@@ -216,6 +217,7 @@ foreach pin $scan_pins index [lsearch -all $scan_pins *] {
   }
   place_pin -pin_name $pin -layer $pin_layer_vertical -pin_size [list 0.024 $pin_depth] \
     -location [list [expr {$from + $position}] [expr {$pin_depth / 2}]] -force_to_die_boundary
+  set along [expr {$along + $step}]
 }
 
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks

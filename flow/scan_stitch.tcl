@@ -109,15 +109,17 @@ proc split_chains {flops count} {
   return $chains
 }
 
-set column_um 8.0
-set chain_ports {}
+# Chains 0 to 7 run on clk from west to east, as their pins do, and the last
+# one on axi_clk.
+set column_width [expr {$scan_column * $dbu}]
 set chain_orders {}
-foreach flops [split_chains $domain_flops(clk) $clk_chains] chain {0 1 2 3 4 5 6 7} {
-  lappend chain_ports $chain
-  lappend chain_orders [snake $flops [expr {$column_um * $dbu}]]
+foreach flops [split_chains $domain_flops(clk) $clk_chains] {
+  lappend chain_orders [snake $flops $column_width]
 }
-lappend chain_ports 8
-lappend chain_orders [snake $domain_flops(axi_clk) [expr {$column_um * $dbu}]]
+foreach flops [split_chains $domain_flops(axi_clk) $axi_chains] {
+  lappend chain_orders [snake $flops $column_width]
+}
+
 
 # Takes off the tie cell, and the port buffers after it, that held a scan
 # output low, as far as nothing else uses them.
@@ -155,7 +157,8 @@ proc remove_tie_off {net} {
 # scan outputs come from the RTL tied low: the tie is taken off and a
 # buffer drives the port from the chain's last flop.
 set chain_file [open $reports_dir/chains.txt w]
-foreach chain $chain_ports order $chain_orders {
+set chain 0
+foreach order $chain_orders {
   set previous [port_net scan_in\[$chain\]]
   foreach inst $order {
     [$inst findITerm SI] connect $previous
@@ -176,11 +179,12 @@ foreach chain $chain_ports order $chain_orders {
   [$buffer findITerm A] connect $previous
   [$buffer findITerm Y] connect $out_net
 
-  set clock [expr {$chain == 8 ? "axi_clk" : "clk"}]
+  set clock [expr {$chain < $clk_chains ? "clk" : "axi_clk"}]
   puts $chain_file "chain $chain $clock [llength $order] scan_in\[$chain\] scan_out\[$chain\]"
   foreach inst $order {
     puts $chain_file "  [string map {\\ {}} [$inst getName]]"
   }
+  incr chain
 }
 close $chain_file
 

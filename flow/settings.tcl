@@ -79,6 +79,7 @@ set feed_tile 40.0
 set sync_pattern {u_[a-z]+_sync[./]stage[12]}
 set clk_chains 8
 set axi_chains 1
+set scan_column 8.0
 set scan_en_fanout 24
 set scan_en_buffer BUFx4f_ASAP7_75t_L
 set scan_out_buffer BUFx2_ASAP7_75t_L
