@@ -3,7 +3,7 @@ NETLIST ?= $(RESULTS_DIR)/1_synth.v
 FUNC_SDC ?= constraints/func.sdc
 STAMPS := $(RESULTS_DIR)/stamps
 
-.PHONY: all floorplan power_grid place ci-flow check-floorplan FORCE
+.PHONY: all floorplan power_grid place ci-flow check-floorplan feed-points FORCE
 all: place
 
 include $(wildcard tools/*.mk)
@@ -58,6 +58,12 @@ $(RESULTS_DIR)/reports/strap_share.txt: $(call stamp,scripts/strap_share.tcl flo
 
 $(RESULTS_DIR)/reports/check_floorplan_3_2_scan_stitch.txt: $(call stamp,scripts/check_floorplan.tcl flow/settings.tcl $(RESULTS_DIR)/3_2_scan_stitch.odb)
 	$(call pnr_stage,scripts/check_floorplan.tcl,check_floorplan)
+
+# Feed points of the chip's M7 supply grid, for sign-off's power sources
+$(RESULTS_DIR)/reports/feed_points.toml: $(call stamp,scripts/feed_points.tcl flow/settings.tcl $(RESULTS_DIR)/2_2_power_grid.odb)
+	$(call pnr_stage,scripts/feed_points.tcl,feed_points)
+
+feed-points: $(RESULTS_DIR)/reports/feed_points.toml
 
 check-floorplan: $(RESULTS_DIR)/reports/check_floorplan_3_2_scan_stitch.txt $(RESULTS_DIR)/reports/strap_share.txt
 	cat $^

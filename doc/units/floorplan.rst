@@ -167,7 +167,9 @@ join the M6 straps above, so every macro is fed from the grid. Vias between
 M6 and M7 use a cut pitch of 0.08 um, because the default arrays put cuts
 34 nm apart where the rules ask for 45. Nothing is drawn above M7.
 
-The chip feeds each rail on M7 at one point per 40 x 40 um tile. Straps must
+The chip feeds each rail on M7 at one point per 40 x 40 um tile of the die,
+and ``make feed-points`` lists these points for sign-off's power sources, on
+the strap of each rail nearest the tile's centre. Straps must
 take at most 25% of the M7 tracks and 20% of the M6 tracks. A track counts
 as taken where a wire of least width on it would break the spacing to a
 strap. Our measure on the placed database gives 21.8% on M7 and 15.4% on M6.
