@@ -8,7 +8,7 @@ writes one weight word per subcarrier into the weight macro of the slot, and
 reports a noise estimate and a residual phase drift per allocation.
 ``mrc_combiner`` takes the data symbols, combines the four antennas with the
 weights of their slot and removes the drift. ``dmrs_gen`` and ``chan_est``
-share the ``clk_est`` gate, ``mrc_combiner`` has its own.
+share the gated clock ``gclk_est``, and ``mrc_combiner`` has its own.
 
 Every figure below is integer arithmetic, and ``model/frontend.py`` is the
 bit-exact model (``dmrs_sequence``, ``frontend_subframe``). The results do
@@ -76,7 +76,7 @@ in counters with modular adders, forms
 ``j = (c N_ZC - 12 k) mod 12 N_ZC`` and scales it to a 16-bit turn as
 ``(j R + 2^22) >> 23`` modulo 65,536, with ``R = round(2^39 / (12 N_ZC))``
 (405,424,642 for N_ZC = 113 and 191,686,128 for 239). This equals
-round(65,536 j / (12 N_ZC)) for every j, which the model checks exhaustively.
+round(65,536 j / (12 N_ZC)) for every j of both sizes.
 The phase then goes through the rotation CORDIC.
 
 The generator holds one sequence at a time and issues one phase per cycle at
@@ -118,8 +118,8 @@ Phase-Only Data" (University of Arkansas, 1999). Angles are carried in
 The gain of 14 iterations is 1.646760, so the start value 39,797 gives an
 amplitude of 16,384 for unit modulus after rounding. Over every group,
 shift and size the magnitude stays within 16,382.3 to 16,386.2, and each
-value lies within 2.4e-4 of the exact sequence. The generator's CORDIC has latency 9 and the
-vectoring CORDIC 8.
+value lies within 2.4e-4 of the exact sequence. The generator's CORDIC has
+latency 9 and the vectoring CORDIC 8.
 
 Channel estimate and smoothing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -211,11 +211,11 @@ of slot 1 for c = 6 to 11. The combiner reads the weight word as it takes the
 beat, and each lane then takes one antenna per cycle, so a subcarrier lasts
 ``4 / COMBINER_LANES`` cycles. For each subcarrier
 
-- ``z = sum over a of w_a y_a``, complex and exact;
-- ``zr = z`` rounded by 11 and saturated to 18 bits per part;
+- ``z = sum over a of w_a y_a``, complex and exact.
+- ``zr = z`` rounded by 11 and saturated to 18 bits per part.
 - ``p = CORDIC(-est_drift x d mod 2^16)`` with d = -3, -2, -1, 1, 2, 3 for
   ``c mod 6`` = 0 to 5, which is l - l_dmrs with l_dmrs = 3 in slot 0 and
-  10 in slot 1;
+  10 in slot 1.
 - ``mrc = zr p`` rounded by 14 and saturated to 16 bits per part.
 
 Operands are registered before the lane multipliers, products are registered
@@ -223,8 +223,8 @@ and summed in the next stage, and the four products of zr and p share
 ``COMBINER_LANES`` multipliers over the cycles of the subcarrier.
 
 The phasor of a (symbol, allocation) segment is made by ``mrc_phasor``, the
-rotation CORDIC above at one iteration per cycle. Two phasor
-buffers serve the current segment and the next one. The combiner takes the
+rotation CORDIC above at one iteration per cycle. Two phasor buffers serve
+the current segment and the next one. The combiner takes the
 first beat of a segment only when its phasor is ready, and starts the
 phasor of the following segment at once. The drift of an allocation is kept
 from its ``est_wr`` until segment (13, allocation) starts, so the first
@@ -280,9 +280,10 @@ before layout:
 
 This is more than twice the 12,000 to 16,000 cells planned. A registered
 16 x 16 multiplier takes about 520 cells in this library, and the units hold
-the equivalent of about 36 (least squares, power, weights and reciprocal in
+the equivalent of about 30 (least squares, power, weights and reciprocal in
 the estimator, lanes and rotation in the combiner, the phase scaling in the
-generator), besides three CORDICs of 3,700 to 5,000 cells each. The
+generator), besides the two pipelined CORDICs of about 3,700 and 5,000
+cells. The
 synthesis estimate misses the clock by 12 ps on the combiner's operand to
 product path, a plain 16 x 16 multiply between registers. The three units
 synthesized alone meet 930 ps with 1 ps to spare on the same kind of path.
@@ -293,12 +294,12 @@ Verification
 ``make unit-estimator`` runs ``tb_estimator``. It holds five copies of the
 generator, estimator, combiner and macros and one generator alone:
 
-- one lane and two lanes with clock gates and random gaps between beats;
-- two lanes on the free clock without gaps, which gives the times above;
-- two lanes with a reset of four cycles in DMRS symbol 1 of subframe 1, and
+- One lane and two lanes with clock gates and random gaps between beats.
+- Two lanes on the free clock without gaps, which gives the times above.
+- Two lanes with a reset of four cycles in DMRS symbol 1 of subframe 1, and
   one lane with one in the data of subframe 3, each going on with the next
-  subframe;
-- the generator over every group code at both sizes (cyclic shift 5u mod 12)
+  subframe.
+- The generator over every group code at both sizes (cyclic shift 5u mod 12)
   with random stalls on ``ref_ready``.
 
 ``tests/units/estimator/gen_estimator.py`` writes the vectors in
@@ -351,18 +352,18 @@ known in every cycle after reset.
    * - 5
      - 0
      - 20 dB
-     - gain 12,000 to 26,000 (893 input samples clip)
+     - gain 12,000 to 26,000 (958 input parts clip)
      - 450
      - 174
 
 Every copy passed, with 16,800 beats, 14,400 MRC outputs and 8 estimates
-each and 11,520 references in the sweep, in the simulator and in a Verilator
-build, and also from two random start states of the three units'
-registers. With ``+corrupt`` one expected MRC
-value is changed, each copy then
-reports exactly that output as a mismatch, and the bench fails. With the
-reset of the combiner's drift flags removed, the copy with the reset in the
-data symbols failed on 1,198 outputs. A reset of one cycle is enough for
-these units, because every control register resets synchronously and the
-gates are held open during reset. Not run: synthesis at one lane, and a
-reset shorter than four cycles.
+each and 11,520 references in the sweep. This holds in the simulator, in a
+Verilator build, and from two random start states of the three units'
+registers. With ``+corrupt`` one expected MRC value is changed, each copy
+then reports exactly that output as a mismatch, and the bench fails. With
+the reset of the combiner's drift flags removed, the copy with the reset in
+the data symbols failed on 1,198 outputs.
+
+Every control register of the three units resets synchronously and the
+gates are held open during reset, so one reset cycle should clear them, but
+only resets of four cycles were run. Synthesis at one lane was not run.
