@@ -261,24 +261,28 @@ its last slot, which covers its deepest pipeline.
 Size
 ~~~~
 
-The count is from synthesis of the whole top at two lanes, an estimate
-before layout:
+The counts are from synthesis of the whole top, estimates before layout:
 
 .. list-table::
    :header-rows: 1
 
    * - unit
-     - cells
+     - cells at two lanes
+     - cells at one lane
    * - ``chan_est`` (with ``est_vector`` and the two macros)
      - 21,309
+     - 16,014
    * - ``mrc_combiner`` (with ``mrc_phasor``)
      - 10,681
+     - 7,548
    * - ``dmrs_gen`` (with ``cordic``)
      - 6,399
+     - 6,313
    * - total
      - 38,389
+     - 29,875
 
-This is more than twice the 12,000 to 16,000 cells planned. A registered
+At two lanes this is more than twice the 12,000 to 16,000 cells planned. A registered
 16 x 16 multiplier takes about 520 cells in this library, and the units hold
 the equivalent of about 30 (least squares, power, weights and reciprocal in
 the estimator, lanes and rotation in the combiner, the phase scaling in the
@@ -366,4 +370,4 @@ the data symbols failed on 1,198 outputs.
 
 Every control register of the three units resets synchronously and the
 gates are held open during reset, so one reset cycle should clear them, but
-only resets of four cycles were run. Synthesis at one lane was not run.
+only resets of four cycles were run.
