@@ -66,7 +66,7 @@
   "model": "model/aulrx_model.py",
   "macros": ["fakeram_256x64", "fakeram_256x128"],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc"]},
   "goal": {"figure": "bench_re_cycles", "claimed": null},
   "lineage": {"kind": "own", "documents": ["An FPGA Approach for SNR Estimation Using Phase-Only Data (University of Arkansas, 1999)"]}
 }
