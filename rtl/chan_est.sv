@@ -381,14 +381,12 @@ module chan_est
 
   assign wt_rd_data = rd_slot_r ? rdata1 : rdata0;
 
-  // The combiner reads a macro only while data symbols flow, when no
-  // estimator access is left.
+  // The combiner reads only while data symbols flow, and every estimator
+  // access of a subframe ends before its estimates go out.
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!(wt_rd_en && wr_en && wt_rd_slot == wr_slot))
-        else $error("weight macro written while the combiner reads it");
-      assert (!(wt_rd_en && drift_rd && !wt_rd_slot))
-        else $error("slot-0 weights read by the estimator and the combiner at once");
+      assert (!(wt_rd_en && (wr_en || drift_rd)))
+        else $error("weight macro used by the estimator while the combiner reads");
     end
   end
 

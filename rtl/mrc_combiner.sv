@@ -169,7 +169,7 @@ module mrc_combiner
     end
   end
 
-  // Phasor angle -drift (l - l_dmrs), with l - l_dmrs = -3, -2, -1, 1, 2, 3 over each slot's data symbols
+  // Phasor angle, -drift (l - l_dmrs)
   logic [3:0]  slot_symbol;
   logic [15:0] drift_req;
   logic [15:0] drift_two;

@@ -243,10 +243,10 @@ Flow control
 - The combiner takes one beat per ``4 / COMBINER_LANES`` cycles and has no
   back-pressure downstream.
 - Every macro access of the estimator ends before its ``est_wr`` of the
-  subframe, and the combiner reads only data symbols. Assertions in
-  ``chan_est`` flag a combiner read that meets an estimator write or drift
-  read of the same macro, and one in ``mrc_combiner`` flags a drift product
-  during a data beat.
+  subframe, and the combiner reads only data symbols. An assertion in
+  ``chan_est`` flags an estimator write or drift read in a cycle in which the
+  combiner reads, and one in ``mrc_combiner`` flags a drift product during a
+  data beat.
 
 At two lanes and with beats always offered, a subframe of 3,360 beats was
 taken in 6,783 cycles (mode 2) and 6,780 cycles (mode 0) from its first to
