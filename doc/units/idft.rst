@@ -288,7 +288,8 @@ Cells and flops
 ~~~~~~~~~~~~~~~
 
 A synthesis of the unit alone for the 930 ps clock at the slow corner gave
-the figures below. They are estimates before layout.
+the figures below. They are estimates before layout. The synthesized netlist
+passed the unit testbench with the kit's cell models, without timing.
 
 .. list-table::
    :header-rows: 1
