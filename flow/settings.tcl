@@ -67,7 +67,7 @@ set rail_width 0.018
 set m5_width 0.12
 set m5_pitch 1.62
 set m6_width 0.544
-set m6_pitch 8.64
+set m6_pitch 7.56
 set m7_width 0.544
 set m7_pitch 6.48
 set m6_m7_cut_pitch {0.08 0.08}

@@ -1,6 +1,10 @@
 Placement runs
 ==============
 
+The latest placement is in the picture below, cells grey and macros green.
+
+.. image:: placement.png
+
 Each run went through floorplan, power grid, scan swap, global placement,
 scan stitching, the placement checks and detailed placement, with four
 threads. Timing is the slow corner (SS, 0.63 V, 100 C) with the functional
@@ -96,14 +100,43 @@ clock tree, slow-corner power, and SRAM power from a typical-only model.
      - 0.544 um, 8.64 um
      - 6.48 um
      - 2.02%
+   * - current top
+     - 1.62 um
+     - 0.544 um, 8.64 um
+     - 6.48 um
+     - 2.39%
+   * - current top
+     - 1.08 um
+     - 0.544 um, 8.64 um
+     - 6.48 um
+     - 2.13%
+   * - current top
+     - 1.62 um
+     - 0.544 um, 7.02 um
+     - 6.48 um
+     - 2.23%
+   * - current top
+     - 1.62 um
+     - 0.544 um, 7.56 um
+     - 6.48 um
+     - 2.34%
 
 With the feed points at every M7 strap instead, the first grid dropped 1.70%
 on the stand-in, so most of the drop lies in spreading the current from the
 sparse feed points. The worst spot lay between the east weight macro and the
 reorder macro, where two SRAMs draw from the same straps. A denser M5 helped
-most there, and a denser M6 little once M5 was at 1.62 um. We kept M6 at
-8.64 um to leave its tracks for long routes. The strap shares are now 15.4%
-on M6 and 21.8% on M7.
+most there, and a denser M6 little once M5 was at 1.62 um.
+
+The current top is 2.7 times the planned cell area and draws 65 mW in the
+estimate, 27 mW of it in the SRAMs. Fed at every M7 strap it drops 0.93%, so
+the rest comes from the 40 um feed points, and only more M6 and M7 metal,
+which the share limits bound, would lower it. An M6 pitch of 7.02 um reached
+19.8% of the M6 tracks, too near the limit, so we took 7.56 um (18.4%). An
+M5 pitch of 1.08 um would take over a third of the M5 tracks for 0.2 points,
+so M5 stays at 1.62 um. The grid is now at 2.34% on VDD and 2.11% on VSS
+before the clock tree, which will add its own power. If the sign-off
+workload draws more, the drop will pass 2.5%, and the power of the RTL
+(its size) is the lever that is left.
 
 First placement of the full top
 -------------------------------
@@ -185,3 +218,86 @@ groups passed.
 The goal is a WNS no worse than -47 ps. These paths go back to the owners of
 the units. Not yet checked: hold, the clock tree and routing, which are later
 stages.
+
+Current top
+-----------
+
+The RTL of all units, synthesized as the flow does, gave 138,859 cells and
+32,186 flops, 2.8 times the planned 50,000 cells and over the sign-off
+limit of 100,000. The core grew to 277.776 x 198.720 um at 55.9%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage
+     - WNS
+     - TNS
+     - overflow
+     - cell area
+     - utilization
+   * - current top, M6 at 7.56 um
+     - detailed placement
+     - -56.2 ps
+     - -1,599 ps
+     - 0.099
+     - 31,710 um2 with macros
+     - 57%
+
+The chains hold 4,005 or 4,006 flops each on ``clk`` and 136 on
+``axi_clk``. The worst paths:
+
+.. list-table::
+   :header-rows: 1
+
+   * - slack
+     - from
+     - to
+     - endpoint
+     - cause
+   * - -56.2 ps
+     - port ``harq_wr_ready``
+     - ``u_comb``
+     - ``out_data[103]``
+     - 15 cells after the 465 ps input budget, one net of 21 loads
+   * - -35.1 ps
+     - ``u_demap``
+     - ``u_demap``
+     - ``s3_gain[14]``
+     - logic depth
+   * - -30.2 ps
+     - ``u_idft``
+     - ``u_idft``
+     - ``u_radix5.s2_real_q[25]``
+     - a 26-bit ripple of full adders and majority gates
+   * - -22.8 ps
+     - ``u_mrc``
+     - ``u_mrc``
+     - ``g_lane[1].p_iq[27]``
+     - logic depth
+   * - -21.4 ps
+     - ``u_chan_est``
+     - ``u_chan_est``
+     - ``rc_check[21]``
+     - logic depth
+   * - -15.4 ps
+     - ``u_comb``
+     - ``u_comb``
+     - ``u_walker.visit_r[8]``
+     - logic depth
+   * - -8.0 ps
+     - ``u_dmrs_gen``
+     - ``u_dmrs_gen``
+     - ``u_cordic.x[1][17]``
+     - logic depth
+   * - -4.9 ps
+     - ``u_uci``
+     - ``u_uci``
+     - ``threshold[13]``
+     - logic depth
+
+The worst path misses the goal of -47 ps. It starts at a port and is the
+combiner's to shorten, for example by registering ``harq_wr_ready`` before
+it fans out. The others lie within the goal and go to their units' owners
+too. No setup repair ran at placement, so these figures show the RTL's own
+depth on placed wires. Not checked here: hold, the clock tree and routing.

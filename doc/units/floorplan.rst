@@ -30,8 +30,8 @@ stages, which stay plain flops. Taps and end caps are not counted. Then
 
 The macros take 2 x 16.72 x 84 + 7 x 16.72 x 42 = 7,724.6 um2. The die
 adds a margin of 2.16 um (eight rows) around the core for the pins. The
-figures of the latest netlist are in the placement run record. For the first
-netlist of the full top they were:
+figures of each new netlist are in the placement run record. For the RTL of
+the latest placement run (138,859 cells, 32,186 flops) they are:
 
 .. list-table::
    :header-rows: 1
@@ -39,16 +39,17 @@ netlist of the full top they were:
    * - quantity
      - value
    * - cells after scan swap
-     - 13,405.9 um2
+     - 23,128.1 um2
    * - macros
      - 7,724.6 um2
    * - core
-     - 229.878 x 164.700 um (37,860.9 um2)
+     - 277.776 x 198.720 um (55,199.6 um2)
    * - utilization at the floorplan
-     - 55.8%
+     - 55.9%
 
-The plan's estimate of 8,600 um2 of cells gave a core near 202 x 144 um. The
-outline is fixed at RTL freeze.
+The plan's estimate of 8,600 um2 of cells gave a core near 202 x 144 um, so
+the RTL is now about 2.7 times the planned cell area. The outline is fixed at
+RTL freeze.
 
 Macros
 ~~~~~~
@@ -156,7 +157,7 @@ Power grid
    * - M6
      - straps
      - 0.544 um
-     - 8.64 um
+     - 7.56 um
    * - M7
      - straps, the block's supply pins
      - 0.544 um
@@ -172,13 +173,16 @@ and ``make feed-points`` lists these points for sign-off's power sources, on
 the strap of each rail nearest the tile's centre. Straps must
 take at most 25% of the M7 tracks and 20% of the M6 tracks. A track counts
 as taken where a wire of least width on it would break the spacing to a
-strap. Our measure on the placed database gives 21.8% on M7 and 15.4% on M6.
+strap. Our measure on the placed database gives 21.9% on M7 and 18.4% on M6.
 
-The M5 pitch is set by static IR drop. With one feed point per tile, 3 mW
-on each SRAM and an activity of 0.1 at the slow corner, the grid's own
-analysis gave 2.48% on VDD at an M5 pitch of 2.16 um and 2.02% at 1.62 um,
-against the limit of 2.5%. These are estimates before the clock tree, on
-SRAM power that rests on a typical-only model.
+The pitches are set by static IR drop, within those shares. We estimate the
+drop with the grid's own analysis, the feed points above, 3 mW on each SRAM
+and an input activity of 0.1 at the slow corner. On the latest placement
+this gives 2.34% on VDD and 2.11% on VSS, against the limit of 2.5%. Fed at
+every M7 strap instead, VDD drops 0.93%, so most of the drop lies in
+spreading the current from the feed points on M7 and M6, whose metal the
+share limits bound. The estimate has no clock tree and rests on a
+typical-only SRAM model. The run record gives the pitches that were tried.
 
 Scan chains
 ~~~~~~~~~~~
