@@ -232,7 +232,7 @@ to the amplitude, so full-scale inputs see more, up to 8 LSB on one output
 when every input is aligned with another output's kernel. The vector
 generator holds the model to the exact transform, saturated to 16 bits,
 within 2 LSB plus 1/4,096 of the symbol's largest exact part on every part,
-and within 0.5 LSB plus 1/65,536 of it in rms.
+and within 0.5 LSB plus 1/8,192 of the exact parts' rms in rms.
 
 Reorder
 ~~~~~~~

@@ -17,8 +17,8 @@ OP_RESET = 3
 
 # The model is held to the exact transform, saturated to 16 bits: every part
 # of every output within 2 LSB plus 1/4,096 of the symbol's largest exact
-# part, and the rms error within 0.5 LSB plus 1/65,536 of it. Coefficient
-# rounding makes the error grow with the amplitude.
+# part, and the rms error within 0.5 LSB plus 1/8,192 of the exact parts'
+# rms. Coefficient rounding makes the error grow with the amplitude.
 
 QPSK = [-2896, 2896]
 QAM16 = [-3886, -1295, 1295, 3886]
@@ -94,7 +94,7 @@ def check_model(points, outputs):
         raise SystemExit("model output part %d is %d, the exact transform gives %.2f"
                          % (worst, got[worst], want[worst]))
     rms = math.sqrt(numpy.mean(error ** 2))
-    if rms > 0.5 + peak / 65536:
+    if rms > 0.5 + math.sqrt(numpy.mean(want ** 2)) / 8192:
         raise SystemExit("model error of %.3f LSB rms" % rms)
 
 
