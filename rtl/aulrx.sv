@@ -261,6 +261,10 @@ module aulrx
   // REFERENCE SEQUENCES AND CHANNEL ESTIMATION
   logic        dmrs_start;
   logic        dmrs_ready;
+  logic        dmrs_rot_req;
+  logic        dmrs_rot_ready;
+  logic [15:0] dmrs_rot_angle;
+  logic        dmrs_rot_valid;
   logic [4:0]  dmrs_u;
   logic [3:0]  dmrs_cs;
   logic        dmrs_m240;
@@ -291,7 +295,11 @@ module aulrx
     .ref_valid (ref_valid),
     .ref_ready (ref_ready),
     .ref_i     (ref_i),
-    .ref_q     (ref_q)
+    .ref_q     (ref_q),
+    .rot_req   (dmrs_rot_req),
+    .rot_ready (dmrs_rot_ready),
+    .rot_angle (dmrs_rot_angle),
+    .rot_valid (dmrs_rot_valid)
   );
 
   logic en_chan;
@@ -364,6 +372,12 @@ module aulrx
     .est_wr     (est_wr),
     .est_alloc  (est_alloc),
     .est_drift  (est_drift),
+    .rot_req    (dmrs_rot_req),
+    .rot_ready  (dmrs_rot_ready),
+    .rot_angle  (dmrs_rot_angle),
+    .rot_valid  (dmrs_rot_valid),
+    .rot_i      (ref_i),
+    .rot_q      (ref_q),
     .wt_rd_en   (wt_rd_en),
     .wt_rd_slot (wt_rd_slot),
     .wt_rd_addr (wt_rd_addr),

@@ -5,7 +5,9 @@ module cordic (
   input  logic        advance,     // every stage moves on
   input  logic        in_valid,
   input  logic [15:0] in_phase,
+  input  logic        in_tag,
   output logic        out_valid,
+  output logic        out_tag,
   output logic [15:0] out_i,
   output logic [15:0] out_q
 );
@@ -53,6 +55,7 @@ module cordic (
   logic signed [17:0]      y     [0:STAGES];
   logic signed [19:0]      z     [0:STAGES];
   logic [1:0]              quad  [0:STAGES];
+  logic                    tag   [0:STAGES];
 
   // QUADRANT AND RESIDUAL
   logic [15:0] phase_offset;
@@ -77,6 +80,7 @@ module cordic (
       y[0] <= '0;
       z[0] <= {residual, 4'd0};
       quad[0] <= start_quad;
+      tag[0] <= in_tag;
     end
   end
 
@@ -125,6 +129,7 @@ module cordic (
         y[s+1] <= y_next;
         z[s+1] <= z_next;
         quad[s+1] <= quad[s];
+        tag[s+1] <= tag[s];
       end
     end
   end
@@ -166,6 +171,7 @@ module cordic (
     if (advance) begin
       out_i <= round_sat(x_out);
       out_q <= round_sat(y_out);
+      out_tag <= tag[STAGES];
     end
   end
 

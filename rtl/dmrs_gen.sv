@@ -11,7 +11,11 @@ module dmrs_gen (
   output logic        ref_valid,
   input  logic        ref_ready,
   output logic [15:0] ref_i,
-  output logic [15:0] ref_q
+  output logic [15:0] ref_q,
+  input  logic        rot_req,     // rotation of rot_angle for the combiner's phasor
+  output logic        rot_ready,
+  input  logic [15:0] rot_angle,
+  output logic        rot_valid    // result on ref_i, ref_q
 );
 
   // ZADOFF-CHU ROOT FOR v = 0
@@ -67,8 +71,14 @@ module dmrs_gen (
   logic [7:0] zc_phase;       // q n'(n'+1)/2 mod N_ZC
   logic [7:0] zc_step;        // q (n'+1) mod N_ZC
 
-  assign advance = !ref_valid || ref_ready;
+  logic out_valid;
+  logic out_rot;
+
+  // A rotation leaves the CORDIC without waiting for ref_ready
+  assign advance = !out_valid || out_rot || ref_ready;
   assign start_ready = !busy;
+  assign ref_valid = out_valid && !out_rot;
+  assign rot_valid = out_valid && out_rot;
 
   // INDEX STATE
   logic [4:0] shift_sum;
@@ -161,17 +171,24 @@ module dmrs_gen (
   assign product_full = 41'(fraction) * (frac_m240 ? 41'd191686128 : 41'd405424642);
 
   // I/Q BY ROTATION
+  // Rotations for the combiner enter only while no sequence is on its way
+  // through the phase stages.
   logic [15:0] phase;
+  logic        rot_go;
 
   assign phase = product[16:1] + 16'(product[0]);
+  assign rot_ready = advance && !busy && !start && !issue_valid && !frac_valid && !prod_valid;
+  assign rot_go = rot_req && rot_ready;
 
   cordic u_cordic (
     .clk       (clk),
     .rst       (rst),
     .advance   (advance),
-    .in_valid  (prod_valid),
-    .in_phase  (phase),
-    .out_valid (ref_valid),
+    .in_valid  (prod_valid || rot_go),
+    .in_phase  (rot_go ? rot_angle : phase),
+    .in_tag    (rot_go),
+    .out_valid (out_valid),
+    .out_tag   (out_rot),
     .out_i     (ref_i),
     .out_q     (ref_q)
   );
@@ -179,16 +196,22 @@ module dmrs_gen (
   // CLOCK ENABLE
   logic [3:0] in_flight;
 
+  logic item_in;
+  logic item_out;
+
+  assign item_in = (busy && advance) || rot_go;
+  assign item_out = out_valid && advance;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       in_flight <= '0;
-    end else if (busy && advance && !(ref_valid && ref_ready)) begin
+    end else if (item_in && !item_out) begin
       in_flight <= in_flight + 4'd1;
-    end else if (!(busy && advance) && ref_valid && ref_ready) begin
+    end else if (!item_in && item_out) begin
       in_flight <= in_flight - 4'd1;
     end
   end
 
-  assign clk_en = start || busy || in_flight != 4'd0;
+  assign clk_en = start || rot_req || busy || in_flight != 4'd0;
 
 endmodule

@@ -23,6 +23,13 @@ module mrc_combiner
   input  logic              est_alloc,
   input  logic [15:0]       est_drift,
 
+  output logic              rot_req,
+  input  logic              rot_ready,
+  output logic [15:0]       rot_angle,
+  input  logic              rot_valid,
+  input  logic [15:0]       rot_i,
+  input  logic [15:0]       rot_q,
+
   output logic              wt_rd_en,
   output logic              wt_rd_slot,
   output logic [7:0]        wt_rd_addr,
@@ -99,9 +106,10 @@ module mrc_combiner
 
   // PHASOR BUFFERS
   // One buffer serves the current (symbol, allocation) segment while the
-  // other is filled for the next. The engine overwrites the old segment's
-  // phasor no sooner than 15 cycles after the new segment starts, by which
-  // time the old beats have passed the rotation.
+  // other is filled for the next. Phasors are rotated by the reference
+  // generator's CORDIC, idle during data symbols. A new phasor overwrites
+  // the old segment's buffer no sooner than 10 cycles after the new segment
+  // starts, by which time the old beats have passed the rotation.
   logic [15:0] pb_i     [2];
   logic [15:0] pb_q     [2];
   logic [3:0]  pb_sym   [2];
@@ -115,17 +123,14 @@ module mrc_combiner
   logic        req_alloc;
   logic        eng_start;
   logic        eng_busy;
-  logic        eng_done;
-  logic [15:0] eng_i;
-  logic [15:0] eng_q;
-  logic [15:0] eng_angle;
   logic [3:0]  eng_sym;
   logic        eng_alloc;
 
   assign key_cur = pb_ok[cur] && pb_sym[cur] == sc_sym && pb_alloc[cur] == sc_alloc;
   assign key_new = pb_ok[!cur] && pb_sym[!cur] == sc_sym && pb_alloc[!cur] == sc_alloc;
   assign seg_new = accept && !key_cur;
-  assign eng_start = req_open && drift_ok[req_alloc] && !eng_busy;
+  assign rot_req = req_open && drift_ok[req_alloc];
+  assign eng_start = rot_req && rot_ready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -150,9 +155,19 @@ module mrc_combiner
         req_open <= 1'b0;
       end
 
-      if (eng_done) begin
+      if (rot_valid) begin
         pb_ok[!cur] <= 1'b1;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      eng_busy <= 1'b0;
+    end else if (eng_start) begin
+      eng_busy <= 1'b1;
+    end else if (rot_valid) begin
+      eng_busy <= 1'b0;
     end
   end
 
@@ -161,9 +176,9 @@ module mrc_combiner
       eng_sym <= req_sym;
       eng_alloc <= req_alloc;
     end
-    if (eng_done) begin
-      pb_i[!cur] <= eng_i;
-      pb_q[!cur] <= eng_q;
+    if (rot_valid) begin
+      pb_i[!cur] <= rot_i;
+      pb_q[!cur] <= rot_q;
       pb_sym[!cur] <= eng_sym;
       pb_alloc[!cur] <= eng_alloc;
     end
@@ -182,25 +197,14 @@ module mrc_combiner
 
   always_comb begin
     case (slot_symbol)
-      4'd0:    eng_angle = drift_three;
-      4'd1:    eng_angle = drift_two;
-      4'd2:    eng_angle = drift_req;
-      4'd3:    eng_angle = -drift_req;
-      4'd4:    eng_angle = -drift_two;
-      default: eng_angle = -drift_three;
+      4'd0:    rot_angle = drift_three;
+      4'd1:    rot_angle = drift_two;
+      4'd2:    rot_angle = drift_req;
+      4'd3:    rot_angle = -drift_req;
+      4'd4:    rot_angle = -drift_two;
+      default: rot_angle = -drift_three;
     endcase
   end
-
-  mrc_phasor u_phasor (
-    .clk   (clk),
-    .rst   (rst),
-    .start (eng_start),
-    .angle (eng_angle),
-    .busy  (eng_busy),
-    .done  (eng_done),
-    .out_i (eng_i),
-    .out_q (eng_q)
-  );
 
   // ISSUE SLOTS
   logic               slot_valid;
@@ -392,56 +396,56 @@ module mrc_combiner
   // DRIFT CORRECTION
   // The four products of z and the phasor share 4 / PHASES multipliers over
   // the PHASES cycles that a subcarrier lasts.
-  localparam int ROT_MULTS = ANTENNAS / PHASES;
+  localparam int CORR_MULTS = ANTENNAS / PHASES;
 
-  logic               rot_active;
-  logic [PHASE_W-1:0] rot_step;
-  logic               rot_done;
+  logic               corr_active;
+  logic [PHASE_W-1:0] corr_step;
+  logic               corr_done;
   logic signed [15:0] ph_i;
   logic signed [15:0] ph_q;
-  logic signed [33:0] rot_prod [4];
+  logic signed [33:0] corr_prod [4];
 
   assign ph_i = pb_i[z_ptr];
   assign ph_q = pb_q[z_ptr];
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      rot_active <= 1'b0;
-      rot_step <= '0;
-      rot_done <= 1'b0;
+      corr_active <= 1'b0;
+      corr_step <= '0;
+      corr_done <= 1'b0;
     end else begin
-      rot_done <= rot_active && rot_step == LAST_PHASE;
+      corr_done <= corr_active && corr_step == LAST_PHASE;
       if (z_load) begin
-        rot_active <= 1'b1;
-        rot_step <= '0;
-      end else if (rot_active) begin
-        rot_step <= rot_step + 1'b1;
-        if (rot_step == LAST_PHASE) begin
-          rot_active <= 1'b0;
+        corr_active <= 1'b1;
+        corr_step <= '0;
+      end else if (corr_active) begin
+        corr_step <= corr_step + 1'b1;
+        if (corr_step == LAST_PHASE) begin
+          corr_active <= 1'b0;
         end
       end
     end
   end
 
   // Product order: zI pI, zQ pQ, zI pQ, zQ pI
-  logic signed [33:0] rot_now [ROT_MULTS];
+  logic signed [33:0] corr_now [CORR_MULTS];
 
   always_comb begin
-    for (int m = 0; m < ROT_MULTS; m++) begin
+    for (int m = 0; m < CORR_MULTS; m++) begin
       int                 term;
       logic signed [17:0] factor_z;
       logic signed [15:0] factor_p;
-      term = int'(rot_step) * ROT_MULTS + m;
+      term = int'(corr_step) * CORR_MULTS + m;
       factor_z = term[0] ? z_q : z_i;
       factor_p = (term == 0 || term == 3) ? ph_i : ph_q;
-      rot_now[m] = factor_z * factor_p;
+      corr_now[m] = factor_z * factor_p;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rot_active) begin
-      for (int m = 0; m < ROT_MULTS; m++) begin
-        rot_prod[int'(rot_step) * ROT_MULTS + m] <= rot_now[m];
+    if (corr_active) begin
+      for (int m = 0; m < CORR_MULTS; m++) begin
+        corr_prod[int'(corr_step) * CORR_MULTS + m] <= corr_now[m];
       end
     end
   end
@@ -450,15 +454,15 @@ module mrc_combiner
     if (rst) begin
       mrc_valid <= 1'b0;
     end else begin
-      mrc_valid <= rot_done;
+      mrc_valid <= corr_done;
     end
   end
 
   // Tags leave z at the last step, before the next subcarrier can load it
   always_ff @(posedge clk) begin
-    mrc_i <= sat16((36'(rot_prod[0]) - 36'(rot_prod[1]) + 36'sd8192) >>> 14);
-    mrc_q <= sat16((36'(rot_prod[2]) + 36'(rot_prod[3]) + 36'sd8192) >>> 14);
-    if (rot_active && rot_step == LAST_PHASE) begin
+    mrc_i <= sat16((36'(corr_prod[0]) - 36'(corr_prod[1]) + 36'sd8192) >>> 14);
+    mrc_q <= sat16((36'(corr_prod[2]) + 36'(corr_prod[3]) + 36'sd8192) >>> 14);
+    if (corr_active && corr_step == LAST_PHASE) begin
       mrc_sym <= z_sym;
       mrc_alloc <= z_alloc;
       mrc_index <= z_index;
@@ -480,13 +484,13 @@ module mrc_combiner
   end
 
   always_comb begin
-    pipe_busy = slot_valid || drift_busy != '0 || rot_active || rot_done;
+    pipe_busy = slot_valid || drift_busy != '0 || corr_active || corr_done;
     for (int k = 1; k <= STAGES; k++) begin
       pipe_busy = pipe_busy || st_valid[k];
     end
   end
 
-  assign clk_en = sc_valid || est_wr || drift_valid || pipe_busy || mrc_valid || eng_busy || eng_start;
+  assign clk_en = sc_valid || est_wr || drift_valid || pipe_busy || mrc_valid || eng_busy || rot_req;
 
   always_ff @(posedge clk) begin
     if (!rst) begin

@@ -46,6 +46,14 @@ Ports between the units
      - 128
      - estimator, combiner
      - weight word of the last read
+   * - ``rot_req``, ``rot_ready``, ``rot_angle``
+     - 1, 1, 16
+     - combiner, generator
+     - rotation of a drift phasor, taken when both are high
+   * - ``rot_valid`` (with ``ref_i``, ``ref_q``)
+     - 1
+     - generator, combiner
+     - the rotated phasor, nine cycles after it was taken
    * - ``drift_valid``, ``drift_phase``, ``drift_h``
      - 1, 2, 32 x lanes
      - estimator, combiner
@@ -101,9 +109,9 @@ Phase-Only Data" (University of Arkansas, 1999). Angles are carried in
      - x, y
      - folding
      - output
-   * - ``cordic`` (generator), ``mrc_phasor``
+   * - ``cordic`` (generator)
      - rotation, direction by the sign of z
-     - 14, two per stage (``mrc_phasor``: one per cycle)
+     - 14, two per stage
      - 18 bits with 2 fraction bits, x starts at 39,797 and y at 0
      - quadrant ``(p + 0x2000) >> 14`` taken out first, residual in
        -8,192 to 8,191, turned back by a multiple of 90 degrees at the end
@@ -222,13 +230,15 @@ Operands are registered before the lane multipliers, products are registered
 and summed in the next stage, and the four products of zr and p share
 ``COMBINER_LANES`` multipliers over the cycles of the subcarrier.
 
-The phasor of a (symbol, allocation) segment is made by ``mrc_phasor``, the
-rotation CORDIC above at one iteration per cycle. Two phasor buffers serve
-the current segment and the next one. The combiner takes the
+The phasor of a (symbol, allocation) segment is rotated by the generator's
+CORDIC, which is idle during data symbols. The generator takes a rotation
+only while no sequence is on its way through its phase stages, and a
+rotation leaves the CORDIC without waiting for ``ref_ready``. Two phasor
+buffers serve the current segment and the next one. The combiner takes the
 first beat of a segment only when its phasor is ready, and starts the
 phasor of the following segment at once. The drift of an allocation is kept
 from its ``est_wr`` until segment (13, allocation) starts, so the first
-data beat of a subframe waits for the estimates and one phasor, 18 cycles
+data beat of a subframe waits for the estimates and one phasor, 11 cycles
 after ``est_wr``. An output leaves ``2 x 4 / COMBINER_LANES + 6`` cycles
 after its beat is taken.
 
@@ -249,7 +259,7 @@ Flow control
   data beat.
 
 At two lanes and with beats always offered, a subframe of 3,360 beats was
-taken in 6,783 cycles (mode 2) and 6,780 cycles (mode 0) from its first to
+taken in 6,776 cycles (mode 2) and 6,773 cycles (mode 0) from its first to
 its last beat, against 6,720. The generator's fill at the next subframe's
 first beat adds 14.
 
@@ -270,27 +280,26 @@ The counts are from synthesis of the whole top, estimates before layout:
      - cells at two lanes
      - cells at one lane
    * - ``chan_est`` (with ``est_vector`` and the two macros)
-     - 21,309
-     - 16,014
-   * - ``mrc_combiner`` (with ``mrc_phasor``)
-     - 10,681
-     - 7,548
+     - 21,411
+     - 16,095
+   * - ``mrc_combiner``
+     - 9,689
+     - 6,369
    * - ``dmrs_gen`` (with ``cordic``)
-     - 6,399
-     - 6,313
+     - 6,458
+     - 6,505
    * - total
-     - 38,389
-     - 29,875
+     - 37,558
+     - 28,969
 
 At two lanes this is more than twice the 12,000 to 16,000 cells planned. A registered
 16 x 16 multiplier takes about 520 cells in this library, and the units hold
 the equivalent of about 30 (least squares, power, weights and reciprocal in
 the estimator, lanes and rotation in the combiner, the phase scaling in the
-generator), besides the two pipelined CORDICs of about 3,700 and 5,000
-cells. The
-synthesis estimate misses the clock by 12 ps on the combiner's operand to
-product path, a plain 16 x 16 multiply between registers. The three units
-synthesized alone meet 930 ps with 1 ps to spare on the same kind of path.
+generator), besides the two CORDICs of about 3,700 and 5,000 cells. The
+latest path of the whole top in the synthesis estimate is the combiner's
+operand to product path, a plain 16 x 16 multiply between registers, with
+1 ps to spare.
 
 Verification
 ~~~~~~~~~~~~

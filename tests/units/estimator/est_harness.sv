@@ -85,6 +85,10 @@ module est_harness
   logic [CTX_W-1:0]  ctx1;
   logic              dmrs_start;
   logic              dmrs_ready;
+  logic              rot_req;
+  logic              rot_ready;
+  logic [15:0]       rot_angle;
+  logic              rot_valid;
   logic [4:0]        dmrs_u;
   logic [3:0]        dmrs_cs;
   logic              dmrs_m240;
@@ -127,7 +131,11 @@ module est_harness
     .ref_valid   (ref_valid),
     .ref_ready   (ref_ready),
     .ref_i       (ref_i),
-    .ref_q       (ref_q)
+    .ref_q       (ref_q),
+    .rot_req     (rot_req),
+    .rot_ready   (rot_ready),
+    .rot_angle   (rot_angle),
+    .rot_valid   (rot_valid)
   );
 
   chan_est #(.LANES(LANES)) u_chan_est (
@@ -186,6 +194,12 @@ module est_harness
     .est_wr     (est_wr),
     .est_alloc  (est_alloc),
     .est_drift  (est_drift),
+    .rot_req    (rot_req),
+    .rot_ready  (rot_ready),
+    .rot_angle  (rot_angle),
+    .rot_valid  (rot_valid),
+    .rot_i      (ref_i),
+    .rot_q      (ref_q),
     .wt_rd_en   (wt_rd_en),
     .wt_rd_slot (wt_rd_slot),
     .wt_rd_addr (wt_rd_addr),
@@ -327,7 +341,7 @@ module est_harness
       end
     end else begin
       cycles <= cycles + 1;
-      if ($isunknown({sc_dmrs_ready, sc_data_ready, dmrs_start, ref_valid, wt_rd_en, drift_valid, est_wr,
+      if ($isunknown({sc_dmrs_ready, sc_data_ready, dmrs_start, ref_valid, rot_req, rot_valid, wt_rd_en, drift_valid, est_wr,
                       mrc_valid, en_dmrs, en_chan, en_mrc})) begin
         fail("a control output is unknown");
       end

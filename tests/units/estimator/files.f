@@ -5,7 +5,6 @@ rtl/cordic.sv
 rtl/dmrs_gen.sv
 rtl/est_vector.sv
 rtl/chan_est.sv
-rtl/mrc_phasor.sv
 rtl/mrc_combiner.sv
 tb/macros/icg_model.sv
 tb/macros/fakeram_256x128.sv

@@ -48,7 +48,11 @@ module ref_sweep #(
     .ref_valid   (ref_valid),
     .ref_ready   (ref_ready),
     .ref_i       (ref_i),
-    .ref_q       (ref_q)
+    .ref_q       (ref_q),
+    .rot_req     (1'b0),
+    .rot_ready   (),
+    .rot_angle   (16'd0),
+    .rot_valid   ()
   );
 
   assign start = !rst && next_sequence < sequence_count;
