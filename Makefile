@@ -3,10 +3,22 @@ NETLIST ?= $(RESULTS_DIR)/1_synth.v
 FUNC_SDC ?= constraints/func.sdc
 STAMPS := $(RESULTS_DIR)/stamps
 
-.PHONY: all floorplan power_grid place ci-flow check-floorplan feed-points FORCE
+PLATFORM_DIR ?= build/platform
+PLATFORM_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+
+.PHONY: all platform floorplan power_grid place ci-flow check-floorplan feed-points FORCE
 all: place
 
 include $(wildcard tools/*.mk)
+
+# PLATFORM
+# The seven-metal stack is written from the installed ASAP7 set-up and
+# compared with it.
+$(PLATFORM_LEF): stack/trim_stack.py
+	python3 stack/trim_stack.py --to $(PLATFORM_DIR) --quiet
+	python3 stack/check_stack.py --to $(PLATFORM_DIR)
+
+platform: $(PLATFORM_LEF)
 
 # CONTENT STAMPS
 # A stamp is rewritten only when the sum of its file changes, so a stage runs
@@ -17,7 +29,7 @@ $(STAMPS)/%.md5: % FORCE
 
 stamp = $(addprefix $(STAMPS)/,$(addsuffix .md5,$(1)))
 
-FLOW_COMMON := flow/settings.tcl $(FUNC_SDC)
+FLOW_COMMON := flow/settings.tcl $(FUNC_SDC) $(PLATFORM_LEF)
 
 # FLOORPLAN
 $(RESULTS_DIR)/2_1_floorplan.odb: $(call stamp,flow/floorplan.tcl $(FLOW_COMMON) $(NETLIST))
