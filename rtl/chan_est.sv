@@ -186,8 +186,10 @@ module chan_est
   logic               slot_last;
   logic [7:0]         slot_index;
   logic [BEAT_W-1:0]  beat;
+  logic [67:0]        beat_sum;         // yI + yQ per antenna
   logic [15:0]        ref_i_r;
-  logic [15:0]        ref_q_r;
+  logic [16:0]        ref_neg_sum;      // -(rI + rQ)
+  logic [16:0]        ref_diff;         // rI - rQ
   logic [7:0]         prev_row;
   logic [3:0]         prev_pos;         // subcarrier of the previous beat within its resource block
   logic [3:0]         pending0;         // slot-0 rows not yet written
@@ -236,8 +238,12 @@ module chan_est
   always_ff @(posedge clk) begin
     if (slot_next && accept) begin
       beat <= sc_data;
+      for (int a = 0; a < ANTENNAS; a++) begin
+        beat_sum[17 * a +: 17] <= 17'($signed(sc_data[32 * a +: 16])) + 17'($signed(sc_data[32 * a + 16 +: 16]));
+      end
       ref_i_r <= ref_i;
-      ref_q_r <= ref_q;
+      ref_neg_sum <= -(17'($signed(ref_i)) + 17'($signed(ref_q)));
+      ref_diff <= 17'($signed(ref_i)) - 17'($signed(ref_q));
       slot_out <= sc_index != 8'd0;
       slot_row <= prev_row;
       slot_left <= prev_pos == 4'd0;
@@ -251,6 +257,7 @@ module chan_est
       slot_index <= sc_index;
     end else if (!slot_next) begin
       beat <= beat >> (32 * LANES);
+      beat_sum <= beat_sum >> (17 * LANES);
     end else if (slot_valid && slot_real && slot_last) begin
       slot_out <= 1'b1;
       slot_row <= prev_row;
@@ -401,25 +408,27 @@ module chan_est
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     logic signed [15:0] y_i;
     logic signed [15:0] y_q;
-    logic signed [31:0] p_ii;
-    logic signed [31:0] p_qq;
-    logic signed [31:0] p_qi;
-    logic signed [31:0] p_iq;
+    logic signed [16:0] y_sum;
+    logic signed [32:0] k_common;
+    logic signed [32:0] k_re;
+    logic signed [32:0] k_im;
 
-    // Least squares, y conj(r); the beat register shifts the next antennas in
+    // Least squares, y conj(r) from three products:
+    // rI (yI + yQ) - yQ (rI - rQ) + j (rI (yI + yQ) - yI (rI + rQ)).
+    // The beat register shifts the next antennas in.
     assign y_i = beat[32 * l +: 16];
     assign y_q = beat[32 * l + 16 +: 16];
+    assign y_sum = beat_sum[17 * l +: 17];
 
     always_ff @(posedge clk) begin
-      p_ii <= y_i * $signed(ref_i_r);
-      p_qq <= y_q * $signed(ref_q_r);
-      p_qi <= y_q * $signed(ref_i_r);
-      p_iq <= y_i * $signed(ref_q_r);
+      k_common <= $signed(ref_i_r) * y_sum;
+      k_re <= y_q * $signed(ref_diff);
+      k_im <= y_i * $signed(ref_neg_sum);
     end
 
     always_ff @(posedge clk) begin
-      h_i[l] <= sat16((36'(p_ii) + 36'(p_qq) + 36'sd8192) >>> 14);
-      h_q[l] <= sat16((36'(p_qi) - 36'(p_iq) + 36'sd8192) >>> 14);
+      h_i[l] <= sat16((36'(k_common) - 36'(k_re) + 36'sd8192) >>> 14);
+      h_q[l] <= sat16((36'(k_common) + 36'(k_im) + 36'sd8192) >>> 14);
     end
 
     // Smoothing history, one entry per antenna visit

@@ -261,41 +261,48 @@ module mrc_combiner
   logic signed [33:0] lane_re [LANES];
   logic signed [33:0] lane_im [LANES];
 
+  // Three products per complex multiply: w y = yI (wI + wQ) - wQ (yI + yQ)
+  // + j (yI (wI + wQ) + wI (yQ - yI)).
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     int                 antenna;
+    logic signed [15:0] y_sel_i;
+    logic signed [15:0] y_sel_q;
+    logic signed [15:0] w_sel_i;
+    logic signed [15:0] w_sel_q;
     logic signed [15:0] y_i;
-    logic signed [15:0] y_q;
     logic signed [15:0] w_i;
     logic signed [15:0] w_q;
-    logic signed [31:0] p_ii;
-    logic signed [31:0] p_qq;
-    logic signed [31:0] p_iq;
-    logic signed [31:0] p_qi;
+    logic signed [16:0] w_sum;
+    logic signed [16:0] y_sum;
+    logic signed [16:0] y_diff;
+    logic signed [32:0] k_common;
+    logic signed [32:0] k_re;
+    logic signed [32:0] k_im;
 
     assign antenna = int'(lane_phase) * LANES + l;
+    assign y_sel_i = drift_valid ? drift_h[32 * l +: 16] : beat[32 * antenna +: 16];
+    assign y_sel_q = drift_valid ? drift_h[32 * l + 16 +: 16] : beat[32 * antenna + 16 +: 16];
+    assign w_sel_i = wt_rd_data[32 * antenna +: 16];
+    assign w_sel_q = wt_rd_data[32 * antenna + 16 +: 16];
 
     always_ff @(posedge clk) begin
-      if (drift_valid) begin
-        y_i <= drift_h[32 * l +: 16];
-        y_q <= drift_h[32 * l + 16 +: 16];
-      end else begin
-        y_i <= beat[32 * antenna +: 16];
-        y_q <= beat[32 * antenna + 16 +: 16];
-      end
-      w_i <= wt_rd_data[32 * antenna +: 16];
-      w_q <= wt_rd_data[32 * antenna + 16 +: 16];
+      y_i <= y_sel_i;
+      w_i <= w_sel_i;
+      w_q <= w_sel_q;
+      w_sum <= 17'(w_sel_i) + 17'(w_sel_q);
+      y_sum <= 17'(y_sel_i) + 17'(y_sel_q);
+      y_diff <= 17'(y_sel_q) - 17'(y_sel_i);
     end
 
     always_ff @(posedge clk) begin
-      p_ii <= w_i * y_i;
-      p_qq <= w_q * y_q;
-      p_iq <= w_i * y_q;
-      p_qi <= w_q * y_i;
+      k_common <= y_i * w_sum;
+      k_re <= w_q * y_sum;
+      k_im <= w_i * y_diff;
     end
 
     always_comb begin
-      lane_re[l] = 34'(p_ii) - 34'(p_qq);
-      lane_im[l] = 34'(p_iq) + 34'(p_qi);
+      lane_re[l] = 34'(k_common) - 34'(k_re);
+      lane_im[l] = 34'(k_common) + 34'(k_im);
     end
   end
 

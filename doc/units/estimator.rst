@@ -226,8 +226,8 @@ beat, and each lane then takes one antenna per cycle, so a subcarrier lasts
   10 in slot 1.
 - ``mrc = zr p`` rounded by 14 and saturated to 16 bits per part.
 
-Operands are registered before the lane multipliers, products are registered
-and summed in the next stage, and the four products of zr and p share
+Operands and their pre-sums are registered before the lane multipliers,
+products are registered and summed in the next stage, and the four products of zr and p share
 ``COMBINER_LANES`` multipliers over the cycles of the subcarrier.
 
 The phasor of a (symbol, allocation) segment is rotated by the generator's
@@ -280,26 +280,27 @@ The counts are from synthesis of the whole top, estimates before layout:
      - cells at two lanes
      - cells at one lane
    * - ``chan_est`` (with ``est_vector`` and the two macros)
-     - 21,411
-     - 16,095
+     - 21,199
+     - 16,237
    * - ``mrc_combiner``
-     - 9,689
-     - 6,369
+     - 9,193
+     - 6,216
    * - ``dmrs_gen`` (with ``cordic``)
-     - 6,458
-     - 6,505
+     - 6,546
+     - 6,479
    * - total
-     - 37,558
-     - 28,969
+     - 36,938
+     - 28,932
 
 At two lanes this is more than twice the 12,000 to 16,000 cells planned. A registered
 16 x 16 multiplier takes about 520 cells in this library, and the units hold
-the equivalent of about 30 (least squares, power, weights and reciprocal in
-the estimator, lanes and rotation in the combiner, the phase scaling in the
-generator), besides the two CORDICs of about 3,700 and 5,000 cells. The
-latest path of the whole top in the synthesis estimate is the combiner's
-operand to product path, a plain 16 x 16 multiply between registers, with
-1 ps to spare.
+the equivalent of about 28 (least squares, power, weights and reciprocal in
+the estimator, lanes and drift correction in the combiner, the phase
+scaling in the generator), besides the two CORDICs of about 3,700 and 5,000
+cells. The least squares products and the combiner's lanes take three
+products per complex multiply, which saves about a tenth of each. Their
+register to register multiplies are the units' latest paths, within a few
+picoseconds of 930 ps in the synthesis estimate.
 
 Verification
 ~~~~~~~~~~~~
