@@ -510,7 +510,7 @@ module chan_est
   logic [31:0] rc_check;
   logic [17:0] rc_error;
   logic [32:0] rc_refine;
-  logic [16:0] recip;
+  logic [14:0] recip;
   logic [5:0]  msb;
   logic [33:0] normalised;
 
@@ -580,7 +580,8 @@ module chan_est
 
   always_ff @(posedge clk) begin
     if (rc_valid[4]) begin
-      recip <= 17'((rc_refine + 33'd32768) >> 16);
+      // At most 32,760 for any power above zero; a zero power has zero estimates
+      recip <= 15'((rc_refine + 33'd32768) >> 16);
       recip_shift <= rc_shift[4];
       recip_row <= rc_row[4];
       recip_sym <= rc_sym[4];
