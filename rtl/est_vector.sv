@@ -112,7 +112,7 @@ module est_vector #(
       tag[s+1] <= tag[s];
     end
 
-    // The last stage leaves the angle alone
+    // Only the angle leaves the last stage
     if (s < STAGES - 1) begin : g_vector
       always_ff @(posedge clk) begin
         x[s+1] <= x_next;
