@@ -39,6 +39,8 @@ class Receiver:
         self.ndi_state = {}
         self.counters = {name: 0 for name in COUNTERS}
         self.events = set()
+        self.next_bank = 0
+        self.contexts = [{"noise": [0, 0], "valid": [0, 0]} for _ in range(2)]
 
     def set_ue(self, index, valid, rnti):
         self.ue_table[index] = (int(valid), rnti & 0xFFFF)
@@ -50,6 +52,12 @@ class Receiver:
 
         sizes = allocation_sizes(cfg)
         points, est = frontend.frontend_subframe(cfg, beats)
+        context = {"noise": [0, 0], "valid": [0, 0]}
+        for alloc in range(len(sizes)):
+            context["noise"][alloc] = est[alloc]["noise"]
+            context["valid"][alloc] = 1
+        self.contexts[self.next_bank] = context
+        self.next_bank ^= 1
         td_points = {sym: [idft.idft(points[sym][alloc], m) for alloc, m in enumerate(sizes)]
                      for sym in range(2, 14)}
         demapped = demap.demap_subframe(cfg, est, td_points)

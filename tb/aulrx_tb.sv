@@ -40,9 +40,13 @@ module aulrx_tb;
   localparam int SF_CFG_FIRST = 8;
   localparam int SF_CFG_COUNT = 9;
 
+  // A configuration entry holds kind, byte strobes, expected response,
+  // address and data in bits 63:60, 59:56, 55:54, 43:32 and 31:0.
   localparam logic [3:0] CFG_WRITE = 4'd0;
   localparam logic [3:0] CFG_END_READ = 4'd1;
   localparam logic [3:0] CFG_READBACK = 4'd2;
+  localparam logic [3:0] CFG_SPARE = 4'd3;
+  localparam logic [3:0] CFG_END_WRITE = 4'd4;
 
   localparam logic [1:0] RESP_OKAY = 2'd0;
   localparam logic [1:0] RESP_SLVERR = 2'd2;
@@ -786,8 +790,8 @@ module aulrx_tb;
 
   // Returns done = 0 when an AXI reset cut the access short. With start_now
   // the valids rise at once, else a quarter period after the next axi_clk edge.
-  task automatic axi_write(input logic [11:0] addr, input logic [31:0] data, input bit start_now,
-                           output logic [1:0] resp, output bit done);
+  task automatic axi_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strobe,
+                           input bit start_now, output logic [1:0] resp, output bit done);
     bit address_taken;
     bit data_taken;
     int waited;
@@ -798,7 +802,7 @@ module aulrx_tb;
     s_axi_awaddr = addr;
     s_axi_awvalid = 1'b1;
     s_axi_wdata = data;
-    s_axi_wstrb = 4'hf;
+    s_axi_wstrb = strobe;
     s_axi_wvalid = 1'b1;
     address_taken = 1'b0;
     data_taken = 1'b0;
@@ -905,21 +909,23 @@ module aulrx_tb;
     end
   endtask
 
-  task automatic write_checked(input logic [11:0] addr, input logic [31:0] data);
+  task automatic write_checked(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strobe = 4'hf,
+                               input logic [1:0] expected_resp = RESP_OKAY);
     logic [1:0] resp;
     bit done;
-    axi_write(addr, data, 1'b0, resp, done);
-    if (!done || resp != RESP_OKAY) begin
-      fail($sformatf("AXI write of %h to %h: response %0d, done %0d", data, addr, resp, done));
+    axi_write(addr, data, strobe, 1'b0, resp, done);
+    if (!done || resp != expected_resp) begin
+      fail($sformatf("AXI write of %h to %h with strobes %b: response %0d, done %0d", data, addr, strobe, resp, done));
     end
   endtask
 
-  task automatic read_checked(input logic [11:0] addr, input logic [31:0] expected);
+  task automatic read_checked(input logic [11:0] addr, input logic [31:0] expected,
+                              input logic [1:0] expected_resp = RESP_OKAY);
     logic [31:0] data;
     logic [1:0] resp;
     bit done;
     axi_read(addr, 1'b0, data, resp, done);
-    if (!done || resp != RESP_OKAY) begin
+    if (!done || resp != expected_resp) begin
       fail($sformatf("AXI read of %h: response %0d, done %0d", addr, resp, done));
     end else if (data !== expected) begin
       fail($sformatf("register %h: got %h, expected %h", addr, data, expected));
@@ -993,7 +999,11 @@ module aulrx_tb;
     end
     first = header(HDR_END_FIRST);
     for (int i = first; i < first + header(HDR_END_COUNT); i++) begin
-      read_checked(cfg_mem[i][43:32], cfg_mem[i][31:0]);
+      if (cfg_mem[i][63:60] == CFG_END_WRITE) begin
+        write_checked(cfg_mem[i][43:32], cfg_mem[i][31:0], cfg_mem[i][59:56], cfg_mem[i][55:54]);
+      end else begin
+        read_checked(cfg_mem[i][43:32], cfg_mem[i][31:0], cfg_mem[i][55:54]);
+      end
     end
   endtask
 
@@ -1140,7 +1150,7 @@ module aulrx_tb;
     fork
       play(first, last);
       begin
-        axi_write(cfg_mem[index][43:32], cfg_mem[index][31:0], 1'b1, resp, done);
+        axi_write(cfg_mem[index][43:32], cfg_mem[index][31:0], 4'hf, 1'b1, resp, done);
         if (!done || resp != RESP_OKAY) begin
           fail($sformatf("first AXI write after the reset: response %0d, done %0d", resp, done));
         end
@@ -1168,9 +1178,7 @@ module aulrx_tb;
     #(skew_ns);
   endtask
 
-  // Spare writes: register writes that the reset runs issue at chosen moments
-  localparam logic [3:0] CFG_SPARE = 4'd3;
-
+  // Spare writes are register writes that the reset runs issue at chosen moments
   function automatic int spare_write(input int subframe, input int which);
     int found;
     int first;
@@ -1275,7 +1283,7 @@ module aulrx_tb;
     wait_beats(sf_field(0, SF_RE_COUNT) / 2);
     spare = spare_write(1, 0);
     fork
-      axi_write(cfg_mem[spare][43:32], cfg_mem[spare][31:0], 1'b0, resp, done);
+      axi_write(cfg_mem[spare][43:32], cfg_mem[spare][31:0], 4'hf, 1'b0, resp, done);
       begin
         @(posedge axi_clk);
         assert_resets(1'b0, 1'b1, 1);
@@ -1284,7 +1292,7 @@ module aulrx_tb;
     join
     $display("BENCH INFO write cut by the AXI reset: %s", done ? $sformatf("answered %0d", resp) : "dropped");
     spare = spare_write(1, 1);
-    axi_write(cfg_mem[spare][43:32], cfg_mem[spare][31:0], 1'b1, resp, done);
+    axi_write(cfg_mem[spare][43:32], cfg_mem[spare][31:0], 4'hf, 1'b1, resp, done);
     if (!done || resp != RESP_OKAY) begin
       fail($sformatf("first AXI write after the AXI reset: response %0d, done %0d", resp, done));
     end
@@ -1330,7 +1338,7 @@ module aulrx_tb;
       fork
         begin
           if (offset % 2 == 0) begin
-            axi_write(cfg_mem[spare][43:32], cfg_mem[spare][31:0], 1'b0, resp, done);
+            axi_write(cfg_mem[spare][43:32], cfg_mem[spare][31:0], 4'hf, 1'b0, resp, done);
             check_late_response($sformatf("write with a core reset %0d cycles in", offset / 2), done, resp);
           end else begin
             axi_read(cfg_mem[spare][43:32], 1'b0, data, resp, done);
@@ -1411,7 +1419,7 @@ module aulrx_tb;
           @(posedge axi_clk);
           if (phase[0]) @(posedge clk);
           #(skew_ns);
-          axi_write(cfg_mem[spare][43:32], cfg_mem[spare][31:0], 1'b1, resp, done);
+          axi_write(cfg_mem[spare][43:32], cfg_mem[spare][31:0], 4'hf, 1'b1, resp, done);
           check_late_response($sformatf("write pending at a core reset in phase %0d", phase), done, resp);
         end
         begin
@@ -1434,7 +1442,7 @@ module aulrx_tb;
             @(posedge axi_clk);
             if (phase[0]) @(posedge clk);
             #(skew_ns);
-            axi_write(cfg_mem[spare][43:32], cfg_mem[spare][31:0], 1'b1, resp, done);
+            axi_write(cfg_mem[spare][43:32], cfg_mem[spare][31:0], 4'hf, 1'b1, resp, done);
           end
         join
         release_resets_after(16);

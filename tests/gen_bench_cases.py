@@ -25,16 +25,23 @@ REG_SF_MODE = 0x040
 REG_ALLOC_MOD = (0x050, 0x060)
 REG_ALLOC_CB = (0x054, 0x064)
 REG_ALLOC_SCALE = (0x058, 0x068)
+REG_NOISE_BANK = (0x080, 0x084)
+REG_EST_VALID = 0x088
 REG_UE_TABLE = 0x100
+REG_UNMAPPED = (0x00C, 0x090, 0x0FC, 0x500)
 ID_VALUE = 0x41554C01
 STATUS_BITS = {"seq_err": 0, "tag_err": 1, "refused": 2, "uci_ok": 3, "crc_fail": 4,
                "no_match": 5, "below_thr": 6}
 
-# Entry kinds of the configuration list, as the testbench reads them
+# Entry kinds of the configuration list, as the testbench reads them. End
+# reads and end writes also carry the byte strobes and the expected response.
 KIND_WRITE = 0
 KIND_END_READ = 1
 KIND_READBACK = 2
 KIND_SPARE = 3
+KIND_END_WRITE = 4
+OKAY = 0
+SLVERR = 2
 
 # UE TABLE
 # Entry 7 holds an RNTI with its valid bit clear, for the no-match case.
@@ -163,12 +170,12 @@ class Case:
         record = {"re_first": len(self.re), "re_count": len(beats), "uci_first": len(self.uci),
                   "uci_count": len(out["uci"]), "dec_first": len(self.dec), "dec_count": len(out["dec"]),
                   "wr_first": len(self.writes), "wr_count": len(out["writes"]), "cfg_first": len(self.cfg)}
-        self.cfg += [(KIND_WRITE, address, data) for address, data in writes]
-        self.cfg += [(KIND_SPARE, address, data) for address, data in spare]
+        self.cfg += [(KIND_WRITE, address, data, 0xF, OKAY) for address, data in writes]
+        self.cfg += [(KIND_SPARE, address, data, 0xF, OKAY) for address, data in spare]
         if readback:
-            self.cfg += [(KIND_READBACK, address, data) for address, data in self.config_writes(cfg, False)]
-            self.cfg += [(KIND_READBACK, address, data) for address, data in spare]
-            self.cfg += [(KIND_READBACK, REG_UE_TABLE + 4 * index, ue_word(*entry))
+            self.cfg += [(KIND_READBACK, address, data, 0xF, OKAY) for address, data in self.config_writes(cfg, False)]
+            self.cfg += [(KIND_READBACK, address, data, 0xF, OKAY) for address, data in spare]
+            self.cfg += [(KIND_READBACK, REG_UE_TABLE + 4 * index, ue_word(*entry), 0xF, OKAY)
                          for index, entry in sorted(UE_TABLE.items())]
         record["cfg_count"] = len(self.cfg) - record["cfg_first"]
         record["passes"] = ["refused" if job["refused"] else job["passes"] for job in out["jobs"]]
@@ -192,20 +199,56 @@ class Case:
             self.victims = True
         return out
 
-    def end_reads(self):
-        reads = [(REG_ID, ID_VALUE), (REG_CTRL, 1)]
-        status = 0
+    def status(self):
+        value = 0
         for event in self.receiver.events:
-            status |= 1 << STATUS_BITS[event]
-        reads.append((REG_STATUS, status))
+            value |= 1 << STATUS_BITS[event]
+        return value
+
+    def end_reads(self):
+        reads = [(REG_ID, ID_VALUE), (REG_CTRL, 1), (REG_STATUS, self.status())]
         for name, address in REG_COUNTERS.items():
             reads.append((address, self.receiver.counters[name]))
-        return reads
+        valid = 0
+        for bank, context in enumerate(self.receiver.contexts):
+            reads.append((REG_NOISE_BANK[bank], context["noise"][0] | (context["noise"][1] << 16)))
+            valid |= (context["valid"][0] | (context["valid"][1] << 1)) << (2 * bank)
+        reads.append((REG_EST_VALID, valid))
+        return [(KIND_END_READ, address, data, 0xF, OKAY) for address, data in reads]
 
-    def write(self):
+    def register_script(self, last_cfg):
+        """Accesses after the end reads: unmapped addresses, strobes, unlisted bits, clearing writes."""
+        script = []
+        for address in REG_UNMAPPED:
+            script += [(KIND_END_READ, address, 0, 0xF, SLVERR), (KIND_END_WRITE, address, 0x12345678, 0xF, SLVERR)]
+        scale = scale_word(last_cfg["alloc"][-1])
+        script += [(KIND_END_WRITE, REG_ALLOC_SCALE[1], 0xA5A5A5A5, 0x2, OKAY),
+                   (KIND_END_READ, REG_ALLOC_SCALE[1], (scale & 0x00FF) | 0xA500, 0xF, OKAY),
+                   (KIND_END_WRITE, REG_ALLOC_SCALE[1], 0x5A5A5A5A, 0x1, OKAY),
+                   (KIND_END_READ, REG_ALLOC_SCALE[1], 0xA55A, 0xF, OKAY)]
+        for address, width_mask in [(REG_ALLOC_MOD[1], 0x0F0F1F01), (REG_ALLOC_CB[1], 0x1FFF), (REG_SF_MODE, 0x3),
+                                     (REG_UE_TABLE + 4 * 63, 0x1FFFF), (REG_CTRL, 0x1)]:
+            script += [(KIND_END_WRITE, address, 0xFFFFFFFF, 0xF, OKAY), (KIND_END_READ, address, width_mask, 0xF, OKAY),
+                       (KIND_END_WRITE, address, 0xFFFFFFFF, 0x0, OKAY), (KIND_END_READ, address, width_mask, 0xF, OKAY)]
+        status = self.status()
+        script += [(KIND_END_WRITE, REG_STATUS, status & 0x55, 0x2, OKAY),
+                   (KIND_END_READ, REG_STATUS, status, 0xF, OKAY),
+                   (KIND_END_WRITE, REG_STATUS, status & 0x55, 0x1, OKAY),
+                   (KIND_END_READ, REG_STATUS, status & ~0x55, 0xF, OKAY),
+                   (KIND_END_WRITE, REG_STATUS, 0xFFFFFFFF, 0xF, OKAY),
+                   (KIND_END_READ, REG_STATUS, 0, 0xF, OKAY)]
+        for name, address in REG_COUNTERS.items():
+            count = self.receiver.counters[name]
+            script += [(KIND_END_WRITE, address, 0xFFFFFFFF, 0x0, OKAY), (KIND_END_READ, address, count, 0xF, OKAY),
+                       (KIND_END_WRITE, address, 0, 0x8, OKAY), (KIND_END_READ, address, 0, 0xF, OKAY)]
+        return script
+
+    def write(self, script_cfg=None):
         os.makedirs(OUT_DIR, exist_ok=True)
         end_first = len(self.cfg)
-        self.cfg += [(KIND_END_READ, address, data) for address, data in self.end_reads()]
+        self.cfg += self.end_reads()
+        if script_cfg is not None:
+            self.cfg += self.register_script(script_cfg)
         final = {address: data for address, data in self.receiver.store.items() if address not in self.unknown}
 
         header = [len(self.subframes), end_first, len(self.cfg) - end_first, len(self.preload), len(final),
@@ -217,7 +260,8 @@ class Case:
                                            record["wr_first"], record["wr_count"], record["cfg_first"],
                                            record["cfg_count"], int(record["victim"])]))
         self.dump("sf", table, 128)
-        self.dump("cfg", [(kind << 60) | (address << 32) | data for kind, address, data in self.cfg], 16)
+        self.dump("cfg", [(entry[0] << 60) | (entry[3] << 56) | (entry[4] << 54) | (entry[1] << 32) | entry[2]
+                          for entry in self.cfg], 16)
         self.dump("re", self.re, 34)
         self.dump("uci", self.uci, 8)
         self.dump("dec", self.dec, 38)
@@ -300,10 +344,10 @@ def uci_fail():
     case.subframe(mode2(alloc_cfg(0, 9, 1, 4, 800), qam),
                   [ue(7, 1, 0, 0, 800), ue(2, 2, 0, 0, 1024)],
                   [channel(41, 16.0, 0.01), channel(42, 20.0, 0.0)], 400, ["nomatch", OK], with_table=True)
-    case.subframe(mode2(alloc_cfg(0, 10, 2, 4, 800, thr_scale=255), alloc_cfg(0, 12, 4, 4, 640)),
-                  [ue(3, 1, 0, 0, 800), ue(4, 3, 0, 0, 640)],
+    last = mode2(alloc_cfg(0, 10, 2, 4, 800, thr_scale=255), alloc_cfg(0, 12, 4, 4, 640))
+    case.subframe(last, [ue(3, 1, 0, 0, 800), ue(4, 3, 0, 0, 640)],
                   [channel(43, -2.0, 0.02), channel(44, 16.0, -0.02)], 401, ["threshold", OK], bad_tag=777)
-    case.write()
+    case.write(script_cfg=last)
 
 
 def small_cfg(index):
