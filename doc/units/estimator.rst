@@ -189,7 +189,32 @@ M = 120, ``>> 8`` for M = 240,
 
 where each difference is taken modulo a turn as a signed 16-bit value. A
 noise-free channel gives 0, and a phase error of sigma radians per
-subcarrier gives about 10,900 sigma. The combiner's lanes, idle in DMRS
+subcarrier gives about 10,900 sigma. With the bench's channel simulation
+(one interlace, four antennas, main path gains 1,500 to 5,000) the model
+gives, over three draws each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SNR per antenna
+     - 0 dB
+     - 5 dB
+     - 10 dB
+     - 15 dB
+     - 20 dB
+     - 25 dB
+     - 30 dB
+     - 40 dB
+   * - est_noise
+     - 4,637 to 6,954
+     - 2,945 to 3,100
+     - 1,531 to 1,930
+     - 683 to 1,024
+     - 413 to 536
+     - 261 to 298
+     - 125 to 170
+     - 43 to 53
+ The combiner's lanes, idle in DMRS
 symbols, form q(n) from ``drift_h`` and the slot-0 weights that the
 estimator reads onto ``wt_rd_data``.
 
