@@ -214,9 +214,9 @@ gives, over three draws each:
      - 261 to 298
      - 125 to 170
      - 43 to 53
- The combiner's lanes, idle in DMRS
-symbols, form q(n) from ``drift_h`` and the slot-0 weights that the
-estimator reads onto ``wt_rd_data``.
+
+The combiner's lanes, idle in DMRS symbols, form q(n) from ``drift_h`` and
+the slot-0 weights that the estimator reads onto ``wt_rd_data``.
 
 Residual drift
 ~~~~~~~~~~~~~~
