@@ -21,6 +21,7 @@ foreach net {VDD VSS} {
 estimate_parasitics -placement
 report_worst_slack -max -digits 1 > $reports_dir/detail_place_timing.txt
 report_tns -digits 1 >> $reports_dir/detail_place_timing.txt
+
 # Worst path of each pair of units, for the owners of the RTL
 set report [open $reports_dir/detail_place_timing.txt a]
 puts $report ""
@@ -46,6 +47,7 @@ foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint
   puts $report [format "%-9.1f %-16s %-16s %s -> %s" [get_property $path slack] {*}$units $start $end]
 }
 close $report
+
 report_design_area > $reports_dir/detail_place_area.txt
 
 save_stage 3_3_detail_place

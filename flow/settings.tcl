@@ -46,19 +46,19 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL
 set core_utilization 0.56
 set core_aspect 1.4
 set scan_flop_area 0.3645
-set core_margin 2.16
-set macro_halo 2.16
-set macro_gap 1.08
-set weight_channel 14.0
-set weight_channel_x 0.30
-set staging_channel 14.0
-set staging_strip 20.0
+set core_margin 2.16          ;# eight rows between core and die
+set macro_halo 2.16           ;# rows kept off every macro edge
+set macro_gap 1.08            ;# between macros of a staging column
+set weight_channel 14.0       ;# between the weight macros' pin edges
+set weight_channel_x 0.30     ;# channel middle, share of the core width
+set staging_channel 14.0      ;# between the staging columns' pin edges
+set staging_strip 20.0        ;# east column to the east core edge
 set tap_distance 25
 
 # PINS
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
-set axi_pin_span {0.02 0.45}
+set axi_pin_span {0.02 0.45}  ;# shares of the die width
 set uci_pin_span {0.50 0.68}
 set reset_pin_span {0.45 0.50}
 
@@ -79,8 +79,8 @@ set feed_tile 40.0
 set sync_pattern {u_[a-z]+_sync[./]stage[12]}
 set clk_chains 8
 set axi_chains 1
-set scan_column 8.0
-set scan_en_fanout 24
+set scan_column 8.0           ;# width of a column of a chain's snake
+set scan_en_fanout 24         ;# loads of one buffer of the scan_en tree
 set scan_en_buffer BUFx4f_ASAP7_75t_L
 set scan_out_buffer BUFx2_ASAP7_75t_L
 
@@ -88,7 +88,6 @@ set scan_out_buffer BUFx2_ASAP7_75t_L
 set routing_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.66
-set thread_count 4
 
 # STAGE HELPERS
 proc read_timing_libraries {} {
