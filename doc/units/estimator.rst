@@ -394,14 +394,41 @@ known in every cycle after reset.
      - gain 12,000 to 26,000 (958 input parts clip)
      - 450
      - 174
+   * - 6
+     - 1
+     - 33.2 dB
+     - gain 500 to 8,000
+     - 97
+     - -154
+   * - 7
+     - 0
+     - 28.7 dB
+     - gain 500 to 8,000
+     - 252
+     - 216
+   * - 8
+     - 0
+     - 31.8 dB
+     - gain 500 to 8,000
+     - 125
+     - -388
+   * - 9
+     - 1
+     - 14.6 dB
+     - gain 500 to 8,000
+     - 1,026
+     - 258
 
-Every copy passed, with 16,800 beats, 14,400 MRC outputs and 8 estimates
-each and 11,520 references in the sweep. This holds in the simulator, in a
+Subframes 6 to 9 take random modes, groups, shifts and SNRs from a fixed
+seed. Every copy passed, with 26,880 beats, 23,040 MRC outputs and 12
+estimates each and 11,520 references in the sweep. This holds in the simulator, in a
 Verilator build, and from two random start states of the three units'
 registers. With ``+corrupt`` one expected MRC value is changed, each copy
 then reports exactly that output as a mismatch, and the bench fails. With
-the reset of the combiner's drift flags removed, the copy with the reset in
-the data symbols failed on 1,198 outputs.
+the reset of the combiner's drift flags removed, every copy fails from the
+first cycle after reset on an unknown control output. Before that check
+was added, the same change failed only the copy with the reset in the data
+symbols, on 1,198 outputs.
 
 Every control register of the three units resets synchronously and the
 gates are held open during reset, so one reset cycle should clear them, but

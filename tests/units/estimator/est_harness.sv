@@ -16,15 +16,15 @@ module est_harness
 );
 
   localparam int MAX_BEATS = 32768;
-  localparam int MAX_OUT = 16384;
+  localparam int MAX_OUT = 32768;
 
   // VECTORS
   logic [143:0]     beats   [MAX_BEATS];
   logic [47:0]      mrc_exp [MAX_OUT];
-  logic [39:0]      est_exp [16];
-  logic [CTX_W-1:0] ctx_mem [8];
+  logic [39:0]      est_exp [32];
+  logic [CTX_W-1:0] ctx_mem [16];
   logic [31:0]      counts  [4];
-  logic [95:0]      offsets [8];
+  logic [95:0]      offsets [16];
   int               beat_count;
   int               mrc_count;
   int               est_count;
@@ -308,8 +308,8 @@ module est_harness
   int mrc_seen;
   int est_seen;
   int cycles;
-  int first_taken [8];
-  int last_taken  [8];
+  int first_taken [16];
+  int last_taken  [16];
 
   // Cycles from the first to the last beat taken of each subframe
   always_ff @(posedge clk) begin

@@ -40,6 +40,15 @@ SUBFRAMES = [
      "alloc": [{"qam16": 0, "dmrs_u": 3, "dmrs_cs": 5}]},
 ]
 
+# Four more with random settings
+_pick = random.Random(7)
+for _ in range(4):
+    _mode = _pick.choice([0, 1, 2])
+    SUBFRAMES.append({
+        "alloc_mode": _mode, "snr_db": _pick.uniform(0.0, 35.0), "gain": (500.0, 8000.0),
+        "alloc": [{"qam16": _pick.randrange(2), "dmrs_u": _pick.randrange(30), "dmrs_cs": _pick.randrange(12)}
+                  for _ in range(2 if _mode == 2 else 1)]})
+
 # Sequences for the generator alone: every group at both sizes
 SWEEP = [(u, (5 * u) % 12, m) for m in (120, 240) for u in range(32)]
 
