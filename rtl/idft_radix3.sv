@@ -23,8 +23,8 @@ module idft_radix3 #(
   // inputs of one position reach elements 14, 9 and 4 together. They are
   // read two steps earlier at elements 12, 7 and 2, and the two later
   // results replace the inputs that would move into elements 10 and 5.
-  // Odd elements hold the complement of their value, as in the radix-2
-  // delay lines.
+  // Even elements hold the complement of their value, so that the taps and
+  // the stage before need no inverters.
   logic                    chain_valid [15];
   logic                    chain_raw   [15];   // an input, not yet transformed
   logic                    chain_m240  [15];
@@ -43,12 +43,12 @@ module idft_radix3 #(
   logic signed [OUT_W-1:0] e2_q;
 
   assign launch = chain_valid[12] && chain_raw[12];
-  assign e0_i = chain_i[12];
-  assign e0_q = chain_q[12];
-  assign e1_i = ~chain_i[7];
-  assign e1_q = ~chain_q[7];
-  assign e2_i = chain_i[2];
-  assign e2_q = chain_q[2];
+  assign e0_i = ~chain_i[12];
+  assign e0_q = ~chain_q[12];
+  assign e1_i = chain_i[7];
+  assign e1_q = chain_q[7];
+  assign e2_i = ~chain_i[2];
+  assign e2_q = ~chain_q[2];
 
   always_comb begin
     case (position)
@@ -206,15 +206,15 @@ module idft_radix3 #(
       chain_q[k] <= ~chain_q[k-1];
     end
     chain_m240[0] <= in_m240;
-    chain_i[0] <= OUT_W'(in_i);
-    chain_q[0] <= OUT_W'(in_q);
+    chain_i[0] <= ~OUT_W'(in_i);
+    chain_q[0] <= ~OUT_W'(in_q);
     if (s2_valid) begin
       chain_m240[10] <= s2_m240;
-      chain_i[10] <= y1_i;
-      chain_q[10] <= y1_q;
+      chain_i[10] <= ~y1_i;
+      chain_q[10] <= ~y1_q;
       chain_m240[5] <= s2_m240;
-      chain_i[5] <= ~y2_i;
-      chain_q[5] <= ~y2_q;
+      chain_i[5] <= y2_i;
+      chain_q[5] <= y2_q;
     end
   end
 
@@ -235,8 +235,8 @@ module idft_radix3 #(
       out_q <= s2_dc_q <<< 1;
       out_m240 <= s2_m240;
     end else begin
-      out_i <= chain_i[14];
-      out_q <= chain_q[14];
+      out_i <= ~chain_i[14];
+      out_q <= ~chain_q[14];
       out_m240 <= chain_m240[14];
     end
   end

@@ -28,8 +28,8 @@ module idft_radix5 #(
 
   // CHAIN
   // Five inputs, element 4 the oldest. A block is complete when its first
-  // input reaches element 4. Odd elements hold the complement of their
-  // value, as in the radix-2 delay lines.
+  // input reaches element 4. Even elements hold the complement of their
+  // value, so that most taps need no inverter.
   logic                   chain_valid [5];
   logic                   chain_first [5];   // first input of a block
   logic                   chain_m240  [5];
@@ -72,8 +72,8 @@ module idft_radix5 #(
       chain_q[k] <= ~chain_q[k-1];
     end
     chain_m240[0] <= in_m240;
-    chain_i[0] <= in_i;
-    chain_q[0] <= in_q;
+    chain_i[0] <= ~in_i;
+    chain_q[0] <= ~in_q;
   end
 
   // STAGE 1: SUMS AND DIFFERENCES OF THE PAIRED INPUTS
@@ -88,16 +88,16 @@ module idft_radix5 #(
   logic signed [SUM_W-1:0] x4_i;
   logic signed [SUM_W-1:0] x4_q;
 
-  assign x0_i = SUM_W'(chain_i[4]);
-  assign x0_q = SUM_W'(chain_q[4]);
-  assign x1_i = SUM_W'(~chain_i[3]);
-  assign x1_q = SUM_W'(~chain_q[3]);
-  assign x2_i = SUM_W'(chain_i[2]);
-  assign x2_q = SUM_W'(chain_q[2]);
-  assign x3_i = SUM_W'(~chain_i[1]);
-  assign x3_q = SUM_W'(~chain_q[1]);
-  assign x4_i = SUM_W'(chain_i[0]);
-  assign x4_q = SUM_W'(chain_q[0]);
+  assign x0_i = SUM_W'(~chain_i[4]);
+  assign x0_q = SUM_W'(~chain_q[4]);
+  assign x1_i = SUM_W'(chain_i[3]);
+  assign x1_q = SUM_W'(chain_q[3]);
+  assign x2_i = SUM_W'(~chain_i[2]);
+  assign x2_q = SUM_W'(~chain_q[2]);
+  assign x3_i = SUM_W'(chain_i[1]);
+  assign x3_q = SUM_W'(chain_q[1]);
+  assign x4_i = SUM_W'(~chain_i[0]);
+  assign x4_q = SUM_W'(~chain_q[0]);
 
   logic                    s1_valid;
   logic                    s1_m240;

@@ -163,8 +163,10 @@ gate makes from ``step`` (a register) and opens during reset. Only the
 rotations' coefficients and first products, which also change in the cycle
 after a step, use the unit clock. The
 delay lines therefore need no enable multiplexer. The QN-only flops of the
-kit would also need an inverter on each line element, so odd line elements
-hold the complement of their value.
+kit would also need an inverter on each line element, so every second
+element holds the complement of its value (the odd ones in the radix-2
+lines, the even ones in the radix-3 and radix-5 chains, where this saves
+more inverters at the taps).
 
 Stage A is bypassed for 120 points and must be empty when such a symbol
 starts. It empties 120 steps (240 cycles) after the last point of a
@@ -298,41 +300,41 @@ passed the unit testbench with the kit's cell models, without timing.
      - cells
      - of them flops
    * - stage A
-     - 4,414
+     - 4,404
      - 4,132
    * - stage B
-     - 2,616
+     - 2,593
      - 2,213
    * - stage C
-     - 1,597
+     - 1,589
      - 1,254
    * - stage D
-     - 1,136
+     - 1,131
      - 685
    * - rotation inside the P-point part
-     - 2,098
+     - 2,046
      - 243
    * - boundary rotation
-     - 2,387
+     - 2,439
      - 251
    * - radix 3
-     - 3,108
+     - 3,017
      - 1,018
    * - radix 5
-     - 5,222
+     - 5,031
      - 893
    * - reorder and control
-     - 1,232
+     - 1,236
      - 286
    * - total
-     - 23,811
+     - 23,487
      - 10,975
 
 The stored bits of the pipeline (8,950) come close to one flop each. The
-logic takes about 12,800 cells. Against an aim of 12,000 to 16,000 cells for
-the unit, which left 4,000 to 8,000 for the logic, the unit is about 7,800
+logic takes about 12,500 cells. Against an aim of 12,000 to 16,000 cells for
+the unit, which left 4,000 to 8,000 for the logic, the unit is about 7,500
 cells over. The radix-5 stage is the largest part, with eight constant
-products for a transform that it needs once every five steps. About 1,800
+products for a transform that it needs once every five steps. About 1,700
 flops, most of them outside the delay lines, drive an inverter, because the
 kit's flops have only an inverted output. The two rotations use two general
 multipliers each, the fewest for one complex product per step.
