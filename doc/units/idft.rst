@@ -159,14 +159,13 @@ symbol drains without waiting for the next one. A point that arrives waits
 at most one cycle for its step.
 
 The registers of the stages take the step clock, which the unit's own clock
-gate makes from ``step`` (a register) and opens during reset. Only the
-rotations' coefficients and first products, which also change in the cycle
-after a step, use the unit clock. The
-delay lines therefore need no enable multiplexer. The QN-only flops of the
-kit would also need an inverter on each line element, so every second
-element holds the complement of its value (the odd ones in the radix-2
-lines, the even ones in the radix-3 and radix-5 chains, where this saves
-more inverters at the taps).
+gate makes from ``step`` (a register) and opens during reset, so the delay
+lines need no enable multiplexer. Only the rotations' coefficients and first
+products, which also change in the cycle after a step, use the unit clock.
+The QN-only flops of the kit would need an inverter on each line element as
+well, so every second element holds the complement of its value (the odd
+ones in the radix-2 lines, the even ones in the radix-3 and radix-5 chains,
+where this saves more inverters at the taps).
 
 Stage A is bypassed for 120 points and must be empty when such a symbol
 starts. It empties 120 steps (240 cycles) after the last point of a
