@@ -305,7 +305,7 @@ def mode2(first, second):
 def workload():
     case = Case("workload")
     for index, snr in enumerate([12.0, 18.0, 9.0, 24.0]):
-        cfg = mode0(1, 3 + 7 * index, (5 * index) % 12, 2, 6144)
+        cfg = mode0(1, [0, 25, 27, 29][index], (5 * index) % 12, 2, 6144)
         case.subframe(cfg, [ue(index, index, 0, 0, 6144)], [channel(10 + index, snr, 0.02 * (index - 1.5))],
                       100 + index, [OK], with_table=index == 0)
     case.write()
@@ -314,44 +314,49 @@ def workload():
 def alloc():
     case = Case("alloc")
     case.preload_random(1, 6, 6 * 26, 7)
-    qpsk = alloc_cfg(0, 11, 2, 4, 800)
-    qam = alloc_cfg(1, 20, 9, 2, 1536)
+    qpsk = alloc_cfg(0, 0, 2, 4, 800)
+    qam = alloc_cfg(1, 1, 9, 2, 1536)
     case.subframe(mode2(qpsk, qam), [ue(1, 6, 1, 0, 800), ue(2, 3, 0, 1, 1536)],
                   [channel(21, 14.0, 0.035), channel(22, 22.0, -0.015)], 200, [OK, OK], with_table=True)
-    case.subframe(mode1(1, 5, 7, 3, 1024), [ue(3, 9, 1, 2, 1024)], [channel(23, 16.0, 0.01)], 201, [OK])
+    case.subframe(mode1(1, 2, 7, 3, 1024), [ue(3, 9, 1, 2, 1024)], [channel(23, 16.0, 0.01)], 201, [OK])
+    # Five transmissions of one block over a strong channel that clips at the
+    # input, with full-scale LLRs, so that the soft values saturate.
+    for index, rv in enumerate([0, 2, 3, 1, 0]):
+        case.subframe(mode1(0, 3 + index, 2 * index, 4, 232, llr_gain=255), [ue(5, 11, 1, rv, 232, block=60)],
+                      [channel(24 + index, 30.0, 0.005 * index, gain=14000.0)], 202 + index, [OK])
     case.write()
 
 
 def rates():
     case = Case("rates")
-    case.subframe(mode2(alloc_cfg(0, 1, 0, 4, 232), alloc_cfg(1, 2, 1, 2, 472)),
+    case.subframe(mode2(alloc_cfg(0, 8, 0, 4, 232), alloc_cfg(1, 9, 1, 2, 472)),
                   [ue(1, 1, 0, 0, 232), ue(2, 2, 0, 1, 472)],
                   [channel(31, 15.0, 0.02), channel(32, 20.0, 0.0)], 300, [OK, OK], with_table=True)
-    case.subframe(mode2(alloc_cfg(0, 3, 4, 4, 2624), alloc_cfg(1, 4, 5, 2, 5376)),
+    case.subframe(mode2(alloc_cfg(0, 10, 4, 4, 2624), alloc_cfg(1, 11, 5, 2, 5376)),
                   [ue(3, 4, 0, 2, 2624), ue(4, 5, 1, 3, 5376)],
-                  [channel(33, 20.0, -0.02), channel(34, 26.0, 0.01)], 301, [OK, OK])
-    case.subframe(mode2(alloc_cfg(0, 5, 6, 4, 224), alloc_cfg(1, 6, 7, 2, 1024)),
+                  [channel(33, 20.0, -0.02, gain=150.0), channel(34, 26.0, 0.01)], 301, [OK, OK])
+    case.subframe(mode2(alloc_cfg(0, 12, 6, 4, 224), alloc_cfg(1, 13, 7, 2, 1024)),
                   [ue(5, 0, 0, 0, 224), ue(6, 8, 0, 1, 1024, start=1, end=1)],
                   [channel(35, 15.0, 0.01), channel(36, 20.0, 0.03)], 302, [OK, OK])
-    case.subframe(mode1(0, 7, 8, 4, 400), [ue(0, 7, 0, 0, 400, block=50)], [channel(37, 12.0, 0.0)], 303, [OK])
-    case.subframe(mode1(0, 7, 8, 4, 400), [ue(0, 7, 0, 2, 400, block=50)], [channel(38, 13.0, 0.01)], 304, [OK])
+    case.subframe(mode1(0, 14, 8, 4, 400), [ue(0, 7, 0, 0, 400, block=50)], [channel(37, 12.0, 0.0)], 303, [OK])
+    case.subframe(mode1(0, 15, 8, 4, 400), [ue(0, 7, 0, 2, 400, block=50)], [channel(38, 13.0, 0.01)], 304, [OK])
     case.write()
 
 
 def uci_fail():
     case = Case("uci_fail")
-    qam = alloc_cfg(1, 8, 3, 2, 1024)
-    case.subframe(mode2(alloc_cfg(0, 9, 1, 4, 800), qam),
+    qam = alloc_cfg(1, 17, 3, 2, 1024)
+    case.subframe(mode2(alloc_cfg(0, 16, 1, 4, 800), qam),
                   [ue(7, 1, 0, 0, 800), ue(2, 2, 0, 0, 1024)],
                   [channel(41, 16.0, 0.01), channel(42, 20.0, 0.0)], 400, ["nomatch", OK], with_table=True)
-    last = mode2(alloc_cfg(0, 10, 2, 4, 800, thr_scale=255), alloc_cfg(0, 12, 4, 4, 640))
+    last = mode2(alloc_cfg(0, 18, 2, 4, 800, thr_scale=255), alloc_cfg(0, 19, 4, 4, 640))
     case.subframe(last, [ue(3, 1, 0, 0, 800), ue(4, 3, 0, 0, 640)],
                   [channel(43, -2.0, 0.02), channel(44, 16.0, -0.02)], 401, ["threshold", OK], bad_tag=777)
     case.write(script_cfg=last)
 
 
 def small_cfg(index):
-    return mode1(index % 2, 13 + index, (3 * index) % 12, 3 + index % 2, 512)
+    return mode1(index % 2, (20 + index) % 30, (3 * index) % 12, 3 + index % 2, 512)
 
 
 def core_reset():
