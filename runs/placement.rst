@@ -245,7 +245,11 @@ limit of 100,000. The core grew to 277.776 x 198.720 um at 55.9%.
      - 57%
 
 The chains hold 4,005 or 4,006 flops each on ``clk`` and 136 on
-``axi_clk``. The worst paths:
+``axi_clk``. To see whether the denser grid leaves room for the routes, we
+ran a trial global route on this placement outside the flow, with the
+stock adjustment of 0.25 on M2 to M7. It used 21.6% of the tracks (M5 7.9%,
+M6 21.7%, M7 17.1%) and ended with 25 gcell edges over their capacity, the
+tightest at 101%. The worst paths:
 
 .. list-table::
    :header-rows: 1
