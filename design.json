@@ -14,7 +14,6 @@
     "rtl/dmrs_gen.sv",
     "rtl/est_vector.sv",
     "rtl/chan_est.sv",
-    "rtl/mrc_phasor.sv",
     "rtl/mrc_combiner.sv",
     "rtl/idft_radix3.sv",
     "rtl/idft_rotate.sv",
