@@ -11,10 +11,10 @@ threads. Timing is the slow corner (SS, 0.63 V, 100 C) with the functional
 constraints, scan flops and clock gates in, 5% derate and 28 ps of setup
 uncertainty, on parasitics estimated from placement and ideal clocks.
 
-Stand-in netlist and the first checks
--------------------------------------
+Test netlist and the first checks
+---------------------------------
 
-Before the units were written we placed a stand-in netlist of our own: the
+Before the units were written we placed a test netlist of our own: the
 real top ports, reset controller and clock gates, the nine macros in
 ``u_chan_est``, ``u_idft`` and ``u_stage``, and register pipelines in the
 other units (34,178 cells, 7,199 flops). It served to bring up the scripts,
@@ -75,59 +75,59 @@ clock tree, slow-corner power, and SRAM power from a typical-only model.
      - M6
      - M7 pitch
      - VDD drop
-   * - stand-in
+   * - test netlist
      - 5.4 um
      - 0.288 um, 8.64 um
      - 10.8 um
      - 4.18%
-   * - stand-in
+   * - test netlist
      - 2.16 um
      - 0.544 um, 8.64 um
      - 6.48 um
      - 2.74%
-   * - full top
+   * - stand-in units
      - 2.16 um
      - 0.544 um, 8.64 um
      - 6.48 um
      - 2.48%
-   * - full top
+   * - stand-in units
      - 2.16 um
      - 0.544 um, 7.56 um
      - 6.48 um
      - 2.26%
-   * - full top
+   * - stand-in units
      - 1.62 um
      - 0.544 um, 8.64 um
      - 6.48 um
      - 2.02%
-   * - current top
+   * - full RTL
      - 1.62 um
      - 0.544 um, 8.64 um
      - 6.48 um
      - 2.39%
-   * - current top
+   * - full RTL
      - 1.08 um
      - 0.544 um, 8.64 um
      - 6.48 um
      - 2.13%
-   * - current top
+   * - full RTL
      - 1.62 um
      - 0.544 um, 7.02 um
      - 6.48 um
      - 2.23%
-   * - current top
+   * - full RTL
      - 1.62 um
      - 0.544 um, 7.56 um
      - 6.48 um
      - 2.34%
 
 With the feed points at every M7 strap instead, the first grid dropped 1.70%
-on the stand-in, so most of the drop lies in spreading the current from the
+on the test netlist, so most of the drop lies in spreading the current from the
 sparse feed points. The worst spot lay between the east weight macro and the
 reorder macro, where two SRAMs draw from the same straps. A denser M5 helped
 most there, and a denser M6 little once M5 was at 1.62 um.
 
-The current top is 2.7 times the planned cell area and draws 65 mW in the
+The full RTL is 2.7 times the planned cell area and draws 65 mW in the
 estimate, 27 mW of it in the SRAMs. Fed at every M7 strap it drops 0.93%, so
 the rest comes from the 40 um feed points, and only more M6 and M7 metal,
 which the share limits bound, would lower it. An M6 pitch of 7.02 um reached
@@ -138,11 +138,11 @@ before the clock tree, which will add its own power. If the sign-off
 workload draws more, the drop will pass 2.5%, and the power of the RTL
 (its size) is the lever that is left.
 
-First placement of the full top
--------------------------------
+Top with stand-in units
+-----------------------
 
-The first netlist of the full top had 85,764 cells and 17,513 flops, with
-the estimator and combiner units still small. The core came to
+The first synthesis of the top had 85,764 cells and 17,513 flops, with
+register stand-ins for the estimator, combiner and IDFT. The core came to
 229.878 x 164.700 um.
 
 In the first run the floorplan check found chain 5 cut after 1,450 flops.
@@ -160,7 +160,7 @@ from 2.16 to 1.62 um between the two runs.
      - WNS
      - TNS
      - overflow
-     - cell area
+     - area
      - utilization
    * - before the bars
      - detailed placement
@@ -219,8 +219,8 @@ The goal is a WNS no worse than -47 ps. These paths go back to the owners of
 the units. Not yet checked: hold, the clock tree and routing, which are later
 stages.
 
-Current top
------------
+Full RTL
+--------
 
 The RTL of all units, synthesized as the flow does, gave 138,859 cells and
 32,186 flops, 2.8 times the planned 50,000 cells and over the sign-off
@@ -234,9 +234,9 @@ limit of 100,000. The core grew to 277.776 x 198.720 um at 55.9%.
      - WNS
      - TNS
      - overflow
-     - cell area
+     - area
      - utilization
-   * - current top, M6 at 7.56 um
+   * - full RTL, M6 at 7.56 um
      - detailed placement
      - -56.2 ps
      - -1,599 ps

@@ -3,3 +3,6 @@ synth_standins,synthesis,stand-ins for estimator combiner and IDFT,85764,19698.6
 synth_first,synthesis,full RTL,138859,28351.8,-42,,,,,synthesis estimate,runs/synthesis.rst
 synth_full,synthesis,full RTL,140541,28456.6,5,,,,,synthesis estimate,runs/synthesis.rst
 synth_one_lane,synthesis,full RTL with one lane,130763,27156.1,1,,,,,synthesis estimate,runs/synthesis.rst
+place_standins_first,detailed placement,stand-ins for estimator combiner and IDFT,,21475,-97.0,-7814,,0.099,,placement estimate without repair of the smallest-cell bar,runs/placement.rst
+place_standins,detailed placement,stand-ins for estimator combiner and IDFT,92165,21820,-49.8,-4061,,0.100,,placement estimate,runs/placement.rst
+place_full_first,detailed placement,full RTL,146600,31710,-56.2,-1599,,0.099,,placement estimate,runs/placement.rst
