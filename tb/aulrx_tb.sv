@@ -776,6 +776,8 @@ module aulrx_tb;
   // AXI4-LITE MASTER
   localparam int AXI_TIMEOUT = 600;
 
+  bit axi_write_taken;
+
   initial begin
     s_axi_awvalid = 1'b0;
     s_axi_awaddr = '0;
@@ -806,6 +808,7 @@ module aulrx_tb;
     s_axi_wvalid = 1'b1;
     address_taken = 1'b0;
     data_taken = 1'b0;
+    axi_write_taken = 1'b0;
     done = 1'b0;
     resp = 2'b11;
     waited = 0;
@@ -828,6 +831,7 @@ module aulrx_tb;
         finish_run();
       end
     end
+    axi_write_taken = 1'b1;
     s_axi_bready = 1'b1;
     waited = 0;
     forever begin
@@ -1193,7 +1197,17 @@ module aulrx_tb;
     return -1;
   endfunction
 
+  int answered_okay;
+  int answered_slverr;
+
+  initial begin
+    answered_okay = 0;
+    answered_slverr = 0;
+  end
+
   task automatic check_late_response(input string what, input bit done, input logic [1:0] resp);
+    if (done && resp == RESP_OKAY) answered_okay++;
+    if (done && resp == RESP_SLVERR) answered_slverr++;
     if (!done) begin
       fail($sformatf("%s got no response", what));
     end else if (resp != RESP_OKAY && resp != RESP_SLVERR) begin
@@ -1245,7 +1259,8 @@ module aulrx_tb;
     end_checks();
   endtask
 
-  // Core reset while subframe 1 streams in and subframe 0 is combined
+  // Core reset half a symbol after the last UCI symbol of subframe 1, while
+  // its AUL-UCI is decoded and its data symbols still stream in
   task automatic test_core_reset();
     watchdog_cycles = 40000;
     load_case("core_reset");
@@ -1256,7 +1271,7 @@ module aulrx_tb;
     fork
       play(0, 1);
     join_none
-    wait_beats(sf_field(1, SF_RE_FIRST) + sf_field(1, SF_RE_COUNT) / 2);
+    wait_beats(sf_field(1, SF_RE_FIRST) + sf_field(1, SF_RE_COUNT) * 25 / 28);
     stop_play();
     assert_resets(1'b1, 1'b0, 0);
     expect_subframes(2, 3);
@@ -1266,11 +1281,12 @@ module aulrx_tb;
     end_checks();
   endtask
 
-  // AXI reset in the middle of a write, while subframe 0 streams in
+  // AXI resets at each clk edge of a write, while subframe 0 streams in
   task automatic test_axi_reset();
     logic [1:0] resp;
     bit done;
     int spare;
+    string outcome;
     watchdog_cycles = 30000;
     load_case("axi_reset");
     apply_bad_expect();
@@ -1280,17 +1296,27 @@ module aulrx_tb;
     fork
       play(0, 1);
     join_none
-    wait_beats(sf_field(0, SF_RE_COUNT) / 2);
+    wait_beats(sf_field(0, SF_RE_COUNT) / 4);
     spare = spare_write(1, 0);
-    fork
-      axi_write(cfg_mem[spare][43:32], cfg_mem[spare][31:0], 4'hf, 1'b0, resp, done);
-      begin
-        @(posedge axi_clk);
-        assert_resets(1'b0, 1'b1, 1);
-        release_resets_after(16);
+    for (int offset = 0; offset < 16; offset++) begin
+      fork
+        axi_write(cfg_mem[spare][43:32], cfg_mem[spare][31:0], 4'hf, 1'b0, resp, done);
+        begin
+          @(posedge axi_clk);
+          repeat (offset) @(posedge clk);
+          #(skew_ns);
+          axi_rst_n = 1'b0;
+          #(16 * period_ns);
+          axi_rst_n = 1'b1;
+        end
+      join
+      outcome = axi_write_taken ? "taken" : "not taken";
+      outcome = {outcome, done ? $sformatf(", answered %0d", resp) : ", no response"};
+      $display("BENCH INFO AXI reset %0d cycles into a write: %s", offset, outcome);
+      if (offset < 15) begin
+        repeat (12) @(posedge clk);
       end
-    join
-    $display("BENCH INFO write cut by the AXI reset: %s", done ? $sformatf("answered %0d", resp) : "dropped");
+    end
     spare = spare_write(1, 1);
     axi_write(cfg_mem[spare][43:32], cfg_mem[spare][31:0], 4'hf, 1'b1, resp, done);
     if (!done || resp != RESP_OKAY) begin
@@ -1356,6 +1382,7 @@ module aulrx_tb;
       join
       while (core_high < 12) @(posedge clk);
     end
+    $display("BENCH INFO accesses cut by a core reset: %0d answered OKAY, %0d SLVERR", answered_okay, answered_slverr);
     configure(0);
     expect_subframes(0, 0);
     play(0, 0);
