@@ -412,23 +412,33 @@ module soft_combiner
   logic               out_free;
   logic               load_fifo;
   logic               bypass;
-  logic               push;
+  logic               out_load;
   logic [127:0]       out_data;
   logic [10:0]        out_beat;
   logic               out_last;
 
+  logic               fifo_any;
+  logic [127:0]       next_data;
+
+  assign fifo_any = fifo_count != '0;
   assign out_free = (!wr_pending || harq_wr_ready) && (!dec_pending || dec_ready);
-  assign load_fifo = out_free && fifo_count != '0;
-  assign bypass = out_free && fifo_count == '0 && sum_valid;
-  assign push = sum_valid && !bypass;
+  assign load_fifo = out_free && fifo_any;
+  assign bypass = out_free && !fifo_any && sum_valid;
+
+  // Every beat is written at the tail, and only the tail pointer follows the
+  // readies, which arrive late from the east pins.
   always_ff @(posedge clk) begin
-    if (push) begin
+    if (sum_valid) begin
       fifo_entry[fifo_tail] <= sum_data;
     end
-    if (load_fifo) begin
-      out_data <= fifo_entry[fifo_head];
-    end else if (bypass) begin
-      out_data <= sum_data;
+  end
+
+  // Next beat from registers
+  assign next_data = fifo_any ? fifo_entry[fifo_head] : sum_data;
+
+  always_ff @(posedge clk) begin
+    if (out_load) begin
+      out_data <= next_data;
     end
   end
 
@@ -439,7 +449,6 @@ module soft_combiner
   logic [2:0]  out_pass;
   logic [10:0] out_next_beat;
   logic        out_last_pass;
-  logic        out_load;
 
   assign out_load = load_fifo || bypass;
   assign out_last_pass = out_pass == passes - 3'd1;
@@ -466,6 +475,23 @@ module soft_combiner
     end
   end
 
+  // BUFFER AND CREDIT COUNTS
+  // Both outcomes of each count are formed from registers, and a ready only
+  // selects one.
+  logic [SLOT_W-1:0]  tail_free;
+  logic [SLOT_W-1:0]  tail_held;
+  logic [COUNT_W-1:0] count_free;
+  logic [COUNT_W-1:0] count_held;
+  logic [COUNT_W-1:0] inflight_base;
+  logic [COUNT_W-1:0] unwritten_base;
+
+  assign tail_free = fifo_tail + SLOT_W'(sum_valid && fifo_any);
+  assign tail_held = fifo_tail + SLOT_W'(sum_valid);
+  assign count_free = fifo_any ? fifo_count - COUNT_W'(1) + COUNT_W'(sum_valid) : '0;
+  assign count_held = fifo_count + COUNT_W'(sum_valid);
+  assign inflight_base = inflight + (issue ? COUNT_W'(plan_len) : '0);
+  assign unwritten_base = unwritten + (issue ? COUNT_W'(plan_len) : '0);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       fifo_head <= '0;
@@ -476,13 +502,11 @@ module soft_combiner
       inflight <= '0;
       unwritten <= '0;
     end else begin
-      if (push) begin
-        fifo_tail <= fifo_tail + SLOT_W'(1);
-      end
+      fifo_tail <= out_free ? tail_free : tail_held;
+      fifo_count <= out_free ? count_free : count_held;
       if (load_fifo) begin
         fifo_head <= fifo_head + SLOT_W'(1);
       end
-      fifo_count <= fifo_count + COUNT_W'(push) - COUNT_W'(load_fifo);
       if (out_load) begin
         wr_pending <= 1'b1;
         dec_pending <= out_last_pass;
@@ -490,8 +514,8 @@ module soft_combiner
         wr_pending <= wr_pending && !harq_wr_ready;
         dec_pending <= dec_pending && !dec_ready;
       end
-      inflight <= inflight + (issue ? COUNT_W'(plan_len) : '0) - COUNT_W'(out_load);
-      unwritten <= unwritten + (issue ? COUNT_W'(plan_len) : '0) - COUNT_W'(wr_pending && harq_wr_ready);
+      inflight <= out_load ? inflight_base - COUNT_W'(1) : inflight_base;
+      unwritten <= (wr_pending && harq_wr_ready) ? unwritten_base - COUNT_W'(1) : unwritten_base;
     end
   end
 

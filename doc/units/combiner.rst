@@ -202,6 +202,12 @@ The HARQ beat travels along in registers of its own. A beat that finds the
 output buffer empty and the output register free goes straight into the
 output register at edge 6. Otherwise it enters the buffer.
 
+Every beat is written into the buffer's tail entry, and the tail advances
+only when the beat does not go straight to the output register. The readies
+arrive late from the east pins, so they select only between values formed
+from registers: the output register's enable, the head and tail pointers and
+the buffer and credit counts.
+
 Output
 ~~~~~~
 
