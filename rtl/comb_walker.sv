@@ -238,22 +238,36 @@ module comb_walker (
 
   assign run_start = state == ST_DIVIDE && divide_step == 3'd0 && !refused;
 
+  // NEXT REMAINDER
+  // Each multiple of R is taken from the step sum in parallel, and the sign of
+  // each difference is its comparison. The multiples rise with i, so the
+  // comparisons form a thermometer code whose top bit selects the remainder.
   logic [8:0] step_sum;
+  logic [9:0] step_diff [1:8];
+  logic [9:1] step_reach;
+  logic [8:0] step_top;
   logic [3:0] step_count;
-  logic [8:0] step_sub;
+  logic [8:0] step_rest;
 
   assign step_sum = visit_r + (visit_region ? 9'd8 : 9'd16);
 
   always_comb begin
-    step_count = 4'(r_rows <= step_sum);
+    step_diff[1] = {1'b0, step_sum} - {1'b0, r_rows};
+    step_reach[1] = !step_diff[1][9];
     for (int i = 2; i <= 8; i++) begin
-      step_count = step_count + 4'(small_r && 9'(multiple[i]) <= step_sum);
+      step_diff[i] = {1'b0, step_sum} - 10'(multiple[i]);
+      step_reach[i] = small_r && !step_diff[i][9];
     end
-    case (step_count)
-      4'd0: step_sub = '0;
-      4'd1: step_sub = r_rows;
-      default: step_sub = 9'(multiple[step_count]);
-    endcase
+    step_reach[9] = 1'b0;
+
+    step_top[0] = !step_reach[1];
+    step_count = '0;
+    step_rest = step_top[0] ? step_sum : '0;
+    for (int i = 1; i <= 8; i++) begin
+      step_top[i] = step_reach[i] && !step_reach[i+1];
+      step_count = step_count | (step_top[i] ? 4'(i) : 4'd0);
+      step_rest = step_rest | (step_top[i] ? step_diff[i][8:0] : 9'd0);
+    end
   end
 
   logic last_visit;
@@ -297,7 +311,7 @@ module comb_walker (
         end else begin
           visit_beat <= visit_beat + 11'd1;
           visit_q <= visit_q + 6'(step_count);
-          visit_r <= step_sum - step_sub;
+          visit_r <= step_rest;
         end
       end
     end
