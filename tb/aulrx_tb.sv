@@ -6,7 +6,7 @@ module aulrx_tb;
   // VECTOR STORAGE
   localparam int SF_MAX = 16;
   localparam int CFG_MAX = 2048;
-  localparam int RE_MAX = 16384;
+  localparam int RE_MAX = 24576;
   localparam int UCI_MAX = 64;
   localparam int DEC_MAX = 8192;
   localparam int WR_MAX = 24576;

@@ -338,6 +338,13 @@ def rates():
     case.subframe(mode2(alloc_cfg(0, 12, 6, 4, 224), alloc_cfg(1, 13, 7, 2, 1024)),
                   [ue(5, 0, 0, 0, 224), ue(6, 8, 0, 1, 1024, start=1, end=1)],
                   [channel(35, 15.0, 0.01), channel(36, 20.0, 0.03)], 302, [OK, OK])
+    # E exactly one, two, three and four times L, the edges of the pass count
+    case.subframe(mode2(alloc_cfg(0, 20, 9, 6, 832), alloc_cfg(0, 21, 10, 6, 376)),
+                  [ue(1, 12, 0, 1, 832, start=1), ue(2, 13, 0, 2, 376, start=1, end=1)],
+                  [channel(39, 18.0, 0.01), channel(40, 18.0, -0.01)], 305, [OK, OK])
+    case.subframe(mode2(alloc_cfg(0, 22, 11, 3, 256), alloc_cfg(0, 23, 0, 6, 224)),
+                  [ue(3, 14, 1, 3, 256, start=1, end=1), ue(4, 15, 0, 0, 224)],
+                  [channel(45, 24.0, 0.0), channel(46, 18.0, 0.02)], 306, [OK, OK])
     case.subframe(mode1(0, 14, 8, 4, 400), [ue(0, 7, 0, 0, 400, block=50)], [channel(37, 12.0, 0.0)], 303, [OK])
     case.subframe(mode1(0, 15, 8, 4, 400), [ue(0, 7, 0, 2, 400, block=50)], [channel(38, 13.0, 0.01)], 304, [OK])
     case.write()
