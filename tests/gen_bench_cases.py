@@ -44,9 +44,12 @@ OKAY = 0
 SLVERR = 2
 
 # UE TABLE
-# Entry 7 holds an RNTI with its valid bit clear, for the no-match case.
+# Entry 9 holds an RNTI with its valid bit clear, for the no-match case.
+# Entry 20 repeats the RNTI of entry 3, which must win as the lower index,
+# and entry 31 repeats that of entry 7, which must lose for its valid bit.
 UE_TABLE = {0: (1, 0x1A2B), 1: (1, 0x3C4D), 2: (1, 0x5E6F), 3: (1, 0x0F1E), 4: (1, 0x2468),
-            5: (1, 0x7531), 6: (1, 0x4B5A), 7: (0, 0x7777), 12: (1, 0x0C0C)}
+            5: (1, 0x7531), 6: (1, 0x4B5A), 7: (0, 0x7777), 9: (0, 0x1999), 12: (1, 0x0C0C),
+            20: (1, 0x0F1E), 31: (1, 0x7777)}
 
 
 def mod_word(alloc):
@@ -354,10 +357,10 @@ def uci_fail():
     case = Case("uci_fail")
     qam = alloc_cfg(1, 17, 3, 2, 1024)
     case.subframe(mode2(alloc_cfg(0, 16, 1, 4, 800), qam),
-                  [ue(7, 1, 0, 0, 800), ue(2, 2, 0, 0, 1024)],
+                  [ue(9, 1, 0, 0, 800), ue(2, 2, 0, 0, 1024)],
                   [channel(41, 16.0, 0.01), channel(42, 20.0, 0.0)], 400, ["nomatch", OK], with_table=True)
     last = mode2(alloc_cfg(0, 18, 2, 4, 800, thr_scale=255), alloc_cfg(0, 19, 4, 4, 640))
-    case.subframe(last, [ue(3, 1, 0, 0, 800), ue(4, 3, 0, 0, 640)],
+    case.subframe(last, [ue(3, 1, 0, 0, 800), ue(31, 3, 0, 0, 640)],
                   [channel(43, -2.0, 0.02), channel(44, 16.0, -0.02)], 401, ["threshold", OK], bad_tag=777)
     case.write(script_cfg=last)
 
