@@ -3,7 +3,8 @@
 # with scan_en held low and the scan outputs taken off both sides. It refuses
 # paths through links and inputs in its own folder, so it runs in the real
 # folder behind build/ with its inputs in a folder below.
-EQ_NETLIST ?= build/aulrx/3_2_scan_stitch.v
+RESULTS_DIR ?= build/aulrx
+EQ_NETLIST ?= $(RESULTS_DIR)/3_2_scan_stitch.v
 EQ_STAGES ?= $(SYNTH_OUT)/synth_stages
 EQ_RTL ?= $(RTL_FILES)
 EQ_DIR = $(realpath build)/eqcheck
@@ -16,6 +17,9 @@ eq_space := $(eq_empty) $(eq_empty)
 EQ_LIB_LIST = $(subst $(eq_space),$(eq_comma),$(strip $(foreach lib,$(EQ_LIBS),"$(lib)")))
 
 .PHONY: eqcheck
+
+# The flow writes the netlist beside the stitched database.
+$(RESULTS_DIR)/3_2_scan_stitch.v: $(RESULTS_DIR)/3_2_scan_stitch.odb ;
 
 eqcheck: $(EQ_NETLIST)
 	test -n "$(realpath build)"
