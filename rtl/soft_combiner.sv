@@ -409,21 +409,18 @@ module soft_combiner
   logic [SLOT_W-1:0]  fifo_head;
   logic [SLOT_W-1:0]  fifo_tail;
   logic [COUNT_W-1:0] fifo_count;
+  logic               fifo_any;
   logic               out_free;
   logic               load_fifo;
   logic               bypass;
   logic               out_load;
-  logic [127:0]       out_data;
-  logic [10:0]        out_beat;
-  logic               out_last;
-
-  logic               fifo_any;
   logic [127:0]       next_data;
 
   assign fifo_any = fifo_count != '0;
   assign out_free = (!wr_pending || harq_wr_ready) && (!dec_pending || dec_ready);
   assign load_fifo = out_free && fifo_any;
   assign bypass = out_free && !fifo_any && sum_valid;
+  assign out_load = load_fifo || bypass;
 
   // Every beat is written at the tail, and only the tail pointer follows the
   // readies, which arrive late from the east pins.
@@ -433,14 +430,7 @@ module soft_combiner
     end
   end
 
-  // Next beat from registers
   assign next_data = fifo_any ? fifo_entry[fifo_head] : sum_data;
-
-  always_ff @(posedge clk) begin
-    if (out_load) begin
-      out_data <= next_data;
-    end
-  end
 
   // OUTPUT ORDER
   // Beats leave in visit order, so their index and pass are counted here
@@ -449,31 +439,109 @@ module soft_combiner
   logic [2:0]  out_pass;
   logic [10:0] out_next_beat;
   logic        out_last_pass;
+  logic        out_restart;
+  logic        out_wrap;
+  logic        order_load;
+  logic [10:0] visit_moved;
+  logic [10:0] visit_held;
+  logic [2:0]  pass_moved;
+  logic [2:0]  pass_held;
+  logic [10:0] beat_moved;
+  logic [10:0] beat_held;
 
-  assign out_load = load_fifo || bypass;
   assign out_last_pass = out_pass == passes - 3'd1;
+  assign out_restart = setup_done && !refused;
+  assign out_wrap = out_visit == visits - 11'd1;
+  assign order_load = out_load && !out_restart;
+
+  always_comb begin
+    visit_held = out_visit;
+    pass_held = out_pass;
+    beat_held = out_next_beat;
+    if (out_wrap) begin
+      visit_moved = '0;
+      pass_moved = out_pass + 3'd1;
+      beat_moved = first_beat;
+    end else begin
+      visit_moved = out_visit + 11'd1;
+      pass_moved = out_pass;
+      beat_moved = (out_next_beat + 11'd1 == beats) ? 11'd0 : out_next_beat + 11'd1;
+    end
+    if (out_restart) begin
+      visit_held = '0;
+      pass_held = '0;
+      beat_held = first_beat;
+      visit_moved = '0;
+      pass_moved = '0;
+      beat_moved = first_beat;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    out_visit <= out_load ? visit_moved : visit_held;
+    out_pass <= out_load ? pass_moved : pass_held;
+    out_next_beat <= out_load ? beat_moved : beat_held;
+  end
+
+  // OUTPUT REGISTER
+  // The beat shown, the beat that a load would bring and a flag set by the
+  // load, so that the readies reach the flag and not the 140 bits of the beat.
+  // The data flag has one copy per byte because it drives the output pins.
+  localparam int MOVED_COPIES = 16;
+
+  logic [MOVED_COPIES-1:0] data_moved;
+  logic [127:0] data_shown;
+  logic [127:0] data_offered;
+  logic         order_moved;
+  logic [10:0]  beat_shown;
+  logic [10:0]  beat_offered;
+  logic         last_shown;
+  logic         last_offered;
+  logic [127:0] out_data;
+  logic [10:0]  out_beat;
+  logic         out_last;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      out_beat <= '0;
-      out_last <= 1'b0;
-    end else if (setup_done && !refused) begin
-      out_visit <= '0;
-      out_pass <= '0;
-      out_next_beat <= first_beat;
-    end else if (out_load) begin
-      out_beat <= out_next_beat;
-      out_last <= out_last_pass && out_visit == visits - 11'd1;
-      if (out_visit == visits - 11'd1) begin
-        out_visit <= '0;
-        out_pass <= out_pass + 3'd1;
-        out_next_beat <= first_beat;
-      end else begin
-        out_visit <= out_visit + 11'd1;
-        out_next_beat <= (out_next_beat + 11'd1 == beats) ? 11'd0 : out_next_beat + 11'd1;
-      end
+      data_moved <= '0;
+      order_moved <= 1'b0;
+    end else begin
+      data_moved <= {MOVED_COPIES{out_load}};
+      order_moved <= order_load;
     end
   end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < MOVED_COPIES; c++) begin
+      if (data_moved[c]) begin
+        data_shown[8*c +: 8] <= data_offered[8*c +: 8];
+      end
+    end
+    if (fifo_any || sum_valid) begin
+      data_offered <= next_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      beat_shown <= '0;
+      last_shown <= 1'b0;
+    end else if (order_moved) begin
+      beat_shown <= beat_offered;
+      last_shown <= last_offered;
+    end
+    beat_offered <= out_next_beat;
+    last_offered <= out_last_pass && out_wrap;
+  end
+
+  always_comb begin
+    for (int c = 0; c < MOVED_COPIES; c++) begin
+      out_data[8*c +: 8] = data_moved[c] ? data_offered[8*c +: 8] : data_shown[8*c +: 8];
+    end
+  end
+
+  assign out_beat = order_moved ? beat_offered : beat_shown;
+  assign out_last = order_moved ? last_offered : last_shown;
 
   // BUFFER AND CREDIT COUNTS
   // Both outcomes of each count are formed from registers, and a ready only

@@ -205,20 +205,31 @@ output register at edge 6. Otherwise it enters the buffer.
 Every beat is written into the buffer's tail entry, and the tail advances
 only when the beat does not go straight to the output register. The readies
 arrive late from the east pins, so they select only between values formed
-from registers: the output register's enable, the head and tail pointers and
-the buffer and credit counts.
+from registers (the head and tail pointers, the buffer and credit counts and
+the output order counters) and set the load flags of the output register.
 
 Output
 ~~~~~~
 
 The output register drives ``harq_wr_*`` and, for beats of the last pass,
 ``dec_*``. Each side has its own pending bit, cleared by its own ready, and
-the register takes the next beat only once both are clear. Beats leave in
-visit order, so the beat index, the pass and ``dec_last`` (the last visit of
-the last pass) are counted at the output register rather than stored with the
-beat. ``harq_wr_addr`` and ``dec_ue``, ``dec_harq``
-come from registers set when the job starts, which is only after the outputs
-of the job before have drained.
+the register takes the next beat only once both are clear.
+
+The output register is built as a pair so that the readies do not enable
+its 140 bits. The offered half (``data_offered``, ``beat_offered``,
+``last_offered``) takes the beat that a load would bring, from registers
+alone, and a load flag records whether the load took place. The pins show
+the offered half while the flag is set and the shown half otherwise, and the
+shown half takes the offered one whenever the flag is set. The pins therefore
+change at the same edges as those of a single register. The data flag is
+kept in 16 copies of 8 bits each, because each copy drives a multiplexer in
+front of two output pins.
+
+Beats leave in visit order, so the beat index, the pass and ``dec_last``
+(the last visit of the last pass) are counted at the output register rather
+than stored with the beat. ``harq_wr_addr`` and ``dec_ue``, ``dec_harq`` come
+from registers set when the job starts, which is only after the outputs of
+the job before have drained.
 
 Reset drain
 ~~~~~~~~~~~
@@ -252,8 +263,9 @@ Size
      - 4,096
      - 32 entries x 128 bits
    * - output register
-     - 142
-     - data, beat, last, two pending bits
+     - 299
+     - data, beat and last shown and offered, 17 load flags, two pending
+       bits
    * - result queue
      - 72
      - 4 entries x 18 bits
