@@ -392,13 +392,20 @@ module uci_decoder
   end
 
   // THRESHOLD
+  // The product is formed in two registered halves of thr_scale during the
+  // Viterbi phase, which holds noise and thr_scale for 80 cycles, and only
+  // their sum is left for the check cycle.
+  logic [19:0] thr_low;
+  logic [19:0] thr_high;
   logic [13:0] threshold;
   logic        nonpositive;
   logic        below;
 
   always_ff @(posedge clk) begin
+    thr_low <= noise * thr_scale[3:0];
+    thr_high <= noise * thr_scale[7:4];
     if (phase == CHECK) begin
-      threshold <= 14'((24'(noise) * 24'(thr_scale)) >> THRESHOLD_SHIFT);
+      threshold <= 14'((24'(thr_low) + (24'(thr_high) << 4)) >> THRESHOLD_SHIFT);
     end
   end
 

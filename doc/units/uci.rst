@@ -207,7 +207,8 @@ estimate and ``thr_scale`` of the allocation are latched at the start.
      - load the best survivor path as the decoded word
    * - check
      - 1
-     - CRC and RNTI, threshold product
+     - CRC and RNTI, threshold as the sum of two half products of
+       ``thr_scale`` that are registered during the Viterbi phase
    * - correlate
      - 28
      - 26 reads and re-encoded steps, UE match in the first two cycles
