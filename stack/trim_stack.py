@@ -99,7 +99,8 @@ def main():
         shutil.rmtree(args.target)
     shutil.copytree(args.source, args.target, symlinks=False)
 
-    # The GDS step and the router must not find the removed layers anywhere they look.
+    # The extraction rules and the layer display file stay as installed: their
+    # entries above M7 are looked up by layer and never match a trimmed layout.
     edits = [(TECH_LEF, trim_lef)] + [(name, trim_lines) for name in LINE_FILES] + [(KLAYOUT_TECH, trim_klayout)]
     for name, trim in edits:
         path = args.target / name
