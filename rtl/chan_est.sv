@@ -495,7 +495,9 @@ module chan_est
   end
 
   // RECIPROCAL OF THE POWER
-  // Normalise, seed from a 32-entry table, one Newton step.
+  // Normalise, seed from a 32-entry table, one Newton step. Each product of
+  // the Newton step is registered as two halves, and the stage after it adds
+  // them in its own sum.
   logic        rc_go;
   logic        rc_valid [0:4];
   logic [7:0]  rc_row   [0:4];
@@ -507,9 +509,11 @@ module chan_est
   logic [15:0] rc_mant;
   logic [14:0] rc_seed    [1:3];
   logic [4:0]  rc_shift   [1:4];
-  logic [31:0] rc_check;
+  logic [23:0] rc_check_low;   // m x r0[7:0]
+  logic [22:0] rc_check_high;  // m x r0[14:8]
   logic [17:0] rc_error;
-  logic [32:0] rc_refine;
+  logic [23:0] rc_refine_low;  // r0 x error[8:0]
+  logic [23:0] rc_refine_high; // r0 x error[17:9]
   logic [14:0] recip;
   logic [5:0]  msb;
   logic [33:0] normalised;
@@ -559,15 +563,17 @@ module chan_est
     rc_seed[1] <= recip_seed(normalised[32:28]);
     rc_shift[1] <= (rc_exp > 6'd8) ? 5'(rc_exp - 6'd8) : 5'd0;
 
-    rc_check <= rc_mant * 16'(rc_seed[1]);
+    rc_check_low <= rc_mant * rc_seed[1][7:0];
+    rc_check_high <= rc_mant * rc_seed[1][14:8];
     rc_seed[2] <= rc_seed[1];
     rc_shift[2] <= rc_shift[1];
 
-    rc_error <= 18'((33'h080000000 - 33'(rc_check)) >> 14);
+    rc_error <= 18'((33'h080000000 - 33'(rc_check_low) - (33'(rc_check_high) << 8)) >> 14);
     rc_seed[3] <= rc_seed[2];
     rc_shift[3] <= rc_shift[2];
 
-    rc_refine <= 33'(rc_seed[3]) * 33'(rc_error);
+    rc_refine_low <= rc_seed[3] * rc_error[8:0];
+    rc_refine_high <= rc_seed[3] * rc_error[17:9];
     rc_shift[4] <= rc_shift[3];
   end
 
@@ -581,7 +587,7 @@ module chan_est
   always_ff @(posedge clk) begin
     if (rc_valid[4]) begin
       // At most 32,760 for any power above zero; a zero power has zero estimates
-      recip <= 15'((rc_refine + 33'd32768) >> 16);
+      recip <= 15'((33'(rc_refine_low) + (33'(rc_refine_high) << 9) + 33'd32768) >> 16);
       recip_shift <= rc_shift[4];
       recip_row <= rc_row[4];
       recip_sym <= rc_sym[4];

@@ -158,7 +158,9 @@ model:
 - The seed is ``r0 = T[bits 14 to 10 of m]`` with
   ``T[i] = round(2^30 / (1024 (32 + i) + 512))``.
 - One Newton step: ``r1 = (r0 ((2^31 - m r0) >> 14) + 2^15) >> 16``, close to
-  2^30 / m within 2.6e-4.
+  2^30 / m within 2.6e-4. Each of its two products is registered as two
+  partial products, split at bit 8 of r0 and at bit 9 of the error, which the
+  following stage adds.
 - With ``sh = max(e - 8, 0)``, ``w_I = sI r1`` and ``w_Q = -sQ r1`` are
   rounded by sh (not rounded when sh is 0) and saturated to 16 bits.
 
