@@ -56,15 +56,20 @@ module cordic (
   logic signed [19:0]      z     [0:STAGES];
   logic [1:0]              quad  [0:STAGES];
   logic                    tag   [0:STAGES];
+  logic                    turn  [0:STAGES-1];  // sign of z after the first iteration of the stage
 
   // QUADRANT AND RESIDUAL
   logic [15:0] phase_offset;
   logic [1:0]  start_quad;
   logic [15:0] residual;
+  logic [19:0] z_start;
+  logic [19:0] z_start_mid;
 
   assign phase_offset = in_phase + 16'h2000;
   assign start_quad = phase_offset[15:14];
   assign residual = in_phase - {start_quad, 14'd0};
+  assign z_start = {residual, 4'd0};
+  assign z_start_mid = z_start[19] ? z_start + arctan(0) : z_start - arctan(0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -78,41 +83,51 @@ module cordic (
     if (advance) begin
       x[0] <= X_START;
       y[0] <= '0;
-      z[0] <= {residual, 4'd0};
+      z[0] <= z_start;
+      turn[0] <= z_start_mid[19];
       quad[0] <= start_quad;
       tag[0] <= in_tag;
     end
   end
 
   // ITERATIONS, TWO PER STAGE
+  // The angle path runs one iteration ahead: each stage registers the sign of
+  // z after the first iteration of the next stage (turn), so that neither
+  // iteration of x and y waits for an add on z. The angle adds are folded into
+  // one add of a constant chosen by the two signs.
   for (genvar s = 0; s < STAGES; s++) begin : g_stage
+    localparam logic signed [19:0] ANGLE_FIRST = arctan(2 * s);
+    localparam logic signed [19:0] ANGLE_SECOND = arctan(2 * s + 1);
+
     logic signed [17:0] x_mid;
     logic signed [17:0] y_mid;
-    logic signed [19:0] z_mid;
     logic signed [17:0] x_next;
     logic signed [17:0] y_next;
+    logic signed [19:0] z_step;
     logic signed [19:0] z_next;
 
     always_comb begin
       if (!z[s][19]) begin
         x_mid = x[s] - (y[s] >>> (2 * s));
         y_mid = y[s] + (x[s] >>> (2 * s));
-        z_mid = z[s] - arctan(2 * s);
+        z_step = -ANGLE_FIRST;
       end else begin
         x_mid = x[s] + (y[s] >>> (2 * s));
         y_mid = y[s] - (x[s] >>> (2 * s));
-        z_mid = z[s] + arctan(2 * s);
+        z_step = ANGLE_FIRST;
       end
 
-      if (!z_mid[19]) begin
+      if (!turn[s]) begin
         x_next = x_mid - (y_mid >>> (2 * s + 1));
         y_next = y_mid + (x_mid >>> (2 * s + 1));
-        z_next = z_mid - arctan(2 * s + 1);
+        z_step = z_step - ANGLE_SECOND;
       end else begin
         x_next = x_mid + (y_mid >>> (2 * s + 1));
         y_next = y_mid - (x_mid >>> (2 * s + 1));
-        z_next = z_mid + arctan(2 * s + 1);
+        z_step = z_step + ANGLE_SECOND;
       end
+
+      z_next = z[s] + z_step;
     end
 
     always_ff @(posedge clk) begin
@@ -130,6 +145,23 @@ module cordic (
         z[s+1] <= z_next;
         quad[s+1] <= quad[s];
         tag[s+1] <= tag[s];
+      end
+    end
+
+    // Sign for the next stage, from both directions of its first iteration
+    if (s < STAGES - 1) begin : g_ahead
+      localparam logic signed [19:0] ANGLE_AHEAD = arctan(2 * s + 2);
+
+      logic signed [19:0] z_ahead_up;
+      logic signed [19:0] z_ahead_down;
+
+      assign z_ahead_up = z[s] + (z_step + ANGLE_AHEAD);
+      assign z_ahead_down = z[s] + (z_step - ANGLE_AHEAD);
+
+      always_ff @(posedge clk) begin
+        if (advance) begin
+          turn[s+1] <= z_next[19] ? z_ahead_up[19] : z_ahead_down[19];
+        end
       end
     end
   end

@@ -129,6 +129,11 @@ shift and size the magnitude stays within 16,382.3 to 16,386.2, and each
 value lies within 2.4e-4 of the exact sequence. The generator's CORDIC has
 latency 9 and the vectoring CORDIC 8.
 
+In the generator's CORDIC the angle runs one iteration ahead of x and y.
+Each stage registers, beside z, the sign that z will have after the first
+iteration of the next stage (``turn``), so both add-subtracts of x and y in
+a stage take their directions from registers.
+
 Channel estimate and smoothing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
