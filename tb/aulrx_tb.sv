@@ -47,6 +47,8 @@ module aulrx_tb;
   localparam logic [3:0] CFG_READBACK = 4'd2;
   localparam logic [3:0] CFG_SPARE = 4'd3;
   localparam logic [3:0] CFG_END_WRITE = 4'd4;
+  localparam logic [3:0] CFG_WRITE_WITH_READ = 4'd5;
+  localparam logic [3:0] CFG_LATE_DATA_WITH_READ = 4'd6;
 
   localparam logic [1:0] RESP_OKAY = 2'd0;
   localparam logic [1:0] RESP_SLVERR = 2'd2;
@@ -793,7 +795,8 @@ module aulrx_tb;
   // Returns done = 0 when an AXI reset cut the access short. With start_now
   // the valids rise at once, else a quarter period after the next axi_clk edge.
   task automatic axi_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strobe,
-                           input bit start_now, output logic [1:0] resp, output bit done);
+                           input bit start_now, output logic [1:0] resp, output bit done,
+                           input int data_delay = 0);
     bit address_taken;
     bit data_taken;
     int waited;
@@ -805,7 +808,7 @@ module aulrx_tb;
     s_axi_awvalid = 1'b1;
     s_axi_wdata = data;
     s_axi_wstrb = strobe;
-    s_axi_wvalid = 1'b1;
+    s_axi_wvalid = data_delay == 0;
     address_taken = 1'b0;
     data_taken = 1'b0;
     axi_write_taken = 1'b0;
@@ -825,6 +828,7 @@ module aulrx_tb;
       #(skew_ns);
       if (address_taken) s_axi_awvalid = 1'b0;
       if (data_taken) s_axi_wvalid = 1'b0;
+      if (!data_taken && waited + 1 == data_delay) s_axi_wvalid = 1'b1;
       waited++;
       if (waited > AXI_TIMEOUT) begin
         fail($sformatf("AXI write to %h not accepted", addr));
@@ -936,6 +940,28 @@ module aulrx_tb;
     end
   endtask
 
+  // A write and a read of one register issued at the same edge. With its
+  // data at once, the write goes first; with the data held back, the read
+  // must not wait for it.
+  task automatic write_with_read(input logic [11:0] addr, input logic [31:0] data, input int data_delay,
+                                 input logic [31:0] expected);
+    logic [1:0] write_resp;
+    logic [1:0] read_resp;
+    logic [31:0] read_data;
+    bit write_done;
+    bit read_done;
+    fork
+      axi_write(addr, data, 4'hf, 1'b0, write_resp, write_done, data_delay);
+      axi_read(addr, 1'b0, read_data, read_resp, read_done);
+    join
+    if (!write_done || !read_done || write_resp != RESP_OKAY || read_resp != RESP_OKAY) begin
+      fail($sformatf("write and read of %h together: responses %0d and %0d", addr, write_resp, read_resp));
+    end else if (read_data !== expected) begin
+      fail($sformatf("read of %h beside a write of %h returned %h, expected %h", addr, data, read_data, expected));
+    end
+    read_checked(addr, data);
+  endtask
+
   // CONFIGURATION FROM THE VECTORS
   task automatic configure(input int subframe);
     int first;
@@ -1003,11 +1029,12 @@ module aulrx_tb;
     end
     first = header(HDR_END_FIRST);
     for (int i = first; i < first + header(HDR_END_COUNT); i++) begin
-      if (cfg_mem[i][63:60] == CFG_END_WRITE) begin
-        write_checked(cfg_mem[i][43:32], cfg_mem[i][31:0], cfg_mem[i][59:56], cfg_mem[i][55:54]);
-      end else begin
-        read_checked(cfg_mem[i][43:32], cfg_mem[i][31:0], cfg_mem[i][55:54]);
-      end
+      case (cfg_mem[i][63:60])
+        CFG_END_WRITE: write_checked(cfg_mem[i][43:32], cfg_mem[i][31:0], cfg_mem[i][59:56], cfg_mem[i][55:54]);
+        CFG_WRITE_WITH_READ: write_with_read(cfg_mem[i][43:32], cfg_mem[i][31:0], 0, cfg_mem[i][31:0]);
+        CFG_LATE_DATA_WITH_READ: write_with_read(cfg_mem[i][43:32], cfg_mem[i][31:0], 6, cfg_mem[i - 1][31:0]);
+        default: read_checked(cfg_mem[i][43:32], cfg_mem[i][31:0], cfg_mem[i][55:54]);
+      endcase
     end
   endtask
 

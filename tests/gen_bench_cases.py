@@ -40,6 +40,8 @@ KIND_END_READ = 1
 KIND_READBACK = 2
 KIND_SPARE = 3
 KIND_END_WRITE = 4
+KIND_WRITE_WITH_READ = 5
+KIND_LATE_DATA_WITH_READ = 6
 OKAY = 0
 SLVERR = 2
 
@@ -244,6 +246,11 @@ class Case:
             count = self.receiver.counters[name]
             script += [(KIND_END_WRITE, address, 0xFFFFFFFF, 0x0, OKAY), (KIND_END_READ, address, count, 0xF, OKAY),
                        (KIND_END_WRITE, address, 0, 0x8, OKAY), (KIND_END_READ, address, 0, 0xF, OKAY)]
+        # A read beside a write of the same register returns the written value,
+        # and a read beside a write whose data comes late returns the value before it
+        ue_entry = REG_UE_TABLE + 4 * 62
+        script += [(KIND_WRITE_WITH_READ, ue_entry, 0x1ABCD, 0xF, OKAY),
+                   (KIND_LATE_DATA_WITH_READ, ue_entry, 0x05A5A, 0xF, OKAY)]
         return script
 
     def write(self, script_cfg=None):
