@@ -58,3 +58,15 @@ scheme = "reset"
 from = ["rst_n", "axi_rst_n"]
 modes = ["shift"]
 reason = "the reset synchronizers stay out of the scan chains, so shift mode sees the same two-flop chains"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "registers are 32-bit words at byte addresses, so the byte offset within a word is not decoded"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]",
+         "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "no register of the register map has a writable bit in positions 20 to 23 or 28 to 31"
