@@ -64,6 +64,23 @@ The early run takes clocks as ideal and reads no parasitics, so it judges no
 slack, no clock latency and no reference pin of the port budgets. The same
 checks passed on the synthesized netlist with stand-ins before placement.
 
+Structure and crossings on the placed design
+--------------------------------------------
+
+With a copy of the configuration that named the placed DEF as the layout, we
+ran the sign-off's structure and crossing checks on the same commit. The
+crossings passed in functional mode, with the two reset inputs taken as the
+reset scheme, and ``clk`` and ``axi_clk`` left to timing as related clocks.
+Shift mode only shifts the chains, so it was not searched. Structure found
+12 inputs that nothing reads::
+
+  fail unread_input: 12 unread inputs not listed under [[allow]] what = "unread_input":
+  s_axi_araddr[0], s_axi_araddr[1], s_axi_awaddr[0], s_axi_awaddr[1], s_axi_wdata[20] and 7 more
+
+They are the byte offset of the AXI addresses and the write data bits 20 to
+23 and 28 to 31, which no register holds. The configuration now lists them
+with these reasons, and the check then passed with 12 listed unread inputs.
+
 Not run
 -------
 
