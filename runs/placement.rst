@@ -222,9 +222,11 @@ stages.
 Full RTL
 --------
 
-The RTL of all units, synthesized as the flow does, gave 138,859 cells and
-32,186 flops, 2.8 times the planned 50,000 cells and over the sign-off
-limit of 100,000. The core grew to 277.776 x 198.720 um at 55.9%.
+The first synthesis of all units, run as the flow does, gave 138,859 cells
+and 32,186 flops, 2.8 times the planned 50,000 cells and over the sign-off
+limit of 100,000. The core grew to 277.776 x 198.720 um at 55.9%. The next
+synthesis (140,541 cells) took the combiner's port path out and gave a core
+of 278.208 x 198.720 um.
 
 .. list-table::
    :header-rows: 1
@@ -236,20 +238,32 @@ limit of 100,000. The core grew to 277.776 x 198.720 um at 55.9%.
      - overflow
      - area
      - utilization
-   * - full RTL, M6 at 7.56 um
+   * - first full RTL, M6 at 7.56 um
      - detailed placement
      - -56.2 ps
      - -1,599 ps
      - 0.099
      - 31,710 um2 with macros
      - 57%
+   * - full RTL, 140,541 cells
+     - detailed placement
+     - -24.1 ps
+     - -533 ps
+     - 0.100
+     - 31,785 um2 with macros
+     - 57%
 
 The chains hold 4,005 or 4,006 flops each on ``clk`` and 136 on
 ``axi_clk``. To see whether the denser grid leaves room for the routes, we
-ran a trial global route on this placement outside the flow, with the
+ran a trial global route on the first placement outside the flow, with the
 stock adjustment of 0.25 on M2 to M7. It used 21.6% of the tracks (M5 7.9%,
 M6 21.7%, M7 17.1%) and ended with 25 gcell edges over their capacity, the
-tightest at 101%. The worst paths:
+tightest at 101%.
+
+In the first run the worst path started at the port ``harq_wr_ready`` and
+crossed 15 cells after its 465 ps input budget, one net of them with 21
+loads, to miss by 56.2 ps. The worst path of each pair of units in the
+second run:
 
 .. list-table::
    :header-rows: 1
@@ -258,50 +272,31 @@ tightest at 101%. The worst paths:
      - from
      - to
      - endpoint
-     - cause
-   * - -56.2 ps
-     - port ``harq_wr_ready``
-     - ``u_comb``
-     - ``out_data[103]``
-     - 15 cells after the 465 ps input budget, one net of 21 loads
-   * - -35.1 ps
-     - ``u_demap``
-     - ``u_demap``
-     - ``s3_gain[14]``
-     - logic depth
-   * - -30.2 ps
-     - ``u_idft``
-     - ``u_idft``
-     - ``u_radix5.s2_real_q[25]``
-     - a 26-bit ripple of full adders and majority gates
-   * - -22.8 ps
+   * - -24.1 ps
      - ``u_mrc``
      - ``u_mrc``
-     - ``g_lane[1].p_iq[27]``
-     - logic depth
-   * - -21.4 ps
+     - ``u_phasor.x[17]``
+   * - -22.5 ps
      - ``u_chan_est``
      - ``u_chan_est``
-     - ``rc_check[21]``
-     - logic depth
-   * - -15.4 ps
-     - ``u_comb``
-     - ``u_comb``
-     - ``u_walker.visit_r[8]``
-     - logic depth
-   * - -8.0 ps
+     - ``wg_prod_i[0][23]``
+   * - -22.3 ps
+     - ``u_idft``
+     - ``u_idft``
+     - ``u_radix3.chain_i[5][21]``
+   * - -12.0 ps
+     - ``u_demap``
+     - ``u_demap``
+     - ``s4_prod_q[22]``
+   * - -10.7 ps
      - ``u_dmrs_gen``
      - ``u_dmrs_gen``
-     - ``u_cordic.x[1][17]``
-     - logic depth
-   * - -4.9 ps
-     - ``u_uci``
-     - ``u_uci``
-     - ``threshold[13]``
-     - logic depth
+     - ``u_cordic.y[2][17]``
 
-The worst path misses the goal of -47 ps. It starts at a port and is the
-combiner's to shorten, for example by registering ``harq_wr_ready`` before
-it fans out. The others lie within the goal and go to their units' owners
-too. No setup repair ran at placement, so these figures show the RTL's own
-depth on placed wires. Not checked here: hold, the clock tree and routing.
+Every path now lies within the goal of -47 ps. No setup repair ran at
+placement, so these figures show the RTL's own depth on placed wires. The
+equivalence check of the stitched netlist ran for 12 minutes and ended
+without a proof (exit 2), with 1,773 registers of the RTL paired with none
+of the netlist. The stitched netlist keeps every register name of the
+synthesized one, so the pairing lies with the check's set-up. Not checked
+here: hold, the clock tree and routing.

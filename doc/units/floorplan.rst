@@ -31,7 +31,7 @@ stages, which stay plain flops. Taps and end caps are not counted. Then
 The macros take 2 x 16.72 x 84 + 7 x 16.72 x 42 = 7,724.6 um2. The die
 adds a margin of 2.16 um (eight rows) around the core for the pins. The
 figures of each new netlist are in the placement run record. For the RTL of
-the latest placement run (138,859 cells, 32,186 flops) they are:
+the latest placement run (140,541 cells, 32,186 flops) they are:
 
 .. list-table::
    :header-rows: 1
@@ -39,13 +39,13 @@ the latest placement run (138,859 cells, 32,186 flops) they are:
    * - quantity
      - value
    * - cells after scan swap
-     - 23,128.1 um2
+     - 23,232.7 um2
    * - macros
      - 7,724.6 um2
    * - core
-     - 277.776 x 198.720 um (55,199.6 um2)
+     - 278.208 x 198.720 um (55,285.5 um2)
    * - utilization at the floorplan
-     - 55.9%
+     - 56.0%
 
 The plan's estimate of 8,600 um2 of cells gave a core near 202 x 144 um, so
 the RTL is now about 2.7 times the planned cell area. The outline is fixed at
