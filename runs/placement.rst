@@ -293,7 +293,9 @@ second run:
      - ``u_dmrs_gen``
      - ``u_cordic.y[2][17]``
 
-Every path now lies within the goal of -47 ps. No setup repair ran at
+Every path now lies within the goal of -47 ps. The IR estimate of this
+placement, with the feed points that ``make feed-points`` lists, is 2.18% on
+VDD and 2.10% on VSS at 64 mW. No setup repair ran at
 placement, so these figures show the RTL's own depth on placed wires. The
 equivalence check of the stitched netlist ran for 12 minutes and ended
 without a proof (exit 2), with 1,773 registers of the RTL paired with none

@@ -178,8 +178,8 @@ strap. Our measure on the placed database gives 21.9% on M7 and 18.4% on M6.
 The pitches are set by static IR drop, within those shares. We estimate the
 drop with the grid's own analysis, the feed points above, 3 mW on each SRAM
 and an input activity of 0.1 at the slow corner. On the latest placement
-this gives 2.34% on VDD and 2.11% on VSS, against the limit of 2.5%. Fed at
-every M7 strap instead, VDD drops 0.93%, so most of the drop lies in
+this gives 2.18% on VDD and 2.10% on VSS, against the limit of 2.5%. Fed at
+every M7 strap instead, VDD dropped 0.93% on an earlier placement, so most of the drop lies in
 spreading the current from the feed points on M7 and M6, whose metal the
 share limits bound. The estimate has no clock tree and rests on a
 typical-only SRAM model. The run record gives the pitches that were tried.
