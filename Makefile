@@ -6,7 +6,7 @@ STAMPS := $(RESULTS_DIR)/stamps
 PLATFORM_DIR ?= build/platform
 PLATFORM_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 
-.PHONY: all platform floorplan power_grid place ci-flow check-floorplan feed-points FORCE
+.PHONY: all platform floorplan power_grid place ci-flow early check-floorplan feed-points FORCE
 all: place
 
 include $(wildcard tools/*.mk)
@@ -87,6 +87,10 @@ place: $(RESULTS_DIR)/3_3_detail_place.odb $(RESULTS_DIR)/reports/strap_share.tx
 	head -8 $(RESULTS_DIR)/reports/detail_place_timing.txt
 
 ci-flow: $(RESULTS_DIR)/reports/check_placed.txt check-floorplan
+
+# Sign-off's early checks on the stitched layout
+early: $(RESULTS_DIR)/reports/check_placed.txt
+	signoff run signoff/aulrx.toml --early $(RESULTS_DIR)/3_2_scan_stitch.def
 
 # PICTURE
 # Cells are drawn only at a large size, so the picture is drawn wide and
