@@ -61,34 +61,31 @@ Stand-ins and the register limit
 
 We brought the script up before the estimator, combiner and IDFT existed,
 with stand-ins of our own that register a mix of their inputs (never
-committed). The first run stopped at the memory limit::
-
-  ERROR: [WOPT-003] rtl/soft_combiner.sv:425: memory u_comb/fifo_entry holds
-  4512 bits, over the limit of 4096
-
-The HARQ output FIFO and the IDFT's symbol store are flops by design, so the
-limit is now 32,768 bits. A larger array than that would stop synthesis again.
+committed). The first run stopped at the limit on arrays built from
+registers (4,096 bits), at the HARQ output FIFO of the soft combiner, which
+holds 4,512 bits. That FIFO and the IDFT's symbol store are flops by design,
+so the limit is now 32,768 bits. A larger array than that stops synthesis
+again.
 
 Clock-tree depth on port paths
 ------------------------------
 
-The first run of the full RTL missed the clock on a port path::
-
-  [FLOW-040] 138859 cells, 32186 of them registers, area 28351.8; the clock
-  of 930 ps is missed by 42 ps
-  Path from u_reset_ctrl/core_block$_DFF_P_/QN to re_ready: starts at 32.755,
-  arrives at 172.584, is needed at 130.724, slack -41.860
+The first run of the full RTL missed the clock by 42 ps by its own estimate.
+The latest path ran from the reset controller's ``core_block`` register to
+the ``re_ready`` output, arriving at 172.6 ps where it was needed at
+130.7 ps.
 
 The estimate put a 178 ps clock tree in front of every register and charged
 it to the port paths, because before the tree the constraints give the port
 delays against the clock's source. The port budgets in fact count from the
 mean clock arrival at the registers (``at_mean_arrival``), which the layout
 picks up once the tree is built. We gave the estimate no tree depth. The
-same RTL then met the clock with 5 ps to spare, for 1,682 more cells (1.2%),
-and the latest path is the UCI decoder's add-compare-select::
+same RTL then met the clock with 5 ps to spare, for 1,682 more cells (1.2%).
+The latest path is now the UCI decoder's add-compare-select, from one path
+metric register to another.
 
-  [FLOW-046] the latest path runs from u_uci/u_trellis/metric[43][0]$_DFFE_PP_/QN
-  to u_uci/u_trellis/metric[53][2]$_DFFE_PP_/D
+The log lines behind both runs are kept with the synthesis scripts in
+``tools/excerpts/synthesis.txt``.
 
 Cells by unit
 -------------
