@@ -1,9 +1,9 @@
 Equivalence and early sign-off runs
 ===================================
 
-``make eqcheck`` proves the last netlist of the CI flow, the placed and
-scan-stitched ``3_2_scan_stitch.v``, against the RTL of ``design.json``. The
-scan enable is held at 0 and the scan outputs are taken off both sides. Both
+The equivalence check of CI proves the last netlist of the flow, the placed
+and scan-stitched ``3_2_scan_stitch.v``, against the RTL of ``design.json``.
+The scan enable is held at 0 and the scan outputs are taken off both sides. Both
 clocks are listed, so glitches and clock crossings are left to the sign-off's
 own checks. Only a full proof passes. The verdict lines of these runs are
 kept in ``tools/excerpts/equivalence.txt``.
