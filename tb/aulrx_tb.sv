@@ -538,6 +538,8 @@ module aulrx_tb;
   int           corrupt_response;
   int           stale_taken;
   int           epoch;
+  int           bursts_taken;
+  int           stray_before_burst;    // burst that gets a stray beat with a wrong tag ahead of it
   bit           written [logic [HARQ_ADDR_W-1:0]];
 
   localparam int LATENCY_SHORT = 0;
@@ -568,6 +570,16 @@ module aulrx_tb;
     response_t beat;
     read_beat_t pending;
     due = first_due(int'(harq_rd_len) + 1);
+    if (bursts_taken == stray_before_burst) begin
+      beat.data = {4{32'hdead_beef}};
+      beat.tag = harq_rd_tag ^ 4'h9;
+      beat.due = due;
+      beat.epoch = epoch;
+      responses.push_back(beat);
+      due++;
+      $display("BENCH INFO stray response beat with tag %h ahead of burst %0d", beat.tag, bursts_taken);
+    end
+    bursts_taken++;
     for (int i = 0; i <= int'(harq_rd_len); i++) begin
       addr = harq_rd_addr + HARQ_ADDR_W'(i);
       beat.data = '0;
@@ -641,6 +653,8 @@ module aulrx_tb;
     response_count = 0;
     stale_taken = 0;
     epoch = 0;
+    bursts_taken = 0;
+    stray_before_burst = -1;
     if (!$value$plusargs("corrupt_response=%d", corrupt_response)) begin
       corrupt_response = -1;
     end
@@ -1267,6 +1281,7 @@ module aulrx_tb;
     wr_mode = READY_RANDOM;
     rd_mode = READY_RANDOM;
     latency_mode = LATENCY_RANDOM;
+    stray_before_burst = 5;
     run_plain("alloc");
     end_checks();
   endtask

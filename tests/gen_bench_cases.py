@@ -334,6 +334,8 @@ def alloc():
     for index, rv in enumerate([0, 2, 3, 1, 0]):
         case.subframe(mode1(0, 3 + index, 2 * index, 4, 232, llr_gain=255), [ue(5, 11, 1, rv, 232, block=60)],
                       [channel(24 + index, 30.0, 0.005 * index, gain=14000.0)], 202 + index, [OK])
+    # The testbench's store puts a response beat with a wrong tag ahead of one burst
+    case.receiver.events.add("tag_err")
     case.write()
 
 
