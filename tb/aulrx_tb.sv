@@ -469,6 +469,7 @@ module aulrx_tb;
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
   localparam int READY_STRETCH = 2;
+  localparam int READY_LOW = 3;
 
   int dec_mode;
   int wr_mode;
@@ -479,6 +480,9 @@ module aulrx_tb;
     state = next_random(state);
     if (mode == READY_RANDOM) begin
       return state[1:0] != 2'd0;
+    end
+    if (mode == READY_LOW) begin
+      return 1'b0;
     end
     if (mode == READY_STRETCH) begin
       if (run > 0) begin
@@ -757,19 +761,25 @@ module aulrx_tb;
   task automatic send_beats(input int first, input int stop);
     int beat;
     int s;
+    longint presented;
     beat = first;
+    presented = cycle;
     if (re_valid) begin
       present_beat(beat);
     end
     while (beat < stop && !re_abort) begin
       if (!re_valid && may_present(beat)) begin
         present_beat(beat);
+        presented = cycle;
       end
       @(posedge clk);
       if (re_valid && re_ready) begin
         s = subframe_starting_at(beat);
         if (s >= 0) begin
           sf_started[s] = 1'b1;
+          if (cycle - presented > 200 && !beat_after_release) begin
+            $display("BENCH INFO subframe %0d waited %0d cycles at its first beat", s, cycle - presented);
+          end
         end
         if (first_beat_cycle < 0) begin
           first_beat_cycle = cycle;
@@ -1522,7 +1532,9 @@ module aulrx_tb;
   endtask
 
   // Core reset with HARQ bursts outstanding at a slow store, then traffic
-  // against decoder and write ports that stall for long stretches
+  // against decoder and write ports that stall for long stretches. The
+  // decoder port is held low while subframe 3 streams in, so subframe 4
+  // must wait at its first beat for the bank of subframe 2.
   task automatic test_reset_burst();
     watchdog_cycles = 120000;
     latency_mode = LATENCY_LONG;
@@ -1545,11 +1557,19 @@ module aulrx_tb;
     #(skew_ns);
     stop_play();
     assert_resets(1'b1, 1'b0, 3);
-    expect_subframes(2, 3);
+    expect_subframes(2, 4);
     release_resets_after(16);
     dec_mode = READY_STRETCH;
     wr_mode = READY_STRETCH;
-    play_after_release(2, 3);
+    fork
+      play_after_release(2, 4);
+      begin
+        wait (sf_started[3]);
+        dec_mode = READY_LOW;
+        repeat (6000) @(posedge clk);
+        dec_mode = READY_STRETCH;
+      end
+    join
     wait_outputs(40000);
     $display("BENCH INFO %0d response beats of bursts cut by the reset were drained", stale_taken);
     if (stale_taken == 0) begin

@@ -447,6 +447,7 @@ def reset_burst():
                   [OK], with_table=True)
     case.subframe(mode1(1, 22, 6, 2, 1536), [ue(1, 8, 0, 1, 1536, block=11)], [channel(114, 18.0, 0.02)], 1103,
                   [OK])
+    case.subframe(mode1(0, 24, 1, 4, 512), [ue(3, 2, 1, 0, 512)], [channel(115, 15.0, 0.0)], 1104, [OK])
     case.write()
 
 
