@@ -64,7 +64,7 @@ set reset_pin_span {0.45 0.50}
 
 # POWER GRID
 set rail_width 0.018
-set m5_width 0.12
+set m5_width 0.216
 set m5_pitch 1.62
 set m6_width 0.544
 set m6_pitch 7.56

@@ -302,3 +302,60 @@ without a proof (exit 2), with 1,773 registers of the RTL paired with none
 of the netlist. The stitched netlist keeps every register name of the
 synthesized one, so the pairing lies with the check's set-up. Not checked
 here: hold, the clock tree and routing.
+
+Wider M5 straps
+---------------
+
+The next synthesis (136,602 cells, 32,352 flops) gave a core of
+277.020 x 198.180 um and met timing at placement within 0.4 ps. Its IR
+estimate with the feed points of this outline, which stand elsewhere on the
+straps than before, rose to 2.45% on VDD and 2.52% on VSS. The worst spots
+lay beside the west staging column and between the weight and reorder
+macros, where SRAM current and cell current share straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - M5 straps
+     - VSS drop
+   * - 0.12 um every 1.62 um
+     - 2.52%
+   * - 0.12 um every 1.08 um
+     - 2.15%
+   * - 0.216 um every 1.62 um
+     - 2.08%
+
+We took 0.216 um at 1.62 um, which keeps the number of via stacks down to
+the rails. The flow then gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage
+     - WNS
+     - TNS
+     - overflow
+     - area
+     - utilization
+   * - full RTL, 136,602 cells, M5 0.12 um
+     - detailed placement
+     - -0.4 ps
+     - -0.4 ps
+     - 0.100
+     - 31,440 um2 with macros
+     - 57%
+   * - full RTL, 136,602 cells, M5 0.216 um
+     - detailed placement
+     - +2.2 ps
+     - 0
+     - 0.100
+     - 31,441 um2 with macros
+     - 57%
+
+The IR estimate is now 2.08% on VDD and 1.98% on VSS. A trial global route
+outside the flow used 23.1% of the tracks (M5 7.4%) and left 108 gcell
+edges over capacity, the tightest at 102%, so the wider straps cost the
+routes little. The chains hold 4,026 or 4,027 flops on ``clk`` and 136 on
+``axi_clk``, and sign-off's early run on the stitched layout passed its five
+groups.

@@ -8,3 +8,5 @@ place_standins,detailed placement,stand-ins for estimator combiner and IDFT,9216
 place_full_first,detailed placement,full RTL,146600,31710,-56.2,-1599,,0.099,,placement estimate,runs/placement.rst
 eq_place,detailed placement,full RTL at 5b08f64,145029,31497,-47.3,-2660.1,,,,placement with ideal clocks,runs/equivalence.rst
 place_full,detailed placement,full RTL,148045,31785,-24.1,-533,,0.100,,placement estimate,runs/placement.rst
+place_full_m5_thin,detailed placement,full RTL,143371,31440,-0.4,-0.4,,0.100,,placement estimate,runs/placement.rst
+place_full_m5_wide,detailed placement,full RTL,143379,31441,2.2,0,,0.100,,placement estimate,runs/placement.rst

@@ -43,6 +43,15 @@ foreach {name value} [list routing_layers $routing_layers clock_layers $clock_la
     }
   }
 }
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getRoutingLevel] > $top_level} {
+        fault "pin [$bterm getName] on [[$box getTechLayer] getName]"
+      }
+    }
+  }
+}
 foreach net [$block getNets] {
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {

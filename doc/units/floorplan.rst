@@ -31,7 +31,7 @@ stages, which stay plain flops. Taps and end caps are not counted. Then
 The macros take 2 x 16.72 x 84 + 7 x 16.72 x 42 = 7,724.6 um2. The die
 adds a margin of 2.16 um (eight rows) around the core for the pins. The
 figures of each new netlist are in the placement run record. For the RTL of
-the latest placement run (140,541 cells, 32,186 flops) they are:
+the latest placement run (136,602 cells, 32,352 flops) they are:
 
 .. list-table::
    :header-rows: 1
@@ -39,13 +39,13 @@ the latest placement run (140,541 cells, 32,186 flops) they are:
    * - quantity
      - value
    * - cells after scan swap
-     - 23,232.7 um2
+     - 22,969.0 um2
    * - macros
      - 7,724.6 um2
    * - core
-     - 278.208 x 198.720 um (55,285.5 um2)
+     - 277.020 x 198.180 um (54,899.8 um2)
    * - utilization at the floorplan
-     - 56.0%
+     - 55.9%
 
 The plan's estimate of 8,600 um2 of cells gave a core near 202 x 144 um, so
 the RTL is now about 2.7 times the planned cell area. The outline is fixed at
@@ -152,7 +152,7 @@ Power grid
      - 0.54 um
    * - M5
      - straps over cells and across every SRAM
-     - 0.12 um
+     - 0.216 um
      - 1.62 um
    * - M6
      - straps
@@ -175,14 +175,16 @@ take at most 25% of the M7 tracks and 20% of the M6 tracks. A track counts
 as taken where a wire of least width on it would break the spacing to a
 strap. Our measure on the placed database gives 21.9% on M7 and 18.4% on M6.
 
-The pitches are set by static IR drop, within those shares. We estimate the
-drop with the grid's own analysis, the feed points above, 3 mW on each SRAM
-and an input activity of 0.1 at the slow corner. On the latest placement
-this gives 2.18% on VDD and 2.10% on VSS, against the limit of 2.5%. Fed at
-every M7 strap instead, VDD dropped 0.93% on an earlier placement, so most of the drop lies in
-spreading the current from the feed points on M7 and M6, whose metal the
-share limits bound. The estimate has no clock tree and rests on a
-typical-only SRAM model. The run record gives the pitches that were tried.
+The widths and pitches are set by static IR drop, within those shares. We
+estimate the drop with the grid's own analysis, the feed points above, 3 mW
+on each SRAM and an input activity of 0.1 at the slow corner. On the latest
+placement this gives 2.08% on VDD and 1.98% on VSS at 65 mW, against the
+limit of 2.5%. The worst spots lie beside the SRAMs, whose current comes
+down through the same straps as that of the cells around them. Most of the
+drop lies in spreading the current from the feed points, and the share
+limits bound the M6 and M7 metal, so the M5 straps carry the margin: at
+0.12 um they gave 2.52% on VSS. The estimate has no clock tree and rests on
+a typical-only SRAM model. The run record gives the grids that were tried.
 
 Scan chains
 ~~~~~~~~~~~
