@@ -173,7 +173,7 @@ and ``make feed-points`` lists these points for sign-off's power sources, on
 the strap of each rail nearest the tile's centre. Straps must
 take at most 25% of the M7 tracks and 20% of the M6 tracks. A track counts
 as taken where a wire of least width on it would break the spacing to a
-strap. Our measure on the placed database gives 21.9% on M7 and 18.4% on M6.
+strap. Our measure on the placed database gives 22.0% on M7 and 18.1% on M6.
 
 The widths and pitches are set by static IR drop, within those shares. We
 estimate the drop with the grid's own analysis, the feed points above, 3 mW
