@@ -17,9 +17,9 @@ outline when the netlist grows.
 Core size
 ~~~~~~~~~
 
-The core is 1.4 wide to 1 tall and sized for 56% utilization: the standard
-cells after scan insertion, plus the macros, over the core. The script
-measures the synthesized netlist and counts every flop at the area of its
+The core is 1.4 wide to 1 tall and sized for 56% utilization, which counts
+the standard cells after scan insertion and the macros over the core. The
+script measures the synthesized netlist and counts every flop at the area of its
 scan twin (0.3645 um2 for ``SDFHx1``), except the four reset synchronizer
 stages, which stay plain flops. Taps and end caps are not counted. Then
 
@@ -170,10 +170,10 @@ M6 and M7 use a cut pitch of 0.08 um, because the default arrays put cuts
 
 The chip feeds each rail on M7 at one point per 40 x 40 um tile of the die,
 and ``make feed-points`` lists these points for sign-off's power sources, on
-the strap of each rail nearest the tile's centre. Straps must
-take at most 25% of the M7 tracks and 20% of the M6 tracks. A track counts
-as taken where a wire of least width on it would break the spacing to a
-strap. Our measure on the placed database gives 22.0% on M7 and 18.1% on M6.
+the strap of each rail nearest the tile's centre. Straps must take at most
+25% of the M7 tracks and 20% of the M6 tracks. A track counts as taken where
+a wire of least width on it would break the spacing to a strap. Our measure
+on the placed database gives 22.0% on M7 and 18.1% on M6.
 
 The widths and pitches are set by static IR drop, within those shares. We
 estimate the drop with the grid's own analysis, the feed points above, 3 mW
@@ -182,7 +182,7 @@ placement this gives 2.08% on VDD and 1.98% on VSS at 65 mW, against the
 limit of 2.5%. The worst spots lie beside the SRAMs, whose current comes
 down through the same straps as that of the cells around them. Most of the
 drop lies in spreading the current from the feed points, and the share
-limits bound the M6 and M7 metal, so the M5 straps carry the margin: at
+limits bound the M6 and M7 metal, so the M5 straps carry the margin. At
 0.12 um they gave 2.52% on VSS. The estimate has no clock tree and rests on
 a typical-only SRAM model. The run record gives the grids that were tried.
 
@@ -213,15 +213,19 @@ flops and the clock gates through a tree of ``BUFx4f`` buffers with at most
 Checks
 ~~~~~~
 
-The flow stops after global placement and stitching on an unconstrained
-endpoint or any other gap that ``check_setup`` reports, except the reset
-inputs that a ``set_max_delay`` bounds and the synchronizer stages behind
-them, on a constraint that
-names nothing when the constraints are read, on a macro that is not fixed,
-turned, outside the core, overlapping another or with rows in its keep-out,
-and on a supply pin that is not on a supply net or a grid that is not
-connected. A separate check holds the placed design and the flow's settings
-to the targets of this section: utilization within 2 points of 56%, the
-aspect ratio, the keep-outs, pin sides, macro orientations and pairs, the
-strip width, the chains (count, domain, balance, ends) and the layers up to
-M7. Detailed placement checks legality and the grid with every cell.
+After global placement and stitching the flow stops on any of these:
+
+- an unconstrained endpoint or any other gap that ``check_setup`` reports,
+  except the reset inputs that a ``set_max_delay`` bounds and the
+  synchronizer stages behind them;
+- a constraint that names nothing when the constraints are read;
+- a macro that is not fixed, is turned, lies outside the core, overlaps
+  another or has rows in its keep-out;
+- a supply pin that is not on a supply net, or a grid that is not connected.
+
+A separate check holds the placed design and the flow's settings to the
+targets of this section. It covers utilization within 2 points of 56%, the
+aspect ratio, the keep-outs, pin sides and pin layers, macro orientations
+and pairs, the strip width, the chains (count, domain, balance, ends) and the
+layers up to M7. Detailed placement checks legality and the grid with every
+cell.
