@@ -121,9 +121,9 @@ clock tree, slow-corner power, and SRAM power from a typical-only model.
      - 6.48 um
      - 2.34%
 
-With the feed points at every M7 strap instead, the first grid dropped 1.70%
-on the test netlist, so most of the drop lies in spreading the current from the
-sparse feed points. The worst spot lay between the east weight macro and the
+With the feed points at every M7 strap instead, the first grid dropped
+1.70% on the test netlist, so most of the drop lies in spreading the current
+from the sparse feed points. The worst spot lay between the east weight macro and the
 reorder macro, where two SRAMs draw from the same straps. A denser M5 helped
 most there, and a denser M6 little once M5 was at 1.62 um.
 
@@ -133,10 +133,8 @@ the rest comes from the 40 um feed points, and only more M6 and M7 metal,
 which the share limits bound, would lower it. An M6 pitch of 7.02 um reached
 19.8% of the M6 tracks, too near the limit, so we took 7.56 um (18.4%). An
 M5 pitch of 1.08 um would take over a third of the M5 tracks for 0.2 points,
-so M5 stays at 1.62 um. The grid is now at 2.34% on VDD and 2.11% on VSS
-before the clock tree, which will add its own power. If the sign-off
-workload draws more, the drop will pass 2.5%, and the power of the RTL
-(its size) is the lever that is left.
+so M5 stayed at 1.62 um. The grid then stood at 2.34% on VDD and 2.11% on
+VSS before the clock tree, which will add its own power.
 
 Top with stand-in units
 -----------------------
@@ -295,13 +293,13 @@ second run:
 
 Every path now lies within the goal of -47 ps. The IR estimate of this
 placement, with the feed points that ``make feed-points`` lists, is 2.18% on
-VDD and 2.10% on VSS at 64 mW. No setup repair ran at
-placement, so these figures show the RTL's own depth on placed wires. The
+VDD and 2.10% on VSS at 64 mW. No setup repair ran at placement, so these
+figures show the RTL's own depth on placed wires. The
 equivalence check of the stitched netlist ran for 12 minutes and ended
 without a proof (exit 2), with 1,773 registers of the RTL paired with none
 of the netlist. The stitched netlist keeps every register name of the
-synthesized one, so the pairing lies with the check's set-up. Not checked
-here: hold, the clock tree and routing.
+synthesized one. We did not run the check on the synthesized netlist to
+compare. Not checked here: hold, the clock tree and routing.
 
 Wider M5 straps
 ---------------
