@@ -295,11 +295,11 @@ Every path now lies within the goal of -47 ps. The IR estimate of this
 placement, with the feed points that ``make feed-points`` lists, is 2.18% on
 VDD and 2.10% on VSS at 64 mW. No setup repair ran at placement, so these
 figures show the RTL's own depth on placed wires. The
-equivalence check of the stitched netlist ran for 12 minutes and ended
+equivalence check of this stitched netlist ran for 12 minutes and ended
 without a proof (exit 2), with 1,773 registers of the RTL paired with none
-of the netlist. The stitched netlist keeps every register name of the
-synthesized one. We did not run the check on the synthesized netlist to
-compare. Not checked here: hold, the clock tree and routing.
+of the netlist. The RTL had changed in several units after this synthesis,
+so the check compared two different designs. Not checked here: hold, the
+clock tree and routing.
 
 Wider M5 straps
 ---------------
@@ -356,4 +356,6 @@ outside the flow used 23.1% of the tracks (M5 7.4%) and left 108 gcell
 edges over capacity, the tightest at 102%, so the wider straps cost the
 routes little. The chains hold 4,026 or 4,027 flops on ``clk`` and 136 on
 ``axi_clk``, and sign-off's early run on the stitched layout passed its five
-groups.
+groups. The equivalence check proved the stitched netlist equal to the RTL
+of its synthesis with ``scan_en`` held low (EQUIVALENT, exit 0, in under a
+minute), and the synthesized netlist too.
