@@ -98,6 +98,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
 # Cells are not yet on their rows, so the grid is checked with its macros
 # and ports alone. Detailed placement checks it again with every cell.
 foreach net {VDD VSS} {
@@ -112,6 +113,7 @@ foreach fault $faults {
 }
 puts $report "faults [llength $faults]"
 close $report
+
 if {[llength $faults] > 0} {
   error "[llength $faults] faults after placement, first: [lindex $faults 0]"
 }
