@@ -204,9 +204,16 @@ module cfg_regs
   always_ff @(posedge clk) begin
     if (rst) begin
       ue_table <= '0;
-    end else if (write_now & acc_ue) begin
-      ue_table[UE_ENTRY_W * acc_entry +: UE_ENTRY_W] <=
-        UE_ENTRY_W'(strobed({15'd0, ue_table[UE_ENTRY_W * acc_entry +: UE_ENTRY_W]}, acc_wdata, strobe_mask));
+    end else begin
+      // Write each entry at a fixed offset. Synthesis reads a computed offset
+      // as a shift by a negative amount, which a simulation of its netlist
+      // evaluates wrongly.
+      for (int entry = 0; entry < UE_ENTRIES; entry++) begin
+        if (write_now & acc_ue & (acc_entry == 6'(entry))) begin
+          ue_table[UE_ENTRY_W * entry +: UE_ENTRY_W] <=
+            UE_ENTRY_W'(strobed({15'd0, ue_table[UE_ENTRY_W * entry +: UE_ENTRY_W]}, acc_wdata, strobe_mask));
+        end
+      end
     end
   end
 
