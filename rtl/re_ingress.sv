@@ -248,13 +248,18 @@ module re_ingress
       ctx0 <= '0;
       ctx1 <= '0;
     end else begin
-      if (est_wr & ~est_bank) begin
-        ctx0[CTX_NOISE + 16 * est_alloc +: 16] <= est_noise;
-        ctx0[CTX_EST_VALID + est_alloc] <= 1'b1;
-      end
-      if (est_wr & est_bank) begin
-        ctx1[CTX_NOISE + 16 * est_alloc +: 16] <= est_noise;
-        ctx1[CTX_EST_VALID + est_alloc] <= 1'b1;
+      // Write each allocation's field at a fixed offset. Synthesis reads a
+      // computed offset as a shift by a negative amount, which a simulation
+      // of its netlist evaluates wrongly.
+      for (int alloc = 0; alloc < 2; alloc++) begin
+        if (est_wr & ~est_bank & (est_alloc == 1'(alloc))) begin
+          ctx0[CTX_NOISE + 16 * alloc +: 16] <= est_noise;
+          ctx0[CTX_EST_VALID + alloc] <= 1'b1;
+        end
+        if (est_wr & est_bank & (est_alloc == 1'(alloc))) begin
+          ctx1[CTX_NOISE + 16 * alloc +: 16] <= est_noise;
+          ctx1[CTX_EST_VALID + alloc] <= 1'b1;
+        end
       end
       if (sf_copy & ~link_bank) begin
         ctx0 <= ctx_snapshot;
