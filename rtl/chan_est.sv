@@ -689,8 +689,16 @@ module chan_est
 
   always_comb begin
     word_next = word_hold;
-    for (int l = 0; l < LANES; l++) begin
-      word_next[32 * (int'(wg_phase[2]) * LANES + l) +: 32] = {wg_q[l], wg_i[l]};
+
+    // Write each phase's lanes at a fixed offset. Synthesis reads a computed
+    // offset as a shift by a negative amount, which a simulation of its
+    // netlist evaluates wrongly.
+    for (int phase = 0; phase < PHASES; phase++) begin
+      for (int l = 0; l < LANES; l++) begin
+        if (wg_phase[2] == PHASE_W'(phase)) begin
+          word_next[32 * (phase * LANES + l) +: 32] = {wg_q[l], wg_i[l]};
+        end
+      end
     end
   end
 
