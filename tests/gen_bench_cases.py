@@ -100,9 +100,10 @@ def set_llr_gains(cfg, beats):
             entry["llr_gain"] = max(1, min(255, round(target * 2 ** shift / (amplitude * product))))
 
 
-def channel(seed, snr_db, drift, gain=3000.0):
+def channel(seed, snr_db, drift, gain=3000.0, sigma=None):
     rng = np.random.default_rng(seed)
-    sigma = gain / np.sqrt(2.0) / 10 ** (snr_db / 20.0)
+    if sigma is None:
+        sigma = gain / np.sqrt(2.0) / 10 ** (snr_db / 20.0)
     return {"gain": list(gain * rng.uniform(0.6, 1.2, 4)), "phase": list(rng.uniform(0, 2 * np.pi, 4)),
             "delay": list(rng.uniform(-0.3, 0.3, 4)), "drift": drift, "sigma": sigma}
 
@@ -233,8 +234,10 @@ class Case:
                    (KIND_END_READ, REG_ALLOC_SCALE[1], 0xA55A, 0xF, OKAY)]
         for address, width_mask in [(REG_ALLOC_MOD[1], 0x0F0F1F01), (REG_ALLOC_CB[1], 0x1FFF), (REG_SF_MODE, 0x3),
                                      (REG_UE_TABLE + 4 * 63, 0x1FFFF), (REG_CTRL, 0x1)]:
-            script += [(KIND_END_WRITE, address, 0xFFFFFFFF, 0xF, OKAY), (KIND_END_READ, address, width_mask, 0xF, OKAY),
-                       (KIND_END_WRITE, address, 0xFFFFFFFF, 0x0, OKAY), (KIND_END_READ, address, width_mask, 0xF, OKAY)]
+            script += [(KIND_END_WRITE, address, 0xFFFFFFFF, 0xF, OKAY),
+                       (KIND_END_READ, address, width_mask, 0xF, OKAY),
+                       (KIND_END_WRITE, address, 0xFFFFFFFF, 0x0, OKAY),
+                       (KIND_END_READ, address, width_mask, 0xF, OKAY)]
         status = self.status()
         script += [(KIND_END_WRITE, REG_STATUS, status & 0x55, 0x2, OKAY),
                    (KIND_END_READ, REG_STATUS, status, 0xF, OKAY),
@@ -371,6 +374,10 @@ def uci_fail():
     last = mode2(alloc_cfg(0, 18, 2, 4, 800, thr_scale=255), alloc_cfg(0, 19, 4, 4, 640))
     case.subframe(last, [ue(3, 1, 0, 0, 800), ue(31, 3, 0, 0, 640)],
                   [channel(43, -2.0, 0.02), channel(44, 16.0, -0.02)], 401, ["threshold", OK], bad_tag=777)
+    # The UE of this subframe sends nothing. At the smallest LLR gain the
+    # receiver noise demaps to zero LLRs, and the decode fails.
+    silent = channel(47, 0.0, 0.0, gain=0.0, sigma=3.0)
+    case.subframe(mode1(1, 24, 5, 2, 640, llr_gain=1), [ue(6, 4, 0, 0, 640)], [silent], 402, ["crc"])
     case.write(script_cfg=last)
 
 
