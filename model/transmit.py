@@ -89,13 +89,13 @@ def reference(alloc_cfg, m):
     return np.exp(2j * np.pi * np.array(phases) / 65536.0)
 
 
-def channel_gain(channel, sc_fdma, m):
+def channel_gain(channel, sc_fdma, m, step):
     """Gain of each antenna and subcarrier in one SC-FDMA symbol: flat gain, a delay slope and phase drift."""
     n = np.arange(m)
     gains = []
     for a in range(ANTENNAS):
         phase = channel["phase"][a] + channel["drift"] * sc_fdma + 2 * np.pi * channel["delay"][a] * n / m
-        gains.append(channel["gain"][a] * np.exp(1j * phase))
+        gains.append(step * channel["gain"][a] * np.exp(1j * phase))
     return gains
 
 
@@ -104,7 +104,8 @@ def transmit_subframe(cfg, ues, channels, seed):
 
     ues[alloc]: rnti, harq, ndi, rv, start, end, cot, w (soft buffer bits).
     channels[alloc]: gain, phase, delay (four antennas each), drift (radians
-    per SC-FDMA symbol) and sigma (noise per real dimension, in LSB).
+    per SC-FDMA symbol), sigma (noise per real dimension, in LSB) and
+    optionally step, a gain factor of the data symbols against the DMRS.
     """
     rng = np.random.default_rng(seed)
     sizes = allocation_sizes(cfg)
@@ -116,7 +117,8 @@ def transmit_subframe(cfg, ues, channels, seed):
         timing = DMRS_SC_FDMA + DATA_SC_FDMA
         received = []
         for sym in range(14):
-            gains = channel_gain(channels[alloc], timing[sym], m)
+            step = channels[alloc].get("step", 1.0) if sym >= 2 else 1.0
+            gains = channel_gain(channels[alloc], timing[sym], m, step)
             sigma = channels[alloc]["sigma"]
             antennas = []
             for a in range(ANTENNAS):

@@ -128,6 +128,7 @@ class Case:
         self.preload = {}
         self.unknown = set()
         self.victims = False
+        self.last_cfg = None
 
     def preload_random(self, entry, harq, beats, seed):
         rng = np.random.default_rng(seed)
@@ -142,6 +143,7 @@ class Case:
 
     def config_writes(self, cfg, with_table):
         """Configuration of a subframe. After a reset the UE table comes too, and the enable last."""
+        self.last_cfg = cfg
         writes = [(REG_SF_MODE, cfg["alloc_mode"])]
         for alloc in range(2):
             entry = cfg["alloc"][min(alloc, len(cfg["alloc"]) - 1)]
@@ -222,12 +224,12 @@ class Case:
         reads.append((REG_EST_VALID, valid))
         return [(KIND_END_READ, address, data, 0xF, OKAY) for address, data in reads]
 
-    def register_script(self, last_cfg):
+    def register_script(self):
         """Accesses after the end reads: unmapped addresses, strobes, unlisted bits, clearing writes."""
         script = []
         for address in REG_UNMAPPED:
             script += [(KIND_END_READ, address, 0, 0xF, SLVERR), (KIND_END_WRITE, address, 0x12345678, 0xF, SLVERR)]
-        scale = scale_word(last_cfg["alloc"][-1])
+        scale = scale_word(self.last_cfg["alloc"][-1])
         script += [(KIND_END_WRITE, REG_ALLOC_SCALE[1], 0xA5A5A5A5, 0x2, OKAY),
                    (KIND_END_READ, REG_ALLOC_SCALE[1], (scale & 0x00FF) | 0xA500, 0xF, OKAY),
                    (KIND_END_WRITE, REG_ALLOC_SCALE[1], 0x5A5A5A5A, 0x1, OKAY),
@@ -256,12 +258,12 @@ class Case:
                    (KIND_LATE_DATA_WITH_READ, ue_entry, 0x05A5A, 0xF, OKAY)]
         return script
 
-    def write(self, script_cfg=None):
+    def write(self, with_script=False):
         os.makedirs(OUT_DIR, exist_ok=True)
         end_first = len(self.cfg)
         self.cfg += self.end_reads()
-        if script_cfg is not None:
-            self.cfg += self.register_script(script_cfg)
+        if with_script:
+            self.cfg += self.register_script()
         final = {address: data for address, data in self.receiver.store.items() if address not in self.unknown}
 
         header = [len(self.subframes), end_first, len(self.cfg) - end_first, len(self.preload), len(final),
@@ -371,14 +373,19 @@ def uci_fail():
     case.subframe(mode2(alloc_cfg(0, 16, 1, 4, 800), qam),
                   [ue(9, 1, 0, 0, 800), ue(2, 2, 0, 0, 1024)],
                   [channel(41, 16.0, 0.01), channel(42, 20.0, 0.0)], 400, ["nomatch", OK], with_table=True)
-    last = mode2(alloc_cfg(0, 18, 2, 4, 800, thr_scale=255), alloc_cfg(0, 19, 4, 4, 640))
-    case.subframe(last, [ue(3, 1, 0, 0, 800), ue(31, 3, 0, 0, 640)],
+    case.subframe(mode2(alloc_cfg(0, 18, 2, 4, 800, thr_scale=255), alloc_cfg(0, 19, 4, 4, 640)),
+                  [ue(3, 1, 0, 0, 800), ue(31, 3, 0, 0, 640)],
                   [channel(43, -2.0, 0.02), channel(44, 16.0, -0.02)], 401, ["threshold", OK], bad_tag=777)
+    # The data symbols arrive twelve times stronger than the DMRS, so the
+    # combined points run into the limits of the MRC and IDFT outputs.
+    stepped = channel(48, 30.0, 0.0, gain=1200.0)
+    stepped["step"] = 12.0
+    case.subframe(mode1(0, 25, 6, 4, 640, llr_gain=8), [ue(12, 5, 0, 0, 640)], [stepped], 403, [OK])
     # The UE of this subframe sends nothing. At the smallest LLR gain the
     # receiver noise demaps to zero LLRs, and the decode fails.
     silent = channel(47, 0.0, 0.0, gain=0.0, sigma=3.0)
     case.subframe(mode1(1, 24, 5, 2, 640, llr_gain=1), [ue(6, 4, 0, 0, 640)], [silent], 402, ["crc"])
-    case.write(script_cfg=last)
+    case.write(with_script=True)
 
 
 def small_cfg(index):
@@ -391,35 +398,35 @@ def core_reset():
                   with_table=True, victim=True)
     case.subframe(small_cfg(1), [ue(2, 0, 0, 0, 512)], [channel(52, 15.0, 0.0)], 501, [OK], victim=True)
     case.core_reset()
-    case.subframe(small_cfg(2), [ue(1, 2, 1, 0, 512, block=9)], [channel(53, 15.0, -0.01)], 502, [OK],
+    case.subframe(small_cfg(2), [ue(1, 2, 1, 0, 512, block=9)], [channel(53, 12.5, -0.01)], 502, [OK],
                   with_table=True)
-    case.subframe(small_cfg(2), [ue(1, 2, 1, 2, 512, block=9)], [channel(54, 15.0, 0.02)], 503, [OK])
+    case.subframe(small_cfg(2), [ue(1, 2, 1, 2, 512, block=9)], [channel(54, 13.0, 0.02)], 503, [OK])
     case.write()
 
 
 def axi_reset():
     case = Case("axi_reset")
     cfg = small_cfg(3)
-    case.subframe(cfg, [ue(1, 0, 0, 0, 512)], [channel(61, 15.0, 0.01)], 600, [OK], with_table=True)
+    case.subframe(cfg, [ue(1, 0, 0, 0, 512)], [channel(61, 13.0, 0.01)], 600, [OK], with_table=True)
     spare = [(REG_ALLOC_SCALE[0], scale_word(cfg["alloc"][0])), (REG_UE_TABLE + 4 * 62, ue_word(1, 0x3E3E))]
-    case.subframe(cfg, [ue(2, 1, 0, 0, 512)], [channel(62, 15.0, 0.0)], 601, [OK], write_config=False,
+    case.subframe(cfg, [ue(2, 1, 0, 0, 512)], [channel(62, 12.0, 0.0)], 601, [OK], write_config=False,
                   spare=spare, readback=True)
     case.write()
 
 
 def both_resets():
     case = Case("both_resets")
-    case.subframe(small_cfg(4), [ue(1, 3, 0, 0, 512)], [channel(71, 15.0, 0.01)], 700, [OK], with_table=True)
+    case.subframe(small_cfg(4), [ue(1, 3, 0, 0, 512)], [channel(71, 16.5, 0.01)], 700, [OK], with_table=True)
     case.subframe(small_cfg(5), [ue(2, 4, 0, 0, 512)], [channel(72, 15.0, 0.0)], 701, [OK], victim=True)
     case.core_reset()
-    case.subframe(small_cfg(6), [ue(3, 5, 1, 1, 512)], [channel(73, 15.0, -0.02)], 702, [OK], with_table=True)
+    case.subframe(small_cfg(6), [ue(3, 5, 1, 1, 512)], [channel(73, 19.0, -0.02)], 702, [OK], with_table=True)
     case.write()
 
 
 def reset_phases():
     case = Case("reset_phases")
     spare = [(REG_UE_TABLE + 4 * 40, ue_word(1, 0x2828))]
-    case.subframe(small_cfg(7), [ue(4, 6, 0, 3, 512)], [channel(81, 15.0, 0.01)], 800, [OK], with_table=True,
+    case.subframe(small_cfg(7), [ue(4, 6, 0, 3, 512)], [channel(81, 10.5, 0.01)], 800, [OK], with_table=True,
                   spare=spare)
     case.write()
 
@@ -427,10 +434,10 @@ def reset_phases():
 def idle_reset():
     case = Case("idle_reset")
     cfg = small_cfg(8)
-    case.subframe(cfg, [ue(1, 4, 0, 0, 512, block=3)], [channel(91, 15.0, 0.01)], 900, [OK], with_table=True,
+    case.subframe(cfg, [ue(1, 4, 0, 0, 512, block=3)], [channel(91, 10.0, 0.01)], 900, [OK], with_table=True,
                   readback=True)
     case.core_reset()
-    case.subframe(cfg, [ue(1, 4, 0, 0, 512, block=3)], [channel(92, 15.0, -0.01)], 901, [OK], with_table=True)
+    case.subframe(cfg, [ue(1, 4, 0, 0, 512, block=3)], [channel(92, 11.0, -0.01)], 901, [OK], with_table=True)
     case.write()
 
 
@@ -454,7 +461,7 @@ def reset_burst():
                   [OK], with_table=True)
     case.subframe(mode1(1, 22, 6, 2, 1536), [ue(1, 8, 0, 1, 1536, block=11)], [channel(114, 18.0, 0.02)], 1103,
                   [OK])
-    case.subframe(mode1(0, 24, 1, 4, 512), [ue(3, 2, 1, 0, 512)], [channel(115, 15.0, 0.0)], 1104, [OK])
+    case.subframe(mode1(0, 24, 1, 4, 512), [ue(3, 2, 1, 0, 512)], [channel(115, 19.5, 0.0)], 1104, [OK])
     case.write()
 
 
