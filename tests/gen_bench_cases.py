@@ -47,8 +47,8 @@ SLVERR = 2
 
 # UE TABLE
 # Entry 9 holds an RNTI with its valid bit clear, for the no-match case.
-# Entry 20 repeats the RNTI of entry 3, which must win as the lower index,
-# and entry 31 repeats that of entry 7, which must lose for its valid bit.
+# Entry 20 repeats the RNTI of entry 3, which wins as the lower index. Entry
+# 31 repeats the RNTI of entry 7, which loses because its valid bit is clear.
 UE_TABLE = {0: (1, 0x1A2B), 1: (1, 0x3C4D), 2: (1, 0x5E6F), 3: (1, 0x0F1E), 4: (1, 0x2468),
             5: (1, 0x7531), 6: (1, 0x4B5A), 7: (0, 0x7777), 9: (0, 0x1999), 12: (1, 0x0C0C),
             20: (1, 0x0F1E), 31: (1, 0x7777)}
@@ -108,9 +108,9 @@ def channel(seed, snr_db, drift, gain=3000.0, sigma=None):
             "delay": list(rng.uniform(-0.3, 0.3, 4)), "drift": drift, "sigma": sigma}
 
 
-def ue(entry, harq, ndi, rv, cb_size, start=0, end=0, block=None, rnti=None):
-    """One transmission; block names the transport block, so a retransmission repeats its bits."""
-    return {"entry": entry, "rnti": UE_TABLE[entry][1] if rnti is None else rnti, "harq": harq,
+def ue(entry, harq, ndi, rv, cb_size, start=0, end=0, block=None):
+    """One transmission. Block names the transport block, so a retransmission repeats its bits."""
+    return {"entry": entry, "rnti": UE_TABLE[entry][1], "harq": harq,
             "ndi": ndi, "rv": rv, "start": start, "end": end,
             "w": transmit.soft_buffer_bits(cb_size, 1000 + (block if block is not None else 17 * entry + harq))}
 
@@ -158,7 +158,7 @@ class Case:
 
     def subframe(self, cfg, ues, channels, seed, outcomes, with_table=False, victim=False,
                  spare=(), readback=False, write_config=True, bad_tag=None):
-        """Adds one subframe; outcomes lists the UCI result each allocation must have."""
+        """Adds one subframe. Outcomes lists the UCI result that each allocation must have."""
         beats, tags = transmit.transmit_subframe(cfg, ues, channels, seed)
         set_llr_gains(cfg, beats)
         writes = self.config_writes(cfg, with_table) if write_config else []
