@@ -99,3 +99,45 @@ runs/placement.png: $(RESULTS_DIR)/3_3_detail_place.odb flow/image.tcl
 	IMAGE_DEF=$(RESULTS_DIR)/3_3_detail_place.def IMAGE_PNG=$(abspath $(RESULTS_DIR)/placement_full.png) \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/image.tcl > $(RESULTS_DIR)/logs/image.log 2>&1
 	convert $(RESULTS_DIR)/placement_full.png -resize 700x -colors 32 $@
+
+# TESTS
+# The test command of CI. Each check runs even when an earlier one failed, and
+# the last line counts them.
+UNIT_BENCHES := idft combiner uci estimator ingress demap regs
+SIGNOFF_JOBS ?= 8
+CHECKS := stack units bench signoff-function ci-flow eqcheck early
+
+.PHONY: test $(addprefix check-,$(CHECKS))
+
+test:
+	@passed=0; failed=0; \
+	for check in $(CHECKS); do \
+	  if $(MAKE) --no-print-directory check-$$check; then \
+	    passed=$$((passed + 1)); echo "check $$check: passed"; \
+	  else \
+	    failed=$$((failed + 1)); echo "check $$check: FAILED"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+check-stack:
+	python3 stack/test_stack.py --work build/stack_test
+
+check-units:
+	$(MAKE) --no-print-directory $(addprefix unit-,$(UNIT_BENCHES))
+
+check-bench:
+	$(MAKE) --no-print-directory bench
+
+check-signoff-function:
+	signoff run signoff/aulrx.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
+
+check-ci-flow:
+	$(MAKE) --no-print-directory ci-flow
+
+check-eqcheck:
+	$(MAKE) --no-print-directory eqcheck
+
+check-early: $(RESULTS_DIR)/reports/check_placed.txt
+	signoff run signoff/aulrx.toml --early $(RESULTS_DIR)/3_2_scan_stitch.def -j 4 --out build/signoff/aulrx.early

@@ -1,0 +1,82 @@
+# Teesta-AULRX
+
+Teesta-AULRX is the autonomous-uplink (AUL) receiver slice of an LTE-LAA
+small-cell baseband, one block per unlicensed 20 MHz carrier. It takes the
+frequency-domain resource elements of four receive antennas, estimates the
+channel from the two DMRS symbols with on-chip reference sequences, combines
+the antennas, undoes the transform precoding (120 or 240-point IDFT), demaps
+soft bits, decodes the AUL-UCI against up to 64 configured UEs, and combines
+the data LLRs into the HARQ soft buffer named by the UCI. The block `aulrx`
+is built flat on ASAP7 with the stack trimmed to seven metals, at 1,075.2 MHz,
+with nine SRAM macros.
+
+![Placement of aulrx](runs/placement.png)
+
+**Status: not signed off.** The design is complete at full size and placed;
+clock tree, routing, GDS and the whole sign-off run are still to come. Every
+open item stands in `signoff/pending`.
+
+## Targets and results
+
+| target | limit | measured | run, commit |
+|---|---|---|---|
+| core clock at SS | 930 ps | WNS +2.2 ps, TNS 0 after detailed placement (ideal clocks) | `place_full_m5_wide` in `runs/runs.csv`, ab0ddf4 |
+| throughput, cycles per subframe | at most 7,056 | 6,786 (`FIGURE re_cycles`, workload run) | bench, see below |
+| planned size | 50,000 cells | 136,602 cells after synthesis | `runs/synthesis.rst` |
+| outline | 1.4 : 1 at 56% | 277.020 x 198.180 um core, 55.9% | `doc/units/floorplan.rst` |
+| M7 / M6 strap share | at most 25% / 20% | see `runs/placement.rst` | `scripts/strap_share.tcl` |
+| static IR drop, per rail | at most 2.5% | 2.08% VDD, 1.98% VSS (estimate at placement) | `runs/placement.rst` |
+| SLVT share | at most 28% of cells | 13.8% after synthesis | `runs/synthesis.rst` |
+| M8/M9 shapes in the GDS | none | no GDS yet | open |
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file; the top is `rtl/aulrx.sv` |
+| `model/` | bit-exact reference model of every unit, in Python |
+| `tb/` | the top-level testbench and the SRAM simulation models |
+| `tests/` | unit benches (`tests/units/`), generated vectors (`tests/cases/`) and their generators |
+| `constraints/` | `func.sdc` and `shift.sdc` |
+| `stack/` | the script that writes the seven-metal ASAP7 set-up, and its check |
+| `flow/` | one script per layout stage |
+| `scripts/` | floorplan, strap-share and feed-point checks |
+| `signoff/` | sign-off configuration, locked limits and the pending list |
+| `doc/` | specification, interface specification, design review |
+| `runs/` | run table, run records and pictures |
+| `tools/` | everything that names the team's synthesis, place-and-route, simulation and equivalence tools; see `tools/README.rst` |
+
+## Tools needed
+
+- The installed `signoff` command, which is the project's sign-off.
+- The team's synthesis, place-and-route, simulation and equivalence tools,
+  listed with their versions and the steps they run in `tools/README.rst`.
+- The installed ASAP7 platform (`$FLOW_HOME/platforms/asap7`), OpenROAD for
+  pictures, Verilator, Python 3 with NumPy.
+
+`build/` holds every result and is never committed; make it a link to a
+folder of its own under /var/cache where results should outlive the
+checkout.
+
+## Tests
+
+`make test` is the test command that CI runs (`.ci/run`). It runs:
+
+- the stack script's check against damaged inputs;
+- every unit bench (`make unit-NAME`);
+- `signoff run signoff/aulrx.toml --only lock,design,bench` with the
+  top-level bench;
+- the top-level bench in the simulator in four states, which also shows that
+  no control output is unknown after reset;
+- the flow through global placement and scan stitching (`make ci-flow`),
+  which stops on an unconstrained endpoint, a constraint that matches
+  nothing, an illegal macro or an unconnected supply, and the floorplan and
+  strap-share checks;
+- the equivalence proof of that stitched netlist against the RTL
+  (`make eqcheck`);
+- `signoff run --early` on the stitched layout.
+
+It ends with a line `N passed, N failed`.
+
+`make place` runs the flow through detailed placement, and
+`make runs/placement.png` draws the picture.
