@@ -80,3 +80,78 @@ bank that the subframe will fill is free.
 .. include:: units/resets.rst
 
 .. include:: units/floorplan.rst
+
+Sizes and budgets
+-----------------
+
+The unit sections derive their own sizes. The table gathers them with the
+synthesis of the full RTL at two lanes (run ``synth_full`` of the runs
+table, an estimate before layout).
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - main storage
+   * - soft combiner
+     - 36,458
+     - 32-beat output buffer (4,096 flops), new-data table (2,048 flops)
+   * - AUL-UCI decoder
+     - 26,929
+     - 64 path metrics of 13 bits, register-exchange survivors, two
+       accumulators of 78 soft values
+   * - IDFT
+     - 24,636
+     - delay lines of about one symbol (8,950 bits), reorder macro
+   * - channel estimator
+     - 21,327
+     - two weight macros, smoothing window, reciprocal
+   * - MRC combiner
+     - 10,789
+     - lane products and accumulators
+   * - reference sequences
+     - 6,390
+     - pipelined CORDIC
+   * - register file
+     - 4,285
+     - UE table (64 x 17 flops), configuration
+   * - soft demapper
+     - 3,294
+     -
+   * - RE ingress
+     - 2,315
+     - link register, skid buffer, two subframe contexts
+   * - LLR staging
+     - 1,640
+     - six staging macros
+   * - other
+     - 2,478
+     - AXI front end, resets, clock gates, top buffers
+   * - total
+     - 140,541
+     - 32,186 flops
+
+We planned about 50,000 placed cells. The full RTL has 2.8 times as many,
+most of it in the storage the plan fixes (the IDFT's symbol store, the
+output buffer the credit rule needs, the one-cycle 64-state add-compare-
+select) and in about 30 registered 16 x 16 multipliers in the estimator and
+combiner. One lane (``COMBINER_LANES`` = 1) gives 130,763 cells, which is no
+nearer the plan and halves the throughput, so we keep two lanes and correct
+the planned size to about 140,000 cells. The outline follows from it in the
+floorplan section.
+
+The main budgets are:
+
+- Throughput: 14 x 240 beats of two cycles, 6,720 cycles a subframe at two
+  lanes. The workload of the top-level bench measures 6,786 (``FIGURE
+  re_cycles``), against a goal of 7,056; the difference is the fill of the
+  reference pipeline at the start of each DMRS symbol.
+- Reorder macro: 0.25 writes and 0.5 reads a cycle, 0.75 in all.
+- Staging macros: one read-modify-write (two accesses) per RE every two
+  cycles, spread over three macros, so no macro sees more than two accesses
+  in six cycles; the combiner reads at most two new words a beat from two
+  different macros.
+- Combining path: six cycles from a HARQ response beat at the pins to the
+  combined beat at the pins, the staging read included.
+- Add-compare-select: one trellis step per cycle over 64 states.
