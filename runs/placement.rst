@@ -359,3 +359,68 @@ routes little. The chains hold 4,026 or 4,027 flops on ``clk`` and 136 on
 groups. The equivalence check proved the stitched netlist equal to the RTL
 of its synthesis with ``scan_en`` held low (EQUIVALENT, exit 0, in under a
 minute), and the synthesized netlist too.
+
+Latest RTL
+----------
+
+The synthesis of the latest RTL (140,616 cells, 32,352 flops) gave a core of
+278.046 x 198.720 um at 56.0%. This is the run that the floorplan notes and
+the picture show.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage
+     - WNS
+     - TNS
+     - overflow
+     - area
+     - utilization
+   * - latest RTL, 140,616 cells
+     - detailed placement
+     - -18.9 ps
+     - -222 ps
+     - 0.099
+     - 31,749 um2 with macros
+     - 57%
+
+.. list-table::
+   :header-rows: 1
+
+   * - slack
+     - from
+     - to
+     - endpoint
+   * - -18.9 ps
+     - ``u_chan_est``
+     - ``u_chan_est``
+     - ``wg_prod_q[1][22]``
+   * - -18.4 ps
+     - ``u_mrc``
+     - ``u_mrc``
+     - ``g_lane[0].k_common[28]``
+   * - -17.9 ps
+     - ``u_idft``
+     - ``u_idft``
+     - ``u_radix3.chain_i[10][21]``
+   * - -17.0 ps
+     - ``u_demap``
+     - ``u_demap``
+     - ``s3_gain[14]``
+   * - -5.8 ps
+     - ``u_dmrs_gen``
+     - ``u_dmrs_gen``
+     - ``u_cordic.y[1][17]``
+   * - -1.3 ps
+     - ``u_comb``
+     - ``u_comb``
+     - ``u_walker.l_fill[13]``
+
+Every path lies within the goal of -47 ps. The strap shares are 21.9% on M7
+and 18.4% on M6, and the IR estimate is 1.92% on VDD and 1.67% on VSS at
+64 mW. The chains hold 4,026 or 4,027 flops on ``clk`` and 136 on
+``axi_clk``, and the floorplan check found no fault. The equivalence check
+proved the stitched netlist equal to the RTL (EQUIVALENT, exit 0), and
+sign-off's early run on the stitched layout passed its five groups. Not
+checked here: hold, the clock tree and routing.

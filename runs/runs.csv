@@ -10,3 +10,4 @@ eq_place,detailed placement,full RTL at 5b08f64,145029,31497,-47.3,-2660.1,,,,pl
 place_full,detailed placement,full RTL,148045,31785,-24.1,-533,,0.100,,placement estimate,runs/placement.rst
 place_full_m5_thin,detailed placement,full RTL,143371,31440,-0.4,-0.4,,0.100,,placement estimate,runs/placement.rst
 place_full_m5_wide,detailed placement,full RTL,143379,31441,2.2,0,,0.100,,placement estimate,runs/placement.rst
+place_latest,detailed placement,full RTL,148106,31749,-18.9,-222,,0.099,,placement estimate,runs/placement.rst

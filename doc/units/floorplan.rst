@@ -31,7 +31,7 @@ stages, which stay plain flops. Taps and end caps are not counted. Then
 The macros take 2 x 16.72 x 84 + 7 x 16.72 x 42 = 7,724.6 um2. The die
 adds a margin of 2.16 um (eight rows) around the core for the pins. The
 figures of each new netlist are in the placement run record. For the RTL of
-the latest placement run (136,602 cells, 32,352 flops) they are:
+the latest placement run (140,616 cells, 32,352 flops) they are:
 
 .. list-table::
    :header-rows: 1
@@ -39,13 +39,13 @@ the latest placement run (136,602 cells, 32,352 flops) they are:
    * - quantity
      - value
    * - cells after scan swap
-     - 22,969.0 um2
+     - 23,195.7 um2
    * - macros
      - 7,724.6 um2
    * - core
-     - 277.020 x 198.180 um (54,899.8 um2)
+     - 278.046 x 198.720 um (55,253.3 um2)
    * - utilization at the floorplan
-     - 55.9%
+     - 56.0%
 
 The plan's estimate of 8,600 um2 of cells gave a core near 202 x 144 um, so
 the RTL is now about 2.7 times the planned cell area. The outline is fixed at
@@ -173,12 +173,12 @@ and ``make feed-points`` lists these points for sign-off's power sources, on
 the strap of each rail nearest the tile's centre. Straps must take at most
 25% of the M7 tracks and 20% of the M6 tracks. A track counts as taken where
 a wire of least width on it would break the spacing to a strap. Our measure
-on the placed database gives 22.0% on M7 and 18.1% on M6.
+on the placed database gives 21.9% on M7 and 18.4% on M6.
 
 The widths and pitches are set by static IR drop, within those shares. We
 estimate the drop with the grid's own analysis, the feed points above, 3 mW
 on each SRAM and an input activity of 0.1 at the slow corner. On the latest
-placement this gives 2.08% on VDD and 1.98% on VSS at 65 mW, against the
+placement this gives 1.92% on VDD and 1.67% on VSS at 64 mW, against the
 limit of 2.5%. The worst spots lie beside the SRAMs, whose current comes
 down through the same straps as that of the cells around them. Most of the
 drop lies in spreading the current from the feed points, and the share
