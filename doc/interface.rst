@@ -156,7 +156,9 @@ A beat address is ``{ue[5:0], process[3:0], beat[10:0]}``.
      - 1
      - out
      - the burst belongs to the first pass of a new transport block: the
-       store returns zeros for its beats
+       store returns zeros for its beats. The last visit of a pass's first
+       beat is a burst of its own with this bit low, since it reads what the
+       first visit wrote.
    * - ``harq_rsp_valid``
      - 1
      - in
