@@ -35,3 +35,7 @@ eqcheck: $(EQ_NETLIST)
 	sed 's|@LIBS@|$(EQ_LIB_LIST)|' tools/eqcheck.job > $(EQ_DIR)/job.yaml
 	cd $(EQ_DIR) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
 	  grep -h 'Verdict' run.log; exit $$status
+
+# The name the rest of the project uses for this step
+.PHONY: equivalence
+equivalence: eqcheck
