@@ -105,7 +105,7 @@ runs/placement.png: $(RESULTS_DIR)/3_3_detail_place.odb flow/image.tcl
 # the last line counts them.
 UNIT_BENCHES := idft combiner uci estimator ingress demap regs
 SIGNOFF_JOBS ?= 8
-CHECKS := stack units bench signoff-function ci-flow eqcheck early
+CHECKS := stack units bench signoff-function ci-flow equivalence early
 
 .PHONY: test $(addprefix check-,$(CHECKS))
 
@@ -136,8 +136,8 @@ check-signoff-function:
 check-ci-flow:
 	$(MAKE) --no-print-directory ci-flow
 
-check-eqcheck:
-	$(MAKE) --no-print-directory eqcheck
+check-equivalence:
+	$(MAKE) --no-print-directory equivalence
 
 check-early: $(RESULTS_DIR)/reports/check_placed.txt
 	signoff run signoff/aulrx.toml --early $(RESULTS_DIR)/3_2_scan_stitch.def -j 4 --out build/signoff/aulrx.early

@@ -73,7 +73,7 @@ checkout.
   nothing, an illegal macro or an unconnected supply, and the floorplan and
   strap-share checks;
 - the equivalence proof of that stitched netlist against the RTL
-  (`make eqcheck`);
+  (`make equivalence`);
 - `signoff run --early` on the stitched layout.
 
 It ends with a line `N passed, N failed`.
