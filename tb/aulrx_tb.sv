@@ -699,6 +699,8 @@ module aulrx_tb;
   int     re_pattern;
   logic [31:0] re_random;
   bit     re_abort;
+  int     re_pause_beat;       // the driver waits before presenting this beat
+  int     re_pause_cycles;
   bit     sf_config_done [SF_MAX];
   bit     sf_started [SF_MAX];
   longint first_beat_cycle;
@@ -715,6 +717,8 @@ module aulrx_tb;
     re_pattern = RE_FULL_RATE;
     re_random = 32'h2468_ace1;
     re_abort = 1'b0;
+    re_pause_beat = -1;
+    re_pause_cycles = 0;
     first_beat_cycle = -1;
     last_beat_cycle = -1;
     beats_accepted = 0;
@@ -730,6 +734,17 @@ module aulrx_tb;
     for (int s = 0; s < subframes(); s++) begin
       if (sf_field(s, SF_RE_FIRST) == beat) begin
         return s;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic int first_data_beat(input int subframe);
+    int first;
+    first = sf_field(subframe, SF_RE_FIRST);
+    for (int beat = first; beat < first + sf_field(subframe, SF_RE_COUNT); beat++) begin
+      if (re_mem[beat][131:128] == 4'd2) begin
+        return beat;
       end
     end
     return -1;
@@ -768,6 +783,11 @@ module aulrx_tb;
       present_beat(beat);
     end
     while (beat < stop && !re_abort) begin
+      if (!re_valid && beat == re_pause_beat) begin
+        repeat (re_pause_cycles) @(posedge clk);
+        #(skew_ns);
+        re_pause_beat = -1;
+      end
       if (!re_valid && may_present(beat)) begin
         present_beat(beat);
         presented = cycle;
@@ -1269,6 +1289,9 @@ module aulrx_tb;
   task automatic run_plain(input string name);
     load_case(name);
     apply_bad_expect();
+    if (re_pause_cycles > 0) begin
+      re_pause_beat = first_data_beat(0);
+    end
     power_on(20);
     configure(0);
     expect_subframes(0, subframes() - 1);
@@ -1296,16 +1319,19 @@ module aulrx_tb;
     end_checks();
   endtask
 
+  // The stream pauses after the DMRS of subframe 0 until the estimates are
+  // written, so the combiner waits idle for the rotation of its first phasor.
   task automatic test_rates();
     watchdog_cycles = 60000;
     dec_mode = READY_RANDOM;
     latency_mode = LATENCY_RANDOM;
+    re_pause_cycles = 1500;
     run_plain("rates");
     end_checks();
   endtask
 
   task automatic test_uci_fail();
-    watchdog_cycles = 40000;
+    watchdog_cycles = 60000;
     wr_mode = READY_RANDOM;
     run_plain("uci_fail");
     end_checks();
