@@ -414,6 +414,12 @@ def uci_fail():
                         alloc_cfg(0, 27, 9, 5, 640, thr_scale="edge", llr_gain=16)),
                   [ue(0, 9, 1, 0, 1024), ue(1, 10, 0, 1, 640)],
                   [channel(49, 12.0, 0.01), channel(50, 10.0, -0.01)], 404, [OK, OK])
+    # The same in 16QAM with four and five rows, where the second pair of an
+    # RE also falls on the even positions of the accumulator
+    case.subframe(mode2(alloc_cfg(1, 28, 10, 4, 1024, thr_scale="edge", llr_gain=16),
+                        alloc_cfg(1, 29, 11, 5, 640, thr_scale="edge", llr_gain=16)),
+                  [ue(2, 11, 0, 2, 1024), ue(4, 12, 1, 3, 640)],
+                  [channel(55, 12.0, -0.01), channel(56, 13.0, 0.01)], 405, [OK, OK])
     case.write(with_script=True)
 
 
