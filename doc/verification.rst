@@ -92,9 +92,13 @@ Two survivors were caught by new stimulus:
 Survivors
 ---------
 
-We found no legal input that makes the remaining five change a port of the
-block. None was changed or excluded, and none is proved equal by the
-sign-off analysis, which did not finish on a design of this size.
+We found no legal input that makes survivors 9, 91, 95 and 96 change a port
+of the block. None of the five remaining was changed or excluded, and none is
+proved equal by the sign-off analysis, which did not finish on a design of
+this size. As a check of the reasoning below, we recorded every port of the
+block in every cycle of all eleven runs with each survivor switched on. The
+records of 9, 91, 95 and 96 are identical to those without a mutant. This is
+not a proof, because it covers only the bench's inputs.
 
 - 9, ``ready[0]`` stuck at 0 in the busy flag of the IDFT reorder buffer. The
   flag then misses exactly the cycle after a symbol's last pair is written
@@ -116,5 +120,11 @@ sign-off analysis, which did not finish on a design of this size.
   sits in the next-state logic of ``req_sym`` alone, whose branch and whose
   default both leave it at 1 once set, so the register is unchanged.
 - 105, the reset value of ``first_written`` in the soft combiner inverted.
-  The flag is cleared in the cycle that a pass opens, and no read is issued
-  before a pass is open, so its reset value is never read.
+  This one does change a port. In every run the HARQ read requests leave up
+  to 68 cycles earlier or 32 cycles later than without the mutant, with the
+  same addresses, lengths and tags in the same order, and every decoder beat
+  and HARQ write keeps its content. The RTL clears the flag when a pass
+  opens, before any read, so we expected no change and have not found why
+  the timing moves. The bench compares outputs in order and content only, so
+  catching it needs a cycle reference for the read port, which we do not
+  have. It stays open.
