@@ -27,7 +27,7 @@ open item stands in `signoff/pending`.
 | M7 / M6 strap share | at most 25% / 20% | 21.9% / 18.4% | `scripts/strap_share.tcl`, 5908b32 |
 | static IR drop, per rail | at most 2.5% | 1.92% VDD, 1.67% VSS, estimate at placement without clock tree | `runs/placement.rst`, 5908b32 |
 | SLVT share | at most 28% of cells | 13.8% after synthesis | `runs/synthesis.rst` |
-| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | sign-off mutants check |
+| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20; survivors and their reasons in `doc/verification.rst` | sign-off mutants check, 08c8317 |
 | M8/M9 shapes in the GDS | none | no GDS yet | open |
 
 The plan counted on about 50,000 cells. The full RTL needs about 140,000,
@@ -89,3 +89,15 @@ It ends with a line `N passed, N failed`.
 
 `make place` runs the flow through detailed placement, and
 `make runs/placement.png` draws the picture.
+
+## Closed and open
+
+Closed at this stage: the specification, the reference model, the full RTL,
+the top-level bench and unit benches, constraints for both modes, the stack
+script, synthesis, and the layout flow through detailed placement with its
+checks. Open: the clock trees, routing, GDS and the whole sign-off run in
+both modes, coverage, and RTL freeze. Every open check stands in
+`signoff/pending` with its reason. The reference models were written beside
+the RTL of each unit by the same engineer, from the unit's section of the
+specification; the top-level bench was written from the specification by
+another.
