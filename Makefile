@@ -4,9 +4,10 @@ FUNC_SDC ?= constraints/func.sdc
 STAMPS := $(RESULTS_DIR)/stamps
 
 PLATFORM_DIR ?= build/platform
+PYTHON_EXE ?= /opt/eda/bin/python
 PLATFORM_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 
-.PHONY: all platform floorplan power_grid place ci-flow early check-floorplan feed-points FORCE
+.PHONY: all platform floorplan power_grid place ci-flow early check-floorplan feed-points gds FORCE
 all: place
 
 include $(wildcard tools/*.mk)
@@ -63,6 +64,39 @@ $(RESULTS_DIR)/reports/check_placed.txt: $(call stamp,flow/check_placed.tcl $(FL
 $(RESULTS_DIR)/3_3_detail_place.odb: $(call stamp,flow/detail_place.tcl $(FLOW_COMMON) $(RESULTS_DIR)/3_2_scan_stitch.odb) \
   $(RESULTS_DIR)/reports/check_placed.txt
 	$(call pnr_stage,flow/detail_place.tcl,3_3_detail_place)
+
+# CLOCK TREES
+$(RESULTS_DIR)/4_1_cts.odb: $(call stamp,flow/cts.tcl $(FLOW_COMMON) $(RESULTS_DIR)/3_3_detail_place.odb)
+	$(call pnr_stage,flow/cts.tcl,4_1_cts)
+
+$(RESULTS_DIR)/4_2_shift_hold.odb: $(call stamp,flow/shift_hold.tcl constraints/shift.sdc $(FLOW_COMMON) $(RESULTS_DIR)/4_1_cts.odb)
+	$(call pnr_stage,flow/shift_hold.tcl,4_2_shift_hold)
+
+# ROUTING
+$(RESULTS_DIR)/5_1_global_route.odb: $(call stamp,flow/global_route.tcl $(FLOW_COMMON) $(RESULTS_DIR)/4_2_shift_hold.odb)
+	$(call pnr_stage,flow/global_route.tcl,5_1_global_route)
+
+$(RESULTS_DIR)/5_2_route.odb: $(call stamp,flow/detail_route.tcl $(FLOW_COMMON) $(RESULTS_DIR)/5_1_global_route.odb)
+	$(call pnr_stage,flow/detail_route.tcl,5_2_route)
+
+# FINAL DATABASE, DEF AND NETLIST
+$(RESULTS_DIR)/6_final.odb: $(call stamp,flow/final.tcl $(FLOW_COMMON) $(RESULTS_DIR)/5_2_route.odb)
+	$(call pnr_stage,flow/final.tcl,6_final)
+
+$(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.v: $(RESULTS_DIR)/6_final.odb
+
+# GDS
+# The cells' own layouts are merged into the routed DEF. The SRAMs have no
+# layout in the kit and stay black boxes.
+GDS_LEFS := $(PLATFORM_LEF) $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+GDS_CELLS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(RESULTS_DIR)/6_final.gds: $(call stamp,flow/stream_gds.py $(RESULTS_DIR)/6_final.def)
+	$(PYTHON_EXE) flow/stream_gds.py --def $(RESULTS_DIR)/6_final.def --technology $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(GDS_LEFS) --gds $(GDS_CELLS) --black-box fakeram_256x64 fakeram_256x128 --top aulrx --out $@
+
+gds: $(RESULTS_DIR)/6_final.gds
 
 # FLOORPLAN AND GRID CHECKS
 $(RESULTS_DIR)/reports/strap_share.txt: $(call stamp,scripts/strap_share.tcl flow/settings.tcl $(RESULTS_DIR)/2_2_power_grid.odb)

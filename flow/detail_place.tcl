@@ -2,6 +2,10 @@ source flow/settings.tcl
 open_stage 3_2_scan_stitch
 read_constraints
 
+# PORT BUFFERS
+# Every port that switches gets a buffer of its own next to its pin.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
 # REPAIR
 estimate_parasitics -placement
 repair_design

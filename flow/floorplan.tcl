@@ -161,11 +161,20 @@ foreach bus {re_data harq_rsp_data harq_wr_data dec_data s_axi_wdata s_axi_rdata
 # The clock pins sit together at the middle of the north edge, so that both
 # trees start half a core height from the macros' clock pins and the axi_clk
 # tree can be matched to the clk tree from one point.
+# Pins placed by location are put on a vertical track, since the router
+# takes a wire off the grid for a rule violation.
+proc on_track {x} {
+  set track [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $::pin_layer_vertical]]
+  set origin [expr {[lindex [$track getGridX] 0] / double([[ord::get_db_block] getDefUnits])}]
+  set pitch [expr {([lindex [$track getGridX] 1] - [lindex [$track getGridX] 0]) / double([[ord::get_db_block] getDefUnits])}]
+  return [expr {$origin + round(($x - $origin) / $pitch) * $pitch}]
+}
+
 set pin_depth 0.5
 place_pin -pin_name clk -layer $pin_layer_vertical -pin_size [list 0.024 $pin_depth] \
-  -location [list [expr {$die_width / 2 - 0.48}] [expr {$die_height - $pin_depth / 2}]]
+  -location [list [on_track [expr {$die_width / 2 - 0.48}]] [expr {$die_height - $pin_depth / 2}]]
 place_pin -pin_name axi_clk -layer $pin_layer_vertical -pin_size [list 0.024 $pin_depth] \
-  -location [list [expr {$die_width / 2 + 0.48}] [expr {$die_height - $pin_depth / 2}]]
+  -location [list [on_track [expr {$die_width / 2 + 0.48}]] [expr {$die_height - $pin_depth / 2}]]
 
 # Scan pins spread along the stretches of the south edge that no macro
 # covers, chain by chain from west to east with the axi_clk chain first.
@@ -216,7 +225,7 @@ foreach pin $scan_pins {
     set position [expr {$position - ($to - $from)}]
   }
   place_pin -pin_name $pin -layer $pin_layer_vertical -pin_size [list 0.024 $pin_depth] \
-    -location [list [expr {$from + $position}] [expr {$pin_depth / 2}]] -force_to_die_boundary
+    -location [list [on_track [expr {$from + $position}]] [expr {$pin_depth / 2}]] -force_to_die_boundary
   set along [expr {$along + $step}]
 }
 

@@ -21,14 +21,17 @@ set macro_lefs [list \
   $platform_dir/lef/fakeram_256x128.lef]
 
 set lib_dir $platform_dir/lib/NLDM
-set slow_libs {}
-foreach vt {LVT RVT SLVT} {
-  foreach group {AO_%_SS_nldm_211120.lib.gz INVBUF_%_SS_nldm_220122.lib.gz OA_%_SS_nldm_211120.lib.gz
-                 SIMPLE_%_SS_nldm_211120.lib.gz SEQ_%_SS_nldm_220123.lib} {
-    lappend slow_libs $lib_dir/asap7sc7p5t_[string map [list % $vt] $group]
+# The SRAMs have one view, which serves both corners.
+foreach {corner tag} {slow SS fast FF} {
+  set ${corner}_libs {}
+  foreach vt {LVT RVT SLVT} {
+    foreach group {AO_%_@_nldm_211120.lib.gz INVBUF_%_@_nldm_220122.lib.gz OA_%_@_nldm_211120.lib.gz
+                   SIMPLE_%_@_nldm_211120.lib.gz SEQ_%_@_nldm_220123.lib} {
+      lappend ${corner}_libs $lib_dir/asap7sc7p5t_[string map [list % $vt @ $tag] $group]
+    }
   }
+  lappend ${corner}_libs $lib_dir/fakeram_256x64.lib $lib_dir/fakeram_256x128.lib
 }
-lappend slow_libs $lib_dir/fakeram_256x64.lib $lib_dir/fakeram_256x128.lib
 
 set func_sdc constraints/func.sdc
 if {[info exists ::env(FUNC_SDC)]} {
@@ -88,11 +91,39 @@ set scan_out_buffer BUFx2_ASAP7_75t_L
 set routing_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.66
+set port_buffer BUFx4_ASAP7_75t_L
+
+# CLOCK TREE
+set cts_root_buffer BUFx16f_ASAP7_75t_L
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_max_skew 25
+set cts_cluster_size 20
+set cts_cluster_diameter 30
+set cts_setup_margin 5
+set cts_hold_margin 10
+set balance_buffer BUFx4_ASAP7_75t_L
+set balance_step 18.0          ;# one delay buffer, ps
+set balance_chain_limit 24
+
+# ROUTING
+set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+set grt_setup_margin 5
+set filler_cells {}
+foreach vt {L R SL} {
+  foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend filler_cells ${size}_ASAP7_75t_$vt
+  }
+}
+set physical_cells {FILLER* DECAP* TAPCELL*}
 
 # STAGE HELPERS
+# Setup is repaired at the slow corner and hold at both.
 proc read_timing_libraries {} {
-  foreach lib $::slow_libs {
-    read_liberty $lib
+  define_corners slow fast
+  foreach corner {slow fast} {
+    foreach lib [set ::${corner}_libs] {
+      read_liberty -corner $corner $lib
+    }
   }
 }
 
@@ -102,11 +133,22 @@ proc open_stage {checkpoint} {
 }
 
 # A constraint that names nothing only warns while it is read, so every
-# warning of the read stops the flow.
-proc read_constraints {} {
-  tee -variable messages [list read_sdc $::func_sdc]
-  if {[regexp -line {^.*(WARNING|ERROR|Warning|Error).*$} $messages problem]} {
-    error "the constraints read with faults, first: $problem"
+# warning of the read stops the flow, with two exceptions. Once the trees are
+# built the timer warns that axi_clk has no way from clk, which is so: the
+# divider lies outside the block and axi_clk comes in on a port of its own.
+# And the kit's fast XNOR and XOR cells lack an arc that the slow ones have,
+# which the timer reports when it links the second corner.
+proc read_constraints {{sdc ""}} {
+  if {$sdc eq ""} {
+    set sdc $::func_sdc
+  }
+  tee -variable messages [list read_sdc $sdc]
+  foreach line [split $messages \n] {
+    if {[regexp {WARNING|ERROR|Warning|Error} $line]
+        && ![regexp {STA-1062.*generated clock axi_clk} $line]
+        && ![regexp {STA-1122\] .*_FF_nldm_.*/X(N)?OR2x[12]_ASAP7} $line]} {
+      error "the constraints read with faults, first: $line"
+    }
   }
   source $::platform_dir/setRC.tcl
   set_dont_use $::dont_use_cells

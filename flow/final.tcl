@@ -1,0 +1,38 @@
+source flow/settings.tcl
+open_stage 5_2_route
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+# CHECKS
+global_connect
+check_placement -verbose -report_file_name $reports_dir/final_placement_faults.txt
+foreach net {VDD VSS} {
+  check_power_grid -net $net -error_file $reports_dir/final_power_grid_$net.rpt
+}
+
+# The database and DEF are written before extraction, which would drop the
+# router's patches.
+save_stage 6_final
+write_def $results_dir/6_final.def
+write_verilog -remove_cells $physical_cells $results_dir/6_final.v
+
+# TIMING ON EXTRACTED WIRES
+# The timer sees the extracted wires once they are read back as SPEF.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $results_dir/6_final.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $results_dir/6_final.spef
+}
+report_parasitic_annotation > $reports_dir/final_annotation.txt
+report_worst_slack -max -digits 1 > $reports_dir/final_timing.txt
+report_tns -digits 1 >> $reports_dir/final_timing.txt
+foreach corner {slow fast} {
+  report_checks -path_delay min -corner $corner -format end -group_path_count 2 -digits 1 \
+    >> $reports_dir/final_timing.txt
+}
+report_checks -path_delay max -group_path_count 20 -format end > $reports_dir/final_worst_setup.txt
+report_checks -path_delay max -fields {fanout cap slew} -digits 1 >> $reports_dir/final_worst_setup.txt
+report_checks -path_delay min -group_path_count 20 -format end > $reports_dir/final_worst_hold.txt
+report_clock_skew > $reports_dir/final_skew.txt
+report_design_area > $reports_dir/final_area.txt
