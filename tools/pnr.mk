@@ -1,7 +1,7 @@
 # PLACE AND ROUTE
 # pnr_stage runs one flow script in a fresh session of laypnr, which takes
 # OpenROAD's commands, and keeps its log under the results folder.
-PNR_THREADS := 4
+PNR_THREADS := 8
 PNR := laypnr -threads $(PNR_THREADS) -no_splash -exit
 
 pnr_stage = mkdir -p $(RESULTS_DIR)/logs && \
