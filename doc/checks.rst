@@ -144,35 +144,38 @@ share the check's reading of the layer map.
 Results
 -------
 
-The final DEF and GDS were not built when these checks were written, so the
-first two ran on the detailed placement and the GDS check on a GDS streamed
-from it, which holds the cells but no routing.
+These figures are from the first final layout. Sign-off itself was not run
+for them.
 
 .. list-table::
    :header-rows: 1
 
    * - check
-     - layout
+     - input
      - result
    * - SLVT share
-     - detailed placement
-     - 5.65% of 148,586 logic cells (8,391 SLVT), pass
+     - final DEF
+     - 7.85% of 156,637 logic cells (12,299 SLVT), pass
    * - utilization
-     - detailed placement
-     - 57.2% (23,857.1 um2 of cells and 7,724.6 um2 of macros over a core
-       of 278.046 x 198.720 um), pass
+     - final DEF
+     - 58.7% (24,687.6 um2 of cells and 7,724.6 um2 of macros over a core
+       of 278.046 x 198.720 um, die 282.366 x 203.040 um), pass
    * - M8 and M9
-     - placed cells streamed to GDS
-     - no shape on a removed layer, pass
+     - final GDS
+     - no shape on a removed layer, shapes on every metal from M1 to M7, pass
    * - stack resistances
-     - power grid database
-     - fail, neither the trimmed LEF nor the database holds any resistance
+     - trimmed LEF, power grid database
+     - fail, neither holds any resistance
+
+With taps, fill and decap the final layout covers 95.6% of the core. On the
+detailed placement the SLVT share was 5.65% and the utilization 57.2%.
 
 The trimmed LEF states no resistance because the installed one states none.
 The power grid database holds zero on every layer, because that stage never
-loads the RC settings. The databases from placement on hold the kit's values
-on every layer, since the flow loads the RC settings with the constraints and
-the tool then writes them into the layers. Sign-off reads the final DEF with
-the trimmed LEF, so none of these values reaches it. The fix belongs to the
+loads the RC settings. The databases from placement on, the final one
+included, hold the kit's values on every layer, since the flow loads the RC
+settings with the constraints and the tool then writes them into the layers.
+Sign-off reads the final DEF with the trimmed LEF, so none of these values
+reaches it. The fix belongs to the
 stack script, which should state the kit's values in the trimmed LEF. Until
 then the check stays failing.

@@ -77,16 +77,20 @@ def main():
     lines.append("removed layers: " + ", ".join(f"{name} {number}/{datatype}" for (number, datatype), name in removed.items()))
 
     # SHAPES BY LAYER
-    found = {}
+    metals = {(number, datatype): name for name, number, datatype in entries if re.fullmatch(r"M\d", name)}
+    found, kept = {}, {name: 0 for name in metals.values() if name.split(".")[0] not in REMOVED}
     for index in layout.layer_indexes():
         info = layout.get_info(index)
         name = removed.get((info.layer, info.datatype)) or removed_numbers.get(info.layer)
         shapes = sum(layout.cell(cell).shapes(index).size() for cell in range(layout.cells()))
+        if metals.get((info.layer, info.datatype)) in kept:
+            kept[metals[(info.layer, info.datatype)]] += shapes
         if name and shapes:
             cells = [layout.cell(cell).name for cell in range(layout.cells()) if layout.cell(cell).shapes(index).size()]
             found[f"{name} {info.layer}/{info.datatype}"] = (shapes, cells)
     lines.append(f"{layout.cells()} cells, top {', '.join(layout.cell(index).name for index in layout.each_top_cell())}, "
                  f"{len(layout.layer_indexes())} layers")
+    lines.append("shapes on the kept metals: " + ", ".join(f"{name} {kept[name]}" for name in sorted(kept)))
     for layer, (shapes, cells) in found.items():
         lines.append(f"{layer}: {shapes} shapes in {', '.join(cells[:5])}" + (" and more" if len(cells) > 5 else ""))
 

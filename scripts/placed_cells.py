@@ -2,9 +2,9 @@ import re
 from dataclasses import dataclass, field
 from pathlib import Path
 
-# LEF classes that hold no logic: taps, and fill and decap cells, which the
-# kit gives the class CORE SPACER
-PHYSICAL_CLASSES = ("CORE WELLTAP", "CORE SPACER", "ENDCAP")
+# LEF classes that hold no logic: taps, antenna diodes, and fill and decap
+# cells, which the kit gives the class CORE SPACER
+PHYSICAL_CLASSES = ("CORE WELLTAP", "CORE SPACER", "CORE ANTENNACELL")
 
 
 class Unreadable(Exception):
@@ -85,7 +85,7 @@ def read_def(path, sites):
     path = Path(path)
     if not path.is_file():
         raise Unreadable(f"{path} does not exist")
-    text = path.read_text()
+    text = re.sub(r"(?m)^\s*#.*$", "", path.read_text())
 
     # HEADER
     units = re.search(r"^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", text, re.M)
