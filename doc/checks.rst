@@ -65,9 +65,9 @@ M8 and M9 in the GDS
 
 The script opens the GDS and counts the shapes of every cell on each layer
 that the stack removes. The GDS numbers come from the layer map of the
-installed platform's KLayout technology file, which the GDS step uses to write
-every layer. It must be read in place, since the trimmed copy no longer maps
-the removed layers. Every datatype of a removed layer's number counts (M8 is
+installed platform's KLayout technology file. The GDS step writes through the
+trimmed copy of that map, which no longer holds the removed layers, so the
+installed one is read in place. Every datatype of a removed layer's number counts (M8 is
 80/0, with labels on 80/2 and pins on 80/251). V9 is checked as well,
 because it lands on M9. A GDS that cannot be read or holds no shapes fails.
 
