@@ -128,3 +128,125 @@ not a proof, because it covers only the bench's inputs.
   the timing moves. The bench compares outputs in order and content only, so
   catching it needs a cycle reference for the read port, which we do not
   have. It stays open.
+
+Scan and reset checks on the netlist
+------------------------------------
+
+Two short checks run the final netlist (``6_final.v`` by default, any other
+through ``NETLIST_FINAL``) in the simulator in four states, with the kit's
+cell models, our SRAM models and no cell delays. The kit gives Verilog models
+for its RVT cells only, so ``tests/scan/cell_variants.py`` writes each LVT and
+SLVT cell as a wrapper of its RVT twin under ``build/scan``.
+
+Scan flush
+~~~~~~~~~~
+
+``make scan-flush`` first traces the chains in the netlist itself.
+``tests/scan/trace_chains.py`` starts at each ``scan_in`` port and follows
+the chain from SI to QN, through any buffers and inverters, until it reaches
+a ``scan_out`` port. It fails on a chain that breaks, forks, meets a flop
+already on a chain or ends at another chain's output, on a chain whose flops
+do not share one clock port, on a chain whose order differs from the order
+the stitching step wrote (``reports/chains.txt``), on any flop or latch left
+off the chains other than the four reset synchronizer stages, and on any SE
+pin of a flop or clock gate that is not driven from ``scan_en`` through
+buffers. Every flop on the chain inverts through QN, so a chain of odd length
+returns the complement of its input.
+
+The flush bench (``tests/scan/scan_flush_tb.sv``) then reads the traced
+length and polarity of each chain. It holds ``scan_en`` high, drives both
+clock ports from one 100 MHz clock, as the tester does in shift mode, and
+shifts into all nine chains at once. Each chain gets 0011 and then random bits
+of its own, for the longest chain plus 100 cycles (4,127 cycles), and every
+``scan_out`` must return its input exactly the chain's length later with the
+chain's polarity. A stuck flop, a chain one flop short or long, and two
+chains crossed all show as mismatches. Because the gated flops only shift if
+their gate is open, the flush also shows that ``scan_en`` opens every clock
+gate.
+
+The report is ``build/aulrx/reports/scan_flush.txt`` and its last line is
+``SCAN PASS`` or ``SCAN FAIL`` with the trace's and the flush's verdicts.
+
+Reset from unknown
+~~~~~~~~~~~~~~~~~~
+
+``make reset-x`` covers item R1 of the design review, a clock gate closed
+during reset.
+The bench (``tests/scan/reset_x_tb.sv``) starts the netlist with every flop
+and SRAM word unknown, runs ``clk`` at 930 ps and ``axi_clk`` at half that
+rate, holds ``scan_en`` and every input at 0, and holds ``rst_n`` and
+``axi_rst_n`` low together for their minimum length (16 ``clk`` cycles, which
+is 8 ``axi_clk`` cycles). After the release it samples the outputs between
+``clk`` edges for 300 cycles, which is past the combiner's drain after a core
+reset. The control outputs must never be unknown:
+
+- ``re_ready``, ``harq_rd_valid``, ``harq_rd_new``, ``harq_rsp_ready``,
+  ``harq_wr_valid``, ``dec_valid``, ``dec_last``, ``uci_valid``
+- ``s_axi_awready``, ``s_axi_wready``, ``s_axi_bvalid``, ``s_axi_bresp``,
+  ``s_axi_arready``, ``s_axi_rvalid``, ``s_axi_rresp``
+
+Each unknown control output is named in
+``build/aulrx/reports/reset_x.txt``, whose last line is ``RESETX PASS`` or
+``RESETX FAIL`` with the names. The data outputs are listed with the number
+of cycles they were unknown, but they do not fail the check.
+
+Results
+~~~~~~~
+
+Both checks were run on the routed netlist of the current flow (156,646
+cells, 32,352 flops) and on the stitched netlist before the clock tree, with
+the same results. The run times are for three simulator threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - run time
+   * - chain trace
+     - eight ``clk`` chains of 4,026 and 4,027 flops and one ``axi_clk`` chain
+       of 136, as stitched, and only the four synchronizer stages off the
+       chains
+     - 6 s
+   * - flush
+     - every chain returns its pattern at its length, the chains of odd
+       length inverted (``SCAN PASS``)
+     - 3 s with the build
+   * - reset from unknown
+     - ``RESETX FAIL harq_rd_new``, every other control output known from the
+       release on
+     - 1 s with the build
+
+``harq_rd_new`` stays unknown until the combiner's first read request,
+because its register in the soft combiner has no reset. It is loaded with
+each request, like the address, length and tag, and is read only with
+``harq_rd_valid``, which is known. The check counts it as a control output,
+so it fails until that register is reset. The miss is listed as open.
+
+Failing copies
+~~~~~~~~~~~~~~
+
+Both checks are run on copies of the netlist with a known fault, written by
+``tests/scan/break_netlist.py`` under ``build/scan/broken``, and must fail
+there. ``make scan-flush-broken`` leaves the SI pin of the flop at position
+1,500 of chain 2 open, and in a second copy swaps the SI nets of position 100
+of chain 0 and position 2,000 of chain 5. ``make reset-x-broken`` ties the
+enable of the combiner's clock gate low, so that its flops never see a reset
+edge, and expects ``harq_rd_valid`` among the unknown outputs. On the routed
+netlist the cut chain fails the trace and the flush of chain 2, the crossed
+chains end at each other's outputs and fail the flush of chains 0 and 5, and
+the tied gate leaves ``harq_rd_valid``, ``harq_wr_valid``, ``dec_valid`` and
+``dec_last`` unknown.
+
+What they do not cover
+~~~~~~~~~~~~~~~~~~~~~~
+
+- Cell delays are off, so the shift's hold margins and the reset's timing are
+  left to static timing in the ``shift`` and ``func`` modes.
+- The flush shifts only. Capture with ``scan_en`` low, and the coverage of a
+  test pattern set, are not simulated.
+- The reset check applies both resets together, once, from an unknown start.
+  Each reset alone, resets in mid-traffic and a random start state are
+  covered by the bench runs on the RTL, not on the netlist.
+- Only the outputs are judged. A flop that stays unknown without reaching a
+  control output within 300 cycles is not found.
