@@ -223,6 +223,14 @@ each request, like the address, length and tag, and is read only with
 ``harq_rd_valid``, which is known. The check counts it as a control output,
 so it fails until that register is reset. The miss is listed as open.
 
+The check depends on the reset length as it should. With a copy of the bench
+that held ``rst_n`` for 2 ``clk`` cycles and ``axi_rst_n`` for one
+``axi_clk`` cycle, every control output but ``re_ready`` and
+``harq_rsp_ready`` stayed unknown. With ``rst_n`` held for 4 cycles the AXI
+responses (``s_axi_bvalid``, ``s_axi_bresp``, ``s_axi_rvalid``,
+``s_axi_rresp``) stayed unknown, and from 6 cycles on only ``harq_rd_new``
+did.
+
 Failing copies
 ~~~~~~~~~~~~~~
 
