@@ -58,7 +58,8 @@
       "+test=reset_phases",
       "+test=idle_reset",
       "+test=reset_valid",
-      "+test=reset_burst"
+      "+test=reset_burst",
+      "+test=groups"
     ]
   },
   "spec": "doc/spec.rst",

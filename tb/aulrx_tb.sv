@@ -4,9 +4,9 @@ module aulrx_tb;
   import aulrx_pkg::*;
 
   // VECTOR STORAGE
-  localparam int SF_MAX = 16;
+  localparam int SF_MAX = 32;
   localparam int CFG_MAX = 2048;
-  localparam int RE_MAX = 24576;
+  localparam int RE_MAX = 98304;
   localparam int UCI_MAX = 64;
   localparam int DEC_MAX = 8192;
   localparam int WR_MAX = 24576;
@@ -1604,6 +1604,13 @@ module aulrx_tb;
     end_checks();
   endtask
 
+  // Every DMRS group at 240 subcarriers, in subframes back to back
+  task automatic test_groups();
+    watchdog_cycles = 220000;
+    run_plain("groups");
+    end_checks();
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
@@ -1627,6 +1634,7 @@ module aulrx_tb;
       "idle_reset": test_idle_reset();
       "reset_valid": test_reset_valid();
       "reset_burst": test_reset_burst();
+      "groups": test_groups();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -500,9 +500,28 @@ def reset_burst():
     case.write()
 
 
+def groups():
+    case = Case("groups")
+    entries = [0, 1, 2, 3, 4, 5, 6, 12]
+    snrs = [14.0, 18.0, 22.0, 16.0, 20.0, 15.0, 19.0]
+    # The workload covers groups 0, 25, 27 and 29 at 240 subcarriers. Group 4
+    # at 16 dB gives a noise estimate whose leading bits are 47, the one
+    # reciprocal entry that no other run reaches.
+    for index, group in enumerate(g for g in range(1, 29) if g not in (25, 27)):
+        qam16 = index % 2
+        cb_size = [1024, 1536, 2048][index % 3] if qam16 else [512, 800, 1024, 1536][index % 4]
+        uci_rows = 2 + index % 3 if qam16 else 4 + index % 3
+        cfg = mode0(qam16, group, (7 * group) % 12, uci_rows, cb_size)
+        snr = 16.0 if group == 4 else snrs[index % len(snrs)]
+        case.subframe(cfg, [ue(entries[index % 8], index // 8, 0, index % 4, cb_size)],
+                      [channel(1200 + index, snr, 0.01 * (index % 5 - 2))], 1200 + index, [OK],
+                      with_table=index == 0)
+    case.write()
+
+
 CASES = {"workload": workload, "alloc": alloc, "rates": rates, "uci_fail": uci_fail, "core_reset": core_reset,
          "axi_reset": axi_reset, "both_resets": both_resets, "reset_phases": reset_phases,
-         "idle_reset": idle_reset, "reset_valid": reset_valid, "reset_burst": reset_burst}
+         "idle_reset": idle_reset, "reset_valid": reset_valid, "reset_burst": reset_burst, "groups": groups}
 
 
 if __name__ == "__main__":
