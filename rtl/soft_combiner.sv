@@ -263,6 +263,7 @@ module soft_combiner
   always_ff @(posedge clk) begin
     if (rst) begin
       harq_rd_valid <= 1'b0;
+      harq_rd_new <= 1'b0;
       tag_count <= '0;
       pass_open <= 1'b0;
       plan_valid <= 1'b0;
