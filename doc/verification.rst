@@ -12,9 +12,10 @@ valids and the ready levels during reset.
 Bench runs
 ----------
 
-Each run is selected by ``+test=NAME``. All eleven together take about
-2 s of simulation on our machine, and the sign-off bench step about 35 s
-with its build.
+Each run is selected by ``+test=NAME``. All twelve together take about
+3 s of simulation in the sign-off bench step, which takes about a minute with
+its build. Sign-off allows twelve runs, so a new case must join an existing
+run from now on.
 
 .. list-table::
    :header-rows: 1
@@ -56,12 +57,80 @@ with its build.
    * - reset_burst
      - a core reset with HARQ bursts outstanding at a slow store, then long
        stalls on the decoder and write ports
+   * - groups
+     - 26 subframes of 240 subcarriers back to back, one for each DMRS group
+       that the workload does not use (1 to 24, 26 and 28), with every cyclic
+       shift, QPSK and 16QAM, two to four passes, and one noise estimate in
+       the reciprocal band that no other run reaches
+
+Coverage
+--------
+
+Line and branch coverage is measured by the sign-off coverage check, which
+builds the testbench in Verilator with line coverage and runs all twelve
+runs. It counts the RTL files of ``design.json``, each module once however
+often it is instantiated. The testbench, the SRAM and clock-gate models and
+the unit benches are not counted, because they are not part of the design.
+Constant functions and code that parameters switch off (75 points) are not
+counted either. The figures below come from
+
+.. code-block:: sh
+
+   signoff run signoff/aulrx.toml --only coverage -j 4 --out build/coverage/signoff
+
+which took 41 s. Both bars are met.
+
+.. list-table::
+   :header-rows: 1
+
+   * - measure
+     - covered
+     - percent
+     - bar
+   * - lines
+     - 2,687 of 2,700
+     - 99.5
+     - 90
+   * - branches
+     - 1,179 of 1,193
+     - 98.8
+     - 90
+
+Before the groups run the branches stood at 1,152 of 1,193 (96.6%). The
+points still missed are listed below with the reason why no legal input
+reaches them. None is excluded from the count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - place
+     - reason
+   * - ``aulrx_pkg.sv`` ``ctx_est_valid``
+     - no unit calls this function
+   * - ``comb_walker.sv`` 221, ``soft_combiner.sv`` 644, ``uci_decoder.sv``
+       178 (``default`` of the state case)
+     - no transition enters the unused state codes (6 and 7 of the walker, 3
+       of the job state, 7 of the decoder phase)
+   * - ``dmrs_gen.sv`` 55 and 56 (group codes 30 and 31)
+     - the register map allows ``dmrs_u`` 0 to 29, and the bench writes only
+       legal values
+   * - ``dmrs_gen.sv`` 108 (cyclic shift 12 or more)
+     - the register map allows ``dmrs_cs`` 0 to 11
+   * - ``idft_rotate.sv`` 52 and 54 (boundary entries 1 and 3 at 120 points)
+     - at 120 points the power-of-two part has 8 points, so its rotations are
+       multiples of 45 degrees and only entries 0 and 2 occur
+   * - ``uci_accum.sv`` 95 and 97 (saturation)
+     - a position of the AUL-UCI accumulator receives at most eight LLRs and
+       stays within -64 to 56, so saturation needs a stream without its
+       ``ucil_first``, which the demapper never sends
 
 Mutant score
 ------------
 
-The sign-off mutant draw was run with the bench alone (``--only
-bench,mutants``). Both bars are met.
+The sign-off mutant draw was last run with all twelve bench runs
+(``signoff run signoff/aulrx.toml --only mutants -j 4``, 13 minutes). Both
+bars are met, and the groups run changed no verdict.
 
 .. list-table::
    :header-rows: 1
@@ -95,10 +164,11 @@ Survivors
 We found no legal input that makes survivors 9, 91, 95 and 96 change a port
 of the block. None of the five remaining was changed or excluded, and none is
 proved equal by the sign-off analysis, which did not finish on a design of
-this size. As a check of the reasoning below, we recorded every port of the
-block in every cycle of all eleven runs with each survivor switched on. The
-records of 9, 91, 95 and 96 are identical to those without a mutant. This is
-not a proof, because it covers only the bench's inputs.
+this size. As a check of the reasoning below, we recorded every output of
+the block but ``scan_out`` in every cycle of all twelve runs with each
+survivor switched on. The records of 9, 91, 95 and 96 are identical to those
+without a mutant. This is not a proof, because it covers only the bench's
+inputs.
 
 - 9, ``ready[0]`` stuck at 0 in the busy flag of the IDFT reorder buffer. The
   flag then misses exactly the cycle after a symbol's last pair is written
@@ -119,15 +189,31 @@ not a proof, because it covers only the bench's inputs.
 - 96, ``req_sym`` stuck at 0 in the estimator's request sequence. The mutant
   sits in the next-state logic of ``req_sym`` alone, whose branch and whose
   default both leave it at 1 once set, so the register is unchanged.
-- 105, the reset value of ``first_written`` in the soft combiner inverted.
-  This one does change a port. In every run the HARQ read requests leave up
-  to 68 cycles earlier or 32 cycles later than without the mutant, with the
-  same addresses, lengths and tags in the same order, and every decoder beat
-  and HARQ write keeps its content. The RTL clears the flag when a pass
-  opens, before any read, so we expected no change and have not found why
-  the timing moves. The bench compares outputs in order and content only, so
-  catching it needs a cycle reference for the read port, which we do not
-  have. It stays open.
+- 105, the next value of ``first_written`` in the soft combiner inverted.
+  The mutant sits on the output of the reset multiplexer, so it inverts the
+  flag's next value in every cycle and not only at reset. The flag then
+  reads 0 after every cycle in which a write of the pass is accepted and
+  toggles in the others. The burst of the last visit of a pass's first beat
+  waits for a cycle in which the flag reads 1. That can only delay it, so it
+  still follows the first write of its pass.
+
+  In the RTL the flag never holds that burst back. A job that is not refused
+  has E of at least 2,100, which at most four passes of L = 3(K + 4) must
+  cover, so K is at least 176 and R at least 6. A pass therefore requests at
+  least 36 beats before that burst, and the credit rule lets the burst go
+  only after at least five of them have moved into the output register. The
+  second of them moves only when the first has been written.
+
+  The mutant thus moves only the cycle of these one-beat bursts. In the runs
+  with fixed readies and store latency they leave one or three cycles late
+  and nothing else moves. In alloc, rates, uci_fail and
+  reset_burst the random readies and latencies are drawn once a cycle, so
+  the later traffic shifts too, by up to 68 cycles earlier or 32 later.
+  Every run keeps the addresses, lengths, tags and order of the requests and
+  the content of every write and decoder beat. The interface specification
+  gives no bound on how soon a burst is issued, so the delay breaks no check
+  of the bench, and catching the mutant would need a cycle reference for the
+  read port. It stays a survivor.
 
 Scan and reset checks on the netlist
 ------------------------------------
