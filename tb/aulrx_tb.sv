@@ -6,7 +6,7 @@ module aulrx_tb;
   // VECTOR STORAGE
   localparam int SF_MAX = 32;
   localparam int CFG_MAX = 2048;
-  localparam int RE_MAX = 98304;
+  localparam int RE_MAX = 122880;
   localparam int UCI_MAX = 64;
   localparam int DEC_MAX = 8192;
   localparam int WR_MAX = 24576;
@@ -1604,9 +1604,10 @@ module aulrx_tb;
     end_checks();
   endtask
 
-  // Every DMRS group at 240 subcarriers, in subframes back to back
+  // Every DMRS group at 240 subcarriers, in subframes back to back, then
+  // the group and shift codes beyond the legal range
   task automatic test_groups();
-    watchdog_cycles = 220000;
+    watchdog_cycles = 260000;
     run_plain("groups");
     end_checks();
   endtask

@@ -516,6 +516,14 @@ def groups():
         case.subframe(cfg, [ue(entries[index % 8], index // 8, 0, index % 4, cb_size)],
                       [channel(1200 + index, snr, 0.01 * (index % 5 - 2))], 1200 + index, [OK],
                       with_table=index == 0)
+
+    # Group codes 30 and 31 and cyclic shifts 12 to 15 lie outside the legal
+    # range, and the specification maps them onto defined sequences
+    case.subframe(mode0(0, 30, 12, 4, 1024), [ue(6, 4, 0, 0, 1024)], [channel(1230, 16.0, 0.01)], 1230, [OK])
+    case.subframe(mode0(1, 31, 15, 2, 2048), [ue(12, 4, 0, 1, 2048)], [channel(1231, 18.0, -0.01)], 1231, [OK])
+    case.subframe(mode2(alloc_cfg(0, 30, 13, 4, 800), alloc_cfg(1, 31, 14, 2, 1024)),
+                  [ue(3, 5, 0, 2, 800), ue(4, 5, 0, 3, 1024)],
+                  [channel(1232, 17.0, 0.0), channel(1233, 20.0, 0.02)], 1232, [OK, OK])
     case.write()
 
 
