@@ -28,7 +28,9 @@ clock_tree_synthesis \
 
 # SRAMS ONTO THE REGISTER TREE
 # A leaf is a tree buffer that drives flop clock pins. Each SRAM takes the
-# leaf whose driver stands nearest its clock pin.
+# nearest leaf that no other SRAM has taken. An SRAM clock pin loads its
+# leaf as much as twenty flops do, so that leaf's buffer is made stronger to
+# keep the edge at the flops sharp.
 set leaves {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
@@ -44,11 +46,12 @@ foreach net [$block getNets] {
     }
   }
   if {$flops > 0 && $driver ne "NULL" && [string match BUF* [[$driver getMaster] getName]]} {
-    lappend leaves [list $net {*}[$driver getLocation]]
+    lappend leaves [list $net $driver {*}[$driver getLocation]]
   }
 }
 
 set report [open $reports_dir/cts_srams.txt w]
+set taken {}
 foreach entry $sram_clocks {
   lassign $entry inst old_net
   set pin [[$inst findITerm clk] getBBox]
@@ -57,10 +60,14 @@ foreach entry $sram_clocks {
   set best {}
   set best_distance inf
   foreach leaf $leaves {
-    lassign $leaf net leaf_x leaf_y
+    lassign $leaf net driver leaf_x leaf_y
+    if {[$net getName] in $taken} {
+      continue
+    }
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$distance < $best_distance} {
       set best $net
+      set best_driver $driver
       set best_distance $distance
     }
   }
@@ -68,6 +75,8 @@ foreach entry $sram_clocks {
     error "no leaf of the register tree for [$inst getName]"
   }
   [$inst findITerm clk] connect $best
+  lappend taken [$best getName]
+  replace_cell [$best_driver getName] $sram_leaf_buffer
   puts $report [format "%-40s %-40s %8.1f um" [$inst getName] [$best getName] \
     [expr {$best_distance / double([$block getDefUnits])}]]
 }
@@ -82,12 +91,21 @@ read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# The mean is taken over the late arrivals at the flops, since the extremes
+# of the large tree stand far from its mean.
 proc mean_latency {clock} {
-  tee -variable text -quiet [list report_clock_latency -clock $clock -corner slow -digits 2]
-  if {![regexp {\n\s*([-0-9.]+)\s+([-0-9.]+)\s+latency} $text -> early late]} {
-    error "no latency of $clock in: $text"
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {[string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      set total [expr {$total + [get_property $pin arrival_max_rise]}]
+      incr count
+    }
   }
-  return [expr {($early + $late) / 2.0}]
+  if {$count == 0} {
+    error "no flops on $clock"
+  }
+  return [expr {$total / $count}]
 }
 
 set axi_net [[$block findBTerm axi_clk] getNet]

@@ -99,6 +99,7 @@ set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_max_skew 25
 set cts_cluster_size 20
 set cts_cluster_diameter 30
+set sram_leaf_buffer BUFx16f_ASAP7_75t_L
 set cts_setup_margin 5
 set cts_hold_margin 10
 set balance_buffer BUFx4_ASAP7_75t_L
