@@ -134,12 +134,17 @@ runs/placement.png: $(RESULTS_DIR)/3_3_detail_place.odb flow/image.tcl
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/image.tcl > $(RESULTS_DIR)/logs/image.log 2>&1
 	convert $(RESULTS_DIR)/placement_full.png -resize 700x -colors 32 $@
 
+runs/layout.png: $(RESULTS_DIR)/6_final.def flow/image.tcl
+	IMAGE_DEF=$(RESULTS_DIR)/6_final.def IMAGE_PNG=$(abspath $(RESULTS_DIR)/layout_full.png) \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/image.tcl > $(RESULTS_DIR)/logs/layout_image.log 2>&1
+	convert $(RESULTS_DIR)/layout_full.png -resize 900x -colors 64 $@
+
 # TESTS
 # The test command of CI. Each check runs even when an earlier one failed, and
 # the last line counts them.
 UNIT_BENCHES := idft combiner uci estimator ingress demap regs
 SIGNOFF_JOBS ?= 8
-CHECKS := stack units bench signoff-function ci-flow equivalence early
+CHECKS := stack units bench signoff-function ci-flow equivalence early layout netlist own-checks-bad
 
 .PHONY: test $(addprefix check-,$(CHECKS))
 
@@ -175,3 +180,217 @@ check-equivalence:
 
 check-early: $(RESULTS_DIR)/reports/check_placed.txt
 	signoff run signoff/aulrx.toml --early $(RESULTS_DIR)/3_2_scan_stitch.def -j 4 --out build/signoff/aulrx.early
+
+check-layout:
+	$(MAKE) --no-print-directory gds own-checks port-clocks
+
+check-netlist:
+	$(MAKE) --no-print-directory scan-flush scan-flush-broken reset-x reset-x-broken
+
+check-own-checks-bad:
+	$(MAKE) --no-print-directory own-checks-bad
+
+# WHOLE SIGN-OFF
+# The layout is built to GDS from the committed files, the own checks run on
+# it, and then every check of sign-off in both modes at both corners. One
+# whole run at a time: it needs most of the machine's memory at this size.
+SIGNOFF_RUN_JOBS ?= 4
+SIGNOFF_ARGS ?= --record
+
+.PHONY: signoff check-layout check-netlist check-own-checks-bad port-clocks
+
+signoff: $(RESULTS_DIR)/6_final.gds $(RESULTS_DIR)/6_final.def
+	@status=0; \
+	for check in own-checks port-clocks scan-flush reset-x; do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	signoff run signoff/aulrx.toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	exit $$status
+
+# OWN SIGN-OFF CHECKS
+# Each runs beside sign-off on the final layout, and each has a -bad target
+# whose cases must fail. A bad case passes only when its check exits non-zero
+# and the last line of its report is a FAIL.
+CHECK_DEF ?= $(RESULTS_DIR)/6_final.def
+CHECK_GDS ?= $(RESULTS_DIR)/6_final.gds
+CHECKS_DIR := build/checks
+LEF_DIR := $(PLATFORM_DIR)/lef
+
+bad_case = rm -f $(CHECKS_DIR)/$(2).txt && ! $(1) --report $(CHECKS_DIR)/$(2).txt > /dev/null \
+  && tail -1 $(CHECKS_DIR)/$(2).txt | grep '^$(3) FAIL'
+
+.PHONY: slvt-share utilization gds-layers stack-resistance own-checks strap-share
+.PHONY: slvt-share-bad utilization-bad gds-layers-bad stack-resistance-bad own-checks-bad
+
+slvt-share: $(CHECK_DEF) $(PLATFORM_LEF)
+	python3 scripts/slvt_share.py --def $(CHECK_DEF) --lef-dir $(LEF_DIR) --report $(RESULTS_DIR)/reports/slvt_share.txt
+
+utilization: $(CHECK_DEF) $(PLATFORM_LEF)
+	python3 scripts/utilization.py --def $(CHECK_DEF) --lef-dir $(LEF_DIR) --report $(RESULTS_DIR)/reports/utilization.txt
+
+gds-layers: $(CHECK_GDS)
+	$(PYTHON_EXE) scripts/gds_layers.py --gds $(CHECK_GDS) --report $(RESULTS_DIR)/reports/gds_layers.txt
+
+stack-resistance: $(PLATFORM_LEF) $(RESULTS_DIR)/6_final.odb
+	export RESISTANCE_TABLE=$(CHECKS_DIR)/stack_resistance/database.tsv; \
+	  $(call pnr_stage,scripts/layer_resistance.tcl,layer_resistance)
+	python3 scripts/stack_resistance.py --lef $(PLATFORM_LEF) --database $(CHECKS_DIR)/stack_resistance/database.tsv \
+	  --report $(RESULTS_DIR)/reports/stack_resistance.txt
+
+strap-share: $(RESULTS_DIR)/reports/strap_share.txt
+	cat $<
+
+own-checks:
+	@status=0; for check in slvt-share utilization gds-layers stack-resistance strap-share; do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; exit $$status
+
+slvt-share-bad: $(PLATFORM_LEF)
+	python3 scripts/slvt_share.py --def tests/cases/slvt_share/under.def --lef-dir $(LEF_DIR) \
+	  --report $(CHECKS_DIR)/slvt_share/under.txt > /dev/null
+	$(call bad_case,python3 scripts/slvt_share.py --def tests/cases/slvt_share/over.def --lef-dir $(LEF_DIR),slvt_share/over,SLVT_SHARE)
+	$(call bad_case,python3 scripts/slvt_share.py --def tests/cases/slvt_share/garbled.def --lef-dir $(LEF_DIR),slvt_share/garbled,SLVT_SHARE)
+	$(call bad_case,python3 scripts/slvt_share.py --def tests/cases/slvt_share/empty.def --lef-dir $(LEF_DIR),slvt_share/empty,SLVT_SHARE)
+	$(call bad_case,python3 scripts/slvt_share.py --def $(CHECKS_DIR)/missing.def --lef-dir $(LEF_DIR),slvt_share/missing,SLVT_SHARE)
+
+utilization-bad: $(PLATFORM_LEF)
+	python3 scripts/utilization.py --def tests/cases/utilization/under.def --lef-dir $(LEF_DIR) \
+	  --report $(CHECKS_DIR)/utilization/under.txt > /dev/null
+	$(call bad_case,python3 scripts/utilization.py --def tests/cases/utilization/over.def --lef-dir $(LEF_DIR),utilization/over,UTILIZATION)
+	$(call bad_case,python3 scripts/utilization.py --def tests/cases/utilization/no_rows.def --lef-dir $(LEF_DIR),utilization/no_rows,UTILIZATION)
+	$(call bad_case,python3 scripts/utilization.py --def $(CHECKS_DIR)/missing.def --lef-dir $(LEF_DIR),utilization/missing,UTILIZATION)
+
+gds-layers-bad: $(PLATFORM_LEF)
+	$(PYTHON_EXE) tests/cases/gds_layers/write_cases.py $(CHECKS_DIR)/gds_layers
+	$(PYTHON_EXE) scripts/gds_layers.py --gds $(CHECKS_DIR)/gds_layers/kept_layers.gds \
+	  --report $(CHECKS_DIR)/gds_layers/kept_layers.txt > /dev/null
+	$(call bad_case,$(PYTHON_EXE) scripts/gds_layers.py --gds $(CHECKS_DIR)/gds_layers/one_m8_shape.gds,gds_layers/one_m8_shape,GDS_LAYERS)
+	$(call bad_case,$(PYTHON_EXE) scripts/gds_layers.py --gds $(CHECKS_DIR)/gds_layers/no_shapes.gds,gds_layers/no_shapes,GDS_LAYERS)
+	$(call bad_case,$(PYTHON_EXE) scripts/gds_layers.py --gds $(CHECKS_DIR)/gds_layers/not_a_gds.gds,gds_layers/not_a_gds,GDS_LAYERS)
+	$(call bad_case,$(PYTHON_EXE) scripts/gds_layers.py --gds $(CHECKS_DIR)/gds_layers/missing.gds,gds_layers/missing,GDS_LAYERS)
+	$(call bad_case,$(PYTHON_EXE) scripts/gds_layers.py --gds $(CHECKS_DIR)/gds_layers/kept_layers.gds \
+	  --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt,gds_layers/trimmed_map,GDS_LAYERS)
+
+# The good case is the trimmed LEF, which states no resistance as the
+# installed one, with a database that carries the kit's figures.
+stack-resistance-bad: RESULTS_DIR = $(CHECKS_DIR)
+stack-resistance-bad: $(PLATFORM_LEF)
+	for case in kit_values wrong_values; do \
+	  export RESISTANCE_SOURCE=tests/cases/stack_resistance/$$case.lef RESISTANCE_TABLE=$(CHECKS_DIR)/stack_resistance/$$case.tsv; \
+	  $(call pnr_stage,scripts/layer_resistance.tcl,layer_resistance_$$case); \
+	done
+	python3 scripts/stack_resistance.py --lef $(PLATFORM_LEF) \
+	  --database $(CHECKS_DIR)/stack_resistance/kit_values.tsv --report $(CHECKS_DIR)/stack_resistance/kit_values.txt > /dev/null
+	$(call bad_case,python3 scripts/stack_resistance.py --lef $(PLATFORM_LEF) \
+	  --database $(CHECKS_DIR)/stack_resistance/wrong_values.tsv,stack_resistance/wrong_values,STACK_RESISTANCE)
+	$(call bad_case,python3 scripts/stack_resistance.py --lef tests/cases/stack_resistance/kit_values.lef \
+	  --database $(CHECKS_DIR)/stack_resistance/kit_values.tsv,stack_resistance/lef_changed,STACK_RESISTANCE)
+	! ( export RESISTANCE_SOURCE=$(CHECKS_DIR)/missing.odb RESISTANCE_TABLE=$(CHECKS_DIR)/stack_resistance/missing.tsv; \
+	  $(call pnr_stage,scripts/layer_resistance.tcl,layer_resistance_missing) ) > /dev/null
+	$(call bad_case,python3 scripts/stack_resistance.py --lef $(PLATFORM_LEF) \
+	  --database $(CHECKS_DIR)/stack_resistance/missing.tsv,stack_resistance/missing,STACK_RESISTANCE)
+
+own-checks-bad: slvt-share-bad utilization-bad gds-layers-bad stack-resistance-bad
+
+# SCAN AND RESET CHECKS ON THE NETLIST
+# Both run the final netlist with the kit's cell models. The kit models only
+# its RVT cells, so the LVT and SLVT cells are written as wrappers of them.
+NETLIST_FINAL ?= $(RESULTS_DIR)/6_final.v
+SCAN_CHAIN_ORDER ?= $(RESULTS_DIR)/reports/chains.txt
+CELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CELL_MODEL_FILES = $(filter-out %/dff.v,$(wildcard $(CELL_MODELS)/*.v))
+NETLIST_CHECK_DIR = build/scan
+NETLIST_MODELS = $(NETLIST_CHECK_DIR)/cell_variants.v tb/macros/fakeram_256x64.sv tb/macros/fakeram_256x128.sv
+
+$(NETLIST_CHECK_DIR)/cell_variants.v: tests/scan/cell_variants.py
+	python3 tests/scan/cell_variants.py --models $(CELL_MODELS) --skip dff.v -o $@
+
+# Arguments: netlist, bench, file list to write
+netlist_files = printf '%s\n' $(CELL_MODEL_FILES) $(NETLIST_MODELS) rtl/aulrx_pkg.sv $(1) '-I tests/scan' $(2) > $(3)
+
+# Arguments: netlist, work folder, report. The chains are traced and flushed
+# even when one of the two fails, so the report has both.
+scan_flush_check = mkdir -p $(2) $(dir $(3)); \
+  if [ ! -f $(1) ]; then echo "SCAN FAIL no netlist $(1)" | tee $(3); exit 1; fi; \
+  start=$$(date +%s); \
+  python3 tests/scan/trace_chains.py $(1) --chains $(SCAN_CHAIN_ORDER) --models $(CELL_MODELS) \
+    --case $(2)/flush.case > $(2)/trace.txt 2>&1; trace_status=$$?; \
+  traced=$$(date +%s); \
+  $(call netlist_files,$(1),tests/scan/scan_flush_tb.sv,$(2)/files.f); \
+  $(call netlist_sim,$(2)/files.f,scan_flush_tb,$(2)/cache,+case=$(2)/flush.case) > $(2)/sim.log 2>&1; \
+  sim_status=$$?; \
+  end=$$(date +%s); \
+  trace=$$(grep '^TRACE' $(2)/trace.txt | tail -1); \
+  flush=$$(grep '^FLUSH' $(2)/sim.log | tail -1); \
+  { cat $(2)/trace.txt; echo; grep -E '^(chain|shift cycles)' $(2)/sim.log; \
+    echo "$${flush:-FLUSH no verdict, see $(2)/sim.log}"; \
+    echo "run time: trace $$((traced - start)) s, compile and flush $$((end - traced)) s"; \
+    if [ $$trace_status -eq 0 ] && [ $$sim_status -eq 0 ] && [ "$$flush" = "FLUSH PASS" ]; then \
+      echo "SCAN PASS"; \
+    else \
+      echo "SCAN FAIL $${trace:-TRACE no verdict}, $${flush:-FLUSH no verdict}"; \
+    fi; } > $(3); \
+  tail -1 $(3); \
+  [ "$$(tail -1 $(3))" = "SCAN PASS" ]
+
+# Arguments: netlist, work folder, report
+reset_x_check = mkdir -p $(2) $(dir $(3)); \
+  if [ ! -f $(1) ]; then echo "RESETX FAIL no netlist $(1)" | tee $(3); exit 1; fi; \
+  start=$$(date +%s); \
+  $(call netlist_files,$(1),tests/scan/reset_x_tb.sv,$(2)/files.f); \
+  $(call netlist_sim,$(2)/files.f,reset_x_tb,$(2)/cache,) > $(2)/sim.log 2>&1; \
+  sim_status=$$?; \
+  end=$$(date +%s); \
+  verdict=$$(grep '^RESETX' $(2)/sim.log | tail -1); \
+  { echo "netlist $(1)"; grep -E '^(known|unknown|data) ' $(2)/sim.log; \
+    echo "run time: compile and simulation $$((end - start)) s"; \
+    if [ $$sim_status -eq 0 ] && [ -n "$$verdict" ]; then \
+      echo "$$verdict"; \
+    else \
+      echo "RESETX FAIL no verdict (exit $$sim_status), see $(2)/sim.log"; \
+    fi; } > $(3); \
+  tail -1 $(3); \
+  [ "$$(tail -1 $(3))" = "RESETX PASS" ]
+
+.PHONY: scan-flush scan-flush-broken reset-x reset-x-broken
+
+scan-flush: $(NETLIST_CHECK_DIR)/cell_variants.v
+	@$(call scan_flush_check,$(NETLIST_FINAL),$(NETLIST_CHECK_DIR)/flush,$(RESULTS_DIR)/reports/scan_flush.txt)
+
+reset-x: $(NETLIST_CHECK_DIR)/cell_variants.v
+	@$(call reset_x_check,$(NETLIST_FINAL),$(NETLIST_CHECK_DIR)/reset_x,$(RESULTS_DIR)/reports/reset_x.txt)
+
+# BROKEN COPIES
+# Each check must fail on a copy of the netlist with a known fault: a chain
+# cut open, two chains crossed, and a clock gate tied shut, whose flops then
+# never see a reset edge.
+BROKEN_DIR = $(NETLIST_CHECK_DIR)/broken
+
+scan-flush-broken: $(NETLIST_CHECK_DIR)/cell_variants.v
+	@mkdir -p $(BROKEN_DIR)
+	python3 tests/scan/break_netlist.py $(NETLIST_FINAL) --chains $(SCAN_CHAIN_ORDER) --cut-si 2:1500 -o $(BROKEN_DIR)/cut.v
+	python3 tests/scan/break_netlist.py $(NETLIST_FINAL) --chains $(SCAN_CHAIN_ORDER) --swap-si 0:100,5:2000 -o $(BROKEN_DIR)/swap.v
+	@for fault in cut swap; do \
+	  if ( $(call scan_flush_check,$(BROKEN_DIR)/$$fault.v,$(BROKEN_DIR)/flush_$$fault,$(BROKEN_DIR)/scan_flush_$$fault.txt) ); then \
+	    echo "scan-flush-broken: the check passed on $(BROKEN_DIR)/$$fault.v"; exit 1; \
+	  fi; \
+	done; \
+	echo "scan-flush-broken: the check failed on both broken copies, as it must"
+
+reset-x-broken: $(NETLIST_CHECK_DIR)/cell_variants.v
+	@mkdir -p $(BROKEN_DIR)
+	python3 tests/scan/break_netlist.py $(NETLIST_FINAL) --tie-enable u_cg_comb.u_icg -o $(BROKEN_DIR)/gate.v
+	@if ( $(call reset_x_check,$(BROKEN_DIR)/gate.v,$(BROKEN_DIR)/reset_x_gate,$(BROKEN_DIR)/reset_x_gate.txt) ); then \
+	  echo "reset-x-broken: the check passed on $(BROKEN_DIR)/gate.v"; exit 1; \
+	fi; \
+	grep -q '^unknown harq_rd_valid ' $(BROKEN_DIR)/reset_x_gate.txt || \
+	  { echo "reset-x-broken: harq_rd_valid, behind the tied gate, was not reported unknown"; exit 1; }; \
+	echo "reset-x-broken: the check failed on the tied gate, as it must"
+
+# PORT CLOCKS
+# Insertion delay and skew of the registers at the ports, one corner a session.
+$(RESULTS_DIR)/reports/port_clocks_%.txt: $(call stamp,scripts/port_clocks.tcl $(RESULTS_DIR)/6_final.odb)
+	export CLOCK_CORNER=$*; $(call pnr_stage,scripts/port_clocks.tcl,port_clocks_$*)
+
+port-clocks: $(RESULTS_DIR)/reports/port_clocks_slow.txt $(RESULTS_DIR)/reports/port_clocks_fast.txt
+	cat $^

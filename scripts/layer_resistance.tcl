@@ -1,5 +1,5 @@
 source flow/settings.tcl
-set source $results_dir/2_2_power_grid.odb
+set source $results_dir/6_final.odb
 if {[info exists ::env(RESISTANCE_SOURCE)]} {
   set source $::env(RESISTANCE_SOURCE)
 }

@@ -129,9 +129,12 @@ def main():
         in_database = database.get(name)
         lines.append(f"{name:<6}{unit:<8}{value:>8.4g}{shown(installed[name][2]):>15}{shown(in_lef):>13}"
                      f"{shown(in_database):>10}  {source}")
-        for place, found in (("trimmed LEF", in_lef), ("database", in_database)):
-            if not close(found, value):
-                faults.append(f"{name}: the {place} gives {shown(found)}, the kit {value:.4g} {unit}")
+        # The trimmed LEF must state what the installed one states, which for
+        # this kit is nothing, so the database has to carry the figure.
+        if in_lef != installed[name][2]:
+            faults.append(f"{name}: the trimmed LEF gives {shown(in_lef)}, the installed LEF {shown(installed[name][2])}")
+        if not close(in_database, value):
+            faults.append(f"{name}: the database gives {shown(in_database)}, the kit {value:.4g} {unit}")
 
     lines += faults
     passed = not faults
