@@ -13,7 +13,7 @@ Bench runs
 ----------
 
 Each run is selected by ``+test=NAME``. All twelve together take about
-3 s of simulation in the sign-off bench step, which takes about a minute with
+5 s of simulation in the sign-off bench step, which takes about a minute with
 its build. Sign-off allows twelve runs, so a new case must join an existing
 run from now on.
 
@@ -61,7 +61,8 @@ run from now on.
      - 26 subframes of 240 subcarriers back to back, one for each DMRS group
        that the workload does not use (1 to 24, 26 and 28), with every cyclic
        shift, QPSK and 16QAM, two to four passes, and one noise estimate in
-       the reciprocal band that no other run reaches
+       the reciprocal band that no other run reaches, then group codes 30 and
+       31 and cyclic shifts 12 to 15 at both sizes
 
 Coverage
 --------
@@ -78,7 +79,7 @@ counted either. The figures below come from
 
    signoff run signoff/aulrx.toml --only coverage -j 4 --out build/coverage/signoff
 
-which took 41 s. Both bars are met.
+which took about a minute. Both bars are met.
 
 .. list-table::
    :header-rows: 1
@@ -88,17 +89,17 @@ which took 41 s. Both bars are met.
      - percent
      - bar
    * - lines
-     - 2,687 of 2,700
-     - 99.5
+     - 2,689 of 2,700
+     - 99.6
      - 90
    * - branches
-     - 1,179 of 1,193
-     - 98.8
+     - 1,186 of 1,193
+     - 99.4
      - 90
 
 Before the groups run the branches stood at 1,152 of 1,193 (96.6%). The
-points still missed are listed below with the reason why no legal input
-reaches them. None is excluded from the count.
+points still missed are listed below with the reason why no input reaches
+them. None is excluded from the count.
 
 .. list-table::
    :header-rows: 1
@@ -112,11 +113,6 @@ reaches them. None is excluded from the count.
        178 (``default`` of the state case)
      - no transition enters the unused state codes (6 and 7 of the walker, 3
        of the job state, 7 of the decoder phase)
-   * - ``dmrs_gen.sv`` 55 and 56 (group codes 30 and 31)
-     - the register map allows ``dmrs_u`` 0 to 29, and the bench writes only
-       legal values
-   * - ``dmrs_gen.sv`` 108 (cyclic shift 12 or more)
-     - the register map allows ``dmrs_cs`` 0 to 11
    * - ``idft_rotate.sv`` 52 and 54 (boundary entries 1 and 3 at 120 points)
      - at 120 points the power-of-two part has 8 points, so its rotations are
        multiples of 45 degrees and only entries 0 and 2 occur
@@ -129,7 +125,7 @@ Mutant score
 ------------
 
 The sign-off mutant draw was last run with all twelve bench runs
-(``signoff run signoff/aulrx.toml --only mutants -j 4``, 13 minutes). Both
+(``signoff run signoff/aulrx.toml --only mutants -j 4``, 14 minutes). Both
 bars are met, and the groups run changed no verdict.
 
 .. list-table::
