@@ -28,9 +28,24 @@ clock_tree_synthesis \
 
 # SRAMS ONTO THE REGISTER TREE
 # A leaf is a tree buffer that drives flop clock pins. Each SRAM takes the
-# nearest leaf that no other SRAM has taken. An SRAM clock pin loads its
-# leaf as much as twenty flops do, so that leaf's buffer is made stronger to
-# keep the edge at the flops sharp.
+# nearest leaf under its own clock gate that no other SRAM has taken. An
+# SRAM clock pin loads its leaf as much as twenty flops do, so that leaf's
+# buffer is made stronger to keep the edge at the flops sharp.
+proc tree_root {net} {
+  while {1} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
 set leaves {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
@@ -61,7 +76,7 @@ foreach entry $sram_clocks {
   set best_distance inf
   foreach leaf $leaves {
     lassign $leaf net driver leaf_x leaf_y
-    if {[$net getName] in $taken} {
+    if {[$net getName] in $taken || [[tree_root $net] getName] ne [$old_net getName]} {
       continue
     }
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
@@ -77,7 +92,16 @@ foreach entry $sram_clocks {
   [$inst findITerm clk] connect $best
   lappend taken [$best getName]
   replace_cell [$best_driver getName] $sram_leaf_buffer
-  puts $report [format "%-40s %-40s %8.1f um" [$inst getName] [$best getName] \
+
+  # A gate whose flops lie far from its SRAM has no leaf nearby, so the
+  # long wire gets a buffer of its own at the SRAM's clock pin.
+  set units [$block getDefUnits]
+  if {$best_distance > $sram_buffer_distance * $units} {
+    insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_pins "[$inst getName]/clk"] \
+      -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
+      -buffer_name sram_clock -net_name sram_clock
+  }
+  puts $report [format "%-40s %-28s %-28s %8.1f um" [$inst getName] [$old_net getName] [$best getName] \
     [expr {$best_distance / double([$block getDefUnits])}]]
 }
 close $report
