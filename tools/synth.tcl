@@ -33,6 +33,10 @@ set_layout_estimate -figures {latency 0}
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 set_dont_use {DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
 
+# FAx1 carries its own V1 cuts and M2, and the router's vias to its pins
+# stand too near them for the kit's V1.S.2 rule.
+set_dont_use {FAx1_ASAP7*}
+
 # REGISTERS
 # Registers keep their names and polarity, so that sign-off and the
 # equivalence check pair them with the RTL.
