@@ -42,8 +42,10 @@ set site asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_L
 
 # The platform's bars on the smallest cells, as synthesis has them, and flops
-# without a scan twin. Scan flops are free for the swap.
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
+# without a scan twin. Scan flops are free for the swap. The full adder
+# carries its own V1 cuts and M2, which the router's vias to its pins stand
+# too near for the kit's V1.S.2 rule.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* FAx1_ASAP7*}
 
 # FLOORPLAN
 set core_utilization 0.56
