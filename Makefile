@@ -170,7 +170,7 @@ check-bench:
 	$(MAKE) --no-print-directory bench
 
 check-signoff-function:
-	signoff run signoff/aulrx.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
+	signoff run signoff/aulrx.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
 
 check-ci-flow:
 	$(MAKE) --no-print-directory ci-flow
@@ -181,8 +181,13 @@ check-equivalence:
 check-early: $(RESULTS_DIR)/reports/check_placed.txt
 	signoff run signoff/aulrx.toml --early $(RESULTS_DIR)/3_2_scan_stitch.def -j 4 --out build/signoff/aulrx.early
 
+# Line and branch coverage of the RTL by every bench run, as sign-off counts it
+coverage:
+	signoff run signoff/aulrx.toml --only coverage -j 4 --out build/coverage/signoff
+
 check-layout:
 	$(MAKE) --no-print-directory gds own-checks port-clocks
+	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(RESULTS_DIR)/6_final.v
 
 check-netlist:
 	$(MAKE) --no-print-directory scan-flush scan-flush-broken reset-x reset-x-broken
@@ -197,7 +202,7 @@ check-own-checks-bad:
 SIGNOFF_RUN_JOBS ?= 4
 SIGNOFF_ARGS ?= --record
 
-.PHONY: signoff check-layout check-netlist check-own-checks-bad port-clocks
+.PHONY: signoff check-layout check-netlist check-own-checks-bad port-clocks coverage
 
 signoff: $(RESULTS_DIR)/6_final.gds $(RESULTS_DIR)/6_final.def
 	@status=0; \

@@ -7,10 +7,14 @@ patience = 4
 # The two clocks come from one divider in functional mode and from one tester clock in shift mode.
 related_clocks = [["clk", "axi_clk"]]
 
+# A trial layout in another results folder is judged with -D results=FOLDER.
+[vars]
+results = "build/aulrx"
+
 [files]
-synth = "build/aulrx/1_synth.v"
-def = "build/aulrx/6_final.def"
-gds = "build/aulrx/6_final.gds"
+synth = "$results/1_synth.v"
+def = "$results/6_final.def"
+gds = "$results/6_final.gds"
 
 [platform]
 lef = [
