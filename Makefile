@@ -111,6 +111,13 @@ $(RESULTS_DIR)/reports/feed_points.toml: $(call stamp,scripts/feed_points.tcl fl
 
 feed-points: $(RESULTS_DIR)/reports/feed_points.toml
 
+# The sign-off configuration holds a pasted copy of the feed points, which
+# goes stale whenever the grid moves.
+feed-points-match: $(RESULTS_DIR)/reports/feed_points.toml
+	@while read -r line; do \
+	  grep -qxF "$$line" signoff/aulrx.toml || { echo "FEED_POINTS FAIL signoff/aulrx.toml lacks: $${line%%=*}"; exit 1; }; \
+	done < $<; echo "FEED_POINTS PASS signoff/aulrx.toml holds the grid's feed points"
+
 check-floorplan: $(RESULTS_DIR)/reports/check_floorplan_3_2_scan_stitch.txt $(RESULTS_DIR)/reports/strap_share.txt
 	cat $^
 
@@ -224,7 +231,7 @@ LEF_DIR := $(PLATFORM_DIR)/lef
 bad_case = rm -f $(CHECKS_DIR)/$(2).txt && ! $(1) --report $(CHECKS_DIR)/$(2).txt > /dev/null \
   && tail -1 $(CHECKS_DIR)/$(2).txt | grep '^$(3) FAIL'
 
-.PHONY: slvt-share utilization gds-layers stack-resistance own-checks strap-share
+.PHONY: slvt-share utilization gds-layers stack-resistance own-checks strap-share feed-points-match
 .PHONY: slvt-share-bad utilization-bad gds-layers-bad stack-resistance-bad own-checks-bad
 
 slvt-share: $(CHECK_DEF) $(PLATFORM_LEF)
@@ -246,7 +253,7 @@ strap-share: $(RESULTS_DIR)/reports/strap_share.txt
 	cat $<
 
 own-checks:
-	@status=0; for check in slvt-share utilization gds-layers stack-resistance strap-share; do \
+	@status=0; for check in slvt-share utilization gds-layers stack-resistance strap-share feed-points-match; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; exit $$status
 

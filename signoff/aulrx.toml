@@ -28,8 +28,8 @@ lef = [
 # Feed points at the bumps over the M7 straps, written by scripts/feed_points.tcl
 # (make feed-points) from the power grid and pasted here.
 [power]
-sources.VDD = [["M7", 19.980, 20.000], ["M7", 19.980, 60.000], ["M7", 19.980, 100.000], ["M7", 19.980, 140.000], ["M7", 19.980, 180.000], ["M7", 19.980, 201.520], ["M7", 58.860, 20.000], ["M7", 58.860, 60.000], ["M7", 58.860, 100.000], ["M7", 58.860, 140.000], ["M7", 58.860, 180.000], ["M7", 58.860, 201.520], ["M7", 97.740, 20.000], ["M7", 97.740, 60.000], ["M7", 97.740, 100.000], ["M7", 97.740, 140.000], ["M7", 97.740, 180.000], ["M7", 97.740, 201.520], ["M7", 143.100, 20.000], ["M7", 143.100, 60.000], ["M7", 143.100, 100.000], ["M7", 143.100, 140.000], ["M7", 143.100, 180.000], ["M7", 143.100, 201.520], ["M7", 181.980, 20.000], ["M7", 181.980, 60.000], ["M7", 181.980, 100.000], ["M7", 181.980, 140.000], ["M7", 181.980, 180.000], ["M7", 181.980, 201.520], ["M7", 220.860, 20.000], ["M7", 220.860, 60.000], ["M7", 220.860, 100.000], ["M7", 220.860, 140.000], ["M7", 220.860, 180.000], ["M7", 220.860, 201.520], ["M7", 259.740, 20.000], ["M7", 259.740, 60.000], ["M7", 259.740, 100.000], ["M7", 259.740, 140.000], ["M7", 259.740, 180.000], ["M7", 259.740, 201.520]]
-sources.VSS = [["M7", 23.220, 20.000], ["M7", 23.220, 60.000], ["M7", 23.220, 100.000], ["M7", 23.220, 140.000], ["M7", 23.220, 180.000], ["M7", 23.220, 201.520], ["M7", 62.100, 20.000], ["M7", 62.100, 60.000], ["M7", 62.100, 100.000], ["M7", 62.100, 140.000], ["M7", 62.100, 180.000], ["M7", 62.100, 201.520], ["M7", 100.980, 20.000], ["M7", 100.980, 60.000], ["M7", 100.980, 100.000], ["M7", 100.980, 140.000], ["M7", 100.980, 180.000], ["M7", 100.980, 201.520], ["M7", 139.860, 20.000], ["M7", 139.860, 60.000], ["M7", 139.860, 100.000], ["M7", 139.860, 140.000], ["M7", 139.860, 180.000], ["M7", 139.860, 201.520], ["M7", 178.740, 20.000], ["M7", 178.740, 60.000], ["M7", 178.740, 100.000], ["M7", 178.740, 140.000], ["M7", 178.740, 180.000], ["M7", 178.740, 201.520], ["M7", 217.620, 20.000], ["M7", 217.620, 60.000], ["M7", 217.620, 100.000], ["M7", 217.620, 140.000], ["M7", 217.620, 180.000], ["M7", 217.620, 201.520], ["M7", 262.980, 20.000], ["M7", 262.980, 60.000], ["M7", 262.980, 100.000], ["M7", 262.980, 140.000], ["M7", 262.980, 180.000], ["M7", 262.980, 201.520]]
+sources.VDD = [["M7", 19.980, 20.000], ["M7", 19.980, 60.000], ["M7", 19.980, 100.000], ["M7", 19.980, 140.000], ["M7", 19.980, 180.000], ["M7", 19.980, 203.410], ["M7", 58.860, 20.000], ["M7", 58.860, 60.000], ["M7", 58.860, 100.000], ["M7", 58.860, 140.000], ["M7", 58.860, 180.000], ["M7", 58.860, 203.410], ["M7", 97.740, 20.000], ["M7", 97.740, 60.000], ["M7", 97.740, 100.000], ["M7", 97.740, 140.000], ["M7", 97.740, 180.000], ["M7", 97.740, 203.410], ["M7", 143.100, 20.000], ["M7", 143.100, 60.000], ["M7", 143.100, 100.000], ["M7", 143.100, 140.000], ["M7", 143.100, 180.000], ["M7", 143.100, 203.410], ["M7", 181.980, 20.000], ["M7", 181.980, 60.000], ["M7", 181.980, 100.000], ["M7", 181.980, 140.000], ["M7", 181.980, 180.000], ["M7", 181.980, 203.410], ["M7", 220.860, 20.000], ["M7", 220.860, 60.000], ["M7", 220.860, 100.000], ["M7", 220.860, 140.000], ["M7", 220.860, 180.000], ["M7", 220.860, 203.410], ["M7", 259.740, 20.000], ["M7", 259.740, 60.000], ["M7", 259.740, 100.000], ["M7", 259.740, 140.000], ["M7", 259.740, 180.000], ["M7", 259.740, 203.410]]
+sources.VSS = [["M7", 23.220, 20.000], ["M7", 23.220, 60.000], ["M7", 23.220, 100.000], ["M7", 23.220, 140.000], ["M7", 23.220, 180.000], ["M7", 23.220, 203.410], ["M7", 62.100, 20.000], ["M7", 62.100, 60.000], ["M7", 62.100, 100.000], ["M7", 62.100, 140.000], ["M7", 62.100, 180.000], ["M7", 62.100, 203.410], ["M7", 100.980, 20.000], ["M7", 100.980, 60.000], ["M7", 100.980, 100.000], ["M7", 100.980, 140.000], ["M7", 100.980, 180.000], ["M7", 100.980, 203.410], ["M7", 139.860, 20.000], ["M7", 139.860, 60.000], ["M7", 139.860, 100.000], ["M7", 139.860, 140.000], ["M7", 139.860, 180.000], ["M7", 139.860, 203.410], ["M7", 178.740, 20.000], ["M7", 178.740, 60.000], ["M7", 178.740, 100.000], ["M7", 178.740, 140.000], ["M7", 178.740, 180.000], ["M7", 178.740, 203.410], ["M7", 217.620, 20.000], ["M7", 217.620, 60.000], ["M7", 217.620, 100.000], ["M7", 217.620, 140.000], ["M7", 217.620, 180.000], ["M7", 217.620, 203.410], ["M7", 262.980, 20.000], ["M7", 262.980, 60.000], ["M7", 262.980, 100.000], ["M7", 262.980, 140.000], ["M7", 262.980, 180.000], ["M7", 262.980, 203.410], ["M7", 282.420, 20.000], ["M7", 282.420, 60.000], ["M7", 282.420, 100.000], ["M7", 282.420, 140.000], ["M7", 282.420, 180.000], ["M7", 282.420, 203.410]]
 
 # MACROS
 [[macro]]
