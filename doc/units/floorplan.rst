@@ -30,8 +30,8 @@ stages, which stay plain flops. Taps and end caps are not counted. Then
 
 The macros take 2 x 16.72 x 84 + 7 x 16.72 x 42 = 7,724.6 um2. The die
 adds a margin of 2.16 um (eight rows) around the core for the pins. The
-figures of each new netlist are in the placement run record. For the RTL of
-the latest placement run (140,616 cells, 32,352 flops) they are:
+outline is frozen with the RTL, from the netlist synthesized without the
+full adder cell (149,392 cells, 32,352 flops):
 
 .. list-table::
    :header-rows: 1
@@ -39,17 +39,20 @@ the latest placement run (140,616 cells, 32,352 flops) they are:
    * - quantity
      - value
    * - cells after scan swap
-     - 23,195.7 um2
+     - 24,334.4 um2
    * - macros
      - 7,724.6 um2
+   * - core area at 56%
+     - (24,334.4 + 7,724.6) / 0.56 = 57,248 um2
    * - core
-     - 278.046 x 198.720 um (55,253.3 um2)
-   * - utilization at the floorplan
-     - 56.0%
+     - 283.122 x 202.500 um (57,332.2 um2, 55.9% at the floorplan)
+   * - die
+     - 287.442 x 206.820 um (59,448.8 um2)
 
 The plan's estimate of 8,600 um2 of cells gave a core near 202 x 144 um, so
-the RTL is now about 2.7 times the planned cell area. The outline is fixed at
-RTL freeze.
+the RTL is about 2.8 times the planned cell area. Clock trees, repair and
+port buffers bring the logic to 25,907 um2 in the routed layout, 58.7% of
+the core.
 
 Macros
 ~~~~~~
