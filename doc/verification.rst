@@ -299,11 +299,11 @@ the same results. The run times are for three simulator threads.
        release on
      - 1 s with the build
 
-``harq_rd_new`` stays unknown until the combiner's first read request,
-because its register in the soft combiner has no reset. It is loaded with
-each request, like the address, length and tag, and is read only with
-``harq_rd_valid``, which is known. The check counts it as a control output,
-so it fails until that register is reset. The miss is listed as open.
+On that first routed netlist ``harq_rd_new`` stayed unknown until the
+combiner's first read request, because its register in the soft combiner
+had no reset. The register is now reset with the other HARQ read controls,
+and on the final layout of the second whole sign-off run the check reports
+``RESETX PASS`` and the flush ``SCAN PASS``.
 
 The check depends on the reset length as it should. With a copy of the bench
 that held ``rst_n`` for 2 ``clk`` cycles and ``axi_rst_n`` for one
@@ -311,7 +311,7 @@ that held ``rst_n`` for 2 ``clk`` cycles and ``axi_rst_n`` for one
 ``harq_rsp_ready`` stayed unknown. With ``rst_n`` held for 4 cycles the AXI
 responses (``s_axi_bvalid``, ``s_axi_bresp``, ``s_axi_rvalid``,
 ``s_axi_rresp``) stayed unknown, and from 6 cycles on only ``harq_rd_new``
-did.
+did. These shorter resets were tried before the register got its reset.
 
 Failing copies
 ~~~~~~~~~~~~~~
