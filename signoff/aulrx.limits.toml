@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 100000                      # twice the planned 50,000
+cells = 300000                      # twice the planned size of about 150,000
 
 [limits]
 ir_drop_pct = 2.5
@@ -83,3 +83,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_re_cycles"
 max = 7056
+
+# OUTLINE
+# Frozen with the RTL: die 287.442 x 206.820 um, core 283.122 x 202.500 um.
+[[goal]]
+figure = "die_area_um2"
+max = 59449
