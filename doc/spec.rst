@@ -136,10 +136,15 @@ We planned about 50,000 placed cells. The full RTL has 2.8 times as many,
 most of it in the storage the plan fixes (the IDFT's symbol store, the
 output buffer the credit rule needs, the one-cycle 64-state add-compare-
 select) and in about 30 registered 16 x 16 multipliers in the estimator and
-combiner. One lane (``COMBINER_LANES`` = 1) gives 130,763 cells, which is no
-nearer the plan and halves the throughput, so we keep two lanes and correct
-the planned size to about 140,000 cells. The outline follows from it in the
-floorplan section.
+combiner. One lane (``COMBINER_LANES`` = 1) gives 130,763 cells, which is 7%
+nearer the plan than two lanes. We still keep two lanes, because two is the
+planned value, because neither count comes within 2.6 times of the plan, and
+because one lane halves the throughput that the sustained workload needs.
+The planned size is therefore corrected instead. Its corrected figure is the
+count frozen with the RTL, 149,392 cells after synthesis. The table above
+predates the bar on the full adder cell, which took the synthesized count
+from 140,616 to 149,392. The outline follows from it in the floorplan
+section.
 
 The main budgets are:
 
