@@ -79,8 +79,22 @@ $(RESULTS_DIR)/5_1_global_route.odb: $(call stamp,flow/global_route.tcl $(FLOW_C
 $(RESULTS_DIR)/5_2_route.odb: $(call stamp,flow/detail_route.tcl $(FLOW_COMMON) $(RESULTS_DIR)/5_1_global_route.odb)
 	$(call pnr_stage,flow/detail_route.tcl,5_2_route)
 
+# CLOCK TRIM
+# The axi_clk delay chain is sized on estimated wires at the tree. On the
+# routed and extracted database, each corner is timed in a session of its own
+# for every threshold voltage mix of the chain, and the mix that brings the
+# two clocks' means closest at both corners is kept.
+CLOCK_TRIM_COMMON := flow/clock_means.tcl $(FLOW_COMMON) $(RESULTS_DIR)/5_2_route.odb
+
+$(RESULTS_DIR)/reports/clock_trim_%.tsv: $(call stamp,flow/clock_trim_measure.tcl $(CLOCK_TRIM_COMMON))
+	export CLOCK_CORNER=$*; $(call pnr_stage,flow/clock_trim_measure.tcl,5_3_clock_trim_$*)
+
+$(RESULTS_DIR)/5_3_clock_trim.odb: $(call stamp,flow/clock_trim.tcl $(FLOW_COMMON) $(RESULTS_DIR)/5_2_route.odb \
+  $(RESULTS_DIR)/reports/clock_trim_slow.tsv $(RESULTS_DIR)/reports/clock_trim_fast.tsv)
+	$(call pnr_stage,flow/clock_trim.tcl,5_3_clock_trim)
+
 # FINAL DATABASE, DEF AND NETLIST
-$(RESULTS_DIR)/6_final.odb: $(call stamp,flow/final.tcl $(FLOW_COMMON) $(RESULTS_DIR)/5_2_route.odb)
+$(RESULTS_DIR)/6_final.odb: $(call stamp,flow/final.tcl $(FLOW_COMMON) $(RESULTS_DIR)/5_3_clock_trim.odb)
 	$(call pnr_stage,flow/final.tcl,6_final)
 
 $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.v: $(RESULTS_DIR)/6_final.odb
@@ -209,7 +223,7 @@ check-own-checks-bad:
 SIGNOFF_RUN_JOBS ?= 4
 SIGNOFF_ARGS ?= --record
 
-.PHONY: signoff check-layout check-netlist check-own-checks-bad port-clocks coverage
+.PHONY: signoff check-layout check-netlist check-own-checks-bad port-clocks port-clocks-bad coverage
 
 signoff: $(RESULTS_DIR)/6_final.gds $(RESULTS_DIR)/6_final.def
 	@status=0; \
@@ -302,7 +316,7 @@ stack-resistance-bad: $(PLATFORM_LEF)
 	$(call bad_case,python3 scripts/stack_resistance.py --lef $(PLATFORM_LEF) \
 	  --database $(CHECKS_DIR)/stack_resistance/missing.tsv,stack_resistance/missing,STACK_RESISTANCE)
 
-own-checks-bad: slvt-share-bad utilization-bad gds-layers-bad stack-resistance-bad
+own-checks-bad: slvt-share-bad utilization-bad gds-layers-bad stack-resistance-bad port-clocks-bad
 
 # SCAN AND RESET CHECKS ON THE NETLIST
 # Both run the final netlist with the kit's cell models. The kit models only
@@ -401,8 +415,29 @@ reset-x-broken: $(NETLIST_CHECK_DIR)/cell_variants.v
 
 # PORT CLOCKS
 # Insertion delay and skew of the registers at the ports, one corner a session.
-$(RESULTS_DIR)/reports/port_clocks_%.txt: $(call stamp,scripts/port_clocks.tcl $(RESULTS_DIR)/6_final.odb)
+# Insertion delay and skew of the registers at the ports, and the two clocks'
+# means, which must lie within 10 ps of each other at both corners.
+$(RESULTS_DIR)/reports/port_clocks_%.txt: $(call stamp,scripts/port_clocks.tcl flow/clock_means.tcl $(RESULTS_DIR)/6_final.odb)
 	export CLOCK_CORNER=$*; $(call pnr_stage,scripts/port_clocks.tcl,port_clocks_$*)
+
+port_clocks_verdict = tail -1 $(1) | grep '^PORT_CLOCKS PASS'
 
 port-clocks: $(RESULTS_DIR)/reports/port_clocks_slow.txt $(RESULTS_DIR)/reports/port_clocks_fast.txt
 	cat $^
+	$(call port_clocks_verdict,$(RESULTS_DIR)/reports/port_clocks_slow.txt)
+	$(call port_clocks_verdict,$(RESULTS_DIR)/reports/port_clocks_fast.txt)
+
+# The bad case is the final database with the whole delay chain at the
+# slowest threshold voltage, which puts axi_clk about 130 ps behind clk at
+# the slow corner and 40 ps at the fast one.
+port-clocks-bad: $(RESULTS_DIR)/6_final.odb
+	mkdir -p $(CHECKS_DIR)/port_clocks
+	export CLOCK_SOURCE=$(RESULTS_DIR)/6_final.odb CLOCK_DAMAGED=$(CHECKS_DIR)/port_clocks/slow_chain.odb; \
+	  $(call pnr_stage,tests/cases/port_clocks/slow_chain.tcl,port_clocks_slow_chain)
+	export CLOCK_DATABASE=$(CHECKS_DIR)/port_clocks/slow_chain.odb CLOCK_SPEF=$(RESULTS_DIR)/6_final.spef; \
+	  for corner in slow fast; do \
+	    export CLOCK_CORNER=$$corner CLOCK_REPORT=$(CHECKS_DIR)/port_clocks/slow_chain_$$corner.txt; \
+	    $(call pnr_stage,scripts/port_clocks.tcl,port_clocks_slow_chain_$$corner) || exit 1; \
+	    ! $(call port_clocks_verdict,$$CLOCK_REPORT) || exit 1; \
+	    tail -1 $$CLOCK_REPORT; \
+	  done

@@ -1,5 +1,5 @@
 source flow/settings.tcl
-open_stage 5_2_route
+open_stage 5_3_clock_trim
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
@@ -35,4 +35,16 @@ report_checks -path_delay max -group_path_count 20 -format end > $reports_dir/fi
 report_checks -path_delay max -fields {fanout cap slew} -digits 1 >> $reports_dir/final_worst_setup.txt
 report_checks -path_delay min -group_path_count 20 -format end > $reports_dir/final_worst_hold.txt
 report_clock_skew > $reports_dir/final_skew.txt
+
+# PATHS BETWEEN THE CLOCKS
+set crossing_report [open $reports_dir/final_crossings.txt w]
+foreach {from to} {clk axi_clk axi_clk clk} {
+  foreach corner {slow fast} {
+    foreach {check delay} {setup max hold min} {
+      set path [find_timing_paths -path_delay $delay -corner $corner -from [get_clocks $from] -to [get_clocks $to]]
+      puts $crossing_report [format "%-8s -> %-8s %-5s %-6s %8.1f ps" $from $to $corner $check [get_property $path slack]]
+    }
+  }
+}
+close $crossing_report
 report_design_area > $reports_dir/final_area.txt
