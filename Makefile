@@ -233,6 +233,17 @@ signoff: $(RESULTS_DIR)/6_final.gds $(RESULTS_DIR)/6_final.def
 	signoff run signoff/aulrx.toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
+# RELEASE
+# The hand-off views and their checks, then the whole sign-off above with the
+# release bars, under which nothing may stand open.
+.PHONY: release
+
+release: $(RESULTS_DIR)/6_final.gds $(RESULTS_DIR)/6_final.def
+	@status=0; \
+	$(MAKE) --no-print-directory views view-checks || status=1; \
+	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS="--release --record" || status=1; \
+	exit $$status
+
 # OWN SIGN-OFF CHECKS
 # Each runs beside sign-off on the final layout, and each has a -bad target
 # whose cases must fail. A bad case passes only when its check exits non-zero
@@ -441,3 +452,109 @@ port-clocks-bad: $(RESULTS_DIR)/6_final.odb
 	    ! $(call port_clocks_verdict,$$CLOCK_REPORT) || exit 1; \
 	    tail -1 $$CLOCK_REPORT; \
 	  done
+
+# HAND-OFF VIEWS
+# The chip's top takes these views of the signed-off layout. Each timing
+# model is written in a session of its own with one corner loaded.
+VIEWS_DIR := $(RESULTS_DIR)/views
+VIEW_MODES := func shift
+VIEW_CORNERS := slow fast
+VIEW_NAMES := $(foreach mode,$(VIEW_MODES),$(addprefix $(mode)_,$(VIEW_CORNERS)))
+mode_of = $(word 1,$(subst _, ,$(1)))
+corner_of = $(word 2,$(subst _, ,$(1)))
+VIEW_MODELS := $(foreach name,$(VIEW_NAMES),$(VIEWS_DIR)/aulrx_$(name).lib)
+VIEW_COPIES := $(VIEWS_DIR)/aulrx.gds $(VIEWS_DIR)/aulrx.v $(VIEWS_DIR)/aulrx_slow.spef $(VIEWS_DIR)/aulrx_fast.spef \
+  $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/aulrx_$(mode).sdc)
+
+.PHONY: views view-checks view-checks-bad view-abstract view-models view-abstract-bad view-models-bad
+
+views: $(VIEWS_DIR)/aulrx.lef $(VIEW_MODELS) $(VIEW_COPIES)
+
+copy_view = mkdir -p $(dir $@) && cp $< $@
+
+$(VIEWS_DIR)/aulrx.gds: $(RESULTS_DIR)/6_final.gds
+	$(copy_view)
+
+$(VIEWS_DIR)/aulrx.v: $(RESULTS_DIR)/6_final.v
+	$(copy_view)
+
+# One extraction serves both corners, so each corner's SPEF is a copy of it.
+$(VIEWS_DIR)/aulrx_slow.spef $(VIEWS_DIR)/aulrx_fast.spef: $(RESULTS_DIR)/6_final.spef
+	$(copy_view)
+
+$(VIEWS_DIR)/aulrx_%.sdc: constraints/%.sdc
+	$(copy_view)
+
+$(VIEWS_DIR)/aulrx.lef: $(call stamp,flow/abstract.tcl $(RESULTS_DIR)/6_final.odb)
+	$(call pnr_stage,flow/abstract.tcl,views_abstract)
+
+$(VIEW_MODELS): $(VIEWS_DIR)/aulrx_%.lib: $(call stamp,flow/timing_model.tcl $(RESULTS_DIR)/6_final.odb \
+  $(RESULTS_DIR)/6_final.spef $(foreach mode,$(VIEW_MODES),constraints/$(mode).sdc))
+	export VIEW_MODE=$(call mode_of,$*) VIEW_CORNER=$(call corner_of,$*); \
+	  $(call pnr_stage,flow/timing_model.tcl,views_$*)
+
+# VIEW CHECKS
+# The abstract is held to the final DEF. Each model is timed port by port in
+# a wrapper and compared with the flat layout at its corner and mode.
+VIEW_CHECKS_DIR := $(CHECKS_DIR)/views
+check_abstract = $(PYTHON_EXE) scripts/check_abstract.py --tech-lef $(PLATFORM_LEF)
+VIEW_CELL_LEFS := $(filter-out $(PLATFORM_LEF),$(GDS_LEFS))
+
+view-abstract: $(VIEWS_DIR)/aulrx.lef $(CHECK_DEF)
+	$(check_abstract) --abstract $(VIEWS_DIR)/aulrx.lef --def $(CHECK_DEF) --cell-lef $(VIEW_CELL_LEFS) \
+	  --report $(RESULTS_DIR)/reports/view_abstract.txt
+
+$(VIEW_CHECKS_DIR)/flat_%.tsv: $(call stamp,scripts/port_timing.tcl $(RESULTS_DIR)/6_final.odb \
+  $(RESULTS_DIR)/6_final.spef $(foreach mode,$(VIEW_MODES),constraints/$(mode).sdc))
+	@mkdir -p $(dir $@)
+	export PORT_MODE=$(call mode_of,$*) PORT_CORNER=$(call corner_of,$*) PORT_TABLE=$@; \
+	  $(call pnr_stage,scripts/port_timing.tcl,port_timing_flat_$*)
+
+# Arguments: mode, corner, model, table name. A model that the timer cannot
+# read leaves no table, which the comparison then fails.
+model_table = mkdir -p $(VIEW_CHECKS_DIR) && rm -f $(VIEW_CHECKS_DIR)/$(4).tsv && \
+  ( export PORT_MODE=$(1) PORT_CORNER=$(2) PORT_MODEL=$(3) PORT_TABLE=$(VIEW_CHECKS_DIR)/$(4).tsv; \
+  $(call pnr_stage,scripts/port_timing.tcl,port_timing_$(subst /,_,$(4))) ) > /dev/null || true
+
+# Arguments: mode, corner, table name
+check_model = python3 scripts/check_models.py --flat $(VIEW_CHECKS_DIR)/flat_$(1)_$(2).tsv --model $(VIEW_CHECKS_DIR)/$(3).tsv \
+  $(if $(filter fast,$(2)),--slow-model $(VIEW_CHECKS_DIR)/model_$(1)_slow.tsv)
+
+view-models: $(VIEW_MODELS) $(foreach name,$(VIEW_NAMES),$(VIEW_CHECKS_DIR)/flat_$(name).tsv)
+	@status=0; \
+	$(foreach name,$(VIEW_NAMES),\
+	  $(call model_table,$(call mode_of,$(name)),$(call corner_of,$(name)),$(VIEWS_DIR)/aulrx_$(name).lib,model_$(name));) \
+	$(foreach name,$(VIEW_NAMES),$(call check_model,$(call mode_of,$(name)),$(call corner_of,$(name)),model_$(name)) \
+	  --report $(RESULTS_DIR)/reports/view_model_$(name).txt || status=1;) \
+	exit $$status
+
+view-checks:
+	@status=0; for check in view-abstract view-models; do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; exit $$status
+
+# BAD VIEWS
+# Damaged copies of a small abstract against its own DEF, and damaged copies
+# of the functional models against the flat layout. Each must fail.
+VIEW_BAD_DIR := $(VIEW_CHECKS_DIR)/bad
+
+view-abstract-bad: $(PLATFORM_LEF)
+	python3 tests/cases/views/damage_abstract.py tests/cases/views/block.lef $(VIEW_BAD_DIR)
+	$(check_abstract) --abstract tests/cases/views/block.lef --def tests/cases/views/block.def \
+	  --report $(VIEW_BAD_DIR)/block.txt > /dev/null
+	$(foreach case,moved_pin pin_layer missing_obstruction m8_shape wrong_size,\
+	  $(call bad_case,$(check_abstract) --abstract $(VIEW_BAD_DIR)/$(case).lef --def tests/cases/views/block.def,views/bad/$(case),VIEW_ABSTRACT) &&) true
+
+view-models-bad: $(VIEWS_DIR)/aulrx_func_slow.lib $(VIEW_CHECKS_DIR)/flat_func_slow.tsv $(VIEW_CHECKS_DIR)/flat_func_fast.tsv
+	python3 tests/cases/views/damage_model.py $(VIEWS_DIR)/aulrx_func_slow.lib $(VIEW_BAD_DIR)
+	$(call model_table,func,slow,$(VIEWS_DIR)/aulrx_func_slow.lib,bad/good_func_slow)
+	$(call check_model,func,slow,bad/good_func_slow) --report $(VIEW_BAD_DIR)/good_func_slow.txt > /dev/null
+	$(call model_table,func,slow,$(VIEW_BAD_DIR)/scaled_arc.lib,bad/scaled_arc)
+	$(call bad_case,$(call check_model,func,slow,bad/scaled_arc),views/bad/scaled_arc,VIEW_MODEL)
+	$(call model_table,func,slow,$(VIEW_BAD_DIR)/missing_arc.lib,bad/missing_arc)
+	$(call bad_case,$(call check_model,func,slow,bad/missing_arc),views/bad/missing_arc,VIEW_MODEL)
+	$(call model_table,func,fast,$(VIEW_BAD_DIR)/slow_as_fast.lib,bad/slow_as_fast)
+	$(call bad_case,python3 scripts/check_models.py --flat $(VIEW_CHECKS_DIR)/flat_func_fast.tsv \
+	  --model $(VIEW_CHECKS_DIR)/bad/slow_as_fast.tsv --slow-model $(VIEW_CHECKS_DIR)/bad/good_func_slow.tsv,views/bad/slow_as_fast,VIEW_MODEL)
+
+view-checks-bad: view-abstract-bad view-models-bad

@@ -180,3 +180,161 @@ the kit's values, since the flow loads the RC settings with the
 constraints. Sign-off reads the final DEF with the trimmed LEF, so what it
 takes for resistance cannot be seen from these files. We did not look into
 its own database.
+
+Hand-off views
+--------------
+
+The chip's top places four blocks and takes its views of the signed-off
+layout from ``build/aulrx/views/``, which ``make views`` writes from the final
+database. The views are never committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - view
+     - written by
+   * - ``aulrx.gds``
+     - the GDS that sign-off judged
+     - a copy of ``6_final.gds``
+   * - ``aulrx.lef``
+     - LEF abstract: the die, every pin as placed, every metal layer in use
+       closed over the whole die
+     - ``flow/abstract.tcl``
+   * - ``aulrx_MODE_CORNER.lib``
+     - timing model of mode ``func`` or ``shift`` at the slow corner (SS,
+       0.63 V, 100 C) or the fast corner (FF, 0.77 V, 0 C)
+     - ``flow/timing_model.tcl``, one session for each
+   * - ``aulrx.v``
+     - gate netlist
+     - a copy of ``6_final.v``
+   * - ``aulrx_slow.spef``, ``aulrx_fast.spef``
+     - parasitics of each corner
+     - copies of ``6_final.spef``, because one extraction serves both corners
+   * - ``aulrx_func.sdc``, ``aulrx_shift.sdc``
+     - the constraints as signed off
+     - copies of ``constraints/``
+
+Each model is written in a session that loads only its own corner's
+libraries, because a timer can mix the corners loaded together and give the
+fast model the slow corner's clock-to-output. A trial with both corners
+loaded and the fast corner named gave a fast model that passes the check
+below, so with the present tool this is a safeguard. Each model is written
+from a copy of the mode's SDC without ``set_driving_cell``, which would
+otherwise be counted into every arc from the clock ports, and the
+signed-off SDC stays unchanged. With the present place-and-route tool the
+models came out the same with and without those lines. The models carry the
+block's derates in their setup and hold checks but not in their delays, so
+the top's own 5% derate applies to the clock-to-output and clock tree arcs,
+as it does in our constraints.
+
+Checks of the views
+-------------------
+
+``make view-checks`` runs two checks. Each writes its report to
+``build/aulrx/reports/`` and ends in ``PASS`` or ``FAIL`` like the own checks.
+
+- ``view-abstract`` (``scripts/check_abstract.py``) reads the abstract and the
+  final DEF. The size must be the die's, every pin must have exactly the
+  DEF's shapes on the DEF's layer, and a signal pin must touch one die edge.
+  Every shape of M1 to M7 in the DEF, routed or inside a cell or macro, must
+  lie under the obstructions or pins of its layer. No layer may appear above
+  M7, nor any layer that the trimmed stack does not define.
+- ``view-models`` (``scripts/port_timing.tcl``, ``scripts/check_models.py``)
+  times every port twice at the model's corner and mode: in the flat final
+  database with its SPEF, and in a wrapper that holds one instance of the
+  model. Both read the mode's SDC with the port delays counted from the clock
+  edge at the port. The reset inputs are timed against both clocks instead
+  of their ``set_max_delay -ignore_clock_latency``, which a Liberty model
+  cannot hold. For each input the worst setup and hold slack, and for each
+  output also the latest and earliest arrival, must agree within the
+  tolerance below. A port that is timed in one and not in the other is an
+  arc too many or too few. The fast model of each mode is also compared with
+  the slow one.
+
+The tolerance is 3 ps. A correct model differs from the flat layout only
+in how its tables and pins are read:
+
+- The timer interpolates linearly between the table points. Taken from the
+  second differences of the slow model's own tables, this costs at most
+  0.5 ps over the clock port's slew (points at 0, 20 and 40 ps) and 0.1 ps
+  over the 5 fF load (points at 0.38, 5.76 and 46 fF).
+- Each table point holds the worst of many paths, and between two points the
+  worst path can change. The interpolated value can then exceed every path
+  by a quarter of the slopes' difference times the step. The
+  clock-to-output slopes over the clock's slew lie between 0.26 and 0.30 ps
+  a ps, in steps of 20 or 40 ps, which gives 0.4 ps.
+- The port's driver sees the model's one pin capacitance instead of the
+  extracted net. At ``clk`` the slow model gives 4.76 to 5.39 fF, and the
+  BUFx4 driver of our SDC changes its delay by 1.6 ps a fF there, so up to
+  1 ps.
+- Values are written to 0.01 ps.
+
+That adds up to 2 ps, and we allow half as much again. The smallest fault
+the check must find is far larger: an arc off by 5% of the 300 to 400 ps
+insertion delay is 15 ps or more, and a fast model with slow delays is off by
+hundreds of ps.
+
+The slow model's clock-to-output must lie between 1.4 and 2.2 times the fast
+model's at every output. In the kit's tables at slews of 5 to 40 ps and loads
+of 2.9 to 23 fF, a buffer, inverter or flop is 1.62 to 2.01 times slower at SS
+than at FF in LVT, 1.50 to 1.89 in SLVT and 1.77 to 2.18 in RVT. The wires do
+not change between corners, because one extraction serves both. A path's
+ratio therefore lies between those of its cells and 1.0, weighted by delay.
+With wires at most a fifth of a clock-to-output path, the lowest ratio is
+0.8 x 1.50 + 0.2 x 1.0 = 1.40, and the highest is that of the slowest cells,
+2.2. A fast model that carries slow delays gives about 1.0.
+
+``make view-checks-bad`` runs the damaged cases, each of which must fail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - must pass
+     - must fail
+   * - ``view-abstract``
+     - ``tests/cases/views/block.lef`` against ``block.def``, a die of 20 x 10
+       um with four pins and metal on M1 to M7
+     - copies written by ``tests/cases/views/damage_abstract.py``: the first
+       signal pin moved 2.16 um along its edge, the same pin on M6, no M6
+       obstruction, an obstruction on M8, the width 0.54 um short
+   * - ``view-models``
+     - the functional slow model
+     - copies written by ``tests/cases/views/damage_model.py``: the
+       clock-to-output of ``dec_valid`` scaled by 1.1, no arcs at
+       ``harq_rsp_valid``, the slow model under the fast model's name checked
+       as the fast one
+
+These figures are from ``make views``, ``make view-checks`` and
+``make view-checks-bad`` on the final database in ``build/aulrx`` when the
+checks were added, on the layout of commit 72444ba. Differences are
+the model's figure less the flat layout's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - worst difference
+     - result
+   * - abstract
+     - die, 758 pins and M1 to M7 as in the DEF, nothing above M7
+     - pass
+   * - ``func`` slow, ``shift`` slow
+     - setup -1.35 ps, late arrival +1.35 ps (``harq_wr_data[64]``), hold
+       -0.63 ps (``harq_rsp_data[85]``), early arrival +0.45 ps
+     - pass
+   * - ``func`` fast, ``shift`` fast
+     - setup -0.99 ps, late arrival +0.99 ps (``dec_data[23]``), hold
+       -0.53 ps (``re_data[82]``), early arrival +0.40 ps; slow over fast
+       1.676 to 1.839
+     - pass
+
+The two modes' models differ only in their clock pins' pulse width and
+period checks, because ``scan_en`` is held constant in both and every port
+meets the same registers. Every damaged case failed: the abstracts on the
+moved pin, the pin layer, 1 uncovered M6 shape, the M8 layer and the size,
+and the models with 4, 2 and 2,684 faults (the scaled arc by 68 ps, the
+missing arcs, and the slow delays by up to 342 ps with ratios of 1.006 to
+1.017). The same five abstract damages applied by hand to the block's own
+abstract and checked against the final DEF failed in the same way.
