@@ -208,13 +208,14 @@ coverage:
 
 check-layout:
 	$(MAKE) --no-print-directory gds own-checks port-clocks
+	$(MAKE) --no-print-directory views view-checks
 	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(RESULTS_DIR)/6_final.v
 
 check-netlist:
 	$(MAKE) --no-print-directory scan-flush scan-flush-broken reset-x reset-x-broken
 
 check-own-checks-bad:
-	$(MAKE) --no-print-directory own-checks-bad
+	$(MAKE) --no-print-directory own-checks-bad view-checks-bad
 
 # WHOLE SIGN-OFF
 # The layout is built to GDS from the committed files, the own checks run on
