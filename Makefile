@@ -234,6 +234,17 @@ signoff: $(RESULTS_DIR)/6_final.gds $(RESULTS_DIR)/6_final.def
 	signoff run signoff/aulrx.toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
+# HOLD BUFFERS
+# The final layout's hold buffers by the class of path they repair, the stage
+# that inserted them and the corner that needs them.
+.PHONY: hold-buffers
+
+$(RESULTS_DIR)/reports/hold_buffers.txt: $(call stamp,scripts/hold_buffers.tcl $(RESULTS_DIR)/6_final.odb)
+	$(call pnr_stage,scripts/hold_buffers.tcl,hold_buffers)
+
+hold-buffers: $(RESULTS_DIR)/reports/hold_buffers.txt
+	cat $<
+
 # RELEASE
 # The hand-off views and their checks, then the whole sign-off above with the
 # release bars, under which nothing may stand open.

@@ -94,12 +94,22 @@ foreach entry $sram_clocks {
   replace_cell [$best_driver getName] $sram_leaf_buffer
 
   # A gate whose flops lie far from its SRAM has no leaf nearby, so the
-  # long wire gets a buffer of its own at the SRAM's clock pin.
+  # long wire gets a buffer of its own at the SRAM's clock pin. That buffer
+  # is fed from the net above the leaf and so stands in for the leaf buffer.
+  # Fed from the leaf, it clocked the SRAM a buffer later than its flops, and
+  # the SRAM's 50 ps hold then took hold buffers on every input.
   set units [$block getDefUnits]
   if {$best_distance > $sram_buffer_distance * $units} {
     insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_pins "[$inst getName]/clk"] \
       -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
       -buffer_name sram_clock -net_name sram_clock
+    foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set pin_buffer_input [[$iterm getInst] findITerm A]
+      }
+    }
+    $pin_buffer_input disconnect
+    $pin_buffer_input connect [[$best_driver findITerm A] getNet]
   }
   puts $report [format "%-40s %-28s %-28s %8.1f um" [$inst getName] [$old_net getName] [$best getName] \
     [expr {$best_distance / double([$block getDefUnits])}]]
@@ -166,7 +176,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew > $reports_dir/cts_skew_before_repair.txt
 repair_timing -setup -setup_margin $cts_setup_margin
-repair_timing -hold -hold_margin $cts_hold_margin
+repair_timing -hold -hold_margin $cts_hold_margin {*}$hold_repair_options
 detailed_placement
 check_placement -verbose -report_file_name $reports_dir/cts_faults.txt
 

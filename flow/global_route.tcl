@@ -21,7 +21,7 @@ report_worst_slack -min -digits 1 >> $reports_dir/global_route_timing.txt
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $grt_setup_margin
-repair_timing -hold -hold_margin $cts_hold_margin
+repair_timing -hold -hold_margin $cts_hold_margin {*}$hold_repair_options
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports_dir/congestion_repaired.rpt
 

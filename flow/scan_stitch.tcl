@@ -109,15 +109,44 @@ proc split_chains {flops count} {
   return $chains
 }
 
+# Within a chain the flops of one clock gate are stitched one after another,
+# each gate's flops in a snake of their own, gates from west to east. A hop
+# from one gate's flops to another's parts the two clock paths above the
+# gates, and the hold check then derates both branches in full. Such hops
+# took most of the scan hold buffers when the chains ignored the gates.
+proc gate_groups {flops} {
+  array set group {}
+  foreach inst $flops {
+    lappend group([[[$inst findITerm CLK] getNet] getName]) $inst
+  }
+  set groups {}
+  foreach name [array names group] {
+    set x 0.0
+    foreach inst $group($name) {
+      set x [expr {$x + [flop_x $inst]}]
+    }
+    lappend groups [list [expr {$x / [llength $group($name)]}] $group($name)]
+  }
+  return [lmap entry [lsort -real -index 0 $groups] {lindex $entry 1}]
+}
+
+proc chain_order {flops column_width} {
+  set order {}
+  foreach group [gate_groups $flops] {
+    lappend order {*}[snake $group $column_width]
+  }
+  return $order
+}
+
 # Chains 0 to 7 run on clk from west to east, as their pins do, and the last
 # one on axi_clk.
 set column_width [expr {$scan_column * $dbu}]
 set chain_orders {}
 foreach flops [split_chains $domain_flops(clk) $clk_chains] {
-  lappend chain_orders [snake $flops $column_width]
+  lappend chain_orders [chain_order $flops $column_width]
 }
 foreach flops [split_chains $domain_flops(axi_clk) $axi_chains] {
-  lappend chain_orders [snake $flops $column_width]
+  lappend chain_orders [chain_order $flops $column_width]
 }
 
 

@@ -106,6 +106,12 @@ set sram_clock_buffer BUFx8_ASAP7_75t_L
 set sram_buffer_distance 20.0  ;# um from the leaf's buffer
 set cts_setup_margin 5
 set cts_hold_margin 10
+# Options of the hold repair that only the place-and-route tool takes are
+# given by tools/, through the environment.
+set hold_repair_options {}
+if {[info exists ::env(HOLD_REPAIR_OPTIONS)]} {
+  set hold_repair_options $::env(HOLD_REPAIR_OPTIONS)
+}
 set balance_buffer BUFx4_ASAP7_75t_L
 set balance_step 18.0          ;# one delay buffer, ps
 set balance_chain_limit 24

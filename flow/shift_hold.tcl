@@ -11,7 +11,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 report_worst_slack -min -digits 1 > $reports_dir/shift_hold.txt
-repair_timing -hold -hold_margin $cts_hold_margin
+repair_timing -hold -hold_margin $cts_hold_margin {*}$hold_repair_options
 detailed_placement
 check_placement -verbose -report_file_name $reports_dir/shift_hold_faults.txt
 
