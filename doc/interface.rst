@@ -218,6 +218,36 @@ Before a pass starts (the first pass of a job included), every earlier write
 has been accepted. ``harq_wr_ready`` may stay low for any time; the block
 then stops issuing reads once its buffer is committed, and resumes.
 
+Read request timing
+~~~~~~~~~~~~~~~~~~~
+
+Within a pass the block issues each read burst as soon as its credit allows,
+so the timing of the requests can be checked at the ports. The counts below
+are taken at the pins and start at zero when a core reset ends:
+
+- The beats in flight are the beats of every request presented so far, less
+  every beat presented on ``harq_wr_valid`` so far.
+- A burst is outstanding from its request until the second edge after its
+  last response beat was taken.
+- A response beat counts as taken when its tag is that of the oldest
+  outstanding burst.
+
+A burst other than the first of its pass is issued no later than the first
+cycle in which all of these hold, and ``harq_rd_valid`` rises at the next
+edge:
+
+- ``harq_rd_valid`` is low.
+- The beats in flight plus the beats of the burst are at most 32.
+- Fewer than four bursts are outstanding.
+- No response beat was taken two cycles earlier.
+- For the burst of the last visit of the first beat, a write of the pass
+  has been accepted by the edge that starts the cycle.
+
+No burst is ever issued while the beats in flight plus its own beats exceed
+32 or while four bursts are outstanding. The first burst of a pass waits for
+the pass to open, so only these two limits apply to it. Near the end of a job
+a burst can also leave in a cycle that the fourth condition blocks.
+
 Turbo decoder output
 --------------------
 

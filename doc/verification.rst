@@ -7,15 +7,16 @@ compares every UCI report, decoder beat and HARQ write with vectors from the
 Python model. The vectors are written by ``tests/gen_bench_cases.py`` into
 ``tests/cases/bench/``. Outputs are compared in order and in content. Their
 cycle of arrival is not compared, apart from the protocol checks on held
-valids and the ready levels during reset.
+valids, the ready levels during reset and the timing of HARQ read requests
+(below).
 
 Bench runs
 ----------
 
 Each run is selected by ``+test=NAME``. All twelve together take about
-5 s of simulation in the sign-off bench step, which takes about a minute with
-its build. Sign-off allows twelve runs, so a new case must join an existing
-run from now on.
+6 s of simulation in the sign-off bench step, which takes about three minutes
+with its build. Sign-off allows twelve runs, so a new case must join an
+existing run.
 
 .. list-table::
    :header-rows: 1
@@ -31,15 +32,16 @@ run from now on.
        sink, a preloaded store, five transmissions of one block that saturate
        the soft values, and a stray response beat with a wrong tag
    * - rates
-     - a spread of code block sizes, rates at the edges of the pass count, start
-       and end symbol flags, a retransmission, and a pause of 1,500 cycles
-       after the DMRS of subframe 0 so that the combiner waits idle for its
-       first phasor
+     - a spread of code block sizes down to R = 7, rates at the edges of the
+       pass count, start and end symbol flags, a retransmission, and a pause
+       of 1,500 cycles after the DMRS of subframe 0 so that the combiner waits
+       idle for its first phasor
    * - uci_fail
      - no-match, below-threshold and CRC failures, a sequence error, a power
        step that drives the combiner and IDFT outputs to their limits,
        thresholds equal to the metric in QPSK and in 16QAM with two to five
-       UCI rows, and the register script (unmapped addresses, strobes,
+       UCI rows, a 16QAM allocation 1 that sends nothing beside a detected
+       allocation 0, and the register script (unmapped addresses, strobes,
        clearing writes)
    * - core_reset
      - a core reset while an AUL-UCI is decoded and data symbols stream in
@@ -50,7 +52,9 @@ run from now on.
    * - reset_phases
      - a core reset at every clk edge of a register write and of a read
    * - idle_reset
-     - each reset while every unit is idle with its clock gate closed
+     - each reset while every unit is idle with its clock gate closed, the
+       configuration written over all ones and read back, and every
+       configuration register read as 0 after a core reset
    * - reset_valid
      - resets with a beat waiting on ``re_valid`` and a write pending, in
        each phase of ``clk`` and ``axi_clk``
@@ -63,6 +67,47 @@ run from now on.
        shift, QPSK and 16QAM, two to four passes, and one noise estimate in
        the reciprocal band that no other run reaches, then group codes 30 and
        31 and cyclic shifts 12 to 15 at both sizes
+
+Read request timing
+-------------------
+
+The combiner issues each HARQ read burst as soon as its credit allows, and
+the interface specification (HARQ soft-buffer store, read request timing)
+states that rule from the ports. We wrote the rule down from the RTL as it
+stands, and the RTL was not changed. The bench follows it in every run:
+
+- It counts beats requested, write beats presented and write beats accepted
+  since the last core reset, and the bursts whose last response beat has
+  been taken with the tag of the oldest burst.
+- It predicts the next burst (address and length) from the expected writes.
+  The generator marks each expected write as the first visit of a job, the
+  first visit of a later pass or the revisit of the first beat, and the bench
+  splits the visits into bursts by the burst rules of the specification.
+- Within a pass, when all conditions of the rule hold in a cycle, the request
+  must show at the next edge, else the run fails with "read request ... late".
+  Every request must also meet the credit and burst limits, else the run
+  fails with "issued beyond the credit rule". A request whose address or
+  length differs from the prediction fails too.
+
+The check is off from a core reset until 300 cycles after its release, which
+covers the 256-cycle drain. The first burst of a pass is checked for credit
+only. Each run prints how many requests were timed; over the twelve runs
+2,420 requests met the rule in the cycle it names, 175 of them revisits of a
+first beat.
+
+We saw the check fail on two copies of the RTL outside the repository. With
+the next value of ``first_written`` inverted (mutant 105 of the default
+draw) every one of the twelve runs fails in Verilator and in the simulator,
+the first at the revisit of the workload's first job::
+
+  BENCH FAIL cycle 9503: read request for write 1158 late: the credit rule allowed it in the cycle before
+
+With the credit bound raised from 32 to 33 beats every run fails in Verilator with
+"read request for write 32 issued beyond the credit rule". A trial copy of
+the bench that compared the prediction with the combiner's own ``issue``
+term agreed in every cycle but two, both at the end of a job where the
+walker's empty pipeline lets a burst leave one cycle early. The rule allows
+that, so the bench only requires a request no later than the rule says.
 
 Coverage
 --------
@@ -124,47 +169,84 @@ them. None is excluded from the count.
 Mutant score
 ------------
 
-The sign-off mutant draw was last run with all twelve bench runs
-(``signoff run signoff/aulrx.toml --only mutants -j 4``, 14 minutes). Both
-bars are met, and the groups run changed no verdict.
+The sign-off draw comes from the expressions themselves, and ``--seed N``
+gives another. We ran the default draw and the draws of seeds 2 and 3, each
+with all twelve runs, as
+
+.. code-block:: sh
+
+   signoff run signoff/aulrx.toml --only bench,mutants -j 4 --out build/signoff/verif
+   signoff run signoff/aulrx.toml --only mutants --seed N -j 3 --out build/signoff-mutants-N
+
+Each draw took 14 to 27 minutes with two draws running side by side. The
+bars are 26 of 30 over all modules and 14 of 20 in control logic. The run
+record "Mutant draws" in runs/ gives every survivor of every run.
 
 .. list-table::
    :header-rows: 1
 
    * - draw
-     - bar
-     - caught before
-     - caught after
-   * - all modules
-     - 26 of 30
-     - 27 of 30
+     - bench
+     - all modules
+     - control logic
+   * - default
+     - before the timing check
      - 29 of 30
-   * - control logic
-     - 14 of 20
      - 16 of 20
+   * - default
+     - with the timing check
+     - 29 of 30
+     - 17 of 20
+   * - default
+     - final
+     - 29 of 30
+     - 17 of 20
+   * - seed 2
+     - before the timing check
+     - 27 of 30
+     - 13 of 20, below the bar
+   * - seed 2
+     - with the timing check
+     - 27 of 30
+     - 13 of 20, below the bar
+   * - seed 2
+     - final
+     - 28 of 30
+     - 13 of 20, below the bar
+   * - seed 3
+     - before the timing check
+     - 23 of 30, below the bar
      - 16 of 20
+   * - seed 3
+     - final
+     - 24 of 30, below the bar
+     - 17 of 20
 
-Two survivors were caught by new stimulus:
-
-- 12, the combiner's rotation busy flag cleared one cycle after the request.
-  The pause in the rates run leaves the combiner with no other reason to keep
-  its clock, so the phasor returns while the clock is gated and the run hangs.
-- 23, one accumulator pair of the AUL-UCI not written as the second pair of a
-  16QAM RE. With two or three UCI rows the second pair is always odd, so the
-  uci_fail run gained a 16QAM subframe with four and five rows at the
-  threshold edge, which now misses a report.
+"Final" is the bench of this commit: the timing check, the register checks of
+idle_reset, the silent allocation in uci_fail and the R = 7 subframe in
+rates. Seed 3 was not run with the timing check alone. Earlier stimulus
+caught survivor 12 (the combiner's rotation busy flag, by the pause in the
+rates run) and survivor 23 (the second pair of a 16QAM RE, by the subframes
+with four and five UCI rows in uci_fail) of the default draw.
 
 Survivors
 ---------
 
-We found no legal input that makes survivors 9, 91, 95 and 96 change a port
-of the block. None of the five remaining was changed or excluded, and none is
-proved equal by the sign-off analysis, which did not finish on a design of
-this size. As a check of the reasoning below, we recorded every output of
-the block but ``scan_out`` in every cycle of all twelve runs with each
-survivor switched on. The records of 9, 91, 95 and 96 are identical to those
-without a mutant. This is not a proof, because it covers only the bench's
-inputs.
+None of the survivors was changed or excluded, and the sign-off analysis
+proved none of them equal, because it does not finish on a design of this
+size. A number belongs to its draw.
+
+Default draw
+~~~~~~~~~~~~
+
+Survivor 105, the next value of ``first_written`` in the soft combiner
+inverted, only delayed the one-beat burst of a pass's revisit of its first
+beat. The timing check now catches it in every run. For 9, 91, 95 and 96 we
+found no legal input that changes a port. As a check of the reasoning below,
+we recorded every output of the block but ``scan_out`` in every cycle of all
+twelve runs with each survivor switched on, and the records were identical to
+those without a mutant. This is not a proof, because it covers only the
+bench's inputs.
 
 - 9, ``ready[0]`` stuck at 0 in the busy flag of the IDFT reorder buffer. The
   flag then misses exactly the cycle after a symbol's last pair is written
@@ -185,31 +267,147 @@ inputs.
 - 96, ``req_sym`` stuck at 0 in the estimator's request sequence. The mutant
   sits in the next-state logic of ``req_sym`` alone, whose branch and whose
   default both leave it at 1 once set, so the register is unchanged.
-- 105, the next value of ``first_written`` in the soft combiner inverted.
-  The mutant sits on the output of the reset multiplexer, so it inverts the
-  flag's next value in every cycle and not only at reset. The flag then
-  reads 0 after every cycle in which a write of the pass is accepted and
-  toggles in the others. The burst of the last visit of a pass's first beat
-  waits for a cycle in which the flag reads 1. That can only delay it, so it
-  still follows the first write of its pass.
 
-  In the RTL the flag never holds that burst back. A job that is not refused
-  has E of at least 2,100, which at most four passes of L = 3(K + 4) must
-  cover, so K is at least 176 and R at least 6. A pass therefore requests at
-  least 36 beats before that burst, and the credit rule lets the burst go
-  only after at least five of them have moved into the output register. The
-  second of them moves only when the first has been written.
+Seeds 2 and 3
+~~~~~~~~~~~~~
 
-  The mutant thus moves only the cycle of these one-beat bursts. In the runs
-  with fixed readies and store latency they leave one or three cycles late
-  and nothing else moves. In alloc, rates, uci_fail and
-  reset_burst the random readies and latencies are drawn once a cycle, so
-  the later traffic shifts too, by up to 68 cycles earlier or 32 later.
-  Every run keeps the addresses, lengths, tags and order of the requests and
-  the content of every write and decoder beat. The interface specification
-  gives no bound on how soon a burst is issued, so the delay breaks no check
-  of the bench, and catching the mutant would need a cycle reference for the
-  read port. It stays a survivor.
+Where the effect can reach a port we added stimulus or a check and saw it
+fail on a copy of the RTL with the mutation made by hand, outside the
+repository. The other entries give the reason why no legal input reaches a
+port. Those reasons were worked out from the RTL and were not confirmed by
+recording outputs as for the default draw.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 28 62
+
+   * - survivor
+     - place
+     - answer
+   * - 2: 6, 3: 3
+     - ``comb_walker.sv`` 372 and 374, one read of ``candidate_offset`` with
+       bit 1 of its index inverted, for the parity and the systematic lanes
+     - In the mutated netlists of the two draws the changed reads are those
+       of candidate 6 (parity) and candidate 5 (systematic). A job that is
+       not refused has R of at least 6 (K of at least 176), so a systematic
+       beat holds at most three candidates and a parity beat two, and the
+       null flags of candidates 5 and 6 are always 0, whatever offset is
+       read. No input reaches them. Looking for them showed that no run had
+       R below 8, so null positions on candidate 1 below lane 8 and on
+       candidate 2 were never tested. The rates run gained a subframe with K
+       192 and 208 (R = 7), and copies in which candidate 1 of parity lane
+       15 or of systematic lane 7 reads candidate 3 fail the rates run in
+       that subframe. R = 6 needs K of 176 or 184 and 15 AUL-UCI rows, and no
+       run has it.
+   * - 2: 8
+     - ``cfg_regs.sv`` 139, bit 10 of a UE table write kept from the old
+       entry
+     - Every UE table write came after a reset, over zeros. idle_reset now
+       writes all ones over the configuration, writes it again and reads it
+       back. The copy fails the read-back of entries 0, 6 and 9. The final
+       seed 2 draw catches it in idle_reset.
+   * - 2: 19
+     - ``idft_radix5.sv`` 61, the load of ``chain_first[2]`` enabled during
+       reset
+     - The mutated netlist shows that stage 2 then takes stage 1 during a
+       reset instead of 0. Stage 1 is itself reset, so stage 2 is 0 from the
+       second edge of the reset on, and a core reset lasts 16 cycles with the
+       clock gates forced open.
+   * - 2: 93
+     - ``idft_rotate.sv`` 132, bit 0 of the next run count inverted in the
+       boundary rotator
+     - Open. The count then stays at 0 between symbol ends. We did not work
+       out what the boundary rotator does with its run count, and added no
+       test. The boundary rotator already has entries that no input reaches
+       (see Coverage).
+   * - 2: 94
+     - ``idft_radix2.sv`` 76, the flush counter of stage B counting down
+       during the second half
+     - Open, not analysed.
+   * - 2: 95
+     - ``mrc_combiner.sv`` 391, ``z_bank`` loaded when ``z_load`` is low
+     - ``z_bank`` then follows stage 4 between loads, and ``mrc_bank`` copies
+       it at the last correction step, when stage 4 holds the same
+       subcarrier or the next one. As for survivor 91 of the default draw,
+       subcarriers of different banks are never adjacent.
+   * - 2: 99
+     - ``mrc_combiner.sv`` 168, ``eng_busy`` set in every cycle
+     - ``eng_busy`` only feeds the clock enable, so the combiner's clock stays
+       on and no port changes.
+   * - 2: 101
+     - ``comb_walker.sv`` 281, the reset dropped from the load of
+       ``visit_r``
+     - ``visit_r`` may then change during a reset, but it is loaded at the
+       start of every job before a visit reads it. A copy that instead kept
+       ``visit_valid`` through a core reset fails the reset_burst run.
+   * - 2: 105
+     - ``uci_decoder.sv`` 102, a decode started whatever the phase
+     - A second allocation could only restart a running decode. In the last
+       AUL-UCI symbol the rest of allocation 0 (120 - U REs) and the AUL-UCI
+       rows of allocation 1 come between the two allocations' last AUL-UCI
+       REs. With U at most 15 that is at least 106 REs, or 212 cycles at two
+       lanes, while a decode takes 176 cycles, so the decoder is idle by
+       then.
+   * - 2: 107
+     - ``mrc_combiner.sv`` 175, ``eng_sym`` and ``eng_alloc`` loaded in every
+       cycle
+     - ``req_sym`` and ``req_alloc`` change only when a new segment starts,
+       and that needs the phasor of the pending request already written, so
+       the rotation engine is idle whenever they change.
+   * - 3: 1
+     - ``cfg_regs.sv`` 145, ``qam16`` without its reset
+     - A configuration was always written after a reset before any read.
+       idle_reset now writes all ones before a core reset and reads every
+       configuration register as 0 after it. The copy fails on both
+       ``qam16`` bits. The final seed 3 draw catches it in idle_reset.
+   * - 3: 7
+     - ``chan_est.sv`` 968, ``held_valid`` inverted in the clock enable
+     - The clock then runs whenever no estimate is held. While one is held,
+       the estimator waits for the second allocation, whose REs enable the
+       clock again, so gating it meanwhile loses nothing.
+   * - 3: 11
+     - ``soft_combiner.sv`` 353, ``ev_tag_err`` reset to 1
+     - The event reaches the status register only at the edge before the
+       register file's own reset, which comes two edges after the datapath's
+       and clears it. A trial bench read the status with a core reset at each
+       of 24 ``clk`` offsets and saw only 0 or SLVERR on a copy with the
+       mutation, so the check was not kept.
+   * - 3: 18
+     - ``uci_accum.sv`` 143, pair 26 of allocation 1 written only when
+       ``sum_valid`` is low
+     - The write then comes one cycle late with the same held values, and
+       again in later idle cycles with the same data. The accumulator never
+       gets REs in adjacent cycles (the IDFT makes a point every second cycle
+       at most), and adjacent REs never share a pair, so no read sees the
+       late write missing.
+   * - 3: 21
+     - ``idft_radix5.sv`` 257, chain stage 0 left out of ``busy``
+     - Open. The mutated netlist shows that stage 0 is the one left out. We
+       did not work out whether a flush step of the IDFT can then come a
+       cycle late, which would move output cycles that the bench does not
+       compare, and added no test.
+   * - 3: 23
+     - ``clock_gate.sv`` 9, the test enable of the estimator's gate stuck at 1
+     - The gate is always open, which changes power only.
+   * - 3: 91
+     - ``uci_decoder.sv`` 407, ``threshold`` loaded in every cycle
+     - ``noise`` and ``thr_scale`` are loaded at the start of a decode and held
+       until the report, which is the only cycle that reads ``threshold``.
+   * - 3: 102
+     - ``soft_combiner.sv`` 608, ``job_ndi`` inverted
+     - The same register value is stored in the NDI table and compared with
+       it, so the new-data decision does not change.
+   * - 3: 103
+     - ``chan_est.sv`` 968, the linger term of the clock enable stuck at 1
+     - The estimator's clock is always on, which changes power only.
+   * - 3: 108
+     - ``uci_accum.sv`` 148, pair 4 of allocation 0 written by the second pair
+       of a 16QAM RE of either allocation
+     - Allocation 1 in 16QAM with three or more rows writes pair 4 (its RE
+       21) after allocation 0 filled it in the same symbol. uci_fail gained a
+       subframe where allocation 1 sends nothing and allocation 0 sits at its
+       threshold, and the copy misses the report and hangs until the
+       watchdog. The final seed 3 draw catches it in uci_fail.
 
 Scan and reset checks on the netlist
 ------------------------------------

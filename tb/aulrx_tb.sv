@@ -434,8 +434,23 @@ module aulrx_tb;
     last_output_cycle = 0;
   end
 
+  // Read requests are expected in the order of the writes
+  int request_base;
+  int request_stop;
+  int requests_timed;
+  int revisits_timed;
+
+  initial begin
+    request_base = 0;
+    request_stop = 0;
+    requests_timed = 0;
+    revisits_timed = 0;
+  end
+
   // Expect the outputs of subframes first..last, in order
   task automatic expect_subframes(input int first, input int last);
+    request_base = sf_field(first, SF_WR_FIRST);
+    request_stop = sf_field(last, SF_WR_FIRST) + sf_field(last, SF_WR_COUNT);
     uci_next = sf_field(first, SF_UCI_FIRST);
     dec_next = sf_field(first, SF_DEC_FIRST);
     wr_next = sf_field(first, SF_WR_FIRST);
@@ -1028,6 +1043,29 @@ module aulrx_tb;
     end
   endtask
 
+  // Every configuration register but the enable is written with all ones, so
+  // that the writes after it and a core reset must clear bits.
+  task automatic fill_config(input int subframe);
+    int first;
+    first = sf_field(subframe, SF_CFG_FIRST);
+    for (int i = first; i < first + sf_field(subframe, SF_CFG_COUNT); i++) begin
+      if (cfg_mem[i][63:60] == CFG_WRITE && cfg_mem[i][43:32] != 12'h004) begin
+        write_checked(cfg_mem[i][43:32], 32'hffff_ffff);
+      end
+    end
+  endtask
+
+  // A core reset clears every configuration register
+  task automatic read_cleared(input int subframe);
+    int first;
+    first = sf_field(subframe, SF_CFG_FIRST);
+    for (int i = first; i < first + sf_field(subframe, SF_CFG_COUNT); i++) begin
+      if (cfg_mem[i][63:60] == CFG_WRITE) begin
+        read_checked(cfg_mem[i][43:32], 32'd0);
+      end
+    end
+  endtask
+
   // Waits until every expected output has come, then for a quiet spell in
   // which nothing more may come.
   task automatic wait_outputs(input int limit);
@@ -1049,6 +1087,11 @@ module aulrx_tb;
     int first;
     int unlisted;
     bit listed [logic [HARQ_ADDR_W-1:0]];
+    $display("BENCH INFO %0d read requests timed by the credit rule, %0d of them revisits of a first beat",
+             requests_timed, revisits_timed);
+    if (requests_timed == 0) begin
+      fail("no read request was timed by the credit rule");
+    end
     for (int i = 0; i < header(HDR_FINAL); i++) begin
       logic [HARQ_ADDR_W-1:0] addr;
       addr = final_mem[i][148:128];
@@ -1124,6 +1167,172 @@ module aulrx_tb;
     wr_payload <= {harq_wr_addr, harq_wr_data};
     rd_held <= harq_rd_valid && !harq_rd_ready;
     rd_payload <= {harq_rd_new, harq_rd_tag, harq_rd_len, harq_rd_addr};
+  end
+
+  // READ REQUEST TIMING
+  // The bench follows the credit rule of the combiner from the ports. Within
+  // a pass a burst must be issued no later than the first cycle that the
+  // rule allows, so its request shows at the next edge, and no request may
+  // break the credit or burst limit. The first burst of a pass is only
+  // checked for those limits.
+  localparam int CREDIT_BEATS = 32;
+  localparam int BURSTS_MAX = 4;
+  localparam int BURST_BEATS_MAX = 16;
+  localparam logic [1:0] MARK_PASS = 2'd1;
+  localparam logic [1:0] MARK_REVISIT = 2'd2;
+  localparam logic [1:0] MARK_JOB = 2'd3;
+
+  int         beats_requested;     // since the last core reset
+  int         beats_shown;         // write beats shown on the port
+  int         beats_written;       // write beats accepted
+  int         bursts_issued;
+  int         bursts_finished;     // bursts whose last response beat was taken
+  int         finished_1;          // bursts_finished one and two cycles back
+  int         finished_2;
+  int         burst_left [$];
+  logic [3:0] burst_tag [$];
+  bit         popped_1;            // a beat of the oldest burst taken one and two cycles back
+  bit         popped_2;
+  bit         rd_valid_last;
+  bit         wr_held_last;
+  int         pass_first;          // index in wr_mem of the current pass's first visit
+  bit         issue_due;
+  bit         credit_open;
+
+  initial begin
+    beats_requested = 0;
+    beats_shown = 0;
+    beats_written = 0;
+    bursts_issued = 0;
+    bursts_finished = 0;
+    finished_1 = 0;
+    finished_2 = 0;
+    popped_1 = 1'b0;
+    popped_2 = 1'b0;
+    rd_valid_last = 1'b0;
+    wr_held_last = 1'b0;
+    pass_first = 0;
+    issue_due = 1'b0;
+    credit_open = 1'b0;
+  end
+
+  // Bursts follow the visits: at most 16 beats, never across the end of the
+  // buffer or of the pass, and the revisit of the first beat alone
+  function automatic int burst_beats(input int index);
+    int beats;
+    beats = 1;
+    if (wr_mem[index][151:150] == MARK_REVISIT) begin
+      return 1;
+    end
+    while (beats < BURST_BEATS_MAX && index + beats < request_stop) begin
+      if (wr_mem[index + beats][151:150] != 2'd0) break;
+      if (wr_mem[index + beats][148:128] != wr_mem[index + beats - 1][148:128] + 21'd1) break;
+      beats++;
+    end
+    return beats;
+  endfunction
+
+  // The drain after a core reset takes 256 cycles
+  function automatic bit timing_checked();
+    return monitor_on && rst_n && core_high > 300;
+  endfunction
+
+  always @(posedge clk) begin
+    bit new_request;
+    bit popped;
+    int index;
+    int beats;
+    int inflight;
+    if (!rst_n) begin
+      beats_requested = 0;
+      beats_shown = 0;
+      beats_written = 0;
+      bursts_issued = 0;
+      bursts_finished = 0;
+      finished_1 = 0;
+      finished_2 = 0;
+      burst_left.delete();
+      burst_tag.delete();
+      popped_1 = 1'b0;
+      popped_2 = 1'b0;
+      issue_due = 1'b0;
+      credit_open = 1'b0;
+    end else begin
+      // Request of this cycle against last cycle's prediction
+      new_request = harq_rd_valid && !rd_valid_last;
+      index = request_base + beats_requested;
+      if (timing_checked()) begin
+        if (issue_due && !new_request) begin
+          fail($sformatf("read request for write %0d late: the credit rule allowed it in the cycle before", index));
+        end
+        if (new_request) begin
+          beats = index < request_stop ? burst_beats(index) : 0;
+          if (index >= request_stop) begin
+            fail($sformatf("unexpected read request at %h", harq_rd_addr));
+          end else if (harq_rd_addr !== wr_mem[index][148:128] || int'(harq_rd_len) + 1 != beats) begin
+            fail($sformatf("read request for write %0d: got %h of %0d beats, expected %h of %0d",
+                           index, harq_rd_addr, harq_rd_len + 1, wr_mem[index][148:128], beats));
+          end
+          if (!credit_open) begin
+            fail($sformatf("read request for write %0d issued beyond the credit rule", index));
+          end
+          if (issue_due) begin
+            requests_timed++;
+            if (beats == 1 && wr_mem[index][151:150] == MARK_REVISIT) revisits_timed++;
+          end
+        end
+      end
+
+      // Counts up to this cycle
+      if (new_request) begin
+        if (index < request_stop && wr_mem[index][151:150] inside {MARK_PASS, MARK_JOB}) begin
+          pass_first = index;
+        end
+        beats_requested += int'(harq_rd_len) + 1;
+        bursts_issued++;
+        burst_left.push_back(int'(harq_rd_len) + 1);
+        burst_tag.push_back(harq_rd_tag);
+      end
+      if (harq_wr_valid && !wr_held_last) begin
+        beats_shown++;
+      end
+      inflight = beats_requested - beats_shown;
+
+      // Prediction for the next edge. A beat of the oldest burst taken two
+      // cycles back pops a descriptor now, and the walker then holds the
+      // next request for a cycle. The revisit waits for a write of its pass.
+      index = request_base + beats_requested;
+      issue_due = 1'b0;
+      credit_open = 1'b0;
+      if (index < request_stop) begin
+        beats = burst_beats(index);
+        credit_open = inflight + beats <= CREDIT_BEATS && bursts_issued - finished_2 < BURSTS_MAX;
+        issue_due = credit_open && !harq_rd_valid && !popped_2
+                    && wr_mem[index][151:150] inside {2'd0, MARK_REVISIT}
+                    && (wr_mem[index][151:150] != MARK_REVISIT || request_base + beats_written > pass_first);
+      end
+
+      // Writes and response beats of this cycle
+      if (harq_wr_valid && harq_wr_ready) begin
+        beats_written++;
+      end
+      popped = 1'b0;
+      if (harq_rsp_valid && harq_rsp_ready && burst_left.size() > 0 && harq_rsp_tag == burst_tag[0]) begin
+        popped = 1'b1;
+        burst_left[0]--;
+        if (burst_left[0] == 0) begin
+          void'(burst_left.pop_front());
+          void'(burst_tag.pop_front());
+          bursts_finished++;
+        end
+      end
+      popped_2 = popped_1;
+      popped_1 = popped;
+      finished_2 = finished_1;
+      finished_1 = bursts_finished;
+    end
+    rd_valid_last = harq_rd_valid;
+    wr_held_last = harq_wr_valid && !harq_wr_ready;
   end
 
   // PROTOCOL CHECKS ON AXI_CLK
@@ -1322,7 +1531,7 @@ module aulrx_tb;
   // The stream pauses after the DMRS of subframe 0 until the estimates are
   // written, so the combiner waits idle for the rotation of its first phasor.
   task automatic test_rates();
-    watchdog_cycles = 60000;
+    watchdog_cycles = 70000;
     dec_mode = READY_RANDOM;
     latency_mode = LATENCY_RANDOM;
     re_pause_cycles = 1500;
@@ -1482,8 +1691,14 @@ module aulrx_tb;
     pulse_resets(1'b0, 1'b1, 0);
     repeat (40) @(posedge clk);
     read_back(0);
+    fill_config(0);
+    configure(0);
+    read_back(0);
+    fill_config(0);
     pulse_resets(1'b1, 1'b0, 1);
     repeat (40) @(posedge clk);
+    #(skew_ns);
+    read_cleared(0);
     pulse_resets(1'b1, 1'b1, 2);
     repeat (40) @(posedge clk);
     #(skew_ns);

@@ -56,6 +56,37 @@ UE_TABLE = {0: (1, 0x1A2B), 1: (1, 0x3C4D), 2: (1, 0x5E6F), 3: (1, 0x0F1E), 4: (
             20: (1, 0x0F1E), 31: (1, 0x7777)}
 
 
+# Marks of a HARQ write: the first visit of a job, the first visit of a later
+# pass, and the last visit of the first beat, which is a burst of its own.
+MARK_JOB = 3
+MARK_PASS = 1
+MARK_REVISIT = 2
+
+
+def write_marks(cfg, out):
+    marks = []
+    detected = [alloc for alloc, result in enumerate(out["results"]) if result["detected"]]
+    for alloc, job in zip(detected, out["jobs"]):
+        if job["refused"]:
+            continue
+        result = out["results"][alloc]
+        cb_size = cfg["alloc"][alloc]["cb_size"]
+        visits = len(combiner.pass_visits(cb_size, result["rv"]))
+        revisit = combiner.k0(cb_size, result["rv"]) % combiner.BEAT_LANES != 0
+        for index in range(len(job["writes"])):
+            if index == 0:
+                marks.append(MARK_JOB)
+            elif index % visits == 0:
+                marks.append(MARK_PASS)
+            elif revisit and index % visits == visits - 1:
+                marks.append(MARK_REVISIT)
+            else:
+                marks.append(0)
+    if len(marks) != len(out["writes"]):
+        raise SystemExit(f"{len(marks)} write marks for {len(out['writes'])} writes")
+    return marks
+
+
 def mod_word(alloc):
     return (alloc["uci_rows"] << 24) | (alloc["dmrs_cs"] << 16) | (alloc["dmrs_u"] << 8) | alloc["qam16"]
 
@@ -220,8 +251,8 @@ class Case:
                             | (report["ndi"] << 13) | (report["start_sym"] << 14) | (report["end_sym"] << 18))
         for entry, harq, beat, last, data in out["dec"]:
             self.dec.append((entry << 144) | (harq << 140) | (int(last) << 139) | (beat << 128) | pack_soft(data))
-        for address, data, zeroed in out["writes"]:
-            self.writes.append((int(zeroed) << 149) | (address << 128) | pack_soft(data))
+        for (address, data, zeroed), mark in zip(out["writes"], write_marks(cfg, out)):
+            self.writes.append((mark << 150) | (int(zeroed) << 149) | (address << 128) | pack_soft(data))
             if victim:
                 self.unknown.add(address)
             else:
@@ -387,6 +418,11 @@ def rates():
                   [channel(45, 24.0, 0.0), channel(46, 18.0, 0.02)], 306, [OK, OK])
     case.subframe(mode1(0, 14, 8, 4, 400), [ue(0, 7, 0, 0, 400, block=50)], [channel(37, 12.0, 0.0)], 303, [OK])
     case.subframe(mode1(0, 15, 8, 4, 400), [ue(0, 7, 0, 2, 400, block=50)], [channel(38, 13.0, 0.01)], 304, [OK])
+    # R = 7 puts null positions on the second and third candidates of a beat
+    # at lanes that R = 8 and above never reach
+    case.subframe(mode2(alloc_cfg(0, 24, 2, 6, 192), alloc_cfg(0, 26, 3, 6, 208)),
+                  [ue(5, 1, 0, 0, 192, start=1, end=1), ue(6, 2, 0, 1, 208, start=1, end=1)],
+                  [channel(59, 16.0, 0.01), channel(60, 18.0, -0.01)], 307, [OK, OK])
     case.write()
 
 
@@ -420,6 +456,12 @@ def uci_fail():
                         alloc_cfg(1, 29, 11, 5, 640, thr_scale="edge", llr_gain=16)),
                   [ue(2, 11, 0, 2, 1024), ue(4, 12, 1, 3, 640)],
                   [channel(55, 12.0, -0.01), channel(56, 13.0, 0.01)], 405, [OK, OK])
+    # Allocation 1 sends nothing. Its third row in 16QAM reaches pair 4 of the
+    # accumulator, which allocation 0 filled in the same symbol and must keep.
+    case.subframe(mode2(alloc_cfg(1, 30, 12, 4, 1024, thr_scale="edge", llr_gain=16),
+                        alloc_cfg(1, 21, 7, 3, 640, llr_gain=1)),
+                  [ue(3, 13, 0, 0, 1024), ue(5, 14, 0, 0, 640)],
+                  [channel(57, 12.0, 0.01), channel(58, 0.0, 0.0, gain=0.0, sigma=3.0)], 406, [OK, "crc"])
     case.write(with_script=True)
 
 

@@ -119,6 +119,18 @@ walker is ahead (two descriptors queued, or every remaining descriptor
 queued), and the walker makes one descriptor a cycle, so a descriptor is
 always waiting when a beat arrives.
 
+The request timing that the interface specification gives (HARQ
+soft-buffer store, read request timing) follows from ``issue``. A taken
+response beat pops its descriptor two edges after the pins, and the walker
+refills its queue one edge later, so for one cycle the walker is not ahead.
+``bursts_out`` drops at the pop of a burst's last beat. Once the walker has
+queued the last descriptor of the job its pipeline is empty and counts as
+ahead, so a pop no longer holds the request. The burst of the last visit of
+the first beat also needs ``first_written``, which is set at the edge that
+accepts a write of the pass and cleared when the pass opens. Within a pass
+the other terms of ``issue`` (the job running, a planned burst, the drain
+over) already hold once the previous request has been accepted.
+
 Walker
 ~~~~~~
 
