@@ -160,6 +160,14 @@ runs/layout.png: $(RESULTS_DIR)/6_final.def flow/image.tcl
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/image.tcl > $(RESULTS_DIR)/logs/layout_image.log 2>&1
 	convert $(RESULTS_DIR)/layout_full.png -resize 900x -colors 64 $@
 
+# Congestion of the guides that detailed routing follows, over the staging
+# SRAMs, vertical layers only
+runs/congestion.png: $(RESULTS_DIR)/6_final.def flow/congestion_image.tcl
+	IMAGE_DEF=$(RESULTS_DIR)/6_final.def IMAGE_MAP=$(RESULTS_DIR)/reports/congestion_map.txt \
+	  IMAGE_PNG=$(abspath $(RESULTS_DIR)/congestion_full.png) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/congestion_image.tcl > $(RESULTS_DIR)/logs/congestion_image.log 2>&1
+	convert $(RESULTS_DIR)/congestion_full.png -resize 700x -colors 64 $@
+
 # TESTS
 # The test command of CI. Each check runs even when an earlier one failed, and
 # the last line counts them.

@@ -12,6 +12,26 @@ foreach {layer adjustment} $route_adjustments {
 }
 global_route -congestion_iterations 100 -congestion_report_file $reports_dir/congestion_final.rpt
 
+# CONGESTION MAP
+# One line for each layer and gcell column: the layer, the column, then the
+# usage and capacity of each gcell from south to north.
+set grid [[ord::get_db_block] getGCellGrid]
+set map [open $reports_dir/congestion_map.txt w]
+lassign [lmap name [split $routing_layers -] {[[ord::get_db_tech] findLayer $name] getRoutingLevel}] lowest highest
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] < $lowest || [$layer getRoutingLevel] > $highest} {
+    continue
+  }
+  for {set x 0} {$x < [llength [$grid getGridX]]} {incr x} {
+    set line [list [$layer getName] $x]
+    for {set y 0} {$y < [llength [$grid getGridY]]} {incr y} {
+      lappend line [format %d/%d [expr {int([$grid getUsage $layer $x $y])}] [expr {int([$grid getCapacity $layer $x $y])}]]
+    }
+    puts $map $line
+  }
+}
+close $map
+
 # FILL
 # Fillers go in before the router, so nothing is added next to finished wires.
 filler_placement $filler_cells
