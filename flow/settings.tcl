@@ -56,7 +56,7 @@ set macro_halo 2.16           ;# rows kept off every macro edge
 set macro_gap 1.08            ;# between macros of a staging column
 set weight_channel 14.0       ;# between the weight macros' pin edges
 set weight_channel_x 0.30     ;# channel middle, share of the core width
-set staging_channel 14.0      ;# between the staging columns' pin edges
+set staging_channel 20.0      ;# between the staging columns' pin edges
 set staging_strip 20.0        ;# east column to the east core edge
 set tap_distance 25
 

@@ -85,10 +85,16 @@ uses it.
      - east column, 20 um from the east core edge
      - R0
 
-Each pair of facing macros shares a channel of 14 um between their pin
-edges. That is two keep-outs of 2.16 um and about 9.7 um of rows, which hold
-the hold buffers on the macro inputs (about five on each of the 138 inputs
-of a weight macro, some 70 um2) and the first register stage. The macros of
+The weight macros share a channel of 14 um between their pin edges. That
+is two keep-outs of 2.16 um and about 9.7 um of rows, which hold the hold
+buffers on the macro inputs (about five on each of the 138 inputs of a
+weight macro, some 70 um2) and the first register stage. The staging
+columns face each other across 20 um. Each staging macro brings 139 signal
+pins to a 42 um edge, and the read-modify-write loop and the read
+multiplexer run about 530 nets north and south along that channel, so at
+14 um its vertical layers were full (the global router's tightest area read
+101% of what detailed routing can fill). The west column was moved 6 um
+west for it, and the east column stayed 20 um from the core edge. The macros of
 a staging column stand about 1.1 um apart, inside their keep-outs, so no row
 runs between them.
 
