@@ -244,7 +244,8 @@ Checks of the views
   times every port twice at the model's corner and mode: in the flat final
   database with its SPEF, and in a wrapper that holds one instance of the
   model. Both read the mode's SDC with the port delays counted from the clock
-  edge at the port. The reset inputs are timed against both clocks instead
+  edge at the port and, as when the models were written, without driving
+  cells. The reset inputs are timed against both clocks instead
   of their ``set_max_delay -ignore_clock_latency``, which a Liberty model
   cannot hold. For each input the worst setup and hold slack, and for each
   output also the latest and earliest arrival, must agree within the
@@ -253,7 +254,7 @@ Checks of the views
   the slow one.
 
 The tolerance is 3 ps. A correct model differs from the flat layout only
-in how its tables and pins are read:
+in how its tables are read:
 
 - The timer interpolates linearly between the table points. Taken from the
   second differences of the slow model's own tables, this costs at most
@@ -264,16 +265,22 @@ in how its tables and pins are read:
   by a quarter of the slopes' difference times the step. The
   clock-to-output slopes over the clock's slew lie between 0.26 and 0.30 ps
   a ps, in steps of 20 or 40 ps, which gives 0.4 ps.
-- The port's driver sees the model's one pin capacitance instead of the
-  extracted net. At ``clk`` the slow model gives 4.76 to 5.39 fF, and the
-  BUFx4 driver of our SDC changes its delay by 1.6 ps a fF there, so up to
-  1 ps.
 - Values are written to 0.01 ps.
 
-That adds up to 2 ps, and we allow half as much again. The smallest fault
-the check must find is far larger: an arc off by 5% of the 300 to 400 ps
-insertion delay is 15 ps or more, and a fast model with slow delays is off by
-hundreds of ps.
+With ideal ports the slew terms fall at a table point, so these add up to
+about 0.5 ps. The released layout shows up to 1.13 ps (``dec_last``, slow
+corner), which these terms do not explain, and we allow 3 ps. The smallest
+fault the check must find is far larger: an arc off by 5% of the 300 to
+400 ps insertion delay is 15 ps or more, and a fast model with slow delays is
+off by hundreds of ps.
+
+The check first read the SDC with its driving cells. A driver then sees the
+model's one pin capacitance instead of the extracted net, and at ``clk``,
+whose port lies some way from the tree's root, the lumped 12.1 fF slowed the
+BUFx4 by 3.2 ps against the shielded net of the flat layout. Every output
+of the released layout then failed by 3.1 to 3.4 ps, for a cause that the
+chip's top never sees, since it drives the models' clock pins from its own
+tree. The check now times both sides without driving cells.
 
 The slow model's clock-to-output must lie between 1.4 and 2.2 times the fast
 model's at every output. In the kit's tables at slews of 5 to 40 ps and loads
@@ -307,9 +314,9 @@ With wires at most a fifth of a clock-to-output path, the lowest ratio is
        as the fast one
 
 These figures are from ``make views``, ``make view-checks`` and
-``make view-checks-bad`` on the final database in ``build/aulrx`` when the
-checks were added, on the layout of commit 72444ba. Differences are
-the model's figure less the flat layout's.
+``make view-checks-bad`` on the released layout (commit dfe5900), after the
+check was changed to ideal ports. Differences are the model's figure less
+the flat layout's.
 
 .. list-table::
    :header-rows: 1
@@ -321,20 +328,19 @@ the model's figure less the flat layout's.
      - die, 758 pins and M1 to M7 as in the DEF, nothing above M7
      - pass
    * - ``func`` slow, ``shift`` slow
-     - setup -1.35 ps, late arrival +1.35 ps (``harq_wr_data[64]``), hold
-       -0.63 ps (``harq_rsp_data[85]``), early arrival +0.45 ps
+     - setup -1.13 ps, late arrival +1.13 ps (``dec_last``), hold and early
+       arrival -0.44 ps (``harq_wr_data[101]``)
      - pass
    * - ``func`` fast, ``shift`` fast
-     - setup -0.99 ps, late arrival +0.99 ps (``dec_data[23]``), hold
-       -0.53 ps (``re_data[82]``), early arrival +0.40 ps; slow over fast
-       1.676 to 1.839
+     - setup -0.59 ps, late arrival +0.59 ps (``dec_data[15]``), hold and
+       early arrival -0.32 ps (``scan_out[8]``); slow over fast 1.699 to
+       1.905
      - pass
 
 The two modes' models differ only in their clock pins' pulse width and
 period checks, because ``scan_en`` is held constant in both and every port
 meets the same registers. Every damaged case failed: the abstracts on the
 moved pin, the pin layer, 1 uncovered M6 shape, the M8 layer and the size,
-and the models with 4, 2 and 2,684 faults (the scaled arc by 68 ps, the
-missing arcs, and the slow delays by up to 342 ps with ratios of 1.006 to
-1.017). The same five abstract damages applied by hand to the block's own
+and the models with 4, 2 and 2,700 faults (the scaled arc by 68 ps, the
+missing arcs, and the slow delays under the fast model's name). The same five abstract damages applied by hand to the block's own
 abstract and checked against the final DEF failed in the same way.

@@ -48,12 +48,16 @@ if {$model eq ""} {
 
 # CONSTRAINTS
 # Port delays count from the clock edge at the port, so that the flat block
-# and the model are timed alike. A Liberty model cannot carry the resets'
+# and the model are timed alike. The ports have no driving cell, as when the
+# models were written: a driver would see the model's one pin capacitance
+# instead of the extracted net, and at clk, whose port lies some way from the
+# tree's root, that alone put the model 3.2 ps late. A Liberty model cannot carry the resets'
 # set_max_delay -ignore_clock_latency, so the reset inputs are timed against
 # both clocks like the other inputs. The model's delays carry no derates, so
 # the wrapper takes the SDC's derates as the flat block does.
 set source [open constraints/$mode.sdc]
 set lines [lsearch -all -inline -not -regexp [split [read $source] \n] {^\s*set_max_delay\s.*rst_n}]
+set lines [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}]
 close $source
 lappend lines {set_input_delay 0 -clock clk [get_ports {rst_n axi_rst_n}]}
 lappend lines {set_input_delay 0 -clock axi_clk -add_delay [get_ports {rst_n axi_rst_n}]}
