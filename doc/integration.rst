@@ -1,61 +1,343 @@
 Integration notes
 =================
 
-These notes are for the chip's top, which places four ``aulrx`` blocks, one
-per unlicensed carrier. The ports and their protocols are in the interface
-specification; this page lists what the surroundings must provide.
+The chip's top places four ``aulrx`` blocks, one per unlicensed carrier, and
+takes from this project the GDS, the LEF abstract, the timing models at both
+corners and the stack script. The ports and their protocols are in the
+interface specification. These notes give what the top must know to place,
+time, feed and test the block.
 
-Clocks
-------
-
-- ``clk`` at 930 ps and ``axi_clk`` at 1,860 ps come from one divider in the
-  chip's clock controller, and ``axi_clk`` rises with every second rising
-  edge of ``clk``. Paths between the two domains are timed in one ``clk``
-  period, with no synchronizer, so the two roots must arrive at the block's
-  pins in phase and the block balances its two trees to each other.
-- In shift mode both ports carry the 100 MHz scan clock.
-
-Resets
-------
-
-- ``rst_n`` low for at least 16 ``clk`` cycles and ``axi_rst_n`` low for at
-  least 8 ``axi_clk`` cycles, with both clocks running. Each may be applied
-  alone; what each does alone is in the interface specification.
-- After a core reset the configuration and the UE table are cleared and must
-  be written again before the block is enabled.
-
-HARQ soft-buffer store
-----------------------
-
-- The store answers bursts in order, the last beat of a burst within 200
-  ``clk`` cycles of the request.
-- A read returns every write to the same address accepted before the read
-  request, and zeros for a burst marked ``harq_rd_new``.
-- The store keeps answering requests that were outstanding when the block was
-  reset; the block drains and drops those responses for 256 cycles after a
-  core reset.
-- The output buffer of the combiner holds 32 beats, and a read is issued only
-  when the buffer can take it. To keep up with two interlaces of 16QAM at a
-  code block of 6,144 bits (1,158 beats per subframe), the store's read
-  latency must stay under about 180 cycles on average; longer latency slows
-  the block down through the RE input, it does not lose data.
-
-Power
------
-
-- The block's grid has M1 and M2 rails, M5, M6 and M7 straps, and no metal
-  above M7. The chip feeds each rail on M7 at one point per 40 x 40 um tile,
-  on the block's M7 straps. ``make feed-points`` lists the points for the
-  current outline.
-- The static drop limit of 2.5% per rail covers the block alone, with 3 mW
-  for each SRAM macro. The chip's own grid above the feed points adds its
-  drop to the block's, so the chip's budget must leave room for the block's.
+Every figure below names the make target or report that gives it and the
+layout it was taken from. Figures of the layout of commit dfe5900 can be
+renewed on a later layout by running the same target.
 
 Views
 -----
 
-The block is handed over as GDS, a LEF abstract, Liberty views at the slow
-and fast corners, the netlist, SPEF and both SDCs, all built by ``make``.
-The stack script ``stack/trim_stack.py`` writes the seven-metal set-up that
-the chip's top also uses. Of these, the layout views wait for the clock tree,
-routing and GDS stages, which the flow does not have yet.
+``make views`` writes the views from the final database into
+``build/aulrx/views/``, and ``make view-checks`` holds them to the flat
+layout. Both are described in the document Own sign-off checks, sections
+Hand-off views and Checks of the views, which also derive the checks'
+tolerances. The views are never committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - made from
+     - what it leaves out
+   * - ``aulrx.gds``
+     - the GDS that sign-off judged
+     - The nine SRAMs are black boxes, because the kit has no layout for
+       them. The top must merge the macros' own layouts.
+   * - ``aulrx.lef``
+     - the final database (``flow/abstract.tcl``)
+     - Every layer from M1 to M7 is one obstruction over the whole die, so
+       the top cannot route across the block. There is no antenna data.
+   * - ``aulrx_MODE_CORNER.lib`` (``func`` and ``shift`` at slow and fast)
+     - the final database with its SPEF, one session per model
+       (``flow/timing_model.tcl``)
+     - No power data. No delay derate (see below). The reset inputs are
+       timed as synchronous inputs.
+   * - ``aulrx.v``
+     - the final netlist
+     - Taps, fill and decap cells.
+   * - ``aulrx_slow.spef``, ``aulrx_fast.spef``
+     - the one extraction of the final layout
+     - Nothing. Both files are copies of the one extraction, which serves
+       both corners.
+   * - ``aulrx_func.sdc``, ``aulrx_shift.sdc``
+     - copies of the block's constraints
+     - See below. They serve the block's own timing only.
+
+Three limits of the models matter at the top:
+
+- Paths through the SRAMs rest on the macros' typical-only Liberty views,
+  so every arc that depends on an SRAM is an estimate.
+- The models carry the block's derates in their setup and hold checks but
+  not in their delays. The top must apply its own 5% derate to the
+  clock-to-output and clock tree arcs of the block, as our constraints do
+  inside it.
+- A Liberty model cannot hold the ``set_max_delay -ignore_clock_latency``
+  of the reset inputs. The models time ``rst_n`` and ``axi_rst_n`` against
+  the clocks, and the top must constrain both inputs itself (see Resets).
+
+The SDCs source the sign-off command's helper file (``/opt/signoff/sdc.tcl``)
+and set the port delays with its ``at_mean_arrival``, which names a register
+inside the block as the reference pin. They time the block as it was signed
+off, and the top cannot read them as they are.
+
+``make view-checks`` on the layout of commit dfe5900:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - worst difference, model less layout
+     - result
+   * - abstract
+     - die 287.442 x 206.820 um, 758 pins and M1 to M7 as in the final DEF,
+       nothing above M7
+     - pass
+   * - ``func`` and ``shift`` slow
+     - setup -1.13 ps and late arrival +1.13 ps (``dec_last``), hold and
+       early arrival -0.44 ps (``harq_wr_data[101]``)
+     - pass
+   * - ``func`` and ``shift`` fast
+     - setup -0.59 ps and late arrival +0.59 ps (``dec_data[15]``), hold and
+       early arrival -0.32 ps (``scan_out[8]``), slow over fast 1.699 to
+       1.905
+     - pass
+
+Each model compares 2,294 figures over 756 ports with a tolerance of 3 ps,
+with no driving cell on the ports, as the models were written.
+
+Clocks
+------
+
+``clk`` (930 ps) and ``axi_clk`` (1,860 ps) come from one divider in the
+chip's clock controller, and ``axi_clk`` rises with every second rising edge
+of ``clk``. Paths between the two domains are timed in one ``clk`` period
+with no synchronizer, so the two roots must arrive at the block's pins in
+phase. The block balances its two trees to each other from there. In shift
+mode both pins carry the 100 MHz scan clock.
+
+Insertion delay from ``make port-clocks`` on the layout of commit dfe5900,
+in ps, with extracted wires, midway between the early and late edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - mean of all registers
+     - port registers
+     - port min / mean / max
+     - port skew
+   * - ``clk``
+     - slow
+     - 318.4
+     - 719
+     - 311.8 / 319.3 / 337.3
+     - 25.5
+   * - ``axi_clk``
+     - slow
+     - 313.4
+     - 96
+     - 312.7 / 313.5 / 314.3
+     - 1.6
+   * - ``clk``
+     - fast
+     - 188.0
+     - 719
+     - 181.2 / 190.5 / 199.3
+     - 18.1
+   * - ``axi_clk``
+     - fast
+     - 194.0
+     - 96
+     - 193.3 / 194.0 / 194.7
+     - 1.5
+
+The means of the two clocks lie 5.0 ps apart at the slow corner and 6.0 ps
+at the fast one (all registers), within the check's 10 ps. The ``axi_clk``
+tree is short, so a chain of ten BUFx4 at its pin delays it to the mean of
+the ``clk`` flops. After routing, the clock trim times every threshold voltage
+mix of that chain on the extracted layout, one corner at a time, and keeps
+the mix that brings the two means closest. On this layout it kept five of
+the ten buffers in SLVT (``build/aulrx/reports/clock_trim.txt``).
+
+Pins and feed points
+--------------------
+
+Signal pins are on M4 on the west and east edges and on M5 on the north and
+south edges. Counts are from the final DEF of the layout of commit dfe5900
+and agree with the abstract (``make view-checks``). Positions are the pins'
+placement points along the edge, in um from the die's lower left corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins
+     - ports
+     - span (um)
+   * - west
+     - M4
+     - 135
+     - ``re_*``
+     - y 103.8 to 131.1
+   * - east
+     - M4
+     - 469
+     - ``harq_*`` (317) and ``dec_*`` (152), interleaved
+     - y 146.7 to 191.6
+   * - north
+     - M5
+     - 133
+     - ``s_axi_*`` (106)
+     - x 5.8 to 129.3
+   * -
+     -
+     -
+     - ``rst_n``, ``axi_rst_n``
+     - x 129.4 to 129.5
+   * -
+     -
+     -
+     - ``clk``, ``axi_clk``
+     - x 143.2 and 144.2
+   * -
+     -
+     -
+     - ``uci_*`` (23)
+     - x 143.8 to 155.7
+   * - south
+     - M5
+     - 19
+     - ``scan_*``
+     - x 7.9 to 279.5
+
+The supply pins ``VDD`` and ``VSS`` are the block's M7 straps, which run
+over the whole die height to the north and south edges (130 and 133 pin
+shapes in the abstract). The die is 287.442 x 206.820 um.
+
+The chip feeds each rail on M7 at one point per 40 x 40 um tile of the die,
+on the strap of that rail nearest the tile's centre. ``make feed-points``
+lists the points of the frozen outline. On the layout of commit dfe5900 it
+gives 42 points for ``VDD`` (7 straps, x 19.98 to 259.74 um) and 48 for
+``VSS`` (8 straps, x 23.22 to 282.42 um), each in rows at y 20, 60, 100,
+140, 180 and 203.41 um. These are the points in the sign-off configuration
+(``make feed-points-match`` passes).
+
+Scan
+----
+
+The block has nine chains, stitched by placement. Each starts at
+``scan_in[i]`` and ends at ``scan_out[i]`` on the south edge. Lengths are
+from the chain list of the layout of commit dfe5900
+(``build/aulrx/reports/chains.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops each
+   * - 0, 2, 4, 6
+     - ``clk``
+     - 4,026
+   * - 1, 3, 5, 7
+     - ``clk``
+     - 4,027
+   * - 8
+     - ``axi_clk``
+     - 136
+
+Every flop but the four reset synchronizer stages is on a chain, and the
+chain runs through ``QN``, so each flop inverts the data it shifts. A buffer
+drives each ``scan_out`` from the chain's last flop. ``scan_en`` reaches the
+scan flops and the clock gates through a buffer tree, in which every buffer
+drives at most 24 loads when it is placed. The final DEF of the same layout
+holds 914 of these buffers in three levels. ``scan_en`` also opens every
+clock gate, so it must be held low in functional mode.
+
+Resets
+------
+
+Both clocks must run while a reset is applied and released.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+   * - ``rst_n``
+     - 16 ``clk`` cycles
+   * - ``axi_rst_n``
+     - 8 ``axi_clk`` cycles
+
+Each reset may be applied alone. What each does alone, and the derivation of
+the lengths, are in the interface specification (section Clocks and resets)
+and the specification (section Resets and clock gates). After a core reset
+the configuration and the UE table are cleared and must be written again
+before the block is enabled.
+
+Both inputs are asynchronous at the pins and reach only the two-flop
+synchronizer of their domain. Inside the block they are bounded to 930 ps
+with ``set_max_delay -ignore_clock_latency`` and have no hold check. The
+models cannot carry this, so the top must bound the path from its reset
+source to the block's pins in the same way.
+
+HARQ soft-buffer store
+----------------------
+
+The rules below are those of the interface specification, section HARQ
+soft-buffer store:
+
+- The store answers bursts in the order it accepted them, the last beat of
+  a burst within 200 ``clk`` cycles of the request's acceptance.
+- A read returns every write to the same address that the store accepted
+  before the read request, and zeros for a burst marked ``harq_rd_new``.
+- The store keeps answering requests that were outstanding when the block
+  was reset. After a core reset the block drains and drops every response
+  beat for 256 cycles before it issues its first request.
+- ``harq_wr_ready`` and ``dec_ready`` may stay low for any time.
+
+The block keeps at most 32 beats and four bursts in flight, so a read
+latency of L cycles allows at most 32 / L beats a cycle. A longer latency
+slows the block down through the RE input and loses no data. The combiner's
+unit testbench runs the store at latencies of up to 180 cycles.
+
+Power
+-----
+
+The block's grid has M1 and M2 rails and M5, M6 and M7 straps, and no metal
+above M7. The static IR drop limit of 2.5% per rail covers the block alone.
+The second whole sign-off run (commit 3188f91, the layout ``layout_final``
+of the run record First full pass to GDS) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - power on the sustained workload
+     - 91.05 mW
+   * - static IR drop, ``VDD``
+     - 1.79% at the 42 feed points
+   * - static IR drop, ``VSS``
+     - 1.81% at the 48 feed points
+
+Both figures take each SRAM at 3 mW, its power at full access, from the
+``macro_mw`` setting of the locked limits. The SRAM power and the drop it
+causes are estimates, and the power has no glitches, because the activity
+comes from a simulation without cell delays. The chip's own grid above the
+feed points adds its drop to the block's, so the chip's budget for a rail
+must leave the block its own 2.5%.
+
+Stack script
+------------
+
+The chip's top uses the same seven-metal stack. ``stack/trim_stack.py``
+copies the installed ASAP7 platform (``$FLOW_HOME/platforms/asap7``, or
+``--from``) into the folder given by ``--to`` and removes M8, M9, V7, V8, V9
+and the Pad layer, with every via and rule that lands on them, from the
+technology LEF, the RC settings, the track settings and the KLayout
+technology file. It stops when a file holds nothing to remove, because the
+installed platform is then not the one it knows. ``stack/check_stack.py``
+then compares the copy with the installed platform and fails on a missing
+or extra file, a removed layer still named, or any other difference.
+
+The Makefile's platform rule runs both:
+
+.. code-block:: sh
+
+   python3 stack/trim_stack.py --to build/platform --quiet
+   python3 stack/check_stack.py --to build/platform
+
+The top should run the same two commands into a folder of its own.
+``python3 stack/test_stack.py --work FOLDER`` trims into a scratch folder and
+shows the check passing on it and failing on each damaged copy of
+``tests/cases/stack/``.
