@@ -86,18 +86,20 @@ $(RESULTS_DIR)/5_2_route.odb: $(call stamp,flow/detail_route.tcl $(FLOW_COMMON) 
 # two clocks' means closest at both corners is kept.
 CLOCK_TRIM_COMMON := flow/clock_means.tcl $(FLOW_COMMON) $(RESULTS_DIR)/5_2_route.odb
 
-$(RESULTS_DIR)/reports/clock_trim_%.tsv: $(call stamp,flow/clock_trim_measure.tcl $(CLOCK_TRIM_COMMON))
+CLOCK_TRIM_TABLES := $(RESULTS_DIR)/reports/clock_trim_slow.tsv $(RESULTS_DIR)/reports/clock_trim_fast.tsv
+
+$(CLOCK_TRIM_TABLES): $(RESULTS_DIR)/reports/clock_trim_%.tsv: $(call stamp,flow/clock_trim_measure.tcl $(CLOCK_TRIM_COMMON))
 	export CLOCK_CORNER=$*; $(call pnr_stage,flow/clock_trim_measure.tcl,5_3_clock_trim_$*)
 
 $(RESULTS_DIR)/5_3_clock_trim.odb: $(call stamp,flow/clock_trim.tcl $(FLOW_COMMON) $(RESULTS_DIR)/5_2_route.odb \
-  $(RESULTS_DIR)/reports/clock_trim_slow.tsv $(RESULTS_DIR)/reports/clock_trim_fast.tsv)
+  $(CLOCK_TRIM_TABLES))
 	$(call pnr_stage,flow/clock_trim.tcl,5_3_clock_trim)
 
 # FINAL DATABASE, DEF AND NETLIST
 $(RESULTS_DIR)/6_final.odb: $(call stamp,flow/final.tcl $(FLOW_COMMON) $(RESULTS_DIR)/5_3_clock_trim.odb)
 	$(call pnr_stage,flow/final.tcl,6_final)
 
-$(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.v: $(RESULTS_DIR)/6_final.odb
+$(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.v $(RESULTS_DIR)/6_final.spef: $(RESULTS_DIR)/6_final.odb
 
 # GDS
 # The cells' own layouts are merged into the routed DEF. The SRAMs have no
@@ -255,13 +257,15 @@ hold-buffers: $(RESULTS_DIR)/reports/hold_buffers.txt
 
 # RELEASE
 # The hand-off views and their checks, then the whole sign-off above with the
-# release bars, under which nothing may stand open.
+# release bars, under which nothing may stand open. A release compares its
+# figures with runs/signoff.csv, which a make signoff run on the same layout
+# writes.
 .PHONY: release
 
 release: $(RESULTS_DIR)/6_final.gds $(RESULTS_DIR)/6_final.def
 	@status=0; \
 	$(MAKE) --no-print-directory views view-checks || status=1; \
-	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS="--release --record" || status=1; \
+	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS=--release || status=1; \
 	exit $$status
 
 # OWN SIGN-OFF CHECKS
