@@ -5,7 +5,10 @@ The plan was reviewed before design work by readers who had only the
 requirements and the plan, and who worked concrete cases through it. R1 to
 R7 come from the first review and were fixed in the plan before any RTL.
 S1 to S5 come from a second reading of the plan and were fixed in the
-specification and the RTL as they were written. No requirement was eased.
+specification and the RTL as they were written. C1 to C6 come from reading
+the reports of the first full pass to GDS, with the RTL frozen, and were
+fixed in the layout flow, the testbench or the documents. No requirement was
+eased.
 
 .. list-table::
    :header-rows: 1
@@ -108,3 +111,53 @@ specification and the RTL as they were written. No requirement was eased.
        AXI readies are low, and every accepted access gets a response,
        SLVERR if the reset cancelled it.
      - bench run with a core reset in each cycle of an AXI transfer
+   * - C1
+     - The ``axi_clk`` delay chain was sized on estimated wires that put the
+       ``clk`` tree 27 ps late, so the two clocks' registers ended 36 ps
+       apart at the slow corner and 12 ps at the fast one, on paths timed in
+       one ``clk`` period.
+     - medium
+     - A stage on the routed database times every threshold voltage mix of
+       the chain on extracted wires, one corner at a time, and keeps the
+       closest. The port clock check fails over 10 ps.
+     - ``make port-clocks`` on the released layout: 5.0 ps slow, 6.0 ps
+       fast; fails on a copy with a slow chain
+   * - C2
+     - Hold repair added 6,501 buffers. 2,775 were needed at neither corner,
+       and 3,613 sat on scan hops between flops of different clock gates.
+     - low
+     - Repair only ends that miss the margin, stitch each gate's flops
+       together, feed far SRAM clock buffers from above the leaf.
+     - ``make hold-buffers``: 1,989 buffers, 159 um2
+   * - C3
+     - The global router's tightest area, in the staging channel, read 101%
+       of what detailed routing can fill: 139 pins a macro on a 42 um edge
+       and 530 nets along a 14 um channel.
+     - low
+     - Channel widened to 20 um within the frozen outline. 95%, short of
+       the 90% aimed for; the remaining cause is in the frozen RTL.
+     - global route of the released layout; detailed routing with no
+       violation
+   * - C4
+     - Sign-off's DRC judges 122 of the die's 609 windows, so a fault class
+       could sit in windows never drawn.
+     - medium
+     - Four more draws on the released layout with other seeds.
+     - open: one draw of seed 11 on an earlier layout found no judged
+       marker; the four draws on the released layout were ended for memory
+       before they finished
+   * - C5
+     - A mutant that delays one HARQ read request a pass survived, because
+       no document gave a cycle for a request.
+     - low
+     - The interface specification states the request timing that the RTL
+       has, and the testbench checks every request against it.
+     - sign-off mutants check: 29 of 30 and 17 of 20; seeds 2 and 3 still
+       miss a bar
+   * - C6
+     - The specification called one combiner lane no nearer the plan than
+       two, which is 7% nearer.
+     - low
+     - Reworded, with the reasons two lanes stay and the frozen 149,392
+       cells as the corrected planned size.
+     - reading of the specification

@@ -1,0 +1,288 @@
+Closure on the frozen outline
+=============================
+
+After the first full pass we read its reports for what the layout flow
+itself had caused, and fixed four things in the flow: the offset between the
+two clocks, the hold buffers, the routing margin beside the staging SRAMs
+and the sampled checks. The RTL and the outline stayed frozen. Each change
+was judged on a full rebuild (``make gds``, about seven minutes on eight
+threads), and the release run at the end judged the result as a whole.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - commit
+     - change
+   * - first pass
+     - 05c3950
+     - the layout of the second whole run, rebuilt unchanged
+   * - clock trim
+     - 72444ba
+     - ``axi_clk`` delay chain trimmed on extracted wires
+   * - hold causes
+     - d4ecc0c
+     - hold repair on missed ends only, chains stitched gate by gate, far
+       SRAM clock buffers fed from above the leaf
+   * - wider channel
+     - dfe5900
+     - staging channel 20 um instead of 14 um; the released layout
+
+Clock alignment
+---------------
+
+``axi_clk`` comes in on its own port and passes a chain of BUFx4 cells that
+brings its short tree up to the mean arrival of ``clk``. The chain is sized
+at the clock tree stage on estimated wires. Estimation put the ``clk`` tree
+26 to 29 ps later than extraction (359 against 331 ps at the slow corner),
+while the small ``axi_clk`` tree was estimated within 6 ps, so ``axi_clk``
+ended 36 ps late at the slow corner and 12 ps late at the fast one.
+
+A new stage (``flow/clock_trim_measure.tcl`` and ``flow/clock_trim.tcl``)
+runs on the routed database. It extracts the wires and, in one session per
+corner, times every mix of the chain in which the first buffers are turned
+into SLVT or RVT cells. These have the footprint and pins of the LVT buffer,
+so the routing stands and no incremental route is needed. The mix with the
+least worst gap over both corners and both means is kept. One SLVT buffer
+takes 3.6 ps off at the slow corner and 0.9 ps at the fast one, which suits
+an offset that is three times larger at the slow corner.
+
+``make port-clocks`` now fails when the two clocks' means lie more than
+10 ps apart at either corner, over all registers or over the port registers.
+It fails on a copy of the final database whose chain is all RVT (130 ps at
+the slow corner, 41 ps at the fast one).
+
+.. list-table::
+   :header-rows: 1
+
+   * - axi_clk less clk, ps
+     - first pass
+     - clock trim (72444ba)
+     - released (dfe5900)
+   * - all registers, slow
+     - 36.4
+     - -2.4
+     - -5.0
+   * - port registers, slow
+     - 35.7
+     - -3.1
+     - -5.8
+   * - all registers, fast
+     - 12.3
+     - 2.7
+     - 6.0
+   * - port registers, fast
+     - 10.7
+     - 1.0
+     - 3.5
+   * - chain
+     - 12 LVT
+     - 10 of 12 to SLVT
+     - 5 of 10 to SLVT
+
+The worst slack of the paths between the two clocks, from the final stage's
+own extraction (``build/aulrx/reports/final_crossings.txt``), before and
+after the trim on the 72444ba layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - paths
+     - slow setup
+     - slow hold
+     - fast setup
+     - fast hold
+   * - clk to axi_clk, before
+     - 366.8
+     - 39.9
+     - 629.4
+     - 21.1
+   * - clk to axi_clk, after
+     - 330.3
+     - 81.2
+     - 620.5
+     - 31.4
+   * - axi_clk to clk, before
+     - 272.6
+     - 116.0
+     - 596.7
+     - 36.6
+   * - axi_clk to clk, after
+     - 313.9
+     - 79.6
+     - 607.0
+     - 27.7
+
+Hold buffers
+------------
+
+``make hold-buffers`` (``scripts/hold_buffers.tcl``) sorts every hold buffer
+of the final database by the class of path it repairs, taken from the worst
+hold path through it at each corner in a session of its own, and by the
+stage that inserted it, taken from the repair's own log lines and from the
+first checkpoint that holds its name. Which corner needs a buffer is an
+estimate: the path's slack less the delay of its hold buffers, against the
+margin.
+
+On the first pass, 2,775 of the 6,472 buffers were needed at neither corner.
+The repair also pads ends that already meet the margin, and of the 2,049
+buffers of the global-route repair 1,510 were not needed on extracted wires.
+Scan shift held 3,613 buffers, although scan neighbours stood a median
+2.6 um apart: 2,958 of them sat on hops between flops of different clock
+gates, where the two clock paths part above the gates and the 5% derate
+falls on some 200 ps of unshared tree. The four far staging SRAMs were
+clocked 41 to 52 ps after their launching flops, because the buffer at their
+clock pin hung below a leaf. The clock offset caused none: no path from
+``clk`` to ``axi_clk`` had a buffer.
+
+Three changes followed, each at its cause:
+
+- The repairs pad only ends that miss the margin (the option is set in the
+  tool notes under ``tools/``).
+- Each chain stitches the flops of one clock gate in a snake of their own,
+  gates from west to east, so that a hop seldom parts the clock paths above
+  the gates. The clock tree then came out with 2,005 buffers instead of
+  2,116.
+- The clock buffer at a far SRAM is fed from the net above the leaf, so
+  the SRAM is clocked with its flops.
+
+A margin of 0 ps at the tree and 10 ps at global route was tried and left
+hold at -0.2 ps on extracted wires, so the 10 ps margin stays at every
+repair. The minimum port delays of zero stay, and the input ports keep their
+chains of four or five buffers on each ``re_data`` and ``harq_rsp_data``
+bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - first pass (05c3950)
+     - released (dfe5900)
+   * - input ports
+     - 1,282
+     - 1,069
+   * - SRAM inputs
+     - 1,276
+     - 587
+   * - flop to flop in ``clk``
+     - 278
+     - 37
+   * - ``axi_clk`` to ``clk``
+     - 23
+     - 0
+   * - scan chains
+     - 3,613
+     - 296
+   * - all
+     - 6,472
+     - 1,989
+   * - cell area, um2
+     - 534.7
+     - 158.9
+   * - leakage at SS, uW
+     - 8.60
+     - 2.50
+   * - leakage at FF, uW
+     - 0.40
+     - 0.11
+
+Of the released layout's 1,989 buffers, by the estimate above, 1,142 are
+needed at the fast corner alone, 532 at both corners, none at the slow
+corner alone and 315 at neither, since the repairs on global-route wires
+work to a margin that extraction then moves. Workload power is in the
+release record below.
+
+Routing margin beside the staging SRAMs
+---------------------------------------
+
+The global router's summary line gives the tightest area and how much of
+what detailed routing can fill it uses. On the first pass it read 101% at
+(234.8, 103.7)-(237.1, 106.0) um, at the pin edge of the middle macro of the
+west staging column. Every gcell edge over capacity was vertical, inside the
+staging channel, where M3, M5 and M7 were 97 to 100% used while the
+horizontal layers were 60 to 70% used. Each staging macro brings 139 signal
+pins to a 42 um edge, 3.3 to the micron, and six macros faced one channel of
+14 um. The read-modify-write loop joins ``rd_out[i]`` and ``wd_in[i]`` of a
+macro 19 um apart on its edge, and the 6:1 read multiplexer gathers each bit
+from three macro heights, so 530 nets crossed the channel's middle (38 per
+um), while the placer filled its rows to 60% with combiner and staging
+logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial, floorplan to global route
+     - tightest area
+     - setup after repair, ps
+   * - channel 14 um (first pass)
+     - 101%
+     - 15.1
+   * - channel 20 um
+     - 95%
+     - 28.1
+   * - channel 20 um, channel cells capped at 40%
+     - 116%, 0.4% of the die over 100%
+     - 0.4
+   * - channel 26 um
+     - 95%, back at the west pin edge
+     - 9.1
+   * - channel 26 um, 3.24 um strips capped at 30% beside both pin edges
+     - 99%
+     - 18.5
+
+A channel of 20 um helps, and a wider one moves the tightest area back to
+the other pin edge. Density caps push the logic out of the channel and over
+the east column, which costs more than it saves. The released layout has
+the 20 um channel: 95% at (238.3, 106.0)-(240.5, 108.3) um, no detailed
+routing violation. That misses the target of 10% free. Splitting the read
+multiplexer by macro height would cut the nets along the channel, but it is
+an RTL change and the RTL is frozen. The pictures show the vertical layers'
+use of the guides that detailed routing follows, before
+(``congestion_before.png``, layout d4ecc0c) and after
+(``congestion_after.png``, layout dfe5900).
+
+.. image:: congestion_after.png
+
+Sampled checks
+--------------
+
+Sign-off's DRC judges 122 of the die's 609 windows of 10 um, drawn by seed.
+We ran it alone with other seeds (``signoff run signoff/aulrx.toml --only
+drc --seed N``), each into a folder of its own, and listed each draw's
+windows and markers with ``scripts/drc_windows.py``, which takes a window's
+centre from the small shapes of its GDS. The lists are in ``drc_draws.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - layout
+     - windows
+     - judged markers
+     - markers in the stock rules
+   * - seed 11
+     - 72444ba
+     - 122
+     - 0
+     - 197,542
+   * - the whole run's own draw
+     - dfe5900
+     - 122
+     - 0 (check passed)
+     - in the run's report
+
+A draw at ``-j 4`` took 49 minutes and 5.7 GB. Draws with seeds 2, 3, 4 and
+5 on the released layout were started beside the whole sign-off run and the
+CI dry run, under a guard of ours that ends them when free memory falls
+under 5 GB. The guard ended seeds 2 and 3 after 46 windows and seed 4 before
+its first, when the sign-off run's peak and the CI run met, and we ended
+seed 5 after 44 windows to let the sign-off run finish. Their partial
+windows were not judged, since the check reports only at its end. So the
+released layout has only the whole run's own draw. Four full draws with
+other seeds remain to be run on it.
+
+The mutant draws of seeds 2 and 3 and the tests they led to are in
+``mutant_draws.rst``. The default draw catches 29 of 30 and 17 of 20. Seed 2
+catches 13 of 20 in control logic (bar 14) and seed 3 catches 24 of 30 over
+all modules (bar 26), so both miss a bar on a draw the bench was not built
+against.
