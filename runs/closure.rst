@@ -286,3 +286,83 @@ The mutant draws of seeds 2 and 3 and the tests they led to are in
 catches 13 of 20 in control logic (bar 14) and seed 3 catches 24 of 30 over
 all modules (bar 26), so both miss a bar on a draw the bench was not built
 against.
+
+Final whole run
+---------------
+
+``make signoff`` ran once from a clean checkout of commit 61ecf91 (the
+layout of dfe5900, with the view check and Makefile fixes after it), at
+``-j 4``, beside the CI dry run and the DRC draws above. The layout rebuilt
+to the same DEF as the working copy. The own checks passed:
+
+.. code-block:: text
+
+   SLVT_SHARE PASS 7.26% of 161539 logic cells are SLVT, limit 28%
+   UTILIZATION PASS 58.0% of the core, +2.0 points from the floorplan's 56%, routing limit 70%
+   GDS_LAYERS PASS no shape on M8, M9, V7, V8, V9
+   STACK_RESISTANCE PASS 13 layers carry the kit's resistance within 0.5%
+   FEED_POINTS PASS signoff/aulrx.toml holds the grid's feed points
+   PORT_CLOCKS PASS slow: the clocks' means lie within 10 ps
+   PORT_CLOCKS PASS fast: the clocks' means lie within 10 ps
+   SCAN PASS
+   RESETX PASS
+   M6 straps take 18.4% of the tracks, limit 20%
+   M7 straps take 21.8% of the tracks, limit 25%
+
+Sign-off had passed every check it had finished when this record was
+written, 2 h 50 min into the run:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 100 s
+   PASS  design       14 of 14 items passed, 110 s
+   PASS  structure    7 of 7 items passed, 178 s
+   PASS  placement    4 of 4 items passed, 204 s
+   PASS  equiv        6 of 6 items passed, 625 s
+   PASS  crossings    4 of 4 items passed, 1265 s
+   PASS  grid         7 of 7 items passed, 1334 s
+   PASS  bench        16 of 16 items passed, 2488 s
+   PASS  coverage     3 of 3 items passed, 2976 s
+   PASS  electrical   13 of 13 items passed, 3831 s
+   PASS  parasitics   3 of 3 items passed, 3839 s
+   PASS  slack        36 of 36 items passed, 3851 s
+   PASS  corners      11 of 11 items passed, 3852 s
+   PASS  power        4 of 4 items passed, 3870 s
+   PASS  rtl          7 of 7 items passed, 4541 s
+   PASS  gatesim      24 of 24 items passed, 5517 s
+   PASS  lvs          7 of 7 items passed, 6432 s
+   PASS  macros       11 of 11 items passed, 6734 s
+   PASS  drc          3 of 3 items passed, 7194 s
+   PASS  mutants      2 of 2 items passed, 7394 s
+   PASS  exceptions   3 of 3 items passed, 9127 s
+   PASS  constrained  19 of 19 items passed, 9129 s
+   PASS  clocks       16 of 16 items passed, 9129 s
+   PASS  sdc          21 of 21 items passed, 9130 s
+   PASS  ir           2 of 2 items passed, 9289 s
+
+The routing check had not finished. It runs the router's own rule check
+strip by strip over sampled areas, and its strip reports held 301 markers
+so far: 172 of Lef58EolKeepOut, 62 of metal spacing (one on an M1 clock
+leaf net), 24 of corner spacing, 23 of end-of-line spacing and 20 of
+minimum width. In the second whole run of the first pass the same check
+passed. Detailed routing of this layout reported no violation, so the
+markers come either from a step after it (the clock trim rewrites the
+routed database with swapped cells, and the final stage writes it again) or
+from areas that the router's own count leaves out. That is not yet known.
+The run's verdict, the goals (``die_area_um2``, ``bench_re_cycles``) and the
+record of its figures in ``signoff.csv`` were not reached in this session,
+so the released layout is not yet signed off and ``make release`` was not
+run.
+
+What the whole run does not cover: DRC judges 122 of 609 windows; LVS
+traces metal to pins with no device extraction, as ASAP7 has no LVS deck;
+the SRAMs are black boxes with typical-only views, so their paths, power
+and IR share are estimates; power leaves out glitches; equivalence holds
+``scan_en`` low, and the scan flush covers the scan path.
+
+The CI dry run (``.ci/run`` on a clean clone of 61ecf91 with an empty HOME,
+``SIGNOFF_JOBS=4``, beside this run) passed 10 of 10 checks in 50 minutes.

@@ -8,108 +8,93 @@ the antennas, undoes the transform precoding (120 or 240-point IDFT), demaps
 soft bits, decodes the AUL-UCI against up to 64 configured UEs, and combines
 the data LLRs into the HARQ soft buffer named by the UCI. The block `aulrx`
 is built flat on ASAP7 with the stack trimmed to seven metals, at 1,075.2 MHz,
-with nine SRAM macros.
+with nine SRAM macros. The chip's top places four of them and takes the
+views described in the integration notes.
 
 ![Routed layout of aulrx](runs/layout.png)
 
-**Status: SIGNOFF PASS** in the whole run of `make signoff` at commit
-3188f91, in both modes at both corners, with nothing pending. The run record
-is `runs/layout.rst`, the run's output `runs/signoff_run.txt`. Its DRC
-judged a fifth of the die's windows, as sign-off does at this size.
+## Status
 
-**RTL freeze.** The RTL is frozen at the commit that adds this line. From
-here on an RTL change needs a reason from a report, a review or a failing
-test, written in its commit message. Coverage runs in CI (sign-off's
-coverage check, in `make test`).
+The second whole sign-off run (`make signoff` at commit 3188f91) ended in
+**SIGNOFF PASS** in both modes at both corners, with nothing pending. The
+run record First full pass to GDS (section Second whole run) gives its
+figures, and `runs/signoff_run.txt` holds its output.
+
+The layout has changed since then: the `axi_clk` delay chain is trimmed
+after routing, the hold buffers fell from 6,501 to 1,989 and the staging
+channel is 20 um wide (run record Closure on the frozen outline). A whole
+`make signoff` of this layout (commit 61ecf91) had passed 25 checks and
+every own check when the session ended, with its routing check still
+running and reporting markers in its strip reports, so the present layout
+is **not yet signed off**. The release run has not been made.
+
+The RTL is frozen. An RTL change needs a reason from a report, a review or a
+failing test, written in its commit message.
 
 ## Targets and results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock at SS | 930 ps, slack not negative at sign-off | setup 24.5 ps, hold 9.7 ps (sign-off, both modes and corners) | second whole run, 3188f91 |
-| throughput, cycles per subframe | at most 7,056 | 6,786 (`FIGURE re_cycles`, workload run) | sign-off goals check, second whole run |
-| planned size | 50,000 cells | 149,392 cells after synthesis, 166,270 logic cells routed | `runs/layout.rst` |
-| outline | 1.4 : 1 at 56% | core 283.122 x 202.500 um (57,332 um2), die 287.442 x 206.820 um (59,449 um2) | `doc/units/floorplan.rst` |
-| utilization, routed | | 58.7% (logic and macros over the core) | `make utilization` |
-| M7 / M6 strap share | at most 25% / 20% | 21.9% / 18.4% | `make strap-share` |
-| static IR drop, per rail | at most 2.5% | VDD 1.79%, VSS 1.81%, at the M7 feed points | second whole run |
-| SLVT share | at most 28% of cells | 6.35% of routed logic cells | `make slvt-share` |
-| M8/M9 shapes in the GDS | none | none | `make gds-layers` |
-| coverage | 90% of lines and branches | 99.6% of lines, 99.4% of branches | sign-off coverage check, `doc/verification.rst` |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20; survivors and their reasons in `doc/verification.rst` | sign-off mutants check, first whole run |
+| core clock at SS | 930 ps, slack not negative | setup 24.5 ps, hold 9.7 ps, both modes and corners | sign-off, second whole run, 3188f91 |
+| | | setup 17.4 ps at the slow corner, by the flow's own timer; sign-off's slack check passed | `build/aulrx/reports/final_timing.txt`, layout of commit dfe5900; make signoff at 61ecf91 |
+| throughput, cycles per subframe | at most 7,056 | 6,786 (`FIGURE re_cycles`, workload run) | sign-off goals, second whole run, 3188f91 |
+| outline | 1.4 : 1 at 56%, die at most 59,449 um2 | core 283.122 x 202.500 um (57,332 um2), die 287.442 x 206.820 um (59,449 um2) | `make utilization`, make signoff at 61ecf91 |
+| utilization, routed | at most 70% (own check) | 58.0% of the core | `make utilization`, make signoff at 61ecf91 |
+| M7 / M6 strap share | at most 25% / 20% | 21.8% / 18.4% | `make strap-share`, make signoff at 61ecf91 |
+| static IR drop, per rail | at most 2.5% | VDD 1.79%, VSS 1.81%, at the M7 feed points | sign-off, second whole run, 3188f91 |
+| power on the workload | | 91.05 mW, each SRAM at 3 mW | sign-off, second whole run, 3188f91 |
+| SLVT share | at most 28% of cells | 7.26% of 161,539 logic cells | `make slvt-share`, make signoff at 61ecf91 |
+| M8/M9 shapes in the GDS | none | none | `make gds-layers`, make signoff at 61ecf91 |
+| clock means, `axi_clk` less `clk` | within 10 ps (own check) | -5.0 ps slow, 6.0 ps fast | `make port-clocks`, make signoff at 61ecf91 |
+| hold buffers | | 1,989 (6,501 on the first pass) | `make hold-buffers`, layout of commit dfe5900 |
+| cells after synthesis | 1.5 x the `cells` setting of 300,000 | 149,383 | sign-off size check, second whole run, 3188f91 |
+| coverage | 90% of lines and branches | 99.6% of lines, 99.4% of branches | sign-off coverage check, Verification (section Coverage), commit 05967b4 |
+| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 (seeds 2 and 3 each miss one bar) | sign-off mutants check, default draw, commit 0b134d7; run record Mutant draws |
 
 The plan counted on about 50,000 cells. The full RTL needs about 150,000,
 because of the storage and the one-cycle add-compare-select that the plan
-fixes and about 30 registered multipliers; one combiner lane instead of two
+fixes and about 30 registered multipliers. One combiner lane instead of two
 gives about 131,000 and halves the throughput, so the design keeps two lanes
-and the planned size is corrected in the specification. The sign-off's
-planned `cells` setting of 100,000 allows 150,000 cells in the synthesized
-netlist, which leaves 608 to spare.
-
-## Layout of the repository
-
-| folder | contents |
-|---|---|
-| `rtl/` | SystemVerilog, one module per file; the top is `rtl/aulrx.sv` |
-| `model/` | bit-exact reference model of every unit, in Python |
-| `tb/` | the top-level testbench and the SRAM simulation models |
-| `tests/` | unit benches (`tests/units/`), the netlist scan and reset benches (`tests/scan/`), generated vectors and check cases (`tests/cases/`) and their generators |
-| `constraints/` | `func.sdc` and `shift.sdc` |
-| `stack/` | the script that writes the seven-metal ASAP7 set-up, and its check |
-| `flow/` | one script per layout stage |
-| `scripts/` | own checks beside sign-off: floorplan, strap share, feed points, SLVT share, utilization, M8/M9 in the GDS, stack resistance, port clocks |
-| `signoff/` | sign-off configuration, locked limits and the pending list |
-| `doc/` | specification, interface specification, design review |
-| `runs/` | run table, run records and pictures |
-| `tools/` | everything that names the team's synthesis, place-and-route, simulation and equivalence tools; see `tools/README.rst` |
+and the specification gives the corrected planned size. The sign-off's cell
+setting is twice that size.
 
 ## Tools needed
 
 - The installed `signoff` command, which is the project's sign-off.
-- The team's synthesis, place-and-route, simulation and equivalence tools,
-  listed with their versions and the steps they run in `tools/README.rst`.
+- The team's synthesis, place-and-route, simulation and equivalence tools.
+  The notes in `tools/` give their versions and the steps each one runs.
 - The installed ASAP7 platform (`$FLOW_HOME/platforms/asap7`), OpenROAD and
   ImageMagick for pictures, KLayout's Python module (`$PYTHON_EXE`) for the
   GDS merge and the GDS check, Verilator, Python 3 with NumPy.
 
-`build/` holds every result and is never committed; make it a link to a
-folder of its own under /var/cache where results should outlive the
-checkout.
+`build/` holds every result and is never committed. Make it a link to a
+folder under /var/cache where results should outlive the checkout.
 
-## Tests
+## Build and test
 
-`make test` is the test command that CI runs (`.ci/run`). It runs:
+| command | what it does |
+|---|---|
+| `make gds` | synthesis where the RTL changed, then the layout from floorplan to GDS in `build/aulrx` |
+| `make test` | the test command of CI, ending in a line `N passed, N failed` |
+| `make signoff` | the layout from the committed files, the own checks, the scan flush, the reset check and the whole `signoff run --record` (about 110 minutes at `-j 4`, most of the machine's memory) |
+| `make views` | the hand-off views in `build/aulrx/views/` |
+| `make view-checks` | the abstract against the final DEF and each timing model against the flat layout |
+| `make release` | the views, their checks and the whole sign-off with the release bars |
+| `make hold-buffers` | the final layout's hold buffers by path class, stage and corner |
+| `make port-clocks` | insertion delay and skew at the port registers and the two clocks' means, at both corners |
 
-- the stack script's check against damaged inputs;
-- every unit bench (`make unit-NAME`);
-- `signoff run signoff/aulrx.toml --only lock,design,bench,coverage,mutants`;
-- the top-level bench in the simulator in four states;
-- the flow through global placement and scan stitching (`make ci-flow`),
-  which stops on an unconstrained endpoint, a constraint that matches
-  nothing, an illegal macro or an unconnected supply, and the floorplan and
-  strap-share checks;
-- the equivalence proof of that stitched netlist against the RTL
-  (`make equivalence`);
-- `signoff run --early` on the stitched layout;
-- the layout to GDS (`make gds`), the own checks on it (`make own-checks`:
-  SLVT share, utilization, M8/M9 shapes, stack resistance, strap share and
-  the feed points in the configuration), the port clock report and the
-  equivalence proof of the final netlist;
-- the scan flush through every chain and the four-state reset check on the
-  final netlist, each also on broken copies that must fail;
-- the own checks on their bad cases, each of which must fail.
+`make test` runs the stack script's check, every unit bench, the sign-off
+function checks (`--only lock,design,bench,coverage,mutants`), the
+top-level bench in four states, the flow through placement with its
+floorplan checks, the equivalence proofs of the stitched and the final
+netlist, `signoff run --early`, the layout to GDS with the own checks, the
+port clocks and the view checks, the scan flush and the reset check, and
+every bad case below.
 
-It ends with a line `N passed, N failed`.
+## Own checks
 
-`make signoff` builds the layout from the committed files, runs the own
-checks, the scan flush and the reset check, and then the whole
-`signoff run signoff/aulrx.toml --record` (about 110 minutes at `-j 4`, most
-of the machine's memory). `make runs/layout.png` draws the picture.
-
-## Own checks and the sign-off command
-
-Sign-off judges the design; the project's own checks cover what the
-requirements ask beyond it, and each is seen to fail on a bad input:
+Sign-off judges the design. The project's own checks cover what the
+requirements ask beyond it, and each is seen to fail on its bad cases.
 
 | check | target | bad cases |
 |---|---|---|
@@ -120,15 +105,41 @@ requirements ask beyond it, and each is seen to fail on a bad input:
 | no shape on M8, M9 or their vias in the GDS | `make gds-layers` | `make gds-layers-bad` |
 | stack resistances in the database | `make stack-resistance` | `make stack-resistance-bad` |
 | M7 and M6 strap share | `make strap-share` | the floorplan check cases |
+| the two clocks' means within 10 ps at both corners | `make port-clocks` | `make port-clocks-bad` |
+| abstract and timing models against the layout | `make view-checks` | `make view-checks-bad` |
 
 ## Closed and open
 
 Closed: the specification, the reference model, the full RTL (frozen), the
 top-level bench and unit benches, constraints for both modes, the stack
-script, synthesis, and the layout flow from floorplan to GDS with scan
-stitched by placement, clock trees, routing on M1 to M7, fill, and the own
-checks. Open: `signoff/pending` is empty; the items left open without a failing
-check are listed at the end of `runs/layout.rst`. The
-reference models were written beside the RTL of each unit by the same
-engineer, from the unit's section of the specification; the top-level bench
+script, synthesis, the layout flow from floorplan to GDS, the post-route
+trim of the `axi_clk` delay chain, the hand-off views and their checks, and
+the own checks. `signoff/pending` is empty.
+
+Open:
+
+- The whole sign-off of the present layout did not finish, and its routing
+  check showed markers (run record Closure on the frozen outline, section
+  Final whole run). `make release` and the release 1.0 record wait for it.
+- Four more DRC draws on the present layout were ended for memory before
+  they finished. One draw on an earlier layout found no judged marker.
+- The mutant draws of seeds 2 and 3 each miss one bar.
+- The tightest global-route area beside the staging SRAMs reads 95% of
+  what detailed routing can fill, against 90% aimed for.
+
+The reference models were written beside the RTL of each unit by the same
+engineer, from the unit's section of the specification. The top-level bench
 was written from the specification by another.
+
+## What sign-off did not cover
+
+- DRC runs the flow's KLayout deck on sample windows only (122 of the die's
+  609 windows of 10 um in the second whole run).
+- LVS holds each cell's layout to its library's and traces metal to every
+  pin. No device is extracted, since ASAP7 has no LVS deck.
+- The SRAMs are black boxes with typical-only timing views, so paths
+  through them, their power and the IR drop they cause are estimates.
+- Power comes from a simulation without cell delays, so glitch power is
+  left out.
+- Equivalence is proven with `scan_en` held low and the scan outputs left
+  out. The scan path is covered by the scan flush.
