@@ -295,8 +295,8 @@ Power
 
 The block's grid has M1 and M2 rails and M5, M6 and M7 straps, and no metal
 above M7. The static IR drop limit of 2.5% per rail covers the block alone.
-The second whole sign-off run (commit 3188f91, the layout ``layout_final``
-of the run record First full pass to GDS) gave:
+The whole sign-off run of the closed layout (``make signoff`` at commit
+61ecf91, run record Closure on the frozen outline) gave:
 
 .. list-table::
    :header-rows: 1
@@ -304,11 +304,11 @@ of the run record First full pass to GDS) gave:
    * - figure
      - value
    * - power on the sustained workload
-     - 91.05 mW
+     - 90.90 mW
    * - static IR drop, ``VDD``
-     - 1.79% at the 42 feed points
+     - 1.59% at the 42 feed points
    * - static IR drop, ``VSS``
-     - 1.81% at the 48 feed points
+     - 1.55% at the 48 feed points
 
 Both figures take each SRAM at 3 mW, its power at full access, from the
 ``macro_mw`` setting of the locked limits. The SRAM power and the drop it

@@ -309,54 +309,45 @@ to the same DEF as the working copy. The own checks passed:
    M6 straps take 18.4% of the tracks, limit 20%
    M7 straps take 21.8% of the tracks, limit 25%
 
-Sign-off had passed every check it had finished when this record was
-written, 2 h 50 min into the run:
+The run took 186 minutes and ended in SIGNOFF PASS, 28 checks passed,
+nothing pending (output in ``signoff_run.txt``, figures recorded in
+``signoff.csv``). Both goals were judged: die area 59,448.8 um2 (at most
+59,449) and 6,786 cycles a subframe (at most 7,056).
 
-.. code-block:: text
+.. list-table::
+   :header-rows: 1
 
-   N/A   frozen       the configuration freezes nothing
-   PASS  lock         2 of 2 items passed, 0 s
-   N/A   rebuilt      no [[rebuilt]] view is listed
-   N/A   antenna      the kit has no antenna rules
-   PASS  size         2 of 2 items passed, 100 s
-   PASS  design       14 of 14 items passed, 110 s
-   PASS  structure    7 of 7 items passed, 178 s
-   PASS  placement    4 of 4 items passed, 204 s
-   PASS  equiv        6 of 6 items passed, 625 s
-   PASS  crossings    4 of 4 items passed, 1265 s
-   PASS  grid         7 of 7 items passed, 1334 s
-   PASS  bench        16 of 16 items passed, 2488 s
-   PASS  coverage     3 of 3 items passed, 2976 s
-   PASS  electrical   13 of 13 items passed, 3831 s
-   PASS  parasitics   3 of 3 items passed, 3839 s
-   PASS  slack        36 of 36 items passed, 3851 s
-   PASS  corners      11 of 11 items passed, 3852 s
-   PASS  power        4 of 4 items passed, 3870 s
-   PASS  rtl          7 of 7 items passed, 4541 s
-   PASS  gatesim      24 of 24 items passed, 5517 s
-   PASS  lvs          7 of 7 items passed, 6432 s
-   PASS  macros       11 of 11 items passed, 6734 s
-   PASS  drc          3 of 3 items passed, 7194 s
-   PASS  mutants      2 of 2 items passed, 7394 s
-   PASS  exceptions   3 of 3 items passed, 9127 s
-   PASS  constrained  19 of 19 items passed, 9129 s
-   PASS  clocks       16 of 16 items passed, 9129 s
-   PASS  sdc          21 of 21 items passed, 9130 s
-   PASS  ir           2 of 2 items passed, 9289 s
+   * - figure
+     - first pass (3188f91)
+     - closed layout (61ecf91)
+   * - setup slack, worst of both modes and corners
+     - 24.5 ps
+     - 24.2 ps
+   * - hold slack, worst of both modes and corners
+     - 9.7 ps
+     - 5.8 ps
+   * - static IR drop, VDD / VSS
+     - 1.79% / 1.81%
+     - 1.59% / 1.55%
+   * - workload power
+     - 91.05 mW
+     - 90.90 mW
+   * - cell area
+     - 25,907 um2
+     - 25,505 um2
+   * - wire length
+     - 815,769 um
+     - 801,589 um
+   * - hold buffers
+     - 6,501 inserted
+     - 1,989
 
-The routing check had not finished. It runs the router's own rule check
-strip by strip over sampled areas, and its strip reports held 301 markers
-so far: 172 of Lef58EolKeepOut, 62 of metal spacing (one on an M1 clock
-leaf net), 24 of corner spacing, 23 of end-of-line spacing and 20 of
-minimum width. In the second whole run of the first pass the same check
-passed. Detailed routing of this layout reported no violation, so the
-markers come either from a step after it (the clock trim rewrites the
-routed database with swapped cells, and the final stage writes it again) or
-from areas that the router's own count leaves out. That is not yet known.
-The run's verdict, the goals (``die_area_um2``, ``bench_re_cycles``) and the
-record of its figures in ``signoff.csv`` were not reached in this session,
-so the released layout is not yet signed off and ``make release`` was not
-run.
+The routing check's strip reports held some 300 markers of the router's
+own rule check (end-of-line keep-out, spacing, minimum width), which the
+check did not count against the layout; it passed all six items. The worst
+drop sits at staging macro 4 (VDD) and at a clock leaf buffer beside it
+(VSS). Hold slack fell by 3.9 ps with the padding no corner needed gone,
+and stays positive at every corner.
 
 What the whole run does not cover: DRC judges 122 of 609 windows; LVS
 traces metal to pins with no device extraction, as ASAP7 has no LVS deck;

@@ -13,4 +13,4 @@ place_full_m5_wide,detailed placement,full RTL,143379,31441,2.2,0,,0.100,,placem
 place_latest,detailed placement,full RTL,148106,31749,-18.9,-222,,0.099,,placement estimate,runs/placement.rst
 layout_first,GDS and whole sign-off,full RTL with FAx1 at 6bb6c05,,24676,27.2,0,9.7,0,2194,"sign-off, both modes and corners; SRAMs on other gates' leaves",runs/layout.rst
 layout_final,GDS and whole sign-off,full RTL without FAx1 at 3188f91,166270,25907,24.5,0,9.7,0,0,"sign-off, both modes and corners",runs/layout.rst
-layout_closed,GDS and whole sign-off (not finished),full RTL at dfe5900,,,17.4,0,7.7,0,0 from the router; markers in the routing check,"flow timing at both corners; sign-off slack check passed; verdict not reached",runs/closure.rst
+layout_closed,GDS and whole sign-off,full RTL at dfe5900 (run at 61ecf91),,25505,24.2,0,5.8,0,0,"sign-off, both modes and corners",runs/closure.rst

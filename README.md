@@ -15,18 +15,12 @@ views described in the integration notes.
 
 ## Status
 
-The second whole sign-off run (`make signoff` at commit 3188f91) ended in
-**SIGNOFF PASS** in both modes at both corners, with nothing pending. The
-run record First full pass to GDS (section Second whole run) gives its
-figures, and `runs/signoff_run.txt` holds its output.
-
-The layout has changed since then: the `axi_clk` delay chain is trimmed
-after routing, the hold buffers fell from 6,501 to 1,989 and the staging
-channel is 20 um wide (run record Closure on the frozen outline). A whole
-`make signoff` of this layout (commit 61ecf91) had passed 25 checks and
-every own check when the session ended, with its routing check still
-running and reporting markers in its strip reports, so the present layout
-is **not yet signed off**. The release run has not been made.
+**SIGNOFF PASS** on the closed layout: the whole run of `make signoff` from
+a clean checkout of commit 61ecf91 passed 28 checks in both modes at both
+corners with nothing pending, both goals judged, and every own check passed.
+Its output is `runs/signoff_run.txt` and its record the run record Closure
+on the frozen outline (section Final whole run). The release run
+(`make release`) has not been made yet.
 
 The RTL is frozen. An RTL change needs a reason from a report, a review or a
 failing test, written in its commit message.
@@ -35,14 +29,14 @@ failing test, written in its commit message.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock at SS | 930 ps, slack not negative | setup 24.5 ps, hold 9.7 ps, both modes and corners | sign-off, second whole run, 3188f91 |
+| core clock at SS | 930 ps, slack not negative | setup 24.2 ps, hold 5.8 ps, both modes and corners | sign-off, make signoff at 61ecf91 |
 | | | setup 17.4 ps at the slow corner, by the flow's own timer; sign-off's slack check passed | `build/aulrx/reports/final_timing.txt`, layout of commit dfe5900; make signoff at 61ecf91 |
-| throughput, cycles per subframe | at most 7,056 | 6,786 (`FIGURE re_cycles`, workload run) | sign-off goals, second whole run, 3188f91 |
+| throughput, cycles per subframe | at most 7,056 | 6,786 (`FIGURE re_cycles`, workload run) | sign-off goals, make signoff at 61ecf91 |
 | outline | 1.4 : 1 at 56%, die at most 59,449 um2 | core 283.122 x 202.500 um (57,332 um2), die 287.442 x 206.820 um (59,449 um2) | `make utilization`, make signoff at 61ecf91 |
 | utilization, routed | at most 70% (own check) | 58.0% of the core | `make utilization`, make signoff at 61ecf91 |
 | M7 / M6 strap share | at most 25% / 20% | 21.8% / 18.4% | `make strap-share`, make signoff at 61ecf91 |
-| static IR drop, per rail | at most 2.5% | VDD 1.79%, VSS 1.81%, at the M7 feed points | sign-off, second whole run, 3188f91 |
-| power on the workload | | 91.05 mW, each SRAM at 3 mW | sign-off, second whole run, 3188f91 |
+| static IR drop, per rail | at most 2.5% | VDD 1.59%, VSS 1.55%, at the M7 feed points | sign-off, make signoff at 61ecf91 |
+| power on the workload | | 90.90 mW, each SRAM at 3 mW | sign-off, make signoff at 61ecf91 |
 | SLVT share | at most 28% of cells | 7.26% of 161,539 logic cells | `make slvt-share`, make signoff at 61ecf91 |
 | M8/M9 shapes in the GDS | none | none | `make gds-layers`, make signoff at 61ecf91 |
 | clock means, `axi_clk` less `clk` | within 10 ps (own check) | -5.0 ps slow, 6.0 ps fast | `make port-clocks`, make signoff at 61ecf91 |
@@ -118,10 +112,8 @@ the own checks. `signoff/pending` is empty.
 
 Open:
 
-- The whole sign-off of the present layout did not finish, and its routing
-  check showed markers (run record Closure on the frozen outline, section
-  Final whole run). `make release` and the release 1.0 record wait for it.
-- Four more DRC draws on the present layout were ended for memory before
+- `make release` and the release 1.0 record and note.
+- Four more DRC draws on the closed layout were ended for memory before
   they finished. One draw on an earlier layout found no judged marker.
 - The mutant draws of seeds 2 and 3 each miss one bar.
 - The tightest global-route area beside the staging SRAMs reads 95% of
