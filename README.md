@@ -11,6 +11,8 @@ is built flat on ASAP7 with the stack trimmed to seven metals, at 1,075.2 MHz,
 with nine SRAM macros. The chip's top places four of them and takes the
 views described in the integration notes.
 
+Version: 1.0
+
 ![Routed layout of aulrx](runs/layout.png)
 
 ## Status
