@@ -7,9 +7,10 @@ corners and the stack script. The ports and their protocols are in the
 interface specification. These notes give what the top must know to place,
 time, feed and test the block.
 
-Every figure below names the make target or report that gives it and the
-layout it was taken from. Figures of the layout of commit dfe5900 can be
-renewed on a later layout by running the same target.
+Every figure below comes from the release 1.0 run, ``make release`` from a
+clean checkout of commit 39e2705 (run record Release 1.0), and names the
+make target or report that gives it. The same target renews a figure on a
+later layout.
 
 Views
 -----
@@ -67,7 +68,7 @@ and set the port delays with its ``at_mean_arrival``, which names a register
 inside the block as the reference pin. They time the block as it was signed
 off, and the top cannot read them as they are.
 
-``make view-checks`` on the layout of commit dfe5900:
+``make view-checks`` in the release 1.0 run:
 
 .. list-table::
    :header-rows: 1
@@ -102,7 +103,7 @@ with no synchronizer, so the two roots must arrive at the block's pins in
 phase. The block balances its two trees to each other from there. In shift
 mode both pins carry the 100 MHz scan clock.
 
-Insertion delay from ``make port-clocks`` on the layout of commit dfe5900,
+Insertion delay from ``make port-clocks`` in the release 1.0 run,
 in ps, with extracted wires, midway between the early and late edge:
 
 .. list-table::
@@ -151,7 +152,7 @@ Pins and feed points
 --------------------
 
 Signal pins are on M4 on the west and east edges and on M5 on the north and
-south edges. Counts are from the final DEF of the layout of commit dfe5900
+south edges. Counts are from the final DEF of the release 1.0 run
 and agree with the abstract (``make view-checks``). Positions are the pins'
 placement points along the edge, in um from the die's lower left corner.
 
@@ -205,7 +206,7 @@ shapes in the abstract). The die is 287.442 x 206.820 um.
 
 The chip feeds each rail on M7 at one point per 40 x 40 um tile of the die,
 on the strap of that rail nearest the tile's centre. ``make feed-points``
-lists the points of the frozen outline. On the layout of commit dfe5900 it
+lists the points of the frozen outline. In the release 1.0 run it
 gives 42 points for ``VDD`` (7 straps, x 19.98 to 259.74 um) and 48 for
 ``VSS`` (8 straps, x 23.22 to 282.42 um), each in rows at y 20, 60, 100,
 140, 180 and 203.41 um. These are the points in the sign-off configuration
@@ -216,7 +217,7 @@ Scan
 
 The block has nine chains, stitched by placement. Each starts at
 ``scan_in[i]`` and ends at ``scan_out[i]`` on the south edge. Lengths are
-from the chain list of the layout of commit dfe5900
+from the chain list of the release 1.0 run
 (``build/aulrx/reports/chains.txt``):
 
 .. list-table::
@@ -295,8 +296,7 @@ Power
 
 The block's grid has M1 and M2 rails and M5, M6 and M7 straps, and no metal
 above M7. The static IR drop limit of 2.5% per rail covers the block alone.
-The whole sign-off run of the closed layout (``make signoff`` at commit
-61ecf91, run record Closure on the frozen outline) gave:
+The sign-off of the release 1.0 run gave:
 
 .. list-table::
    :header-rows: 1

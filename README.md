@@ -11,18 +11,21 @@ is built flat on ASAP7 with the stack trimmed to seven metals, at 1,075.2 MHz,
 with nine SRAM macros. The chip's top places four of them and takes the
 views described in the integration notes.
 
-Version: 1.0
+Version 1.0, released from commit 39e2705. The Release notes (section
+1.0) give what is handed over and its known limits, and the run record
+Release 1.0 gives the release run.
 
 ![Routed layout of aulrx](runs/layout.png)
 
 ## Status
 
-**SIGNOFF PASS** on the closed layout: the whole run of `make signoff` from
-a clean checkout of commit 61ecf91 passed 28 checks in both modes at both
-corners with nothing pending, both goals judged, and every own check passed.
-Its output is `runs/signoff_run.txt` and its record the run record Closure
-on the frozen outline (section Final whole run). The release run
-(`make release`) has not been made yet.
+**SIGNOFF PASS** with the release bars: one `make release` from a clean
+checkout of commit 39e2705 built the layout and the hand-off views, passed
+the view checks and every own check, and ended in SIGNOFF PASS with 29
+checks passed in both modes at both corners, nothing pending and both goals
+judged (run record Release 1.0). The whole `make signoff` run of commit
+61ecf91 on the same layout wrote the recorded figures in `runs/signoff.csv`
+(output in `runs/signoff_run.txt`), and the release matched every one.
 
 The RTL is frozen. An RTL change needs a reason from a report, a review or a
 failing test, written in its commit message.
@@ -31,21 +34,22 @@ failing test, written in its commit message.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock at SS | 930 ps, slack not negative | setup 24.2 ps, hold 5.8 ps, both modes and corners | sign-off, make signoff at 61ecf91 |
-| | | setup 17.4 ps at the slow corner, by the flow's own timer; sign-off's slack check passed | `build/aulrx/reports/final_timing.txt`, layout of commit dfe5900; make signoff at 61ecf91 |
-| throughput, cycles per subframe | at most 7,056 | 6,786 (`FIGURE re_cycles`, workload run) | sign-off goals, make signoff at 61ecf91 |
-| outline | 1.4 : 1 at 56%, die at most 59,449 um2 | core 283.122 x 202.500 um (57,332 um2), die 287.442 x 206.820 um (59,449 um2) | `make utilization`, make signoff at 61ecf91 |
-| utilization, routed | at most 70% (own check) | 58.0% of the core | `make utilization`, make signoff at 61ecf91 |
-| M7 / M6 strap share | at most 25% / 20% | 21.8% / 18.4% | `make strap-share`, make signoff at 61ecf91 |
-| static IR drop, per rail | at most 2.5% | VDD 1.59%, VSS 1.55%, at the M7 feed points | sign-off, make signoff at 61ecf91 |
-| power on the workload | | 90.90 mW, each SRAM at 3 mW | sign-off, make signoff at 61ecf91 |
-| SLVT share | at most 28% of cells | 7.26% of 161,539 logic cells | `make slvt-share`, make signoff at 61ecf91 |
-| M8/M9 shapes in the GDS | none | none | `make gds-layers`, make signoff at 61ecf91 |
-| clock means, `axi_clk` less `clk` | within 10 ps (own check) | -5.0 ps slow, 6.0 ps fast | `make port-clocks`, make signoff at 61ecf91 |
+| core clock at SS | 930 ps, slack not negative | setup 24.2 ps, hold 5.8 ps, both modes and corners | sign-off, release 1.0 at 39e2705 |
+| | | setup 17.4 ps at the slow corner, by the flow's own timer; sign-off's slack check passed | `build/aulrx/reports/final_timing.txt`, release 1.0 at 39e2705 |
+| throughput, cycles per subframe | at most 7,056 | 6,786 (`FIGURE re_cycles`, workload run) | sign-off goals, release 1.0 at 39e2705 |
+| outline | 1.4 : 1 at 56%, die at most 59,449 um2 | core 283.122 x 202.500 um (57,332 um2), die 287.442 x 206.820 um (59,449 um2) | `make utilization`, release 1.0 at 39e2705 |
+| utilization, routed | at most 70% (own check) | 58.0% of the core | `make utilization`, release 1.0 at 39e2705 |
+| M7 / M6 strap share | at most 25% / 20% | 21.8% / 18.4% | `make strap-share`, release 1.0 at 39e2705 |
+| static IR drop, per rail | at most 2.5% | VDD 1.59%, VSS 1.55%, at the M7 feed points | sign-off, release 1.0 at 39e2705 |
+| power on the workload | | 90.90 mW, each SRAM at 3 mW | sign-off, release 1.0 at 39e2705 |
+| SLVT share | at most 28% of cells | 7.26% of 161,539 logic cells | `make slvt-share`, release 1.0 at 39e2705 |
+| M8/M9 shapes in the GDS | none | none | `make gds-layers`, release 1.0 at 39e2705 |
+| clock means, `axi_clk` less `clk` | within 10 ps (own check) | -5.0 ps slow, 6.0 ps fast | `make port-clocks`, release 1.0 at 39e2705 |
+| hand-off views against the layout | models within 3 ps (own check) | abstract agrees; models worst 1.13 ps slow, 0.59 ps fast | `make view-checks`, release 1.0 at 39e2705 |
 | hold buffers | | 1,989 (6,501 on the first pass) | `make hold-buffers`, layout of commit dfe5900 |
-| cells after synthesis | 1.5 x the `cells` setting of 300,000 | 149,383 | sign-off size check, second whole run, 3188f91 |
-| coverage | 90% of lines and branches | 99.6% of lines, 99.4% of branches | sign-off coverage check, Verification (section Coverage), commit 05967b4 |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 (seeds 2 and 3 each miss one bar) | sign-off mutants check, default draw, commit 0b134d7; run record Mutant draws |
+| cells after synthesis | 1.5 x the `cells` setting of 300,000 | 149,383 | sign-off size check, release 1.0 at 39e2705 |
+| coverage | 90% of lines and branches | 99.6% of lines, 99.4% of branches | sign-off coverage check, release 1.0 at 39e2705 |
+| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 (seeds 2 and 3 each miss one bar) | sign-off mutants check, default draw, release 1.0 at 39e2705; seeds 2 and 3 in the run record Mutant draws |
 
 The plan counted on about 50,000 cells. The full RTL needs about 150,000,
 because of the storage and the one-cycle add-compare-select that the plan
@@ -72,10 +76,10 @@ folder under /var/cache where results should outlive the checkout.
 |---|---|
 | `make gds` | synthesis where the RTL changed, then the layout from floorplan to GDS in `build/aulrx` |
 | `make test` | the test command of CI, ending in a line `N passed, N failed` |
-| `make signoff` | the layout from the committed files, the own checks, the scan flush, the reset check and the whole `signoff run --record` (about 110 minutes at `-j 4`, most of the machine's memory) |
+| `make signoff` | the layout from the committed files, the own checks, the scan flush, the reset check and the whole `signoff run --record` (about 2.5 hours at `-j 4`, with one process of 33 GB) |
 | `make views` | the hand-off views in `build/aulrx/views/` |
 | `make view-checks` | the abstract against the final DEF and each timing model against the flat layout |
-| `make release` | the views, their checks and the whole sign-off with the release bars |
+| `make release` | the layout, the views, their checks, the own checks and the whole sign-off with the release bars (2 h 33 min for release 1.0) |
 | `make hold-buffers` | the final layout's hold buffers by path class, stage and corner |
 | `make port-clocks` | insertion delay and skew at the port registers and the two clocks' means, at both corners |
 
@@ -114,21 +118,25 @@ the own checks. `signoff/pending` is empty.
 
 Open:
 
-- `make release` and the release 1.0 record and note.
-- Four more DRC draws on the closed layout were ended for memory before
-  they finished. One draw on an earlier layout found no judged marker.
+- CI took 44 minutes (2,627 s) on its last run, against the 20 aimed for.
+  It builds the whole layout, because the bad cases of the port clock
+  check and the model check read the routed database and its timing, and
+  it runs the views and the final netlist's checks on it. Moving those bad
+  cases onto small committed cases would let CI stop at placement.
 - The mutant draws of seeds 2 and 3 each miss one bar.
 - The tightest global-route area beside the staging SRAMs reads 95% of
   what detailed routing can fill, against 90% aimed for.
 
-The reference models were written beside the RTL of each unit by the same
-engineer, from the unit's section of the specification. The top-level bench
-was written from the specification by another.
+The reference model of each unit was written beside that unit's RTL, from
+the unit's section of the specification, so a misreading of that section can
+be shared by both. The top-level bench was written apart from the RTL, from
+the specification alone.
 
 ## What sign-off did not cover
 
 - DRC runs the flow's KLayout deck on sample windows only (122 of the die's
-  609 windows of 10 um in the second whole run).
+  609 windows of 10 um in the release run). Other draws are in the run
+  record DRC draws.
 - LVS holds each cell's layout to its library's and traces metal to every
   pin. No device is extracted, since ASAP7 has no LVS deck.
 - The SRAMs are black boxes with typical-only timing views, so paths
@@ -136,4 +144,7 @@ was written from the specification by another.
 - Power comes from a simulation without cell delays, so glitch power is
   left out.
 - Equivalence is proven with `scan_en` held low and the scan outputs left
-  out. The scan path is covered by the scan flush.
+  out. The scan path is covered by the scan flush. In the release run,
+  1,833 of 98,168 compare points of the RTL-to-layout proof rested on
+  20,000 random cycles, not on a proof.
+- The crossing search covered the functional mode only.
