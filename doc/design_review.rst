@@ -143,9 +143,10 @@ eased.
        could sit in windows never drawn.
      - medium
      - Four more draws on the released layout with other seeds.
-     - open: one draw of seed 11 on an earlier layout found no judged
-       marker; the four draws on the released layout were ended for memory
-       before they finished
+     - done: draws of seeds 2, 3, 4 and 5 on the released layout judged,
+       with the release run's own draw, 357 of 609 windows and found no
+       judged marker (run record Closure on the frozen outline, section
+       Sampled checks); 252 windows were never drawn
    * - C5
      - A mutant that delays one HARQ read request a pass survived, because
        no document gave a cycle for a request.

@@ -270,16 +270,44 @@ centre from the small shapes of its GDS. The lists are in ``drc_draws.rst``.
      - 122
      - 0 (check passed)
      - in the run's report
+   * - the release 1.0 run's own draw
+     - dfe5900
+     - 122
+     - 0 (check passed)
+     - 197,665
+   * - seed 2
+     - dfe5900
+     - 122
+     - 0 (check passed)
+     - 192,494
+   * - seed 3
+     - dfe5900
+     - 122
+     - 0 (check passed)
+     - 199,233
+   * - seed 4
+     - dfe5900
+     - 122
+     - 0 (check passed)
+     - 197,802
+   * - seed 5
+     - dfe5900
+     - 122
+     - 0 (check passed)
+     - 198,810
 
-A draw at ``-j 4`` took 49 minutes and 5.7 GB. Draws with seeds 2, 3, 4 and
-5 on the released layout were started beside the whole sign-off run and the
-CI dry run, under a guard of ours that ends them when free memory falls
-under 5 GB. The guard ended seeds 2 and 3 after 46 windows and seed 4 before
-its first, when the sign-off run's peak and the CI run met, and we ended
-seed 5 after 44 windows to let the sign-off run finish. Their partial
-windows were not judged, since the check reports only at its end. So the
-released layout has only the whole run's own draw. Four full draws with
-other seeds remain to be run on it.
+Our first draws with seeds 2 to 5, started beside the whole sign-off run
+and the CI dry run, were ended by a guard of ours that stops them when free
+memory falls under 5 GB, and one was ended by us to let the sign-off run
+finish. A second start of seeds 2 and 3 beside the release run was ended by
+the same guard during the release's equivalence check, after seed 2 had
+finished. Seeds 3, 4 and 5 then ran side by side once the release run had
+ended, each at ``-j 4`` in 40 to 42 minutes and 5.6 GB. They read the
+working copy's build of 39e2705, whose final DEF equals the release run's
+byte for byte. With the release run's own draw, the five draws on the
+released layout judged 357 of the die's 609 windows, counting a window once
+by its centre's cell in a grid of 29 by 21 over the die, and found no
+judged marker.
 
 The mutant draws of seeds 2 and 3 and the tests they led to are in
 ``mutant_draws.rst``. The default draw catches 29 of 30 and 17 of 20. Seed 2

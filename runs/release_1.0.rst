@@ -206,8 +206,9 @@ What did not run
 - No faults are listed for the project, so the command planted none.
   No view is listed as committed, so nothing was compared as rebuilt, and
   no macro is a hardened block. The kit has no antenna rules.
-- DRC judged 122 of the die's 609 windows. Further draws with other seeds
-  are in the run record DRC draws.
+- DRC judged 122 of the die's 609 windows. Four draws with seeds 2 to 5
+  on the same layout, run after the release, found no judged marker, and
+  the five draws together judged 357 windows (run record DRC draws).
 - LVS traced metal and vias to the cells' pins and extracted no device,
   because ASAP7 has no LVS deck. The nine SRAMs are black boxes with
   typical-only timing views, so their paths, power and IR share are

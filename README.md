@@ -135,8 +135,9 @@ the specification alone.
 ## What sign-off did not cover
 
 - DRC runs the flow's KLayout deck on sample windows only (122 of the die's
-  609 windows of 10 um in the release run). Other draws are in the run
-  record DRC draws.
+  609 windows of 10 um in the release run). Four more draws with other
+  seeds on the same layout found no judged marker either, and the five
+  together judged 357 of the 609 windows (run record DRC draws).
 - LVS holds each cell's layout to its library's and traces metal to every
   pin. No device is extracted, since ASAP7 has no LVS deck.
 - The SRAMs are black boxes with typical-only timing views, so paths
