@@ -299,9 +299,9 @@ centre from the small shapes of its GDS. The lists are in ``drc_draws.rst``.
 Our first draws with seeds 2 to 5, started beside the whole sign-off run
 and the CI dry run, were ended by a guard of ours that stops them when free
 memory falls under 5 GB, and one was ended by us to let the sign-off run
-finish. A second start of seeds 2 and 3 beside the release run was ended by
-the same guard during the release's equivalence check, after seed 2 had
-finished. Seeds 3, 4 and 5 then ran side by side once the release run had
+finish. A second start, one seed after another beside the release run,
+finished seed 2, and the same guard ended seed 3 at a peak of the release
+run's memory. Seeds 3, 4 and 5 then ran side by side once the release run had
 ended, each at ``-j 4`` in 40 to 42 minutes and 5.6 GB. They read the
 working copy's build of 39e2705, whose final DEF equals the release run's
 byte for byte. With the release run's own draw, the five draws on the
