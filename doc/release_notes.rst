@@ -54,5 +54,4 @@ Known limits:
   detailed routing can use, against 90% aimed for.
 - Two of the three mutant draws each miss one bar (run record Mutant
   draws). The default draw passes both.
-- CI builds the whole layout and takes about 44 minutes, against the 20
-  aimed for.
+- CI takes about 35 minutes, against the 20 aimed for.

@@ -118,11 +118,12 @@ the own checks. `signoff/pending` is empty.
 
 Open:
 
-- CI took 44 minutes (2,627 s) on its last run, against the 20 aimed for.
-  It builds the whole layout, because the bad cases of the port clock
-  check and the model check read the routed database and its timing, and
-  it runs the views and the final netlist's checks on it. Moving those bad
-  cases onto small committed cases would let CI stop at placement.
+- CI takes 35 minutes against the 20 aimed for (2,101 s in a dry run of
+  commit 683bb18 on an idle machine). The checks asked of every landing
+  take 24 of them, most in the sign-off function checks with mutants (10.5)
+  and the early sign-off (9.7). The layout to GDS with the views, the final
+  netlist's checks and the bad cases take 11, because the bad cases of the
+  port clock and model checks read the routed database.
 - The mutant draws of seeds 2 and 3 each miss one bar.
 - The tightest global-route area beside the staging SRAMs reads 95% of
   what detailed routing can fill, against 90% aimed for.
