@@ -171,25 +171,21 @@ runs/congestion.png: $(RESULTS_DIR)/6_final.def flow/congestion_image.tcl
 	convert $(RESULTS_DIR)/congestion_full.png -resize 700x -colors 64 $@
 
 # TESTS
-# The test command of CI. Each check runs even when an earlier one failed, and
-# the last line counts them.
+# The test command of CI. Two lanes run side by side: the function checks
+# with mutants in one, the flow through placement with its equivalence proof
+# and the early sign-off in the other. Thread counts are fixed: 6 for the
+# function checks, 8 for the flow, 4 each for the proof and the early
+# sign-off, so at most 14 threads run at once. Every check runs even when an
+# earlier one failed, and the last line counts them.
 UNIT_BENCHES := idft combiner uci estimator ingress demap regs
-SIGNOFF_JOBS ?= 8
-CHECKS := stack units bench signoff-function ci-flow equivalence early layout netlist own-checks-bad
+SIGNOFF_JOBS ?= 6
+CI_LANES := "stack units bench signoff-function bad-cases" "ci-flow equivalence+early"
+CI_LOG_DIR := build/ci
 
-.PHONY: test $(addprefix check-,$(CHECKS))
+.PHONY: test $(addprefix check-,stack units bench signoff-function ci-flow equivalence early bad-cases)
 
 test:
-	@passed=0; failed=0; \
-	for check in $(CHECKS); do \
-	  if $(MAKE) --no-print-directory check-$$check; then \
-	    passed=$$((passed + 1)); echo "check $$check: passed"; \
-	  else \
-	    failed=$$((failed + 1)); echo "check $$check: FAILED"; \
-	  fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	@bash scripts/run_checks.sh $(CI_LOG_DIR) $(CI_LANES)
 
 check-stack:
 	python3 stack/test_stack.py --work build/stack_test
@@ -212,35 +208,44 @@ check-equivalence:
 check-early: $(RESULTS_DIR)/reports/check_placed.txt
 	signoff run signoff/aulrx.toml --early $(RESULTS_DIR)/3_2_scan_stitch.def -j 4 --out build/signoff/aulrx.early
 
+# The bad cases of the own checks that need no routed database. The others
+# read the final layout and run in make signoff.
+check-bad-cases:
+	@status=0; for case in slvt-share-bad utilization-bad gds-layers-bad stack-resistance-bad view-abstract-bad; do \
+	  $(MAKE) --no-print-directory $$case || status=1; \
+	done; exit $$status
+
 # Line and branch coverage of the RTL by every bench run, as sign-off counts it
 coverage:
 	signoff run signoff/aulrx.toml --only coverage -j 4 --out build/coverage/signoff
 
-check-layout:
-	$(MAKE) --no-print-directory gds own-checks port-clocks
-	$(MAKE) --no-print-directory views view-checks
-	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(RESULTS_DIR)/6_final.v
-
-check-netlist:
-	$(MAKE) --no-print-directory scan-flush scan-flush-broken reset-x reset-x-broken
-
-check-own-checks-bad:
-	$(MAKE) --no-print-directory own-checks-bad view-checks-bad
-
 # WHOLE SIGN-OFF
-# The layout is built to GDS from the committed files, the own checks run on
-# it, and then every check of sign-off in both modes at both corners. One
-# whole run at a time: it needs most of the machine's memory at this size.
+# The layout is built to GDS from the committed files. The own checks, the
+# hand-off views and their checks, the final netlist's equivalence proof, the
+# scan flush, the reset check and every bad case run on it, and then every
+# check of sign-off in both modes at both corners. One whole run at a time:
+# it needs most of the machine's memory at this size.
 SIGNOFF_RUN_JOBS ?= 4
 SIGNOFF_ARGS ?= --record
+LAYOUT_CHECKS := own-checks port-clocks views view-checks final-equivalence scan-flush reset-x \
+  own-checks-bad view-checks-bad scan-flush-broken reset-x-broken
 
-.PHONY: signoff check-layout check-netlist check-own-checks-bad port-clocks port-clocks-bad coverage
+.PHONY: signoff layout-checks final-equivalence port-clocks port-clocks-bad coverage
+
+final-equivalence: $(RESULTS_DIR)/6_final.v
+	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(RESULTS_DIR)/6_final.v
+
+layout-checks: $(RESULTS_DIR)/6_final.gds $(RESULTS_DIR)/6_final.def
+	@status=0; failed=""; \
+	for check in $(LAYOUT_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { status=1; failed="$$failed $$check"; }; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "layout checks: all passed"; else echo "layout checks: FAILED$$failed"; fi; \
+	exit $$status
 
 signoff: $(RESULTS_DIR)/6_final.gds $(RESULTS_DIR)/6_final.def
 	@status=0; \
-	for check in own-checks port-clocks scan-flush reset-x; do \
-	  $(MAKE) --no-print-directory $$check || status=1; \
-	done; \
+	$(MAKE) --no-print-directory layout-checks || status=1; \
 	signoff run signoff/aulrx.toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
@@ -256,17 +261,14 @@ hold-buffers: $(RESULTS_DIR)/reports/hold_buffers.txt
 	cat $<
 
 # RELEASE
-# The hand-off views and their checks, then the whole sign-off above with the
+# The whole sign-off above, layout checks and views included, with the
 # release bars, under which nothing may stand open. A release compares its
 # figures with runs/signoff.csv, which a make signoff run on the same layout
 # writes.
 .PHONY: release
 
 release: $(RESULTS_DIR)/6_final.gds $(RESULTS_DIR)/6_final.def
-	@status=0; \
-	$(MAKE) --no-print-directory views view-checks || status=1; \
-	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS=--release || status=1; \
-	exit $$status
+	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS=--release
 
 # OWN SIGN-OFF CHECKS
 # Each runs beside sign-off on the final layout, and each has a -bad target
