@@ -211,7 +211,7 @@ check-early: $(RESULTS_DIR)/reports/check_placed.txt
 # The bad cases of the own checks that need no routed database. The others
 # read the final layout and run in make signoff.
 check-bad-cases:
-	@status=0; for case in slvt-share-bad utilization-bad gds-layers-bad stack-resistance-bad view-abstract-bad; do \
+	@status=0; for case in slvt-share-bad utilization-bad gds-layers-bad stack-resistance-bad view-abstract-bad drc-union-bad drc-rest-bad; do \
 	  $(MAKE) --no-print-directory $$case || status=1; \
 	done; exit $$status
 
@@ -227,7 +227,7 @@ coverage:
 # it needs most of the machine's memory at this size.
 SIGNOFF_RUN_JOBS ?= 4
 SIGNOFF_ARGS ?= --record
-LAYOUT_CHECKS := own-checks port-clocks views view-checks final-equivalence scan-flush reset-x \
+LAYOUT_CHECKS := own-checks port-clocks drc-rest views view-checks final-equivalence scan-flush reset-x \
   own-checks-bad view-checks-bad scan-flush-broken reset-x-broken
 
 .PHONY: signoff layout-checks final-equivalence port-clocks port-clocks-bad coverage
@@ -354,6 +354,62 @@ stack-resistance-bad: $(PLATFORM_LEF)
 	  --database $(CHECKS_DIR)/stack_resistance/missing.tsv,stack_resistance/missing,STACK_RESISTANCE)
 
 own-checks-bad: slvt-share-bad utilization-bad gds-layers-bad stack-resistance-bad port-clocks-bad
+
+# DRC WINDOWS
+# Sign-off judges DRC on a draw of windows. drc-union counts the windows that
+# the draws listed in the run record of DRC draws for one layout judged
+# together, against a target of 90% of the die.
+DRC_DRAWS_LAYOUT ?= dfe5900
+DRC_UNION_CASES := tests/cases/drc_union
+drc_union = python3 scripts/drc_union.py $(1) --layout $(2) --def $(3)
+
+.PHONY: drc-union drc-union-bad
+
+drc-union: $(CHECK_DEF)
+	$(call drc_union,runs/drc_draws.rst,$(DRC_DRAWS_LAYOUT),$(CHECK_DEF)) --report $(RESULTS_DIR)/reports/drc_union.txt
+
+drc-union-bad:
+	$(call drc_union,$(DRC_UNION_CASES)/all.rst,0000000,$(DRC_UNION_CASES)/die.def) --report $(CHECKS_DIR)/drc_union/all.txt > /dev/null
+	$(foreach case,short garbled count outside,\
+	  $(call bad_case,$(call drc_union,$(DRC_UNION_CASES)/$(case).rst,0000000,$(DRC_UNION_CASES)/die.def),drc_union/$(case),DRC_UNION) &&) true
+	$(call bad_case,$(call drc_union,$(DRC_UNION_CASES)/all.rst,1111111,$(DRC_UNION_CASES)/die.def),drc_union/other_layout,DRC_UNION)
+
+# The windows that no draw judged run through the flow's own DRC deck, cut
+# from the GDS with 1 um of context and flattened. Markers in rules that the
+# draws list only as stock rules, in the latch-up rule, which needs 30 um of
+# context, and inside an SRAM on a layer that its abstract obstructs are
+# counted apart and not judged. The SRAMs have no layout in the GDS.
+DRC_DECK ?= $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc
+DRC_REST_JOBS ?= 8
+DRC_REST_CASES := tests/cases/drc_rest
+drc_rest = $(PYTHON_EXE) scripts/drc_rest.py --gds $(1) --def $(2) --listing $(3) --layout $(4) --deck $(DRC_DECK) \
+  --work $(5) --jobs $(DRC_REST_JOBS)
+
+.PHONY: drc-rest drc-rest-bad
+
+drc-rest: $(CHECK_GDS) $(CHECK_DEF)
+	$(call drc_rest,$(CHECK_GDS),$(CHECK_DEF),runs/drc_draws.rst,$(DRC_DRAWS_LAYOUT),$(CHECKS_DIR)/drc_rest/windows) \
+	  --black-box-lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+	  --report $(RESULTS_DIR)/reports/drc_rest.txt | tail -5
+
+drc-rest-bad:
+	$(PYTHON_EXE) $(DRC_REST_CASES)/write_cases.py $(CHECKS_DIR)/drc_rest/cases
+	$(call drc_rest,$(CHECKS_DIR)/drc_rest/cases/clean.gds,$(DRC_REST_CASES)/die.def,$(DRC_REST_CASES)/draws.rst,0000000,\
+	  $(CHECKS_DIR)/drc_rest/clean) --report $(CHECKS_DIR)/drc_rest/clean.txt > /dev/null
+	$(call bad_case,$(call drc_rest,$(CHECKS_DIR)/drc_rest/cases/thin_m2.gds,$(DRC_REST_CASES)/die.def,\
+	  $(DRC_REST_CASES)/draws.rst,0000000,$(CHECKS_DIR)/drc_rest/thin_m2),drc_rest/thin_m2,DRC_REST)
+	$(call drc_rest,$(CHECKS_DIR)/drc_rest/cases/thin_m2.gds,$(DRC_REST_CASES)/boxed.def,$(DRC_REST_CASES)/draws.rst,0000000,\
+	  $(CHECKS_DIR)/drc_rest/boxed) --black-box-lef $(DRC_REST_CASES)/box.lef --report $(CHECKS_DIR)/drc_rest/boxed.txt > /dev/null
+	$(call bad_case,$(call drc_rest,$(CHECKS_DIR)/drc_rest/cases/thin_m2.gds,$(DRC_REST_CASES)/boxed.def,\
+	  $(DRC_REST_CASES)/draws.rst,0000000,$(CHECKS_DIR)/drc_rest/boxed_m1) --black-box-lef $(DRC_REST_CASES)/box_m1.lef,drc_rest/boxed_m1,DRC_REST)
+	$(call bad_case,$(call drc_rest,$(CHECKS_DIR)/drc_rest/cases/clean.gds,$(DRC_REST_CASES)/die.def,\
+	  $(DRC_REST_CASES)/judged_draw.rst,0000000,$(CHECKS_DIR)/drc_rest/judged_draw),drc_rest/judged_draw,DRC_REST)
+	$(call bad_case,$(call drc_rest,$(DRC_REST_CASES)/draws.rst,$(DRC_REST_CASES)/die.def,\
+	  $(DRC_REST_CASES)/draws.rst,0000000,$(CHECKS_DIR)/drc_rest/not_a_gds),drc_rest/not_a_gds,DRC_REST)
+	$(call bad_case,$(call drc_rest,$(CHECKS_DIR)/drc_rest/cases/no_metal.gds,$(DRC_REST_CASES)/die.def,\
+	  $(DRC_REST_CASES)/draws.rst,0000000,$(CHECKS_DIR)/drc_rest/no_metal),drc_rest/no_metal,DRC_REST)
+	$(call bad_case,$(call drc_rest,$(CHECKS_DIR)/drc_rest/cases/clean.gds,$(DRC_REST_CASES)/die.def,\
+	  $(DRC_REST_CASES)/draws.rst,0000000,$(CHECKS_DIR)/drc_rest/no_deck) --deck $(CHECKS_DIR)/missing.lydrc,drc_rest/no_deck,DRC_REST)
 
 # SCAN AND RESET CHECKS ON THE NETLIST
 # Both run the final netlist with the kit's cell models. The kit models only
