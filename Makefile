@@ -179,10 +179,10 @@ runs/congestion.png: $(RESULTS_DIR)/6_final.def flow/congestion_image.tcl
 # earlier one failed, and the last line counts them.
 UNIT_BENCHES := idft combiner uci estimator ingress demap regs
 SIGNOFF_JOBS ?= 6
-CI_LANES := "stack units bench signoff-function bad-cases" "ci-flow equivalence+early"
+CI_LANES := "stack units mutant-proofs bench signoff-function bad-cases" "ci-flow equivalence+early"
 CI_LOG_DIR := build/ci
 
-.PHONY: test $(addprefix check-,stack units bench signoff-function ci-flow equivalence early bad-cases)
+.PHONY: test mutant-proofs $(addprefix check-,stack units mutant-proofs bench signoff-function ci-flow equivalence early bad-cases)
 
 test:
 	@bash scripts/run_checks.sh $(CI_LOG_DIR) $(CI_LANES)
@@ -192,6 +192,9 @@ check-stack:
 
 check-units:
 	$(MAKE) --no-print-directory $(addprefix unit-,$(UNIT_BENCHES))
+
+check-mutant-proofs:
+	$(MAKE) --no-print-directory mutant-proofs
 
 check-bench:
 	$(MAKE) --no-print-directory bench
@@ -214,6 +217,11 @@ check-bad-cases:
 	@status=0; for case in slvt-share-bad utilization-bad gds-layers-bad stack-resistance-bad view-abstract-bad drc-union-bad drc-rest-bad; do \
 	  $(MAKE) --no-print-directory $$case || status=1; \
 	done; exit $$status
+
+# Proofs that three mutant survivors of the IDFT reach no output of their
+# modules, each beside a fault that must fail the same proof
+mutant-proofs:
+	bash tests/cases/mutant_proofs/prove_all.sh build/mutant_proofs
 
 # Line and branch coverage of the RTL by every bench run, as sign-off counts it
 coverage:

@@ -274,8 +274,43 @@ Seeds 2 and 3
 Where the effect can reach a port we added stimulus or a check and saw it
 fail on a copy of the RTL with the mutation made by hand, outside the
 repository. The other entries give the reason why no legal input reaches a
-port. Those reasons were worked out from the RTL and were not confirmed by
-recording outputs as for the default draw.
+port. For 93, 94 and 21 the reason is read from the mutated netlist that the
+draw writes into its folder (``mutants/mutated.v``), and not from the RTL
+alone.
+
+Every survivor of both draws was then confirmed as for the default draw. The
+mutated netlist holds all mutants of a draw, each switched on by one bit of a
+select module that the plusarg ``+signoff_mutant=N`` sets. We built the
+draw's files again with an output recorder in a copy of the testbench,
+outside the repository, and ran all twelve runs with the draw's options for
+no mutant and for each survivor. For the nine survivors of seed 2 and the
+nine of seed 3 the records were identical to the one without a mutant in
+every run, and every run passed. Mutant 0 of each draw, which the bench
+catches, changed the records of the runs that fail on it, so the recorder
+does see a switched-on mutant. As for the default draw, this covers only the
+bench's inputs.
+
+The three IDFT survivors were also run in the IDFT unit testbench (random
+gaps, both sizes, mode 2, a change of size and a reset in mid-traffic) on
+copies of the RTL with the mutation made by hand. The clock enable and every
+output matched the unmodified unit in every cycle, while a copy whose stage B
+loads 59 instead of 60 fails there at its first symbol. We also proved each
+mutated module equal to the original from a start of zeros. Each proof is a
+miter of the two copies that compares the registers the mutant feeds
+(``frequency`` and ``exponent``, ``pending``, or the busy term of the
+radix-3 and radix-5 stages together) and the control outputs, solved by
+property-directed reachability in under 4 s. For 93 and 94 the control
+inputs are free, and the data inputs and the step strobes, which feed none of
+the compared registers, are held at 0. For 21 one clock is one step, and the radix-3 stage gets blocks of 15
+points in 15 consecutive steps with any gap between blocks and a reset at any
+time. That allows more than the unbroken symbols that the specification
+states (IDFT, pipeline and storage). The same miters with a fault that does
+reach an output (bit 0 toggled at one position of a run only, a load of 59,
+and ``out_valid`` left out of the radix-5 ``busy``) fail after 15, 120 and
+50 steps. ``tests/cases/mutant_proofs/prove_all.sh`` writes the copies from
+the frozen RTL and runs the three proofs and their failing counterparts in
+about 11 s (``make mutant-proofs``). The recorder and the unit-bench copies
+were not kept.
 
 .. list-table::
    :header-rows: 1
@@ -314,16 +349,25 @@ recording outputs as for the default draw.
        second edge of the reset on, and a core reset lasts 16 cycles with the
        clock gates forced open.
    * - 2: 93
-     - ``idft_rotate.sv`` 132, bit 0 of the next run count inverted in the
-       boundary rotator
-     - Open. The count then stays at 0 between symbol ends. We did not work
-       out what the boundary rotator does with its run count, and added no
-       test. The boundary rotator already has entries that no input reaches
-       (see Coverage).
+     - ``idft_rotate.sv`` 132, bit 0 of ``run`` inverted on its hold path in
+       the boundary rotator
+     - In the mutated netlist bit 0 of ``run`` toggles at every point that is
+       not the last of its 15-point run, and the last point loads the next
+       count as before. A run has 14 points before its last, so bit 0 is
+       back to its true value at ``run_end``, which is the only time ``run``
+       is read (``symbol_end`` and the next ``frequency``). A core
+       reset clears ``position`` and ``run`` together. No port can change.
+       Proved for the rotator alone.
    * - 2: 94
-     - ``idft_radix2.sv`` 76, the flush counter of stage B counting down
-       during the second half
-     - Open, not analysed.
+     - ``idft_radix2.sv`` 76, the flush counter of stage B also counting
+       down in a step with a second-half input
+     - In the mutated netlist that count-down also takes the place of the
+       load of 60 at a group's last input. Both changes need ``pending``
+       above 0 in a step with a second-half input. After the load,
+       ``pending`` counts down in every step, and the group's first half
+       brings 60 inputs, so it is 0 before any second-half input. A core
+       reset clears ``count`` and ``pending`` together. No port can change.
+       Proved for stage B alone.
    * - 2: 95
      - ``mrc_combiner.sv`` 391, ``z_bank`` loaded when ``z_load`` is low
      - ``z_bank`` then follows stage 4 between loads, and ``mrc_bank`` copies
@@ -382,10 +426,16 @@ recording outputs as for the default draw.
        late write missing.
    * - 3: 21
      - ``idft_radix5.sv`` 257, chain stage 0 left out of ``busy``
-     - Open. The mutated netlist shows that stage 0 is the one left out. We
-       did not work out whether a flush step of the IDFT can then come a
-       cycle late, which would move output cycles that the bench does not
-       compare, and added no test.
+     - The mutated netlist drops ``chain_valid[0]`` from the radix-5
+       ``busy``, which only feeds ``pipe_busy`` (flush steps between symbols
+       and the IDFT clock enable). ``pipe_busy`` would only fall early with
+       a point in element 0 and every other element and stage empty. The
+       radix-3 stage sends each block of 15 in 15 consecutive steps, so a
+       point entering element 0 is either the first of its block of five,
+       with the other four still in the radix-3 stage and its ``busy`` high,
+       or a later one with the points before it in elements 1 to 4. That
+       state never occurs, so no flush step comes late and no output cycle
+       moves. Proved for the two stages, given unbroken blocks of 15.
    * - 3: 23
      - ``clock_gate.sv`` 9, the test enable of the estimator's gate stuck at 1
      - The gate is always open, which changes power only.
@@ -408,6 +458,11 @@ recording outputs as for the default draw.
        subframe where allocation 1 sends nothing and allocation 0 sits at its
        threshold, and the copy misses the report and hangs until the
        watchdog. The final seed 3 draw catches it in uci_fail.
+
+No survivor of either draw reaches a port, so the bench gained no check for
+them. Seed 2 stays at 13 of 20 in control logic and seed 3 at 24 of 30 over
+all modules, and both bars stay missed. The RTL and the draw are not changed
+to remove a mutant.
 
 Scan and reset checks on the netlist
 ------------------------------------

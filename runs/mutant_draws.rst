@@ -228,20 +228,193 @@ changes ``visit_r`` and not ``visit_valid``. The three copies show that the
 new rates subframe and the reset_burst run catch those faults, not that the
 survivors can be caught.
 
+Survivors of seeds 2 and 3 answered
+-----------------------------------
+
+We drew both seeds once more on the frozen RTL with the bench of release
+1.0, which is the "final" bench above, to get the mutated netlists. Once the
+survivors were answered (below) we drew both seeds again with the final
+bench, which had not changed. The draws ran one at a time at ``-j 3`` with
+the commands above, on a machine shared with other work.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - folder under ``build/``
+     - all modules (bar 26)
+     - control (bar 14)
+     - time
+   * - seed 2
+     - ``signoff-mutants-2``
+     - 28 of 30, 1 proved equivalent
+     - 13 of 20 (fail)
+     - 16 min
+   * - seed 3
+     - ``signoff-mutants-3``
+     - 24 of 30 (fail), 2 proved equivalent
+     - 17 of 20, 1 proved equivalent
+     - 17 min
+   * - seed 2, final
+     - ``signoff-mutants-2-final``
+     - 28 of 30, 1 proved equivalent
+     - 13 of 20 (fail)
+     - 17 min
+   * - seed 3, final
+     - ``signoff-mutants-3-final``
+     - 24 of 30 (fail), 2 proved equivalent
+     - 17 of 20, 1 proved equivalent
+     - 17 min
+
+::
+
+  FAIL  mutants      1 of 2 items passed, 958 s
+          fail control: 65 % (at least 70), 13 of 20 caught (0 others proved equivalent)
+  FAIL  mutants      1 of 2 items passed, 1040 s
+          fail all: 80 % (at least 85), 24 of 30 caught (2 others proved equivalent)
+
+The final draws reported the same two lines after 1006 s and 1046 s, and
+every mutant of both seeds got the same verdict in both draws. The
+survivors are those of the final bench above. Seed 2 keeps 6 and 19
+over all modules and 93, 94, 95, 99, 101, 105 and 107 in control logic.
+Seed 3 keeps 3, 7, 11, 18, 21 and 23 over all modules and 91, 102 and 103
+in control logic. The mutants list names one failing run for each caught
+mutant:
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - set
+     - caught by
+   * - seed 2
+     - all
+     - both_resets 18, alloc 2, axi_reset 2, idle_reset 2, uci_fail 2,
+       workload 1, core_reset 1
+   * - seed 2
+     - control
+     - both_resets 10, workload 2, alloc 1
+   * - seed 3
+     - all
+     - reset_valid 19, reset_phases 2, workload 2, idle_reset 1
+   * - seed 3
+     - control
+     - reset_valid 12, reset_burst 2, uci_fail 2, alloc 1
+
+Most of these mutants fail every run, and the list names whichever failing
+run ended first. The final draws named reset_valid (seed 2) and axi_reset
+(seed 3) for most of those that the first draws gave to both_resets and
+reset_valid.
+
+Recording the survivors
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each draw writes one netlist with all its mutants (``mutants/mutated.v``),
+each behind one bit of a select module that reads ``+signoff_mutant=N``
+(150 switches none on). ``mutants/runs/N.log.cmd`` shows the options of
+every run (``+verilator+seed+1 +verilator+rand+reset+1``). We verilated the
+draw's file list again with a copy of the testbench that also writes the
+cycle and the value of every block output but ``scan_out`` whenever one
+changes, sampled at the falling edge of ``clk``. Copy, build and records
+stayed under /var/cache/aulrx-mutants. All twelve runs were recorded with
+no mutant and with each survivor, and the records were compared byte for
+byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - mutant
+     - runs whose record differs
+     - runs that fail
+   * - seed 2
+     - 6, 19, 93, 94, 95, 99, 101, 105, 107
+     - none
+     - none
+   * - seed 2
+     - 0 (caught)
+     - alloc, rates, uci_fail, groups
+     - the same four
+   * - seed 3
+     - 3, 7, 11, 18, 21, 23, 91, 102, 103
+     - none
+     - none
+   * - seed 3
+     - 0 (caught)
+     - all twelve
+     - all twelve
+
+Each build took under a minute and each set of twelve runs about 8 s.
+
+The IDFT survivors
+~~~~~~~~~~~~~~~~~~
+
+The mutated netlist puts 93 on the hold path of the boundary rotator's
+``run`` (bit 0 toggles at each point of a run but the last), 94 on the
+count-down of stage B's ``pending`` (it also counts down in a step with a
+second-half input, and then wins over the load of 60), and 21 on the
+radix-5 ``busy`` (``chain_valid[0]`` dropped). The verification notes give
+the reasoning for each. We checked them two more ways:
+
+- The IDFT unit testbench ran on copies of the RTL with each mutation made by
+  hand, with a recorder of ``clk_en`` and every output in every cycle. All
+  three passed with records identical to the unmodified unit (100,401
+  cycles, 22,536 points). A copy whose stage B loads 59 instead of 60
+  differs at cycle 1,009 and fails with a wrong point.
+- A miter of the module and its mutated copy, from a start of zeros,
+  compares the registers that the mutant feeds and the control outputs, and
+  property-directed reachability (ABC's ``pdr``) solves it. 93 and 94 take
+  free control inputs, with the data inputs and step strobes, which feed no
+  compared register, held at 0, and were proved with 23 latches in 0.14 s and 31 latches in
+  2.25 s. 21 was proved on the radix-3 and radix-5 stages together (56
+  latches, 3.9 s), with one clock per step and blocks of 15 points in 15
+  consecutive steps, any gap between blocks and a reset at any time. The
+  same miters with a fault that does reach the outputs fail: bit 0 toggled
+  at one position of a run only after 15 steps, a load of 59 after 120
+  steps, and ``out_valid`` left out of the radix-5 ``busy`` after 50 steps.
+
+``make mutant-proofs`` writes the copies from the frozen RTL and repeats the
+three proofs and their failing counterparts, and CI runs it.
+
+A proof of 21 on the whole IDFT, with legal 240-point symbols at its input
+and the step clock gate in the model, had reached depth 314 without an answer
+after 5 minutes and was stopped.
+
+Cause and result
+~~~~~~~~~~~~~~~~
+
+No survivor of seeds 2 or 3 changes a port under the bench's inputs. 93
+and 94 change none under any input, and 21 none while the radix-3 stage gets
+whole blocks of 15, as the specification states. There was no check to add,
+so the testbench is unchanged. It still passes ``make bench`` (the simulator
+in four states, all twelve runs) and ``make check-units``. Seed 2 stays at
+13 of 20 in control logic and seed 3 at 24 of 30 over all modules.
+
+The default draw and coverage were run once more on the same bench:
+
+.. code-block:: sh
+
+   signoff run signoff/aulrx.toml --only bench,coverage,mutants -j 3 --out build/signoff-mutants-default
+
+It took 13 minutes and passed every check it ran::
+
+  PASS  bench        16 of 16 items passed, 110 s
+  PASS  coverage     3 of 3 items passed, 117 s
+  PASS  mutants      2 of 2 items passed, 774 s
+
+Coverage is 2,689 of 2,700 lines and 1,186 of 1,193 branches, as before.
+The draw caught 29 of 30 and 17 of 20, with the survivors 9, 91, 95 and 96
+that the verification notes answer.
+
 Left open
 ---------
 
-- The draws of seeds 2 and 3 still miss a bar on the final bench: seed 2
-  has 13 of 20 in control logic (bar 14) and seed 3 has 24 of 30 over all
-  modules (bar 26). Of seed 2's seven control survivors we found no port
-  effect for 95, 99, 101, 105 and 107, and 93 and 94 are open. Of seed 3's
-  six survivors over all modules we found none for 3, 7, 11, 18 and 23, and
-  21 is open. Even if every open one were caught, seed 2 would reach 15 of
-  20 but seed 3 only 25 of 30. The bars are met by the default draw alone.
-- Seed 2, 93 and 94 and seed 3, 21 (IDFT) were not analysed to the end,
-  and no test was added for them.
-- The reasons given for the other survivors of seeds 2 and 3 in the
-  verification notes are worked out from the RTL. Unlike the default draw's
-  survivors they were not confirmed by recording every output with the
-  mutant switched on.
-- Coverage was not rerun after these bench changes.
+- The draws of seeds 2 and 3 still miss a bar. Seed 2 has 13 of 20 in
+  control logic (bar 14) and seed 3 has 24 of 30 over all modules (bar 26).
+  Every survivor of both draws is answered and none changes a port, so we
+  know of no test that would raise either figure. The bars are met by the
+  default draw alone.
+- Apart from 93, 94 and 21, the reasons rest on the RTL and the mutated
+  netlist and were confirmed only on the bench's inputs, by recording. 21
+  is proved for the radix-3 and radix-5 stages given whole blocks of 15, not
+  from the inputs of the IDFT.
