@@ -12,27 +12,27 @@ cd "$root"
 
 status=0
 prove() {
-  local name=$1 expect=$2 got
-  shift 2
+  local name=$1 expect=$2 label=$3 got
+  shift 3
   yosys -q -p "read_slang --top $name $*; proc; flatten; opt; memory; opt; setundef -undriven -zero; async2sync; \
     dffunmap; formalff -clk2ff; techmap; opt -fast; aigmap; setundef -init -zero; opt_clean -purge; \
-    write_aiger -zinit $work/$name.aig" > "$work/$name.yosys.log" 2>&1
+    write_aiger -zinit $work/$label.aig" > "$work/$label.yosys.log" 2>&1
   if [ $? -ne 0 ]; then
     got="not built"
   else
-    timeout 600 yosys-abc -c "read_aiger $work/$name.aig; &get; &lcorr; &scl; &put; pdr" > "$work/$name.abc.log" 2>&1
-    if grep -q "Property proved" "$work/$name.abc.log"; then
+    timeout 600 yosys-abc -c "read_aiger $work/$label.aig; &get; &lcorr; &scl; &put; pdr" > "$work/$label.abc.log" 2>&1
+    if grep -q "Property proved" "$work/$label.abc.log"; then
       got=proved
-    elif grep -q "was asserted in frame" "$work/$name.abc.log"; then
-      got="failed, $(grep -o 'asserted in frame [0-9]*' "$work/$name.abc.log")"
+    elif grep -q "was asserted in frame" "$work/$label.abc.log"; then
+      got="failed, $(grep -o 'asserted in frame [0-9]*' "$work/$label.abc.log")"
     else
       got=undecided
     fi
   fi
   if [ "${got%%,*}" = "$expect" ]; then
-    echo "$name: $got, as expected"
+    echo "$label: $got, as expected"
   else
-    echo "$name: $got, expected $expect"
+    echo "$label: $got, expected $expect"
     status=1
   fi
 }
@@ -42,17 +42,18 @@ copies=$work/copies
 python3 $cases/write_copies.py rtl "$copies" || { echo "MUTANT_PROOFS FAIL copies not written"; exit 1; }
 idft="rtl/aulrx_pkg.sv rtl/idft_radix3.sv rtl/idft_radix5.sv $cases/clock_gate_stub.sv"
 
-# SEED 2, SURVIVOR 93
-prove miter93 proved $copies/rot_orig.sv $copies/rot_mut.sv $cases/miter93.sv
-prove miter93bad failed $copies/rot_orig.sv $copies/rot_bad.sv $cases/miter93bad.sv
+for set in survivors faults; do
+  if [ $set = survivors ]; then expect=proved; else expect=failed; fi
 
-# SEED 2, SURVIVOR 94
-prove miter94 proved $copies/r2_orig.sv $copies/r2_mut.sv $cases/miter94.sv
-prove miter94bad failed $copies/r2_orig.sv $copies/r2_bad.sv $cases/miter94bad.sv
+  # SEED 2, SURVIVOR 93
+  prove miter93 $expect 93_$set $copies/originals/rot_orig.sv $copies/$set/rot_mut.sv $cases/miter93.sv
 
-# SEED 3, SURVIVOR 21
-prove miter21s proved $idft $copies/idft_radix5_m21.sv $cases/miter21s.sv
-prove miter21sbad failed $idft $copies/idft_radix5_bad.sv $cases/miter21sbad.sv
+  # SEED 2, SURVIVOR 94
+  prove miter94 $expect 94_$set $copies/originals/r2_orig.sv $copies/$set/r2_mut.sv $cases/miter94.sv
+
+  # SEED 3, SURVIVOR 21
+  prove miter21 $expect 21_$set $idft $copies/$set/idft_radix5_mut.sv $cases/miter21.sv
+done
 
 if [ $status -eq 0 ]; then echo "MUTANT_PROOFS PASS"; else echo "MUTANT_PROOFS FAIL"; fi
 exit $status

@@ -18,37 +18,43 @@ RADIX2_PROBE_ASSIGN = ("endmodule", "  assign probe_pending = pending;\nendmodul
 PENDING_HOLD = ("      if (!(active && second_half) && pending != '0) begin",
                 "      if (1'b1 && pending != '0) begin")
 
-# Name, source, edits. Each edit must match exactly once.
-COPIES = [
+# Name, source, edits. Each edit must match exactly once. The survivors and
+# the faults give the mutated module the same name, so one miter serves both.
+ORIGINALS = [
     ("rot_orig", "idft_rotate", [ROTATE_PROBES, ROTATE_PROBE_ASSIGNS]),
+    ("r2_orig", "idft_radix2", [RADIX2_PROBES, RADIX2_PROBE_ASSIGN]),
+]
+SURVIVORS = [
     # seed 2, 93: bit 0 of run inverted on its hold path
     ("rot_mut", "idft_rotate", [ROTATE_PROBES, ROTATE_PROBE_ASSIGNS,
                                 (RUN_LOAD[0], RUN_LOAD[1].format(" else begin\n        run[0] <= ~run[0];\n      end"))]),
-    # a fault that does reach the rotation: bit 0 inverted at one position only
-    ("rot_bad", "idft_rotate", [ROTATE_PROBES, ROTATE_PROBE_ASSIGNS,
-                                (RUN_LOAD[0], RUN_LOAD[1].format(
-                                    " else if (position == 4'd3) begin\n        run[0] <= ~run[0];\n      end"))]),
-    ("r2_orig", "idft_radix2", [RADIX2_PROBES, RADIX2_PROBE_ASSIGN]),
     # seed 2, 94: the count-down of pending no longer waits for the first half
     ("r2_mut", "idft_radix2", [RADIX2_PROBES, RADIX2_PROBE_ASSIGN, PENDING_HOLD]),
-    # a fault that does reach the flush: pending loaded with one step less
-    ("r2_bad", "idft_radix2", [RADIX2_PROBES, RADIX2_PROBE_ASSIGN, PENDING_HOLD,
-                               ("          pending <= PEND_W'(DELAY);", "          pending <= PEND_W'(DELAY - 1);")]),
     # seed 3, 21: chain element 0 left out of busy
-    ("idft_radix5_m21", "idft_radix5", [("    for (int k = 0; k < 5; k++) begin\n      busy = busy",
+    ("idft_radix5_mut", "idft_radix5", [("    for (int k = 0; k < 5; k++) begin\n      busy = busy",
                                          "    for (int k = 1; k < 5; k++) begin\n      busy = busy")]),
-    # a fault that does reach the flush: the output register left out of busy
-    ("idft_radix5_bad", "idft_radix5", [("    busy = s1_valid || sending || out_valid;", "    busy = s1_valid || sending;")]),
+]
+FAULTS = [
+    # bit 0 of run inverted at one position of a run only
+    ("rot_mut", "idft_rotate", [ROTATE_PROBES, ROTATE_PROBE_ASSIGNS,
+                                (RUN_LOAD[0], RUN_LOAD[1].format(
+                                    " else if (position == 4'd3) begin\n        run[0] <= ~run[0];\n      end"))]),
+    # the survivor's change with pending loaded one step short
+    ("r2_mut", "idft_radix2", [RADIX2_PROBES, RADIX2_PROBE_ASSIGN, PENDING_HOLD,
+                               ("          pending <= PEND_W'(DELAY);", "          pending <= PEND_W'(DELAY - 1);")]),
+    # the output register left out of busy
+    ("idft_radix5_mut", "idft_radix5", [("    busy = s1_valid || sending || out_valid;", "    busy = s1_valid || sending;")]),
 ]
 
 rtl = pathlib.Path(sys.argv[1])
 out = pathlib.Path(sys.argv[2])
-out.mkdir(parents=True, exist_ok=True)
-for name, source, edits in COPIES:
-    text = (rtl / f"{source}.sv").read_text()
-    edits = [(f"module {source} #(", f"module {name} #(")] + edits
-    for old, new in edits:
-        if text.count(old) != 1:
-            sys.exit(f"{name}: an edit matches {text.count(old)} times in {source}.sv: {old.strip()}")
-        text = text.replace(old, new)
-    (out / f"{name}.sv").write_text(text)
+for folder, copies in (("originals", ORIGINALS), ("survivors", SURVIVORS), ("faults", FAULTS)):
+    (out / folder).mkdir(parents=True, exist_ok=True)
+    for name, source, edits in copies:
+        text = (rtl / f"{source}.sv").read_text()
+        edits = [(f"module {source} #(", f"module {name} #(")] + edits
+        for old, new in edits:
+            if text.count(old) != 1:
+                sys.exit(f"{name}: an edit matches {text.count(old)} times in {source}.sv: {old.strip()}")
+            text = text.replace(old, new)
+        (out / folder / f"{name}.sv").write_text(text)
