@@ -23,12 +23,7 @@ import drc_union  # noqa: E402
 
 
 def fail(message, report):
-    line = f"DRC_REST FAIL {message}"
-    if report:
-        report.parent.mkdir(parents=True, exist_ok=True)
-        report.write_text(line + "\n")
-    print(line)
-    sys.exit(1)
+    drc_union.fail(message, report, "DRC_REST")
 
 
 def stock_rules(listing, layout):

@@ -9,8 +9,8 @@ import sys
 WINDOW_UM = 10.0
 
 
-def fail(message, report):
-    line = f"DRC_UNION FAIL {message}"
+def fail(message, report, check="DRC_UNION"):
+    line = f"{check} FAIL {message}"
     if report:
         report.parent.mkdir(parents=True, exist_ok=True)
         report.write_text(line + "\n")
