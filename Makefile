@@ -236,7 +236,7 @@ coverage:
 SIGNOFF_RUN_JOBS ?= 4
 SIGNOFF_ARGS ?= --record
 LAYOUT_CHECKS := own-checks port-clocks drc-rest views view-checks final-equivalence scan-flush reset-x \
-  own-checks-bad view-checks-bad scan-flush-broken reset-x-broken
+  own-checks-bad view-checks-bad drc-rest-bad drc-union-bad scan-flush-broken reset-x-broken mutant-proofs
 
 .PHONY: signoff layout-checks final-equivalence port-clocks port-clocks-bad coverage
 
