@@ -363,6 +363,13 @@ stack-resistance-bad: $(PLATFORM_LEF)
 
 own-checks-bad: slvt-share-bad utilization-bad gds-layers-bad stack-resistance-bad port-clocks-bad
 
+# Digests of the final DEF, netlist and GDS, the last without its write times,
+# to show that a rebuild gives the same layout
+.PHONY: layout-digest
+
+layout-digest: $(RESULTS_DIR)/6_final.gds $(RESULTS_DIR)/6_final.def
+	python3 scripts/layout_digest.py $(RESULTS_DIR)
+
 # DRC WINDOWS
 # Sign-off judges DRC on a draw of windows. drc-union counts the windows that
 # the draws listed in the run record of DRC draws for one layout judged

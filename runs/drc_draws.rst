@@ -9,14 +9,18 @@ commit dfe5900) have judged together, by the cell of the 29 by 21 grid over
 the die that each centre falls in.
 
 The draws of seed 6 and later ran on the layout that ``make gds`` rebuilt
-from a clean checkout of 470fce9 on a new machine, whose files had these
-SHA-256 digests:
+from a clean checkout of 470fce9 on a new machine. ``make layout-digest``
+gave for its files:
 
 ::
 
   0c0434798028b65c20c26f5997171d5a4f46a8baa91c58e76e47cec2ba01ea32  6_final.def
-  c9d9fa1e5889de9bb526b50c84a2d9d001b757c5b849261a12f9c6c6d033d389  6_final.gds
   9e2cbd92051becec84a5ff2c8da39f4e216956035164c4f95dfe284a8901b3f3  6_final.v
+  c1826e5fe39b0d3daea64c647b365e48337afb575a13d12de3e5c5c5dc5a4fee  6_final.gds without its write times
+
+The GDS carries the time it was written in its library and cell headers, so
+its plain digest changes with every build. The whole ``make signoff`` run of
+0673674 rebuilt the same three digests from a clean checkout.
 
 Seed 11, layout of commit 72444ba
 ---------------------------------
