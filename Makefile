@@ -232,8 +232,10 @@ coverage:
 # hand-off views and their checks, the final netlist's equivalence proof, the
 # scan flush, the reset check and every bad case run on it, and then every
 # check of sign-off in both modes at both corners. One whole run at a time:
-# it needs most of the machine's memory at this size.
-SIGNOFF_RUN_JOBS ?= 4
+# it needs most of the machine's memory at this size. At -j 4 its tools can
+# run beside its 30 GB main process with more than 47 GB in all, which the
+# kernel once ended, so the whole run keeps to -j 2.
+SIGNOFF_RUN_JOBS ?= 2
 SIGNOFF_ARGS ?= --record
 LAYOUT_CHECKS := own-checks port-clocks drc-rest views view-checks final-equivalence scan-flush reset-x \
   own-checks-bad view-checks-bad drc-rest-bad drc-union-bad scan-flush-broken reset-x-broken mutant-proofs
