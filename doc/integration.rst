@@ -30,7 +30,11 @@ tolerances. The views are never committed.
    * - ``aulrx.gds``
      - the GDS that sign-off judged
      - The nine SRAMs are black boxes, because the kit has no layout for
-       them. The top must merge the macros' own layouts.
+       them. The top must merge the macros' own layouts and run DRC on the
+       merge. Inside the SRAM outlines the flow's deck flags M4.W.3 and
+       M4.S.2 on shapes that lie on the abstract's own M4 pins (the 96 nm
+       supply pins and the 24 nm gaps at their ends), as the run record
+       Closure on the frozen outline, section Sampled checks, gives.
    * - ``aulrx.lef``
      - the final database (``flow/abstract.tcl``)
      - Every layer from M1 to M7 is one obstruction over the whole die, so

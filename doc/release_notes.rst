@@ -47,11 +47,25 @@ Known limits:
   estimates, and the top must merge the macros' own layouts.
 - The models carry no delay derate and cannot hold the reset inputs'
   ``set_max_delay``. The integration notes say what the top must add.
-- Sign-off's DRC judges sample windows of the die, not the whole die, and
-  LVS traces metal to pins with no device extraction, since ASAP7 has no
+- Sign-off's DRC judges sample windows of the die, not the whole die.
+  Seventeen draws on the released layout, rebuilt from 470fce9, judged 486
+  of the 609 windows (79.8%) with no judged marker. The draw seldom reaches
+  windows with few cells, so the flow's deck was run on the other 123
+  (``make drc-rest``) and found no judged marker either (run record Closure
+  on the frozen outline, section Sampled checks).
+- Inside the SRAM outlines the flow's deck flags M4.W.3 and M4.S.2 on
+  shapes that lie on the SRAM abstract's own M4 pins: the 96 nm supply pins
+  that the power grid's VIA45 landings take, and the 24 nm gaps at their
+  ends. The top must run DRC on the layout merged with the SRAMs' own
+  layouts.
+- LVS traces metal to pins with no device extraction, since ASAP7 has no
   LVS deck.
 - The tightest routing area beside the staging SRAMs fills 95% of what
   detailed routing can use, against 90% aimed for.
-- Two of the three mutant draws each miss one bar (run record Mutant
-  draws). The default draw passes both.
-- CI takes about 35 minutes, against the 20 aimed for.
+- Two of the three mutant draws each miss one bar: seed 2 catches 13 of 20
+  in control logic and seed 3 24 of 30 over all modules, drawn again with
+  the bench of 470fce9, which is the released bench. Every survivor of both
+  draws was answered and none reaches a port (run record Mutant draws). The
+  default draw passes both bars.
+- CI took about 35 minutes at the release. A dry run of 10db652, after the
+  layout checks moved into ``make signoff``, took 10.4 minutes.

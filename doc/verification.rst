@@ -221,6 +221,18 @@ record "Mutant draws" in runs/ gives every survivor of every run.
      - final
      - 24 of 30, below the bar
      - 17 of 20
+   * - default
+     - final, drawn again with coverage (bench of 470fce9)
+     - 29 of 30
+     - 17 of 20
+   * - seed 2
+     - final, drawn twice again (bench of 470fce9)
+     - 28 of 30
+     - 13 of 20, below the bar
+   * - seed 3
+     - final, drawn twice again (bench of 470fce9)
+     - 24 of 30, below the bar
+     - 17 of 20
 
 "Final" is the bench of this commit: the timing check, the register checks of
 idle_reset, the silent allocation in uci_fail and the R = 7 subframe in

@@ -309,6 +309,127 @@ released layout judged 357 of the die's 609 windows, counting a window once
 by its centre's cell in a grid of 29 by 21 over the die, and found no
 judged marker.
 
+After the release we drew seeds 6 to 17 on the same layout, rebuilt by
+``make gds`` from a clean checkout of 470fce9 on a new machine, four at a
+time at ``-j 3``, each in 24 to 27 minutes and about 5 GB:
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - windows
+     - new windows
+     - judged markers
+     - markers in the stock rules
+   * - seed 6
+     - 122
+     - 24
+     - 0 (check passed)
+     - 199,968
+   * - seed 7
+     - 122
+     - 19
+     - 0 (check passed)
+     - 197,310
+   * - seed 8
+     - 122
+     - 17
+     - 0 (check passed)
+     - 199,473
+   * - seed 9
+     - 122
+     - 15
+     - 0 (check passed)
+     - 196,844
+   * - seed 10
+     - 122
+     - 7
+     - 0 (check passed)
+     - 198,752
+   * - seed 11
+     - 122
+     - 14
+     - 0 (check passed)
+     - 193,025
+   * - seed 12
+     - 122
+     - 10
+     - 0 (check passed)
+     - 196,084
+   * - seed 13
+     - 122
+     - 2
+     - 0 (check passed)
+     - 197,198
+   * - seed 14
+     - 122
+     - 10
+     - 0 (check passed)
+     - 195,816
+   * - seed 15
+     - 122
+     - 5
+     - 0 (check passed)
+     - 197,232
+   * - seed 16
+     - 122
+     - 4
+     - 0 (check passed)
+     - 200,181
+   * - seed 17
+     - 122
+     - 2
+     - 0 (check passed)
+     - 198,096
+
+The seventeen draws on the released layout judged 486 of the 609 windows
+(79.8%, ``make drc-union``) and found no judged marker. The gain per draw
+fell to 2 to 10 windows, because the draw favours windows with many cells.
+Over the first 13 draws (the release run's and seeds 2 to 13), windows with fewer
+than 100 cells were drawn 0.28 times on average against 3.5 to 4.3 for
+those with 300 or more, and 119 of the 152 windows with fewer than 100 cells
+were never drawn. Those are the windows over the SRAMs and along the die's
+edges, so more draws would not reach 90% in any time we could spend. The
+last four draws added 21 windows in about 27 minutes of twelve threads.
+
+For the 123 windows that no draw judged we ran the flow's own KLayout deck
+ourselves (``make drc-rest``). Each window is cut from the final GDS with
+1 um of context, flattened, and run through the deck, and the markers whose
+centre lies inside the window are counted. The cut was checked against
+sign-off on a window that seed 6 drew, (25,163), where it found the same
+markers rule by rule (169 LIG.S.4-5, 173 M1.S.4-5, 8 M4.S.5, 888
+V2.M3.AUX.2, 444 V5.M6.AUX.2, 245 V6.M7.AUX.2). The run took 6 minutes at
+eight threads::
+
+  markers in stock rules: LIG.S.4-5 1309 M1.S.4-5 1297 M4.S.3 38 M4.S.4 1 M4.S.5 72 M5.S.5 40 V0.S.1 1 V2.M3.AUX.2 41813 V4.M5.AUX.2 549 V5.M6.AUX.2 41917 V6.M7.AUX.2 22380
+  markers in rules that need more context than the cut, not judged: ACTIVE.LUP.1 50
+  markers inside a black box on a layer that its abstract obstructs, not judged: M4.S.2 16 M4.W.3 18612
+  judged markers: none
+  DRC_REST PASS 123 of 123 windows that no draw judged (of the die's 609) ran the deck, judged markers 0
+
+Three classes are counted and not judged, each for a stated reason:
+
+- Stock rules are the 13 rules whose markers the sign-off draws list
+  without judging them.
+- ACTIVE.LUP.1 limits a device's distance to its well tap to 30 um, more
+  than the cut keeps. Its 50 markers come two to a window in 25 windows,
+  where the cut left no tap. The floorplan places taps with a distance of
+  25 um and a tap at each end of every row, and the lists of the sign-off
+  draws hold no ACTIVE.LUP.1 marker.
+- M4.W.3 and M4.S.2 fall inside the SRAMs, whose abstract obstructs M1 to
+  M4 over the whole outline and which have no layout in the GDS. Every one
+  of these markers, those in the margins included (26,460 and 212), lies on
+  an M4 pin of the SRAM abstract. M4.W.3 marks the ends of the VIA45
+  landings that the power grid drops from the M5 straps onto the SRAM's M4
+  supply pins. Each landing lies inside a pin and takes its 96 nm height,
+  twice the 48 nm minimum width that M4.W.3 forbids. M4.S.2 marks the 24 nm
+  gap between a supply pin's end and a signal pin, which the abstract
+  itself has and our routes overlay. Merged with the SRAM's own layout these
+  shapes fall inside its pins, so the markers belong to the SRAM's pin
+  geometry. Four windows over the SRAMs that sign-off did draw (seeds 7,
+  11, 12 and 14) show no M4 marker in its list, while our cut finds M4.W.3
+  there too. The top must run DRC on the layout merged with the SRAMs.
+
 The mutant draws of seeds 2 and 3 and the tests they led to are in
 ``mutant_draws.rst``. The default draw catches 29 of 30 and 17 of 20. Seed 2
 catches 13 of 20 in control logic (bar 14) and seed 3 catches 24 of 30 over
