@@ -7,8 +7,10 @@ R7 come from the first review and were fixed in the plan before any RTL.
 S1 to S5 come from a second reading of the plan and were fixed in the
 specification and the RTL as they were written. C1 to C6 come from reading
 the reports of the first full pass to GDS, with the RTL frozen, and were
-fixed in the layout flow, the testbench or the documents. No requirement was
-eased.
+fixed in the layout flow, the testbench or the documents. F1 to F5 come from
+reading release 1.0 as the block's users receive it, and were answered on
+the released layout, with the RTL, constraints and layout scripts as
+released. No requirement was eased.
 
 .. list-table::
    :header-rows: 1
@@ -162,3 +164,49 @@ eased.
      - Reworded, with the reasons two lanes stay and the frozen 149,392
        cells as the corrected planned size.
      - reading of the specification
+   * - F1
+     - CI took 35 minutes against the 20 aimed for, because it also built
+       the layout to GDS, the views and the final netlist's checks.
+     - medium
+     - CI runs only the checks asked of every landing, in two lanes side by
+       side at fixed thread counts. The layout checks and the bad cases
+       that read the routed database run in ``make signoff``.
+     - dry run of ``.ci/run`` on a clean clone of 10db652: 9 of 9 checks
+       passed in 621 s
+   * - F2
+     - Survivors 93 and 94 of the seed 2 mutant draw and 21 of seed 3, all
+       in the IDFT, were not analysed, and the reasons for the other
+       survivors rested on the RTL alone.
+     - medium
+     - 93 and 94 proved to change nothing their module's outputs depend
+       on, and 21 for the radix-3 and radix-5 stages given whole blocks of
+       15. Every other survivor recorded with all twelve runs. None reaches
+       a port, so no check could be added and both draws still miss one bar.
+     - ``make mutant-proofs`` in CI; seeds 2 and 3 drawn again, 13 of 20
+       and 24 of 30 (run record Mutant draws)
+   * - F3
+     - 252 of the die's 609 windows were never judged by a DRC draw.
+     - medium
+     - Twelve more draws, then the flow's deck run on every window that no
+       draw judged. The draw favours windows with many cells, so draws
+       alone stop near 80%.
+     - done in part: 17 draws judged 486 windows (79.8%) with no judged
+       marker, below the 90% aimed for; ``make drc-rest`` ran the other 123
+       with no judged marker (run record Closure on the frozen outline,
+       section Sampled checks)
+   * - F4
+     - The deck finds M4.W.3 and M4.S.2 markers inside the SRAMs, in
+       windows that sign-off's draws hardly ever reach.
+     - low
+     - Every one lies on an M4 pin of the SRAM abstract (the VIA45 landings
+       take the 96 nm supply pins' height), so they are counted and not
+       judged inside the SRAM outline, where the abstract obstructs M4. The
+       top must check the layout merged with the SRAMs' own layouts.
+     - ``make drc-rest``; integration notes
+   * - F5
+     - The README gave 33 GB for the whole run's largest process, and a
+       clean-checkout run held 36.1 GB.
+     - low
+     - The README gives the range.
+     - whole run of 0673674: largest process 36.8 GB at ``-j 2``; at ``-j 4``
+       the kernel ended the first attempt with 46.7 GB in use

@@ -220,3 +220,72 @@ What did not run
   left out.
 - The crossing search did not search the shift mode.
 - The figures were not recorded by this run (see above).
+
+Whole run after the findings
+----------------------------
+
+After the findings on the release (CI, mutant survivors, DRC windows) we
+ran ``make signoff`` once more from a clean clone of 0673674, beside the
+project and alone on the machine. The RTL, constraints and layout scripts
+are those of the release. The rebuilt layout gave the digests of the build
+that the later DRC draws read (``make layout-digest``, run record DRC
+draws), so it is the released layout.
+
+Every layout check passed, with every bad case failing as it must::
+
+  SLVT_SHARE PASS 7.26% of 161539 logic cells are SLVT, limit 28%
+  UTILIZATION PASS 58.0% of the core, +2.0 points from the floorplan's 56%, routing limit 70%
+  GDS_LAYERS PASS no shape on M8, M9, V7, V8, V9
+  STACK_RESISTANCE PASS 13 layers carry the kit's resistance within 0.5%
+  FEED_POINTS PASS signoff/aulrx.toml holds the grid's feed points
+  PORT_CLOCKS PASS slow: the clocks' means lie within 10 ps
+  PORT_CLOCKS PASS fast: the clocks' means lie within 10 ps
+  DRC_REST PASS 123 of 123 windows that no draw judged (of the die's 609) ran the deck, judged markers 0
+  VIEW_ABSTRACT PASS die, pins and obstructions agree with the layout
+  VIEW_MODEL PASS every port agrees with the layout   (four models)
+  Verdict: EQUIVALENT (final netlist against the RTL)
+  SCAN PASS
+  RESETX PASS
+  scan-flush-broken: the check failed on both broken copies, as it must
+  reset-x-broken: the check failed on the tied gate, as it must
+  MUTANT_PROOFS PASS
+  layout checks: all passed
+
+The sign-off step then ran at ``-j 4``, as the Makefile had it, and the
+kernel ended it after 10 minutes for want of memory. At that moment the
+command's main process held 29.5 GB and its tools beside it 17.2 GB (two
+timers at 3.9 GB, a synthesis at 7.9 GB and a Verilator build at 1.6 GB),
+more than the machine's 47 GB. We ran the same step again in the same clone
+at ``-j 2``, which the Makefile now uses, with nothing else running:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 51 s
+   PASS  crossings    4 of 4 items passed, 904 s
+   PASS  equiv        6 of 6 items passed, 1996 s
+   PASS  coverage     3 of 3 items passed, 2483 s
+   PASS  bench        16 of 16 items passed, 2722 s
+   PASS  rtl          7 of 7 items passed, 2784 s
+           note: not a full proof: 1833 of 98168 compare points rest on 20000 random cycles
+   PASS  power        4 of 4 items passed, 3515 s
+   PASS  slack        36 of 36 items passed, 4011 s
+   PASS  ir           2 of 2 items passed, 4275 s
+   PASS  lvs          7 of 7 items passed, 4348 s
+   PASS  gatesim      24 of 24 items passed, 5602 s
+   PASS  routing      6 of 6 items passed, 8258 s
+   PASS  drc          3 of 3 items passed, 8694 s
+           note: 197665 markers lie in 13 rules that stock blocks break too, and are not judged
+   PASS  mutants      2 of 2 items passed, 9101 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS aulrx: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The other checks (structure, design, placement, grid, macros, electrical,
+parasitics, corners, exceptions, clocks, constrained, sdc) passed as well.
+The step took 2 h 33 min, and its largest process held 36.8 GB. The
+14 figures it wrote were equal to those in ``runs/signoff.csv``, which the
+run left unchanged. With the layout checks, the whole ``make signoff``
+took about 3 hours at ``-j 2``. The default mutant draw kept survivors 9,
+91, 95 and 96, and the DRC draw found the same 197,665 stock-rule markers
+as the release run's.

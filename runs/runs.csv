@@ -15,3 +15,4 @@ layout_first,GDS and whole sign-off,full RTL with FAx1 at 6bb6c05,,24676,27.2,0,
 layout_final,GDS and whole sign-off,full RTL without FAx1 at 3188f91,166270,25907,24.5,0,9.7,0,0,"sign-off, both modes and corners",runs/layout.rst
 layout_closed,GDS and whole sign-off,full RTL at dfe5900 (run at 61ecf91),,25505,24.2,0,5.8,0,0,"sign-off, both modes and corners",runs/closure.rst
 release_1.0,GDS and whole sign-off with the release bars,full RTL at 39e2705 (layout of dfe5900),,25505,24.2,0,5.8,0,0,"sign-off --release, both modes and corners",runs/release_1.0.rst
+findings_1.0,GDS and whole sign-off after the release findings,full RTL at 0673674 (layout of dfe5900),,25505,24.2,0,5.8,0,0,"sign-off, both modes and corners, -j 2",runs/release_1.0.rst

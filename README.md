@@ -27,6 +27,13 @@ judged (run record Release 1.0). The whole `make signoff` run of commit
 61ecf91 on the same layout wrote the recorded figures in `runs/signoff.csv`
 (output in `runs/signoff_run.txt`), and the release matched every one.
 
+After the release, the findings on it (CI time, mutant survivors, DRC
+windows) were answered on the released layout. A `make signoff` from a
+clean checkout of 0673674 rebuilt the same layout, passed every own check
+and bad case, and ended in SIGNOFF PASS with 28 checks passed and every
+recorded figure unchanged (run record Release 1.0, section Whole run after
+the findings).
+
 The RTL is frozen. An RTL change needs a reason from a report, a review or a
 failing test, written in its commit message.
 
@@ -76,20 +83,44 @@ folder under /var/cache where results should outlive the checkout.
 |---|---|
 | `make gds` | synthesis where the RTL changed, then the layout from floorplan to GDS in `build/aulrx` |
 | `make test` | the test command of CI, ending in a line `N passed, N failed` |
-| `make signoff` | the layout from the committed files, the own checks, the scan flush, the reset check and the whole `signoff run --record` (about 2.5 hours at `-j 4`, with one process of 33 GB) |
+| `make signoff` | the layout from the committed files, every own check and bad case, the views and their checks, the final netlist's equivalence proof, the scan flush, the reset check and the whole `signoff run --record` (about 3 hours at `-j 2` from a clean checkout of 0673674, with one process of 32 to 37 GB and up to 42 GB in all) |
 | `make views` | the hand-off views in `build/aulrx/views/` |
 | `make view-checks` | the abstract against the final DEF and each timing model against the flat layout |
-| `make release` | the layout, the views, their checks, the own checks and the whole sign-off with the release bars (2 h 33 min for release 1.0) |
+| `make release` | `make signoff` with the release bars instead of `--record` (2 h 33 min for release 1.0) |
 | `make hold-buffers` | the final layout's hold buffers by path class, stage and corner |
 | `make port-clocks` | insertion delay and skew at the port registers and the two clocks' means, at both corners |
 
-`make test` runs the stack script's check, every unit bench, the sign-off
-function checks (`--only lock,design,bench,coverage,mutants`), the
-top-level bench in four states, the flow through placement with its
-floorplan checks, the equivalence proofs of the stitched and the final
-netlist, `signoff run --early`, the layout to GDS with the own checks, the
-port clocks and the view checks, the scan flush and the reset check, and
-every bad case below.
+`make test` runs its checks in two lanes side by side, with fixed thread
+counts that add up to at most 14:
+
+- the stack script's check, every unit bench, the mutant proofs, the
+  top-level bench in four states, the sign-off function checks (`--only
+  lock,design,bench,coverage,mutants` at `-j 6`), and the bad cases that
+  need no routed database
+- the flow through placement with its floorplan and scan checks, then the
+  equivalence proof of the stitched netlist beside `signoff run --early`
+  on the placed design
+
+The layout to GDS, the views and their checks, the final netlist's
+equivalence proof, the scan flush, the reset check and the bad cases that
+read the routed database run in `make signoff` and so in `make release`.
+
+A dry run of `.ci/run` on a clean clone of commit 10db652, with an empty
+HOME on an otherwise idle machine, passed 9 of 9 checks in 621 s (10.4
+minutes, against the 20 aimed for). The first lane took all 621 s and the
+second 413 s:
+
+| check | lane | time (s) |
+|---|---|---|
+| stack script's check | 1 | 2 |
+| unit benches | 1 | 5 |
+| mutant proofs | 1 | 11 |
+| top-level bench, four states | 1 | 7 |
+| sign-off function checks with mutants, `-j 6` | 1 | 566 |
+| bad cases without a routed database | 1 | 30 |
+| flow through placement | 2 | 59 |
+| equivalence of the stitched netlist, beside the early sign-off | 2 | 47 |
+| early sign-off, `-j 4` | 2 | 354 |
 
 ## Own checks
 
@@ -107,6 +138,8 @@ requirements ask beyond it, and each is seen to fail on its bad cases.
 | M7 and M6 strap share | `make strap-share` | the floorplan check cases |
 | the two clocks' means within 10 ps at both corners | `make port-clocks` | `make port-clocks-bad` |
 | abstract and timing models against the layout | `make view-checks` | `make view-checks-bad` |
+| the flow's DRC deck finds no judged marker in any window that no sign-off draw judged | `make drc-rest` | `make drc-rest-bad` |
+| three IDFT mutant survivors reach no output of their modules | `make mutant-proofs` | its own failing miters |
 
 ## Closed and open
 
@@ -118,13 +151,15 @@ the own checks. `signoff/pending` is empty.
 
 Open:
 
-- CI takes 35 minutes against the 20 aimed for (2,101 s in a dry run of
-  commit 683bb18 on an idle machine). The checks asked of every landing
-  take 24 of them, most in the sign-off function checks with mutants (10.5)
-  and the early sign-off (9.7). The layout to GDS with the views, the final
-  netlist's checks and the bad cases take 11, because the bad cases of the
-  port clock and model checks read the routed database.
-- The mutant draws of seeds 2 and 3 each miss one bar.
+- The mutant draws of seeds 2 and 3 each miss one bar (13 of 20 in control
+  logic, 24 of 30 over all modules). Every survivor of both was answered
+  and none reaches a port, so no test could be added (run record Mutant
+  draws).
+- Sign-off's DRC draws on the released layout judged 486 of the 609
+  windows (79.8%, counted by `make drc-union`, whose bad cases are
+  `make drc-union-bad`), short of the 90% aimed for, because the draw
+  seldom reaches windows with few cells. `make drc-rest` runs the flow's
+  deck on the other 123 windows instead, with no judged marker.
 - The tightest global-route area beside the staging SRAMs reads 95% of
   what detailed routing can fill, against 90% aimed for.
 
@@ -136,9 +171,12 @@ the specification alone.
 ## What sign-off did not cover
 
 - DRC runs the flow's KLayout deck on sample windows only (122 of the die's
-  609 windows of 10 um in the release run). Four more draws with other
-  seeds on the same layout found no judged marker either, and the five
-  together judged 357 of the 609 windows (run record DRC draws).
+  609 windows of 10 um in the release run). Seventeen draws on the released
+  layout together judged 486 windows with no judged marker (run record DRC
+  draws). The other 123 ran through the same deck in `make drc-rest`, which
+  does not judge markers in the latch-up rule (it needs more context than
+  the cut keeps) or on M4 and below inside the SRAMs, whose layouts the GDS
+  lacks (run record Closure on the frozen outline, section Sampled checks).
 - LVS holds each cell's layout to its library's and traces metal to every
   pin. No device is extracted, since ASAP7 has no LVS deck.
 - The SRAMs are black boxes with typical-only timing views, so paths
