@@ -1,7 +1,9 @@
 RESULTS_DIR ?= build/aulrx
 NETLIST ?= $(RESULTS_DIR)/1_synth.v
 FUNC_SDC ?= constraints/func.sdc
-STAMPS := $(RESULTS_DIR)/stamps
+STAMPS := build/stamps
+BASE_DIR := build/aulrx
+ECO_DIR := build/aulrx_eco
 
 PLATFORM_DIR ?= build/platform
 PYTHON_EXE ?= /opt/eda/bin/python
@@ -11,6 +13,7 @@ PLATFORM_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 all: place
 
 include $(wildcard tools/*.mk)
+include $(wildcard eco/*.mk)
 
 # PLATFORM
 # The seven-metal stack is written from the installed ASAP7 set-up and
@@ -31,6 +34,10 @@ $(STAMPS)/%.md5: % FORCE
 stamp = $(addprefix $(STAMPS)/,$(addsuffix .md5,$(1)))
 
 FLOW_COMMON := flow/settings.tcl $(FUNC_SDC) $(PLATFORM_LEF)
+
+# The stages below build the 1.0 layout. The ECO's folder, which the own
+# checks also take as RESULTS_DIR, is built by the rules of the ECO section.
+ifneq ($(RESULTS_DIR),$(ECO_DIR))
 
 # FLOORPLAN
 $(RESULTS_DIR)/2_1_floorplan.odb: $(call stamp,flow/floorplan.tcl $(FLOW_COMMON) $(NETLIST))
@@ -125,14 +132,16 @@ $(RESULTS_DIR)/reports/check_floorplan_3_2_scan_stitch.txt: $(call stamp,scripts
 $(RESULTS_DIR)/reports/feed_points.toml: $(call stamp,scripts/feed_points.tcl flow/settings.tcl $(RESULTS_DIR)/2_2_power_grid.odb)
 	$(call pnr_stage,scripts/feed_points.tcl,feed_points)
 
+endif
+
 feed-points: $(RESULTS_DIR)/reports/feed_points.toml
 
 # The sign-off configuration holds a pasted copy of the feed points, which
 # goes stale whenever the grid moves.
 feed-points-match: $(RESULTS_DIR)/reports/feed_points.toml
 	@while read -r line; do \
-	  grep -qxF "$$line" signoff/aulrx.toml || { echo "FEED_POINTS FAIL signoff/aulrx.toml lacks: $${line%%=*}"; exit 1; }; \
-	done < $<; echo "FEED_POINTS PASS signoff/aulrx.toml holds the grid's feed points"
+	  grep -qxF "$$line" signoff/aulrx.common.toml || { echo "FEED_POINTS FAIL signoff/aulrx.common.toml lacks: $${line%%=*}"; exit 1; }; \
+	done < $<; echo "FEED_POINTS PASS signoff/aulrx.common.toml holds the grid's feed points"
 
 check-floorplan: $(RESULTS_DIR)/reports/check_floorplan_3_2_scan_stitch.txt $(RESULTS_DIR)/reports/strap_share.txt
 	cat $^
@@ -179,10 +188,10 @@ runs/congestion.png: $(RESULTS_DIR)/6_final.def flow/congestion_image.tcl
 # earlier one failed, and the last line counts them.
 UNIT_BENCHES := idft combiner uci estimator ingress demap regs
 SIGNOFF_JOBS ?= 6
-CI_LANES := "stack units mutant-proofs bench signoff-function bad-cases" "ci-flow equivalence+early"
+CI_LANES := "stack units mutant-proofs bench signoff-function bad-cases" "ci-flow equivalence+early eco-function"
 CI_LOG_DIR := build/ci
 
-.PHONY: test mutant-proofs $(addprefix check-,stack units mutant-proofs bench signoff-function ci-flow equivalence early bad-cases)
+.PHONY: test mutant-proofs $(addprefix check-,stack units mutant-proofs bench signoff-function ci-flow equivalence early bad-cases eco-function)
 
 test:
 	@bash scripts/run_checks.sh $(CI_LOG_DIR) $(CI_LANES)
@@ -204,6 +213,12 @@ check-signoff-function:
 
 check-ci-flow:
 	$(MAKE) --no-print-directory ci-flow
+
+# The release 1.1 configuration's lock, design and bench checks, on the
+# patched copy of the RTL and bench
+check-eco-function:
+	$(MAKE) --no-print-directory eco-source eco-cases
+	signoff run signoff/aulrx_eco.toml --only lock,design,bench -j 4 --out build/signoff/eco-function
 
 check-equivalence:
 	$(MAKE) --no-print-directory equivalence
@@ -228,19 +243,20 @@ coverage:
 	signoff run signoff/aulrx.toml --only coverage -j 4 --out build/coverage/signoff
 
 # WHOLE SIGN-OFF
-# The layout is built to GDS from the committed files. The own checks, the
-# hand-off views and their checks, the final netlist's equivalence proof, the
-# scan flush, the reset check and every bad case run on it, and then every
-# check of sign-off in both modes at both corners. One whole run at a time:
-# it needs most of the machine's memory at this size. At -j 4 its tools can
-# run beside its 30 GB main process with more than 47 GB in all, which the
-# kernel once ended, so the whole run keeps to -j 2.
+# The 1.0 layout is built to GDS from the committed files, the release 1.1
+# ECO is made on it, and the own checks, the hand-off views and their checks,
+# the final netlist's equivalence proof, the scan flush, the reset check and
+# every bad case run on the ECO's layout. Then every check of sign-off runs on
+# it in both modes at both corners. One whole run at a time: it needs most of
+# the machine's memory at this size. At -j 4 its tools can run beside its
+# 30 GB main process with more than 47 GB in all, which the kernel once ended,
+# so the whole run keeps to -j 2. signoff-1.0 runs the same on the 1.0 layout.
 SIGNOFF_RUN_JOBS ?= 2
 SIGNOFF_ARGS ?= --record
 LAYOUT_CHECKS := own-checks port-clocks drc-rest views view-checks final-equivalence scan-flush reset-x \
   own-checks-bad view-checks-bad drc-rest-bad drc-union-bad scan-flush-broken reset-x-broken mutant-proofs
 
-.PHONY: signoff layout-checks final-equivalence port-clocks port-clocks-bad coverage
+.PHONY: signoff signoff-1.0 layout-checks final-equivalence port-clocks port-clocks-bad coverage
 
 final-equivalence: $(RESULTS_DIR)/6_final.v
 	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(RESULTS_DIR)/6_final.v
@@ -253,10 +269,16 @@ layout-checks: $(RESULTS_DIR)/6_final.gds $(RESULTS_DIR)/6_final.def
 	if [ $$status -eq 0 ]; then echo "layout checks: all passed"; else echo "layout checks: FAILED$$failed"; fi; \
 	exit $$status
 
-signoff: $(RESULTS_DIR)/6_final.gds $(RESULTS_DIR)/6_final.def
+signoff: $(ECO_FINAL) eco-cases
+	@status=0; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	signoff run signoff/aulrx_eco.toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	exit $$status
+
+signoff-1.0: $(BASE_DIR)/6_final.gds $(BASE_DIR)/6_final.def
 	@status=0; \
 	$(MAKE) --no-print-directory layout-checks || status=1; \
-	signoff run signoff/aulrx.toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/aulrx.toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_ARGS) --out build/signoff/aulrx-1.0 || status=1; \
 	exit $$status
 
 # HOLD BUFFERS
@@ -273,12 +295,14 @@ hold-buffers: $(RESULTS_DIR)/reports/hold_buffers.txt
 # RELEASE
 # The whole sign-off above, layout checks and views included, with the
 # release bars, under which nothing may stand open. A release compares its
-# figures with runs/signoff.csv, which a make signoff run on the same layout
-# writes.
-.PHONY: release
+# figures with runs/signoff.csv. release-1.0 cuts release 1.0 again.
+.PHONY: release release-1.0
 
-release: $(RESULTS_DIR)/6_final.gds $(RESULTS_DIR)/6_final.def
+release: $(ECO_FINAL) eco-cases
 	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS=--release
+
+release-1.0: $(BASE_DIR)/6_final.gds $(BASE_DIR)/6_final.def
+	$(MAKE) --no-print-directory signoff-1.0 SIGNOFF_ARGS=--release
 
 # OWN SIGN-OFF CHECKS
 # Each runs beside sign-off on the final layout, and each has a -bad target
@@ -442,7 +466,8 @@ $(NETLIST_CHECK_DIR)/cell_variants.v: tests/scan/cell_variants.py
 	python3 tests/scan/cell_variants.py --models $(CELL_MODELS) --skip dff.v -o $@
 
 # Arguments: netlist, bench, file list to write
-netlist_files = printf '%s\n' $(CELL_MODEL_FILES) $(NETLIST_MODELS) rtl/aulrx_pkg.sv $(1) '-I tests/scan' $(2) > $(3)
+NETLIST_BENCH_DIR ?= tests/scan
+netlist_files = printf '%s\n' $(CELL_MODEL_FILES) $(NETLIST_MODELS) rtl/aulrx_pkg.sv $(1) '-I $(NETLIST_BENCH_DIR)' $(2) > $(3)
 
 # Arguments: netlist, work folder, report. The chains are traced and flushed
 # even when one of the two fails, so the report has both.
@@ -452,7 +477,7 @@ scan_flush_check = mkdir -p $(2) $(dir $(3)); \
   python3 tests/scan/trace_chains.py $(1) --chains $(SCAN_CHAIN_ORDER) --models $(CELL_MODELS) \
     --case $(2)/flush.case > $(2)/trace.txt 2>&1; trace_status=$$?; \
   traced=$$(date +%s); \
-  $(call netlist_files,$(1),tests/scan/scan_flush_tb.sv,$(2)/files.f); \
+  $(call netlist_files,$(1),$(NETLIST_BENCH_DIR)/scan_flush_tb.sv,$(2)/files.f); \
   $(call netlist_sim,$(2)/files.f,scan_flush_tb,$(2)/cache,+case=$(2)/flush.case) > $(2)/sim.log 2>&1; \
   sim_status=$$?; \
   end=$$(date +%s); \
@@ -473,7 +498,7 @@ scan_flush_check = mkdir -p $(2) $(dir $(3)); \
 reset_x_check = mkdir -p $(2) $(dir $(3)); \
   if [ ! -f $(1) ]; then echo "RESETX FAIL no netlist $(1)" | tee $(3); exit 1; fi; \
   start=$$(date +%s); \
-  $(call netlist_files,$(1),tests/scan/reset_x_tb.sv,$(2)/files.f); \
+  $(call netlist_files,$(1),$(NETLIST_BENCH_DIR)/reset_x_tb.sv,$(2)/files.f); \
   $(call netlist_sim,$(2)/files.f,reset_x_tb,$(2)/cache,) > $(2)/sim.log 2>&1; \
   sim_status=$$?; \
   end=$$(date +%s); \
@@ -657,3 +682,71 @@ view-models-bad: $(VIEWS_DIR)/aulrx_func_slow.lib $(VIEW_CHECKS_DIR)/flat_func_s
 	  --model $(VIEW_CHECKS_DIR)/bad/slow_as_fast.tsv --slow-model $(VIEW_CHECKS_DIR)/bad/good_func_slow.tsv,views/bad/slow_as_fast,VIEW_MODEL)
 
 view-checks-bad: view-abstract-bad view-models-bad
+
+# RELEASE 1.1 ECO
+# The COT sharing output as a functional ECO on the release 1.0 layout. The
+# patched RTL is synthesized again, scripts/eco_plan.py takes the new register
+# and port with their cones from that netlist, and flow/eco.tcl adds them to
+# the 1.0 final database, places them on filler sites and routes the changed
+# nets. The final stage, the GDS, the own checks and the views then run on the
+# ECO's own results folder as on the 1.0 one.
+ECO_SRC := build/eco/src
+ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(DESIGN_FILES))
+ECO_FINAL := $(addprefix $(ECO_DIR)/6_final.,odb def v spef gds)
+
+eco_stage = mkdir -p $(ECO_DIR)/logs && \
+  RESULTS_DIR=$(ECO_DIR) ECO_BASE=$(BASE_DIR) ECO_PLAN=$(ECO_DIR)/eco_plan.tcl FINAL_FROM=$(3) \
+  $(PNR) -log $(ECO_DIR)/logs/$(2).log $(1) > /dev/null || { tail -30 $(ECO_DIR)/logs/$(2).log; exit 1; }
+
+.PHONY: eco eco-synth eco-checks eco-views eco-digest
+
+# Synthesis of the patched copy runs in a make of its own, where the rule of
+# the synthesis include makes this netlist.
+ifneq ($(SYNTH_OUT),$(ECO_DIR))
+$(ECO_DIR)/1_synth.v: eco-source
+	$(MAKE) --no-print-directory synth SYNTH_OUT=$(ECO_DIR) RTL_FILES="$(ECO_RTL_FILES)"
+endif
+
+eco-synth: $(ECO_DIR)/1_synth.v
+
+$(ECO_DIR)/eco_plan.tcl: $(call stamp,scripts/eco_plan.py $(ECO_DIR)/1_synth.v $(BASE_DIR)/1_synth.v $(BASE_DIR)/6_final.v)
+	mkdir -p $(ECO_DIR)/reports
+	python3 scripts/eco_plan.py --base-synth $(BASE_DIR)/1_synth.v --new-synth $(ECO_DIR)/1_synth.v \
+	  --base-final $(BASE_DIR)/6_final.v --out $@ --report $(ECO_DIR)/reports/eco_plan.txt
+
+$(ECO_DIR)/7_2_eco_route.odb: $(call stamp,flow/eco.tcl $(FLOW_COMMON) $(ECO_DIR)/eco_plan.tcl $(BASE_DIR)/6_final.odb)
+	$(call eco_stage,flow/eco.tcl,7_eco,)
+
+$(ECO_DIR)/6_final.odb: $(call stamp,flow/final.tcl $(FLOW_COMMON) $(ECO_DIR)/7_2_eco_route.odb)
+	$(call eco_stage,flow/final.tcl,6_final,7_2_eco_route)
+
+$(ECO_DIR)/6_final.def $(ECO_DIR)/6_final.v $(ECO_DIR)/6_final.spef: $(ECO_DIR)/6_final.odb
+
+$(ECO_DIR)/6_final.gds: $(call stamp,flow/stream_gds.py $(ECO_DIR)/6_final.def)
+	$(PYTHON_EXE) flow/stream_gds.py --def $(ECO_DIR)/6_final.def --technology $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(GDS_LEFS) --gds $(GDS_CELLS) --black-box fakeram_256x64 fakeram_256x128 --top aulrx --out $@
+
+# The grid checks read the final database, since the ECO has no stage of its
+# own before routing.
+$(ECO_DIR)/reports/strap_share.txt: $(call stamp,scripts/strap_share.tcl flow/settings.tcl $(ECO_DIR)/6_final.odb)
+	export STRAP_CHECKPOINT=6_final; $(call eco_stage,scripts/strap_share.tcl,strap_share,)
+
+$(ECO_DIR)/reports/feed_points.toml: $(call stamp,scripts/feed_points.tcl flow/settings.tcl $(ECO_DIR)/6_final.odb)
+	export FEED_CHECKPOINT=6_final; $(call eco_stage,scripts/feed_points.tcl,feed_points,)
+
+eco: $(ECO_FINAL)
+	cat $(ECO_DIR)/reports/eco_plan.txt
+	grep -E 'worst slack|taken out|routed again|enters|joins|port ' $(ECO_DIR)/reports/eco_edit.txt
+
+# Every own check and view of the 1.0 layout, on the ECO's folder
+ECO_AS_RESULTS = RESULTS_DIR=$(ECO_DIR) SYNTH_OUT=$(ECO_DIR) RTL_FILES="$(ECO_RTL_FILES)" EQ_RTL="$(ECO_RTL_FILES)" \
+  NETLIST_BENCH_DIR=$(ECO_SRC)/tests/scan
+
+eco-checks: $(ECO_FINAL) $(ECO_DIR)/reports/strap_share.txt $(ECO_DIR)/reports/feed_points.toml
+	$(MAKE) --no-print-directory layout-checks $(ECO_AS_RESULTS)
+
+eco-views: $(ECO_FINAL)
+	$(MAKE) --no-print-directory views view-checks $(ECO_AS_RESULTS)
+
+eco-digest: $(ECO_FINAL)
+	python3 scripts/layout_digest.py $(ECO_DIR)

@@ -1,5 +1,9 @@
 source flow/settings.tcl
-open_stage 5_3_clock_trim
+set final_from 5_3_clock_trim
+if {[info exists ::env(FINAL_FROM)]} {
+  set final_from $::env(FINAL_FROM)
+}
+open_stage $final_from
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
