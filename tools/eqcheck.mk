@@ -39,3 +39,25 @@ eqcheck: $(EQ_NETLIST)
 # The name the rest of the project uses for this step
 .PHONY: equivalence
 equivalence: eqcheck
+
+# NETLIST AGAINST NETLIST
+# For the ECO, which keeps the released netlist and adds a cone: both sides
+# lose the scan outputs and the ports of EQ_DROP_PORTS, and no hints are
+# needed, since the two netlists share their structure.
+EQ_GOLDEN_NETLIST ?=
+EQ_DROP_PORTS ?=
+eq_drop = perl -0pe 's/(module\s+aulrx\s*\([^;]*?)\s*,\s*$(1)\b/$$1/s; s/\boutput\s+(\[[^\]]*\]\s*)?$(1)\s*;/wire $$1$(1);/'
+
+.PHONY: eqcheck-netlists
+
+eqcheck-netlists: $(EQ_GOLDEN_NETLIST) $(EQ_NETLIST)
+	test -n "$(realpath build)" && test -f "$(EQ_GOLDEN_NETLIST)"
+	rm -rf $(EQ_DIR)
+	mkdir -p $(EQ_DIR)/in
+	cat $(EQ_GOLDEN_NETLIST) $(foreach port,scan_out $(EQ_DROP_PORTS),| $(call eq_drop,$(port))) > $(EQ_DIR)/in/ref.v
+	cat $(EQ_NETLIST) $(foreach port,scan_out $(EQ_DROP_PORTS),| $(call eq_drop,$(port))) > $(EQ_DIR)/in/net.v
+	! grep -q -E 'output.*\b(scan_out$(foreach port,$(EQ_DROP_PORTS),|$(port)))\b' $(EQ_DIR)/in/ref.v $(EQ_DIR)/in/net.v
+	sed -e 's|@LIBS@|$(EQ_LIB_LIST)|' -e "s|\['in/ref.v', 'in/ref.v.boxes'\]|'in/ref.v'|" \
+	  -e "s|\['in/net.v', 'in/ref.v.boxes'\]|'in/net.v'|" -e '/^hints:/d' tools/eqcheck.job > $(EQ_DIR)/job.yaml
+	cd $(EQ_DIR) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
+	  grep -h 'Verdict' run.log; exit $$status
