@@ -229,7 +229,8 @@ check-early: $(RESULTS_DIR)/reports/check_placed.txt
 # The bad cases of the own checks that need no routed database. The others
 # read the final layout and run in make signoff.
 check-bad-cases:
-	@status=0; for case in slvt-share-bad utilization-bad gds-layers-bad stack-resistance-bad view-abstract-bad drc-union-bad drc-rest-bad; do \
+	@status=0; for case in slvt-share-bad utilization-bad gds-layers-bad stack-resistance-bad view-abstract-bad drc-union-bad drc-rest-bad \
+	  eco-plan-bad; do \
 	  $(MAKE) --no-print-directory $$case || status=1; \
 	done; exit $$status
 
@@ -258,8 +259,24 @@ LAYOUT_CHECKS := own-checks port-clocks drc-rest views view-checks final-equival
 
 .PHONY: signoff signoff-1.0 layout-checks final-equivalence port-clocks port-clocks-bad coverage
 
+# The ECO's final netlist is not proved against the patched RTL in one job:
+# that proof ran its hour without an answer, because the hints of the
+# resynthesized netlist do not fit the 1.0 gates. It is proved in four steps
+# instead: the layout against the 1.0 synthesized netlist with the ECO's cone,
+# the layout without the new port against the 1.0 layout, the resynthesized
+# netlist, whose cone the ECO copied, against the patched RTL, and the 1.0
+# layout against the 1.0 RTL.
 final-equivalence: $(RESULTS_DIR)/6_final.v
+ifeq ($(RESULTS_DIR),$(ECO_DIR))
+	$(MAKE) --no-print-directory eqcheck-netlists EQ_GOLDEN_NETLIST=$(ECO_DIR)/1_synth_patched.v EQ_NETLIST=$(ECO_DIR)/6_final.v
+	$(MAKE) --no-print-directory eqcheck-netlists EQ_GOLDEN_NETLIST=$(BASE_DIR)/6_final.v EQ_NETLIST=$(ECO_DIR)/6_final.v \
+	  EQ_DROP_PORTS=uci_cot_share
+	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(ECO_DIR)/1_synth.v
+	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(BASE_DIR)/6_final.v EQ_RTL="$(DESIGN_FILES)" \
+	  EQ_STAGES=$(BASE_DIR)/synth_stages
+else
 	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(RESULTS_DIR)/6_final.v
+endif
 
 layout-checks: $(RESULTS_DIR)/6_final.gds $(RESULTS_DIR)/6_final.def
 	@status=0; failed=""; \
@@ -272,6 +289,7 @@ layout-checks: $(RESULTS_DIR)/6_final.gds $(RESULTS_DIR)/6_final.def
 signoff: $(ECO_FINAL) eco-cases
 	@status=0; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
+	$(MAKE) --no-print-directory eco-timing || status=1; \
 	signoff run signoff/aulrx_eco.toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
@@ -692,13 +710,13 @@ view-checks-bad: view-abstract-bad view-models-bad
 # ECO's own results folder as on the 1.0 one.
 ECO_SRC := build/eco/src
 ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(DESIGN_FILES))
-ECO_FINAL := $(addprefix $(ECO_DIR)/6_final.,odb def v spef gds)
+ECO_FINAL := $(addprefix $(ECO_DIR)/6_final.,odb def v spef gds) $(ECO_DIR)/1_synth_patched.v
 
 eco_stage = mkdir -p $(ECO_DIR)/logs && \
   RESULTS_DIR=$(ECO_DIR) ECO_BASE=$(BASE_DIR) ECO_PLAN=$(ECO_DIR)/eco_plan.tcl FINAL_FROM=$(3) \
   $(PNR) -log $(ECO_DIR)/logs/$(2).log $(1) > /dev/null || { tail -30 $(ECO_DIR)/logs/$(2).log; exit 1; }
 
-.PHONY: eco eco-synth eco-checks eco-views eco-digest
+.PHONY: eco eco-synth eco-checks eco-views eco-digest eco-equivalence-direct
 
 # Synthesis of the patched copy runs in a make of its own, where the rule of
 # the synthesis include makes this netlist.
@@ -712,7 +730,10 @@ eco-synth: $(ECO_DIR)/1_synth.v
 $(ECO_DIR)/eco_plan.tcl: $(call stamp,scripts/eco_plan.py $(ECO_DIR)/1_synth.v $(BASE_DIR)/1_synth.v $(BASE_DIR)/6_final.v)
 	mkdir -p $(ECO_DIR)/reports
 	python3 scripts/eco_plan.py --base-synth $(BASE_DIR)/1_synth.v --new-synth $(ECO_DIR)/1_synth.v \
-	  --base-final $(BASE_DIR)/6_final.v --out $@ --report $(ECO_DIR)/reports/eco_plan.txt
+	  --base-final $(BASE_DIR)/6_final.v --out $@ --report $(ECO_DIR)/reports/eco_plan.txt \
+	  --patched-synth $(ECO_DIR)/1_synth_patched.v
+
+$(ECO_DIR)/1_synth_patched.v: $(ECO_DIR)/eco_plan.tcl
 
 $(ECO_DIR)/7_2_eco_route.odb: $(call stamp,flow/eco.tcl $(FLOW_COMMON) $(ECO_DIR)/eco_plan.tcl $(BASE_DIR)/6_final.odb)
 	$(call eco_stage,flow/eco.tcl,7_eco,)
@@ -745,8 +766,46 @@ ECO_AS_RESULTS = RESULTS_DIR=$(ECO_DIR) SYNTH_OUT=$(ECO_DIR) RTL_FILES="$(ECO_RT
 eco-checks: $(ECO_FINAL) $(ECO_DIR)/reports/strap_share.txt $(ECO_DIR)/reports/feed_points.toml
 	$(MAKE) --no-print-directory layout-checks $(ECO_AS_RESULTS)
 
+# The direct proof of the ECO's final netlist against the patched RTL, which
+# ends without an answer (see final-equivalence)
+eco-equivalence-direct: $(ECO_FINAL)
+	$(MAKE) --no-print-directory equivalence $(ECO_AS_RESULTS) EQ_NETLIST=$(ECO_DIR)/6_final.v
+
 eco-views: $(ECO_FINAL)
 	$(MAKE) --no-print-directory views view-checks $(ECO_AS_RESULTS)
 
+# Setup and hold of the ECO's new paths, one corner a session
+ECO_TIMING := $(foreach name,$(VIEW_NAMES),$(ECO_DIR)/reports/eco_timing_$(name).txt)
+
+$(ECO_TIMING): $(ECO_DIR)/reports/eco_timing_%.txt: $(call stamp,scripts/eco_timing.tcl $(ECO_DIR)/6_final.odb)
+	export CLOCK_MODE=$(call mode_of,$*) CLOCK_CORNER=$(call corner_of,$*); \
+	  $(call eco_stage,scripts/eco_timing.tcl,eco_timing_$*,)
+
+.PHONY: eco-timing
+
+eco-timing: $(ECO_TIMING)
+	cat $^
+
 eco-digest: $(ECO_FINAL)
 	python3 scripts/layout_digest.py $(ECO_DIR)
+
+# The plan must stop on a patch that removes a register, on one whose new
+# register feeds a released one, and on one that adds nothing, and must take
+# a plain addition.
+ECO_PLAN_CASES := tests/cases/eco_plan
+eco_plan_case = python3 scripts/eco_plan.py --base-synth $(ECO_PLAN_CASES)/base.v --new-synth $(ECO_PLAN_CASES)/$(1).v \
+  --base-final $(ECO_PLAN_CASES)/final.v --out $(CHECKS_DIR)/eco_plan/$(1).tcl --report $(CHECKS_DIR)/eco_plan/$(1).txt
+
+.PHONY: eco-plan-bad
+
+eco-plan-bad:
+	mkdir -p $(CHECKS_DIR)/eco_plan
+	rm -f $(CHECKS_DIR)/eco_plan/*
+	$(call eco_plan_case,added) > /dev/null
+	grep -q 'u_x.r2' $(CHECKS_DIR)/eco_plan/added.tcl
+	@for case in removed changed_fanin nothing; do \
+	  if $(call eco_plan_case,$$case) > /dev/null 2>&1 || [ -f $(CHECKS_DIR)/eco_plan/$$case.tcl ]; then \
+	    echo "eco-plan-bad: the plan took $$case"; exit 1; \
+	  fi; \
+	done; \
+	echo "eco-plan-bad: the plan stopped on every bad case, as it must"

@@ -10,7 +10,10 @@ the reports of the first full pass to GDS, with the RTL frozen, and were
 fixed in the layout flow, the testbench or the documents. F1 to F5 come from
 reading release 1.0 as the block's users receive it, and were answered on
 the released layout, with the RTL, constraints and layout scripts as
-released. No requirement was eased.
+released. E1 to E20 come from a reading of the release 1.1 change (the
+``uci_cot_share`` output as a functional ECO) by a reader who had only the
+requirements, the specification and the proposed specification text and
+ECO steps, before the patch was written. No requirement was eased.
 
 .. list-table::
    :header-rows: 1
@@ -210,3 +213,183 @@ released. No requirement was eased.
      - The README gives the range.
      - whole run of 0673674: largest process 36.8 GB at ``-j 2``; at ``-j 4``
        the kernel ended the first attempt with 46.7 GB in use
+   * - E1
+     - A core reset whose first acting edge is the edge that ends the report
+       phase. The proposed text gave both the reset and the load at that edge
+       without an order, so a partial report (``uci_cot_share`` loaded,
+       ``uci_valid`` low) was possible. The reset meant was not named.
+     - high
+     - The new register sits in the same reset branch as the other ``uci_``
+       registers, so ``core_rst`` wins at any edge where it acts. The UCI
+       unit section names ``core_rst`` and says it takes priority. A report
+       loaded at the first edge that sees the reset, before ``core_rst``
+       acts, comes out whole, as in 1.0.
+     - ECO bench, reset runs around the report (verification notes);
+       equivalence of the ECO netlist with the patched RTL
+   * - E2
+     - "The core reset sets them all to 0" fixes reset values of 1.0 outputs,
+       and ``uci_end_sym`` = 0 lies outside 12 or 13.
+     - medium
+     - The frozen RTL resets every ``uci_`` register to 0, ``uci_end_sym``
+       included. The interface specification now states it as the behaviour
+       of both releases.
+     - four-state reset check on the ECO netlist (``make eco-checks``)
+   * - E3
+     - The interface specification got only a table row. Hold, reset value
+       and the AXI reset were missing, and "as sent" should read "as
+       decoded".
+     - medium
+     - The AUL-UCI reports section states validity with ``uci_valid``, hold
+       until the next report, reset to 0 by the core reset, no effect of the
+       AXI reset, and "as decoded".
+     - ECO bench checks ``uci_cot_share`` in every cycle
+   * - E4
+     - Steps 3 and 4 disagreed on where the copied cone stops, missed the
+       logic from the register to the port, and ignored that the kit's flops
+       have QN only.
+     - high
+     - The plan script takes the cones of both new endpoints (the register's
+       data input and the new port) back to register and macro outputs and
+       input ports, buffers passed through, and copies their cells with their
+       own polarity, so a QN output joins exactly the net it joined in the
+       resynthesized netlist. It stops on a removed register or on a released
+       register whose fan-in changed. The whole cone is copied (45 cells),
+       not a reused enable, so that the change follows the netlist.
+     - ``make eco`` (plan report); equivalence of the ECO netlist with the
+       patched RTL; sign-off equiv against the resynthesized netlist
+   * - E5
+     - Adding the flop to a 4,027-flop chain leaves chains of 4,028 and
+       4,026, the scan enable connection and its 24-load limit were not
+       given, and no chain list was written.
+     - high
+     - The new flop enters the shortest chain that holds a register of its
+       clock leaf (chain 4, 4,026 to 4,027), takes its scan enable from the
+       nearest ``scan_en`` buffer with fewer than 24 loads (9 after), and the
+       ECO writes its own chain list.
+     - scan flush of the ECO netlist through every chain (``make eco-
+       checks``)
+   * - E6
+     - Hold can miss on arcs a buffer on the data input cannot mend (the next
+       flop's scan input, the output port), and only new paths were to be
+       timed.
+     - high
+     - The ECO reports setup and hold through the new cells at placement, and
+       sign-off times every path in both modes at both corners on the
+       extracted ECO layout. No repair was needed, so no buffer was added. A
+       miss would be mended on the net of its endpoint and counted in the
+       goals.
+     - sign-off slack on the ECO layout (run record Release 1.1)
+   * - E7
+     - "Near its connections" did not fix the place of the port register, and
+       the port buffer of the neighbouring outputs was not mentioned.
+     - medium
+     - The register takes the clock leaf of the other UCI port registers. The
+       ``uci_`` outputs of 1.0 have no port buffer, each is driven by the
+       inverter after its register, and the new output is built the same way,
+       as the resynthesized netlist has it.
+     - ``make port-clocks`` on the ECO layout; sign-off port budgets
+   * - E8
+     - "A free M5 track inside the span" was undefined and could sit beside
+       ``clk``.
+     - medium
+     - The pin takes the first free M5 track east of the last 1.0 ``uci_``
+       pin, clear of straps and pins by one pitch, with the 1.0 pin shape.
+       Its x is in the integration notes.
+     - abstract check on the ECO views; sign-off pins
+   * - E9
+     - No layer rule for the new nets under the M6 and M7 straps, and no
+       answer if detailed routing leaves faults.
+     - medium
+     - No rule added. Signal wires on M6 and M7 are routed in 1.0 too, the
+       straps are special wires that the ECO does not touch, and the router
+       finished with no fault. A fault left by the router stops the run at
+       sign-off's routing check.
+     - sign-off routing and DRC on the ECO layout; strap share on the ECO
+       database
+   * - E10
+     - Routing every net that gains a load again in full moves the clock leaf
+       and high-fanout nets.
+     - medium
+     - A cone input on a buffered net joins the buffer-tree net whose driver
+       lies nearest the reference register, not the tree's root. The clock
+       leaf is routed again in full, with its rule, because the router cannot
+       add a pin to a routed net. The port registers' insertion delay is
+       compared before and after.
+     - ``make port-clocks`` on both layouts; frozen nets_rerouted goal
+   * - E11
+     - The frozen check contradicted the steps: fillers are removed, hold
+       buffers would break a fixed count, and the exception list was short.
+     - high
+     - Sign-off's frozen check does not count filler and decap cells, which
+       we confirmed on a trial of that check alone (0 removed). The goals are
+       46 added, 0 removed, 0 moved and at most 91 rerouted nets, set from
+       the plan before the whole run. The exceptions are the new pin and the
+       new register. Nets are counted, not excepted.
+     - sign-off frozen and goals (run record Release 1.1)
+   * - E12
+     - The ECO wrote no LEF, models, SDC, chain list or view checks, and the
+       own checks were not run on it.
+     - high
+     - ``make signoff`` runs every own check, the views and the view checks
+       on the ECO's results folder, then the whole sign-off of the ECO
+       configuration.
+     - ``make release`` (run record Release 1.1)
+   * - E13
+     - The new port's output delay holds only if the constraints name the UCI
+       outputs by pattern.
+     - medium
+     - They do (``uci_*`` outputs in both modes), so the constraints are
+       unchanged.
+     - sign-off constrained and port checks
+   * - E14
+     - The bench plan would not kill a patch that loads on every report, one
+       that loads ``a8``, stuck values or a missing reset.
+     - high
+     - The patched bench checks ``uci_cot_share`` in every cycle against the
+       last report, with undetected allocations after detected ones, ``a8``
+       unlike ``a9`` and both values of ``a9`` in every run. The five faulty
+       patches must each fail it.
+     - ``make eco-bench-bad``; sign-off bench, coverage and mutants on the
+       ECO configuration
+   * - E15
+     - Documents kept 1.0 figures (pin and port counts, chain lengths, port
+       registers).
+     - medium
+     - The integration notes, README and release notes give the 1.1 figures
+       with the run that made them.
+     - run record Release 1.1
+   * - E16
+     - The ID register stays 0x41554C01, so software cannot tell 1.1 from
+       1.0.
+     - low
+     - Kept, since a new constant would widen the ECO into the register
+       file's read path. The release notes say so.
+     - release notes
+   * - E17
+     - The integration notes did not say what a top with four 1.0 copies must
+       do.
+     - medium
+     - The integration notes list the move from 1.0 to 1.1.
+     - integration notes, section Moving from 1.0 to 1.1
+   * - E18
+     - Wording: a load given by a cycle, functional mode only, and sentences
+       joined by colons.
+     - low
+     - The UCI unit section gives the loading edge and functional mode.
+     - none (text)
+   * - E19
+     - The 1.0 rebuild was asserted, not checked, and the register comparison
+       used the synthesized netlist only.
+     - low
+     - ``make layout-digest`` gives the 1.0 digests on every rebuild. The
+       plan also checks that every register of both netlists is in the
+       released final netlist.
+     - ``make layout-digest``; ``make eco``
+   * - E20
+     - Threshold voltage and drive of the new cells were not given and the
+       SLVT share not measured again.
+     - low
+     - The cells keep the masters of the resynthesized netlist (the register
+       is SDFHx1 RVT, as its neighbours). The SLVT share is measured on the
+       ECO layout.
+     - ``make eco-checks`` (SLVT 7.26%)

@@ -7,17 +7,20 @@ corners and the stack script. The ports and their protocols are in the
 interface specification. These notes give what the top must know to place,
 time, feed and test the block.
 
-Every figure below comes from the release 1.0 run, ``make release`` from a
-clean checkout of commit 39e2705 (run record Release 1.0), and names the
-make target or report that gives it. The same target renews a figure on a
-later layout.
+Every figure below comes from the release 1.1 run, ``make release`` from a
+clean checkout (run record Release 1.1), and names the make target or
+report that gives it. Release 1.1 is release 1.0 with one output added by a
+functional ECO (section Moving from 1.0 to 1.1 below), so the figures that
+the ECO does not touch are those of release 1.0. The same target renews a
+figure on a later layout.
 
 Views
 -----
 
-``make views`` writes the views from the final database into
-``build/aulrx/views/``, and ``make view-checks`` holds them to the flat
-layout. Both are described in the document Own sign-off checks, sections
+``make signoff`` writes the views from the ECO's final database into
+``build/aulrx_eco/views/`` and holds them to the flat layout (``make
+eco-views`` alone). ``make views`` and ``make view-checks`` do the same for
+the 1.0 layout in ``build/aulrx/views/``. Both are described in the document Own sign-off checks, sections
 Hand-off views and Checks of the views, which also derive the checks'
 tolerances. The views are never committed.
 
@@ -72,7 +75,7 @@ and set the port delays with its ``at_mean_arrival``, which names a register
 inside the block as the reference pin. They time the block as it was signed
 off, and the top cannot read them as they are.
 
-``make view-checks`` in the release 1.0 run:
+The view checks in the release 1.1 run:
 
 .. list-table::
    :header-rows: 1
@@ -81,20 +84,20 @@ off, and the top cannot read them as they are.
      - worst difference, model less layout
      - result
    * - abstract
-     - die 287.442 x 206.820 um, 758 pins and M1 to M7 as in the final DEF,
+     - die 287.442 x 206.820 um, 759 pins and M1 to M7 as in the final DEF,
        nothing above M7
      - pass
    * - ``func`` and ``shift`` slow
      - setup -1.13 ps and late arrival +1.13 ps (``dec_last``), hold and
-       early arrival -0.44 ps (``harq_wr_data[101]``)
+       early arrival -0.93 ps (``uci_cot_share``)
      - pass
    * - ``func`` and ``shift`` fast
      - setup -0.59 ps and late arrival +0.59 ps (``dec_data[15]``), hold and
-       early arrival -0.32 ps (``scan_out[8]``), slow over fast 1.699 to
+       early arrival -0.55 ps (``uci_cot_share``), slow over fast 1.699 to
        1.905
      - pass
 
-Each model compares 2,294 figures over 756 ports with a tolerance of 3 ps,
+Each model compares 2,298 figures over 757 ports with a tolerance of 3 ps,
 with no driving cell on the ports, as the models were written.
 
 Clocks
@@ -107,7 +110,7 @@ with no synchronizer, so the two roots must arrive at the block's pins in
 phase. The block balances its two trees to each other from there. In shift
 mode both pins carry the 100 MHz scan clock.
 
-Insertion delay from ``make port-clocks`` in the release 1.0 run,
+Insertion delay from ``make port-clocks`` in the release 1.1 run,
 in ps, with extracted wires, midway between the early and late edge:
 
 .. list-table::
@@ -122,8 +125,8 @@ in ps, with extracted wires, midway between the early and late edge:
    * - ``clk``
      - slow
      - 318.4
-     - 719
-     - 311.8 / 319.3 / 337.3
+     - 720
+     - 311.8 / 319.4 / 337.3
      - 25.5
    * - ``axi_clk``
      - slow
@@ -134,8 +137,8 @@ in ps, with extracted wires, midway between the early and late edge:
    * - ``clk``
      - fast
      - 188.0
-     - 719
-     - 181.2 / 190.5 / 199.3
+     - 720
+     - 181.2 / 190.6 / 199.3
      - 18.1
    * - ``axi_clk``
      - fast
@@ -156,7 +159,7 @@ Pins and feed points
 --------------------
 
 Signal pins are on M4 on the west and east edges and on M5 on the north and
-south edges. Counts are from the final DEF of the release 1.0 run
+south edges. Counts are from the final DEF of the release 1.1 run
 and agree with the abstract (``make view-checks``). Positions are the pins'
 placement points along the edge, in um from the die's lower left corner.
 
@@ -180,7 +183,7 @@ placement points along the edge, in um from the die's lower left corner.
      - y 146.7 to 191.6
    * - north
      - M5
-     - 133
+     - 134
      - ``s_axi_*`` (106)
      - x 5.8 to 129.3
    * -
@@ -196,8 +199,8 @@ placement points along the edge, in um from the die's lower left corner.
    * -
      -
      -
-     - ``uci_*`` (23)
-     - x 143.8 to 155.7
+     - ``uci_*`` (24), ``uci_cot_share`` at x 147.228
+     - x 143.8 to 147.2
    * - south
      - M5
      - 19
@@ -210,7 +213,7 @@ shapes in the abstract). The die is 287.442 x 206.820 um.
 
 The chip feeds each rail on M7 at one point per 40 x 40 um tile of the die,
 on the strap of that rail nearest the tile's centre. ``make feed-points``
-lists the points of the frozen outline. In the release 1.0 run it
+lists the points of the frozen outline. In the release 1.1 run it
 gives 42 points for ``VDD`` (7 straps, x 19.98 to 259.74 um) and 48 for
 ``VSS`` (8 straps, x 23.22 to 282.42 um), each in rows at y 20, 60, 100,
 140, 180 and 203.41 um. These are the points in the sign-off configuration
@@ -221,8 +224,8 @@ Scan
 
 The block has nine chains, stitched by placement. Each starts at
 ``scan_in[i]`` and ends at ``scan_out[i]`` on the south edge. Lengths are
-from the chain list of the release 1.0 run
-(``build/aulrx/reports/chains.txt``):
+from the chain list of the release 1.1 run
+(``build/aulrx_eco/reports/chains.txt``):
 
 .. list-table::
    :header-rows: 1
@@ -230,10 +233,10 @@ from the chain list of the release 1.0 run
    * - chains
      - clock
      - flops each
-   * - 0, 2, 4, 6
+   * - 0, 2, 6
      - ``clk``
      - 4,026
-   * - 1, 3, 5, 7
+   * - 1, 3, 4, 5, 7
      - ``clk``
      - 4,027
    * - 8
@@ -245,7 +248,8 @@ chain runs through ``QN``, so each flop inverts the data it shifts. A buffer
 drives each ``scan_out`` from the chain's last flop. ``scan_en`` reaches the
 scan flops and the clock gates through a buffer tree, in which every buffer
 drives at most 24 loads when it is placed. The final DEF of the same layout
-holds 914 of these buffers in three levels. ``scan_en`` also opens every
+holds 914 of these buffers in three levels. The ECO's register in chain 4
+joins a buffer that drove 8. ``scan_en`` also opens every
 clock gate, so it must be held low in functional mode.
 
 Resets
@@ -300,7 +304,7 @@ Power
 
 The block's grid has M1 and M2 rails and M5, M6 and M7 straps, and no metal
 above M7. The static IR drop limit of 2.5% per rail covers the block alone.
-The sign-off of the release 1.0 run gave:
+The sign-off of the release 1.1 run gave:
 
 .. list-table::
    :header-rows: 1
@@ -320,6 +324,31 @@ causes are estimates, and the power has no glitches, because the activity
 comes from a simulation without cell delays. The chip's own grid above the
 feed points adds its drop to the block's, so the chip's budget for a rail
 must leave the block its own 2.5%.
+
+Moving from 1.0 to 1.1
+----------------------
+
+Release 1.1 adds the output ``uci_cot_share`` by a functional ECO on the 1.0
+layout. The outline, the supply pins and feed points, every 1.0 pin, the
+placement of every 1.0 cell and the clock tree are unchanged, so the four
+placed copies and the chip's grid stay where they are. A top that moves to
+1.1 must:
+
+- change all four instances together, since they share one master, and
+  take every 1.1 view (GDS, abstract, the four models, netlist, SPEF, SDC);
+- route the new pin, which lies on M5 at x 147.228 um on the north edge and
+  is reached from the north on M5 like the other pins, because the abstract
+  obstructs M1 to M7 over the whole die;
+- time the block again with the 1.1 models, in which ``uci_cot_share`` has
+  the 465 ps output budget of the other ``uci_`` outputs;
+- generate its scan patterns again, because chain 4 now holds 4,027 flops;
+- merge the GDS with the SRAM layouts and run DRC and LVS again with the
+  1.1 netlist;
+- sample ``uci_cot_share`` only with ``uci_valid``, since between reports it
+  holds the value of an earlier allocation.
+
+The ID register still reads 0x41554C01, so software cannot tell the two
+releases apart by it.
 
 Stack script
 ------------

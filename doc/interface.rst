@@ -341,9 +341,18 @@ AUL-UCI reports
    * - ``uci_end_sym``
      - 4
      - last PUSCH symbol, 13 or 12
+   * - ``uci_cot_share``
+     - 1
+     - COT sharing indication ``a9`` as decoded (release 1.1 and later)
 
 The reports have no ready. An AUL-UCI that is not detected gives no report
 and is counted in the register file.
+
+Every ``uci_`` field is valid in the cycle in which ``uci_valid`` is high
+and holds its value until the next report. The core reset sets all of them
+to 0, ``uci_end_sym`` included, and the AXI reset leaves them unchanged. A
+scheduler must therefore sample ``uci_cot_share`` with ``uci_valid``.
+Release 1.0 has no ``uci_cot_share`` port.
 
 Scan
 ----

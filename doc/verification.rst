@@ -605,3 +605,77 @@ What they do not cover
   covered by the bench runs on the RTL, not on the netlist.
 - Only the outputs are judged. A flop that stays unknown without reaching a
   control output within 300 cycles is not found.
+
+Release 1.1 change
+------------------
+
+Release 1.1 adds ``uci_cot_share``. The RTL, model, generator, top-level
+bench and UCI unit bench changes are one patch (``eco/cot_share.patch``),
+which ``make eco-source`` applies to a copy under ``build/eco/src``, so the
+released bench still runs on release 1.0 as it was. ``make eco-cases``
+writes the 1.1 vectors into ``build/eco/cases``.
+
+The patched bench draws ``a9`` per transmission in every run, the workload
+included, and checks ``uci_cot_share`` at every report and, in every other
+cycle, that it holds the last reported value, or 0 after a core reset. An
+unknown value fails. The twelve runs carry the cases that a wrong load
+condition or a wrong bit would get past a check at the reports alone:
+
+- ``uci_fail``: a detected allocation with ``a9`` = 1 followed by one that
+  fails by no match, below threshold and CRC, each decoding ``a9`` = 0, and
+  the swapped values for no match and below threshold, so the value must
+  hold across the failure. Three subframes carry two detected reports of
+  opposite ``a9`` and ``a8``.
+- ``core_reset``: ten replays put the core reset at -6 to +3 cycles from a
+  report with ``a9`` = 1. The report comes out whole for +1 to +3 and not at
+  all for -6 to 0, never in part.
+- ``idle_reset``: the AXI reset alone leaves the value, and a core reset
+  clears it.
+
+A CRC fail with a decoded ``a9`` of 1 cannot be made here. A CRC fail means
+a metric that is not positive, and since every generator polynomial has odd
+weight the complement of a codeword is a codeword, so a best metric of 0
+means every word scores 0 and the decoder takes the all-zero word.
+
+``make eco-bench-bad`` applies six faulty variants of the RTL patch from
+``tests/cases/eco_bench`` and needs both benches to fail on each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - variant
+     - top-level runs that fail
+     - UCI unit bench
+   * - load on every report, detected or not
+     - 1 of 12 (``uci_fail``)
+     - fails
+   * - loads ``a8``
+     - 9 of 12
+     - fails
+   * - stuck at 0
+     - 9 of 12
+     - fails
+   * - stuck at 1
+     - 12 of 12
+     - fails
+   * - no reset
+     - 12 of 12
+     - fails
+   * - ``uci_end_sym`` without its reset
+     - 12 of 12
+     - fails
+
+The released ``make bench`` and ``make unit-uci`` pass unchanged on 1.0. On
+the patched copy, ``make eco-bench`` passed 12 of 12 runs, with 6,786
+cycles a subframe as in 1.0, ``make eco-unit-uci`` passed, and
+``signoff run signoff/aulrx_eco.toml --only lock,design,bench,coverage,mutants``
+passed with 99.59% of lines (2,691 of 2,702) and 99.41% of branches (1,186
+of 1,193) covered and 29 of 30 mutants caught, 17 of 20 in control logic,
+the figures of 1.0. Its default draw put no mutant on the new register; the
+four survivors lie in ``idft_reorder``, ``mrc_combiner`` and ``chan_est``.
+No other seed was drawn on 1.1.
+
+The scan flush and the four-state reset check run on the ECO's final
+netlist with a patched copy of their netlist port list, in which the
+reset check counts ``uci_cot_share`` among the outputs that must be known
+after reset.

@@ -45,14 +45,15 @@ proc center {inst} {
 
 # PORTS
 # Each new output takes the first free M5 track on the north edge east of the
-# UCI pins, clear of the M5 straps and of every pin by one pitch.
+# UCI pins, with the gap that the closest UCI pins keep to every pin and
+# strap.
 set m5 [[$db getTech] findLayer $pin_layer_vertical]
 set die [$block getDieArea]
 set pin_half_width 12
 set pin_half_height 42
-set pitch [$m5 getPitch]
 set track_grid [$block findTrackGrid $m5]
-set track_xs [$track_grid getGridX]
+set track_xs [lsort -integer [$track_grid getGridX]]
+
 set span_low [expr {int([lindex $uci_pin_span 0] * [$die xMax])}]
 set span_high [expr {int([lindex $uci_pin_span 1] * [$die xMax])}]
 set taken {}
@@ -81,15 +82,24 @@ foreach bterm [$block getBTerms] {
     set uci_east [expr {max($uci_east, [lindex [$bterm getFirstPinLocation] 1])}]
   }
 }
+set uci_pin_xs [lsort -integer [lmap bterm [$block getBTerms] {
+  if {![string match uci_* [$bterm getName]]} continue
+  lindex [$bterm getFirstPinLocation] 1
+}]]
+set pin_pitch [expr {[lindex $uci_pin_xs end] - [lindex $uci_pin_xs 0]}]
+foreach left [lrange $uci_pin_xs 0 end-1] right [lrange $uci_pin_xs 1 end] {
+  set pin_pitch [expr {min($pin_pitch, $right - $left)}]
+}
+set pin_gap [expr {$pin_pitch - 2 * $pin_half_width}]
 foreach entry $eco_ports {
   lassign $entry name direction
   set best ""
-  foreach x [lsort -integer $track_xs] {
+  foreach x $track_xs {
     if {$x <= $uci_east || $x > $span_high} continue
     set clear 1
     foreach range $taken {
       lassign $range low high
-      if {$x + $pin_half_width + $pitch > $low && $x - $pin_half_width - $pitch < $high} {
+      if {$x + $pin_half_width + $pin_gap > $low && $x - $pin_half_width - $pin_gap < $high} {
         set clear 0
         break
       }

@@ -88,6 +88,46 @@ def registers(instances):
     return {name for name, (master, _) in instances.items() if is_sequential(master)}
 
 
+def verilog_name(name, vectors):
+    if re.match(r"^[A-Za-z_][A-Za-z0-9_$]*$", name):
+        return name
+    match = re.match(r"^([A-Za-z_][A-Za-z0-9_$]*)\[\d+\]$", name)
+    if match and match.group(1) in vectors:
+        return name
+    return "\\" + name + " "
+
+
+def write_patched_synth(path, out_path, base, new, order, added, added_ports, connections, references,
+                        layout_name, new_nets):
+    """The released synthesized netlist with the plan's cells, nets and ports added."""
+    text = open(path).read()
+    vectors = set(re.findall(r"^\s*(?:input|output|inout|wire)\s+\[[^\]]*\]\s+(\S+);", text, re.M))
+    header_end = text.index(");")
+    text = text[:header_end] + "".join(f", {port}" for port in added_ports) + text[header_end:]
+    pins = {}
+    for inst, pin, kind, value in connections:
+        if kind == "new":
+            net = value
+        elif kind == "port":
+            net = value
+        else:
+            base_inst, base_pin = value.split(" ")
+            net = base[base_inst][1][base_pin]
+        pins.setdefault(inst, []).append((pin, net))
+    for reg in added:
+        pins[reg].append(("CLK", base[references[reg]][1]["CLK"]))
+    lines = [f"  output {port};" for port in added_ports]
+    lines += [f"  wire {name};" for net, name in sorted(new_nets.items()) if name not in added_ports]
+    for inst in order:
+        master = new[inst][0]
+        connected = ",\n".join(f"    .{pin}({verilog_name(net, vectors)})" for pin, net in pins[inst])
+        lines.append(f"  {master} {verilog_name(layout_name(inst), vectors)} (\n{connected}\n  );")
+    end = text.rindex("endmodule")
+    text = text[:end] + "\n".join(lines) + "\n" + text[end:]
+    with open(out_path, "w") as out:
+        out.write(text)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--base-synth", required=True)
@@ -95,6 +135,7 @@ def main():
     parser.add_argument("--base-final", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--patched-synth", help="also write the released synthesized netlist with the same patch")
     args = parser.parse_args()
 
     base, base_ports = parse(args.base_synth)
@@ -244,7 +285,7 @@ def main():
                 if load not in added:
                     faults.append(f"{load}, a released register, now reads the new register net {net}")
                 continue
-            if load not in new_cells:
+            if load not in new_cells and not is_buffer(master):
                 faults.append(f"{load}, a cell outside the patch, reads the new register net {net}")
             frontier.extend(n for p, n in new[load][1].items() if is_output(master, p))
 
@@ -290,6 +331,10 @@ def main():
         for reg in added:
             out.write(f"  {{{{{reg}}} {{{references[reg]}}}}}\n")
         out.write("}\n")
+
+    if args.patched_synth:
+        write_patched_synth(args.base_synth, args.patched_synth, base, new, order, added, added_ports,
+                            connections, references, layout_name, new_nets)
 
     touched = {value for _, _, kind, value in connections if kind == "base"}
     with open(args.report, "w") as report:

@@ -10,10 +10,15 @@ design = "eco/design.json"
 results = "build/aulrx_eco"
 base = "build/aulrx"
 
-# The synthesized netlist is that of the patched RTL, so equivalence holds the
-# ECO's layout to the resynthesized change.
+# The patched RTL synthesizes to a netlist whose multipliers and adders are
+# built anew, which sign-off's equivalence cannot decide against the 1.0
+# layout. The synthesized netlist judged here is therefore the 1.0 one with
+# the cone that the ECO took from the resynthesized netlist, as
+# scripts/eco_plan.py writes it. The rtl check holds the layout to the
+# patched RTL itself, and the own checks prove the resynthesized netlist
+# against it.
 [files]
-synth = "$results/1_synth.v"
+synth = "$results/1_synth_patched.v"
 def = "$results/6_final.def"
 gds = "$results/6_final.gds"
 

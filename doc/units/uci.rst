@@ -70,9 +70,10 @@ Interface
      - out
      - one result per allocation, see Results
    * - ``uci_valid`` and ``uci_*``
-     - 23
+     - 24
      - out
-     - report of a detected allocation
+     - report of a detected allocation (23 bits in release 1.0, which lacks
+       ``uci_cot_share``)
    * - ``ev_uci_ok``, ``ev_crc_fail``, ``ev_no_match``, ``ev_below_thr``
      - 4
      - out
@@ -315,14 +316,23 @@ first within a subframe.
      - ``a7`` and ``a8``
 
 All fields but bank, allocation and ``res_detected`` are zero for an
-allocation that is not detected. The COT sharing bit ``a9`` is not used.
+allocation that is not detected. The result does not carry the COT sharing
+bit ``a9``, because the combiner has no use for it.
 
 A detected allocation also raises ``uci_valid`` in the same cycle as
 ``res_valid``, with ``uci_alloc``, ``uci_ue``, ``uci_harq``, ``uci_rv`` and
-``uci_ndi`` as above, ``uci_start_sym`` = ``a7`` (0 or 1) and
-``uci_end_sym`` = 13 - ``a8`` (13 or 12). The ``uci_`` outputs are
-registered and hold their values until the next report. Exactly one event
-is raised with each result.
+``uci_ndi`` as above, ``uci_start_sym`` = ``a7`` (0 or 1),
+``uci_end_sym`` = 13 - ``a8`` (13 or 12) and ``uci_cot_share`` = ``a9``.
+All of them are loaded at the edge that ends the report phase of a detected
+allocation. The ``uci_`` outputs are registered and hold their values until
+the next report in functional mode, so an allocation that is not detected
+leaves them unchanged. ``core_rst`` sets every one of them to 0, and at an
+edge where it acts it takes priority over a report. The AXI reset does not
+touch them. Exactly one event is raised with each result.
+
+Release 1.0 decodes ``a9`` and checks it with the CRC but has no
+``uci_cot_share`` port. Release 1.1 adds the port and its register as a
+functional ECO on the 1.0 layout.
 
 Clock enable and reset
 ~~~~~~~~~~~~~~~~~~~~~~
