@@ -803,7 +803,7 @@ eco-plan-bad:
 	rm -f $(CHECKS_DIR)/eco_plan/*
 	$(call eco_plan_case,added) > /dev/null
 	grep -q 'u_x.r2' $(CHECKS_DIR)/eco_plan/added.tcl
-	@for case in removed changed_fanin nothing; do \
+	@for case in removed changed_fanin base; do \
 	  if $(call eco_plan_case,$$case) > /dev/null 2>&1 || [ -f $(CHECKS_DIR)/eco_plan/$$case.tcl ]; then \
 	    echo "eco-plan-bad: the plan took $$case"; exit 1; \
 	  fi; \

@@ -278,7 +278,7 @@ ECO steps, before the patch was written. No requirement was eased.
        extracted ECO layout. No repair was needed, so no buffer was added. A
        miss would be mended on the net of its endpoint and counted in the
        goals.
-     - sign-off slack on the ECO layout (run record Release 1.1)
+     - sign-off slack on the ECO layout (run record ECO for release 1.1)
    * - E7
      - "Near its connections" did not fix the place of the port register, and
        the port buffer of the neighbouring outputs was not mentioned.
@@ -325,7 +325,7 @@ ECO steps, before the patch was written. No requirement was eased.
        46 added, 0 removed, 0 moved and at most 91 rerouted nets, set from
        the plan before the whole run. The exceptions are the new pin and the
        new register. Nets are counted, not excepted.
-     - sign-off frozen and goals (run record Release 1.1)
+     - sign-off frozen and goals (run record ECO for release 1.1)
    * - E12
      - The ECO wrote no LEF, models, SDC, chain list or view checks, and the
        own checks were not run on it.
@@ -333,7 +333,8 @@ ECO steps, before the patch was written. No requirement was eased.
      - ``make signoff`` runs every own check, the views and the view checks
        on the ECO's results folder, then the whole sign-off of the ECO
        configuration.
-     - ``make release`` (run record Release 1.1)
+     - ``make eco-checks`` (run record ECO for release 1.1); the whole
+       ``make release`` has not run yet
    * - E13
      - The new port's output delay holds only if the constraints name the UCI
        outputs by pattern.
@@ -357,7 +358,7 @@ ECO steps, before the patch was written. No requirement was eased.
      - medium
      - The integration notes, README and release notes give the 1.1 figures
        with the run that made them.
-     - run record Release 1.1
+     - run record ECO for release 1.1
    * - E16
      - The ID register stays 0x41554C01, so software cannot tell 1.1 from
        1.0.

@@ -7,12 +7,13 @@ corners and the stack script. The ports and their protocols are in the
 interface specification. These notes give what the top must know to place,
 time, feed and test the block.
 
-Every figure below comes from the release 1.1 run, ``make release`` from a
-clean checkout (run record Release 1.1), and names the make target or
-report that gives it. Release 1.1 is release 1.0 with one output added by a
-functional ECO (section Moving from 1.0 to 1.1 below), so the figures that
-the ECO does not touch are those of release 1.0. The same target renews a
-figure on a later layout.
+Every figure below names the make target or report that gives it. The
+figures of the ECO's layout, which adds ``uci_cot_share`` to release 1.0
+(section Moving from 1.0 to 1.1 below), come from ``make eco-checks`` (run
+record ECO for release 1.1). Release 1.1 is not cut yet. The others come
+from the release 1.0 run, ``make release`` from a clean checkout of commit
+39e2705 (run record Release 1.0), and the ECO does not change them. The same
+target renews a figure on a later layout.
 
 Views
 -----
@@ -75,7 +76,7 @@ and set the port delays with its ``at_mean_arrival``, which names a register
 inside the block as the reference pin. They time the block as it was signed
 off, and the top cannot read them as they are.
 
-The view checks in the release 1.1 run:
+The view checks on the ECO's layout:
 
 .. list-table::
    :header-rows: 1
@@ -110,7 +111,7 @@ with no synchronizer, so the two roots must arrive at the block's pins in
 phase. The block balances its two trees to each other from there. In shift
 mode both pins carry the 100 MHz scan clock.
 
-Insertion delay from ``make port-clocks`` in the release 1.1 run,
+Insertion delay from ``make port-clocks`` on the ECO's layout,
 in ps, with extracted wires, midway between the early and late edge:
 
 .. list-table::
@@ -159,7 +160,7 @@ Pins and feed points
 --------------------
 
 Signal pins are on M4 on the west and east edges and on M5 on the north and
-south edges. Counts are from the final DEF of the release 1.1 run
+south edges. Counts are from the final DEF of the ECO's layout
 and agree with the abstract (``make view-checks``). Positions are the pins'
 placement points along the edge, in um from the die's lower left corner.
 
@@ -213,7 +214,7 @@ shapes in the abstract). The die is 287.442 x 206.820 um.
 
 The chip feeds each rail on M7 at one point per 40 x 40 um tile of the die,
 on the strap of that rail nearest the tile's centre. ``make feed-points``
-lists the points of the frozen outline. In the release 1.1 run it
+lists the points of the frozen outline. On the ECO's layout it
 gives 42 points for ``VDD`` (7 straps, x 19.98 to 259.74 um) and 48 for
 ``VSS`` (8 straps, x 23.22 to 282.42 um), each in rows at y 20, 60, 100,
 140, 180 and 203.41 um. These are the points in the sign-off configuration
@@ -224,7 +225,7 @@ Scan
 
 The block has nine chains, stitched by placement. Each starts at
 ``scan_in[i]`` and ends at ``scan_out[i]`` on the south edge. Lengths are
-from the chain list of the release 1.1 run
+from the chain list of the ECO's layout
 (``build/aulrx_eco/reports/chains.txt``):
 
 .. list-table::
@@ -304,7 +305,7 @@ Power
 
 The block's grid has M1 and M2 rails and M5, M6 and M7 straps, and no metal
 above M7. The static IR drop limit of 2.5% per rail covers the block alone.
-The sign-off of the release 1.1 run gave:
+The sign-off of the release 1.0 run gave:
 
 .. list-table::
    :header-rows: 1

@@ -1,6 +1,29 @@
 Release notes
 =============
 
+1.1 (not yet cut)
+-----------------
+
+Release 1.1 adds one output, ``uci_cot_share``, which carries the COT
+sharing indication ``a9`` of each detected AUL-UCI with ``uci_valid`` and
+holds it to the next report. Release 1.0 decodes ``a9`` and checks it with
+the CRC, but has no such port. Nothing else changes in function, and the
+register map is the same, ID included, so software cannot tell 1.1 from 1.0
+by the ID register.
+
+The change is a functional ECO on the 1.0 layout. The outline, every 1.0
+pin, the supply pins and feed points, the placement of every 1.0 cell and
+the clock tree stay as they are. The new pin is on M5 at x 147.228 um of the
+north edge, and scan chain 4 grows from 4,026 to 4,027 flops. The
+integration notes (section Moving from 1.0 to 1.1) list what a top with
+1.0 copies must redo.
+
+``make signoff`` builds the ECO, runs the own checks and view checks on it
+and then the whole sign-off of ``signoff/aulrx_eco.toml``. The ECO's own
+checks have passed and sign-off has judged it in part (run record ECO for
+release 1.1). The whole sign-off and ``make release`` have not been run, so
+1.1 is not released, and a top must keep using 1.0 until it is.
+
 1.0
 ---
 

@@ -13,7 +13,9 @@ views described in the integration notes.
 
 Version 1.0, released from commit 39e2705. The Release notes (section
 1.0) give what is handed over and its known limits, and the run record
-Release 1.0 gives the release run.
+Release 1.0 gives the release run. Release 1.1, which adds the
+`uci_cot_share` output as a functional ECO on the 1.0 layout, is built and
+checked by `make signoff` but not yet cut (run record ECO for release 1.1).
 
 ![Routed layout of aulrx](runs/layout.png)
 
@@ -33,6 +35,19 @@ clean checkout of 0673674 rebuilt the same layout, passed every own check
 and bad case, and ended in SIGNOFF PASS with 28 checks passed and every
 recorded figure unchanged (run record Release 1.0, section Whole run after
 the findings).
+
+Release 1.1 is made as a functional ECO, because the chip's top has placed
+four copies of the 1.0 block. The RTL, model and bench changes are patches
+in `eco/` that make applies to a copy in `build/eco`. The patched RTL is
+synthesized again, and `scripts/eco_plan.py` takes the new register and
+port with their cone (46 cells) from that netlist. `flow/eco.tcl` adds
+them to the 1.0 final database on filler sites, with every 1.0 cell,
+clock buffer and pin where it was, puts the register into the shortest
+scan chain of its clock leaf, and routes the 83 nets whose pins changed.
+`signoff/aulrx_eco.toml` judges the result, frozen against the 1.0 final
+DEF with goals on cells added (46), removed (0), moved (0) and nets rerouted
+(at most 91). The state of release 1.1 and what is still open are in the
+run record ECO for release 1.1.
 
 The RTL is frozen. An RTL change needs a reason from a report, a review or a
 failing test, written in its commit message.
@@ -83,12 +98,17 @@ folder under /var/cache where results should outlive the checkout.
 |---|---|
 | `make gds` | synthesis where the RTL changed, then the layout from floorplan to GDS in `build/aulrx` |
 | `make test` | the test command of CI, ending in a line `N passed, N failed` |
-| `make signoff` | the layout from the committed files, every own check and bad case, the views and their checks, the final netlist's equivalence proof, the scan flush, the reset check and the whole `signoff run --record` (about 3 hours at `-j 2` from a clean checkout of 0673674, with one process of 32 to 37 GB and up to 42 GB in all) |
+| `make signoff` | the 1.0 layout from the committed files, the ECO on it, every own check and bad case on the ECO's layout, the views and their checks, the final netlist's equivalence proof, the scan flush, the reset check, the new paths' timing and the whole `signoff run signoff/aulrx_eco.toml --record` (the 1.0 run took about 3 hours at `-j 2` from a clean checkout of 0673674, with one process of 32 to 37 GB and up to 42 GB in all) |
 | `make views` | the hand-off views in `build/aulrx/views/` |
 | `make view-checks` | the abstract against the final DEF and each timing model against the flat layout |
 | `make release` | `make signoff` with the release bars instead of `--record` (2 h 33 min for release 1.0) |
 | `make hold-buffers` | the final layout's hold buffers by path class, stage and corner |
 | `make port-clocks` | insertion delay and skew at the port registers and the two clocks' means, at both corners |
+| `make eco` | the release 1.1 ECO on the 1.0 layout, to GDS, in `build/aulrx_eco` |
+| `make eco-checks` | every own check, bad case and view check of the list above on the ECO's layout |
+| `make eco-timing` | setup and hold of the ECO's new paths in both modes at both corners |
+| `make eco-bench`, `make eco-unit-uci`, `make eco-bench-bad` | the patched benches, and six faulty variants of the patch that both must catch |
+| `make signoff-1.0`, `make release-1.0` | the former `make signoff` and `make release`, on the 1.0 layout |
 
 `make test` runs its checks in two lanes side by side, with fixed thread
 counts that add up to at most 14:
@@ -99,28 +119,31 @@ counts that add up to at most 14:
   need no routed database
 - the flow through placement with its floorplan and scan checks, then the
   equivalence proof of the stitched netlist beside `signoff run --early`
-  on the placed design
+  on the placed design, then the release 1.1 configuration's lock, design
+  and bench checks on the patched copy (`--only lock,design,bench` at
+  `-j 4`)
 
 The layout to GDS, the views and their checks, the final netlist's
 equivalence proof, the scan flush, the reset check and the bad cases that
 read the routed database run in `make signoff` and so in `make release`.
 
-A dry run of `.ci/run` on a clean clone of commit 10db652, with an empty
-HOME on an otherwise idle machine, passed 9 of 9 checks in 621 s (10.4
-minutes, against the 20 aimed for). The first lane took all 621 s and the
-second 413 s:
+A dry run of `.ci/run` on a clean clone of commit ca316b3, with an empty
+HOME on an otherwise idle machine, passed 10 of 10 checks in 677 s (11.3
+minutes, against the 20 aimed for). The first lane took 677 s and the
+second 508 s:
 
 | check | lane | time (s) |
 |---|---|---|
-| stack script's check | 1 | 2 |
+| stack script's check | 1 | 3 |
 | unit benches | 1 | 5 |
-| mutant proofs | 1 | 11 |
-| top-level bench, four states | 1 | 7 |
-| sign-off function checks with mutants, `-j 6` | 1 | 566 |
-| bad cases without a routed database | 1 | 30 |
-| flow through placement | 2 | 59 |
-| equivalence of the stitched netlist, beside the early sign-off | 2 | 47 |
-| early sign-off, `-j 4` | 2 | 354 |
+| mutant proofs | 1 | 16 |
+| top-level bench, four states | 1 | 8 |
+| sign-off function checks with mutants, `-j 6` | 1 | 617 |
+| bad cases without a routed database | 1 | 28 |
+| flow through placement | 2 | 76 |
+| equivalence of the stitched netlist, beside the early sign-off | 2 | 62 |
+| early sign-off, `-j 4` | 2 | 377 |
+| release 1.1 lock, design and bench, `-j 4` | 2 | 55 |
 
 ## Own checks
 
@@ -140,6 +163,8 @@ requirements ask beyond it, and each is seen to fail on its bad cases.
 | abstract and timing models against the layout | `make view-checks` | `make view-checks-bad` |
 | the flow's DRC deck finds no judged marker in any window that no sign-off draw judged | `make drc-rest` | `make drc-rest-bad` |
 | three IDFT mutant survivors reach no output of their modules | `make mutant-proofs` | its own failing miters |
+| the ECO plan stops on a removed register, a changed released register and an empty patch | `make eco` | `make eco-plan-bad` |
+| the patched benches catch wrong versions of the change | `make eco-bench` | `make eco-bench-bad` |
 
 ## Closed and open
 
@@ -151,6 +176,22 @@ the own checks. `signoff/pending` is empty.
 
 Open:
 
+- Release 1.1 is not cut. The ECO's layout passed its own checks and the
+  sign-off checks listed in the run record ECO for release 1.1, but the
+  whole `make signoff` and `make release` of `signoff/aulrx_eco.toml` have
+  not run, so slack, power, IR drop, DRC and the other checks have not
+  judged it in full.
+- The ECO configuration names the 1.0 synthesized netlist with the ECO's
+  cone as its synthesized netlist, not the resynthesized one, because
+  sign-off's equivalence of the layout with the resynthesized netlist ran
+  40 minutes without an answer (the multipliers are built anew). The
+  resynthesized netlist is proved against the patched RTL by the own check.
+- The direct proof of the ECO's final netlist against the patched RTL
+  (`make eco-equivalence-direct`) ends without an answer. `make signoff`
+  proves it in four steps instead, and the new output rests on the copied
+  cone and on sign-off's rtl check.
+- The ECO cannot be made in metal only, because the 1.0 layout has no spare
+  cells.
 - The mutant draws of seeds 2 and 3 each miss one bar (13 of 20 in control
   logic, 24 of 30 over all modules). Every survivor of both was answered
   and none reaches a port, so no test could be added (run record Mutant
