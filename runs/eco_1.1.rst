@@ -54,7 +54,7 @@ Edit, placement and routing
   totals).
 
 Timing of the new paths on the extracted ECO layout (``make eco-timing``,
-layout of commit 84608f9, ps)::
+layouts of commits 84608f9 and ca316b3 alike, ps)::
 
   mode   corner paths                                   setup    hold
   func   slow   through the new cells                    94.8    57.4
@@ -71,7 +71,53 @@ the same worst setup slack as 1.0 (17.4 ps by its own timer).
 Sign-off, in part
 -----------------
 
-Runs of ``signoff run signoff/aulrx_eco.toml --only ...`` on the ECO layout:
+Runs of ``signoff run signoff/aulrx_eco.toml --only ...`` on the ECO layout.
+The layout checks ran at ``-j 2`` on the layout of commit ca316b3 (``--only
+frozen,goals,size,structure,placement,lvs,slack,clocks,corners,parasitics,electrical,record``)::
+
+  PASS  size         2 of 2 items passed, 59 s
+  PASS  structure    7 of 7 items passed, 76 s
+  PASS  placement    4 of 4 items passed, 92 s
+  PASS  frozen       5 of 5 items passed, 341 s
+          note: clock_tree: frozen.except allows 1 changes
+          note: pins: frozen.except allows 1 changes
+  PASS  lvs          7 of 7 items passed, 426 s
+  PASS  electrical   13 of 13 items passed, 1147 s
+  PASS  parasitics   3 of 3 items passed, 1151 s
+  PASS  slack        36 of 36 items passed, 1160 s
+  PASS  corners      11 of 11 items passed, 1161 s
+
+Worst slack from the same run's timer reports, in ps, against 1.0's
+recorded figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup SS
+     - hold FF
+     - setup FF
+     - hold SS
+   * - ``func``, ECO
+     - 24.2
+     - 5.8
+     - 232.1
+     - 25.1
+   * - ``shift``, ECO
+     - 871.9
+     - 5.8
+     - 904.3
+     - 25.1
+   * - 1.0 record (worst of both modes)
+     - 24.2
+     - 5.8
+     -
+     -
+
+The worst paths are those of 1.0. The new paths have 94.8 ps of setup and
+21.1 ps of hold at worst (``make eco-timing`` above).
+
+Earlier partial runs:
 
 .. list-table::
    :header-rows: 1
@@ -108,7 +154,7 @@ its budget of 3,600 s, with the 1.0 hints after 23 minutes, and with both
 after about an hour. The hints of one synthesis do not fit the gates of the
 other. ``make eco-equivalence-direct`` keeps that proof, and it stays a miss.
 The own check of ``make signoff`` proves the ECO in four jobs, each of which
-ended EQUIVALENT on the layout of commit ca316b3's flow:
+ended EQUIVALENT on the layout of commit ca316b3:
 
 - the ECO's final netlist against the 1.0 synthesized netlist with the cone
   (2 minutes);
@@ -125,9 +171,11 @@ layout with the patched RTL register by register.
 Own checks on the ECO layout
 ----------------------------
 
-``make eco-checks`` on the first ECO layout (commit 84608f9, pin and cells
-as above) passed every check and bad case but the direct equivalence proof,
-which it then ran::
+``make eco-checks`` on the layout of commit ca316b3 passed every check and
+bad case, the four-step proof included (each step EQUIVALENT, 10:37 to
+10:39 on this machine). A first run on the layout of commit 84608f9, which
+ran the direct proof, ended ``layout checks: FAILED final-equivalence`` and
+otherwise gave the same lines::
 
   SLVT_SHARE PASS 7.26% of 161585 logic cells are SLVT, limit 28%
   UTILIZATION PASS 58.0% of the core, +2.0 points from the floorplan's 56%, routing limit 70%
@@ -141,9 +189,10 @@ which it then ran::
   DRC_REST PASS 123 of 123 windows that no draw judged (of the die's 609) ran the deck, judged markers 0
   VIEW_ABSTRACT PASS die, pins and obstructions agree with the layout
   VIEW_MODEL PASS every port agrees with the layout   (four models)
+  Verdict: EQUIVALENT   (four steps)
   SCAN PASS
   RESETX PASS
-  layout checks: FAILED final-equivalence
+  layout checks: all passed
 
 The abstract has 759 pins (134 on the north edge), each model compares
 2,298 figures over 757 ports, and the port registers of ``clk`` number 720
@@ -182,8 +231,8 @@ What did not run
 ----------------
 
 - The whole sign-off of ``signoff/aulrx_eco.toml`` and ``make release``.
-  Slack, power, IR drop, DRC, LVS and the rest of sign-off's checks have not
-  judged the ECO layout.
+  Power, IR drop, DRC, routing, grid, macros, crossings, gate simulation,
+  the SDC and exception checks have not judged the ECO layout.
 - Mutant draws other than the default one on the patched design.
-- The layout was rebuilt after commit 84608f9 with the pin rule of ca316b3,
-  which gave the same pin; the own checks above ran on the first build.
+- The own checks and sign-off checks above ran in a working copy, not in a
+  clean checkout. The CI dry run of ca316b3 ran from a clean clone.
