@@ -86,6 +86,17 @@ frozen,goals,size,structure,placement,lvs,slack,clocks,corners,parasitics,electr
   PASS  parasitics   3 of 3 items passed, 1151 s
   PASS  slack        36 of 36 items passed, 1160 s
   PASS  corners      11 of 11 items passed, 1161 s
+  PASS  clocks       16 of 16 items passed, 3445 s
+  ERROR goals        5 of 6 items passed, 0 s
+          error bench_re_cycles: this run measured no figure bench_re_cycles
+  PASS  record       8 of 8 items passed, 0 s
+  SIGNOFF FAIL aulrx (not signed off): 11 passed; failed: goals
+
+The goals error is the throughput goal, whose figure comes from the bench,
+which this run left out. The four ECO goals on cells added, removed and
+moved and nets rerouted passed. The record check held the run's eight
+figures within 2% of the 1.0 record (synthesized cells 149,430, cell area
+25,509 um2, setup 24.2 ps, hold 5.8 ps).
 
 Worst slack from the same run's timer reports, in ps, against 1.0's
 recorded figures:
