@@ -171,6 +171,13 @@ runs/layout.png: $(RESULTS_DIR)/6_final.def flow/image.tcl
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/image.tcl > $(RESULTS_DIR)/logs/layout_image.log 2>&1
 	convert $(RESULTS_DIR)/layout_full.png -resize 900x -colors 64 $@
 
+# The ECO's region on the ECO's layout: its new cells and register in
+# highlight among the 1.0 cells, and the new port's net
+runs/layout_eco.png: $(ECO_DIR)/6_final.def flow/eco_image.tcl
+	IMAGE_DEF=$(ECO_DIR)/6_final.def IMAGE_PNG=$(abspath $(ECO_DIR)/layout_eco_full.png) \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/eco_image.tcl > $(ECO_DIR)/logs/layout_eco_image.log 2>&1
+	convert $(ECO_DIR)/layout_eco_full.png -resize 700x -colors 64 $@
+
 # Congestion of the guides that detailed routing follows, over the staging
 # SRAMs, vertical layers only
 runs/congestion.png: $(RESULTS_DIR)/6_final.def flow/congestion_image.tcl

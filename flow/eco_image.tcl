@@ -1,0 +1,56 @@
+# Picture of the ECO's region: the new cells and the new register in
+# highlight among the 1.0 cells, with the new port's net, up to the new pin.
+# Other wires are left out, and so are filler and decap cells, so the sites
+# that the ECO took are the highlighted ones.
+source flow/settings.tcl
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+read_def $::env(IMAGE_DEF)
+
+set block [ord::get_db_block]
+set names {}
+set x0 1e9; set y0 1e9; set x1 -1e9; set y1 -1e9
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![regexp {^(u_uci\.)?eco_[0-9]+$} $name] && $name ne {u_uci.uci_cot_share$_DFFE_PP_}} {
+    continue
+  }
+  lappend names $name
+  set box [$inst getBBox]
+  set x0 [expr {min($x0, [$box xMin])}]; set y0 [expr {min($y0, [$box yMin])}]
+  set x1 [expr {max($x1, [$box xMax])}]; set y1 [expr {max($y1, [$box yMax])}]
+}
+if {[llength $names] == 0} {
+  error "no ECO cell in $::env(IMAGE_DEF)"
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getName] ne "uci_cot_share"} { continue }
+  set box [$bterm getBBox]
+  set x1 [expr {max($x1, [$box xMax])}]; set y1 [expr {max($y1, [$box yMax])}]
+}
+set dbu [$block getDbUnitsPerMicron]
+# A square around the cells and the pin, 4 um wider than they spread
+set margin [expr {4 * $dbu}]
+set half [expr {(max($x1 - $x0, $y1 - $y0) + 2 * $margin) / 2}]
+set cx [expr {($x0 + $x1) / 2}]
+set cy [expr {($y0 + $y1) / 2}]
+set area [list [expr {double($cx - $half) / $dbu}] [expr {double($cy - $half) / $dbu}] \
+  [expr {double($cx + $half) / $dbu}] [expr {double($cy + $half) / $dbu}]]
+puts "ECO cells: [llength $names], area $area"
+
+# Highlighting needs the GUI itself, so the picture is drawn by a script
+# that the offscreen GUI runs and then leaves.
+proc eco_image {names area} {
+  foreach name $names {
+    select -type Inst -name $name -highlight 0
+  }
+  select -type Net -name uci_cot_share -highlight 1
+  save_image -area $area -width 1400 \
+    -display_option {Nets/* false} \
+    -display_option {Instances/Physical/* false} \
+    $::env(IMAGE_PNG)
+}
+gui::show [list eco_image $names $area] false
