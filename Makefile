@@ -261,7 +261,7 @@ coverage:
 # so the whole run keeps to -j 2. signoff-1.0 runs the same on the 1.0 layout.
 SIGNOFF_RUN_JOBS ?= 2
 SIGNOFF_ARGS ?= --record
-LAYOUT_CHECKS := own-checks port-clocks drc-rest views view-checks final-equivalence scan-flush reset-x \
+LAYOUT_CHECKS := own-checks port-clocks drc-rest block-views block-view-checks final-equivalence scan-flush reset-x \
   own-checks-bad view-checks-bad drc-rest-bad drc-union-bad scan-flush-broken reset-x-broken mutant-proofs
 
 .PHONY: signoff signoff-1.0 layout-checks final-equivalence port-clocks port-clocks-bad coverage
@@ -615,9 +615,10 @@ VIEW_MODELS := $(foreach name,$(VIEW_NAMES),$(VIEWS_DIR)/aulrx_$(name).lib)
 VIEW_COPIES := $(VIEWS_DIR)/aulrx.gds $(VIEWS_DIR)/aulrx.v $(VIEWS_DIR)/aulrx_slow.spef $(VIEWS_DIR)/aulrx_fast.spef \
   $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/aulrx_$(mode).sdc)
 
-.PHONY: views view-checks view-checks-bad view-abstract view-models view-abstract-bad view-models-bad
+.PHONY: block-views block-view-checks view-checks-bad view-abstract view-models view-abstract-bad view-models-bad
 
-views: $(VIEWS_DIR)/aulrx.lef $(VIEW_MODELS) $(VIEW_COPIES)
+# The views of RESULTS_DIR's layout; make views below takes the ECO's.
+block-views: $(VIEWS_DIR)/aulrx.lef $(VIEW_MODELS) $(VIEW_COPIES)
 
 copy_view = mkdir -p $(dir $@) && cp $< $@
 
@@ -677,7 +678,7 @@ view-models: $(VIEW_MODELS) $(foreach name,$(VIEW_NAMES),$(VIEW_CHECKS_DIR)/flat
 	  --report $(RESULTS_DIR)/reports/view_model_$(name).txt || status=1;) \
 	exit $$status
 
-view-checks:
+block-view-checks:
 	@status=0; for check in view-abstract view-models; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; exit $$status
@@ -778,8 +779,25 @@ eco-checks: $(ECO_FINAL) $(ECO_DIR)/reports/strap_share.txt $(ECO_DIR)/reports/f
 eco-equivalence-direct: $(ECO_FINAL)
 	$(MAKE) --no-print-directory equivalence $(ECO_AS_RESULTS) EQ_NETLIST=$(ECO_DIR)/6_final.v
 
+# The hand-off views are those of release 1.1, from the ECO's final database,
+# in build/aulrx_eco/views/. The 1.0 views stay buildable from the 1.0
+# database, in build/aulrx/views/.
+.PHONY: views view-checks views-1.0 view-checks-1.0
+
+views: $(ECO_FINAL)
+	$(MAKE) --no-print-directory block-views $(ECO_AS_RESULTS)
+
+view-checks: $(ECO_FINAL)
+	$(MAKE) --no-print-directory block-view-checks $(ECO_AS_RESULTS)
+
 eco-views: $(ECO_FINAL)
-	$(MAKE) --no-print-directory views view-checks $(ECO_AS_RESULTS)
+	$(MAKE) --no-print-directory block-views block-view-checks $(ECO_AS_RESULTS)
+
+views-1.0: $(BASE_DIR)/6_final.gds
+	$(MAKE) --no-print-directory block-views RESULTS_DIR=$(BASE_DIR)
+
+view-checks-1.0: $(BASE_DIR)/6_final.gds
+	$(MAKE) --no-print-directory block-view-checks RESULTS_DIR=$(BASE_DIR)
 
 # Setup and hold of the ECO's new paths, one corner a session
 ECO_TIMING := $(foreach name,$(VIEW_NAMES),$(ECO_DIR)/reports/eco_timing_$(name).txt)

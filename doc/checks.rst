@@ -185,8 +185,9 @@ Hand-off views
 --------------
 
 The chip's top places four blocks and takes its views of the signed-off
-layout from ``build/aulrx/views/``, which ``make views`` writes from the final
-database. The views are never committed.
+layout from ``build/aulrx_eco/views/``, which ``make views`` writes from the
+ECO's final database (``make views-1.0`` writes those of the 1.0 layout into
+``build/aulrx/views/``). The views are never committed.
 
 .. list-table::
    :header-rows: 1

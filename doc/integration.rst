@@ -18,12 +18,13 @@ target renews a figure on a later layout.
 Views
 -----
 
-``make signoff`` writes the views from the ECO's final database into
-``build/aulrx_eco/views/`` and holds them to the flat layout (``make
-eco-views`` alone). ``make views`` and ``make view-checks`` do the same for
-the 1.0 layout in ``build/aulrx/views/``. Both are described in the document Own sign-off checks, sections
-Hand-off views and Checks of the views, which also derive the checks'
-tolerances. The views are never committed.
+``make views`` writes the views from the ECO's final database into
+``build/aulrx_eco/views/``, and ``make view-checks`` holds them to the flat
+layout; ``make signoff`` runs both. ``make views-1.0`` and ``make
+view-checks-1.0`` do the same for the 1.0 layout in ``build/aulrx/views/``.
+Both are described in the document Own sign-off checks, sections Hand-off
+views and Checks of the views, which also derive the checks' tolerances.
+The views are never committed.
 
 .. list-table::
    :header-rows: 1

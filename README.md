@@ -99,8 +99,8 @@ folder under /var/cache where results should outlive the checkout.
 | `make gds` | synthesis where the RTL changed, then the layout from floorplan to GDS in `build/aulrx` |
 | `make test` | the test command of CI, ending in a line `N passed, N failed` |
 | `make signoff` | the 1.0 layout from the committed files, the ECO on it, every own check and bad case on the ECO's layout, the views and their checks, the final netlist's equivalence proof, the scan flush, the reset check, the new paths' timing and the whole `signoff run signoff/aulrx_eco.toml --record` (the 1.0 run took about 3 hours at `-j 2` from a clean checkout of 0673674, with one process of 32 to 37 GB and up to 42 GB in all) |
-| `make views` | the hand-off views in `build/aulrx/views/` |
-| `make view-checks` | the abstract against the final DEF and each timing model against the flat layout |
+| `make views` | the hand-off views of the ECO's layout (release 1.1) in `build/aulrx_eco/views/` |
+| `make view-checks` | their abstract against the ECO's final DEF and each timing model against the flat layout |
 | `make release` | `make signoff` with the release bars instead of `--record` (2 h 33 min for release 1.0) |
 | `make hold-buffers` | the final layout's hold buffers by path class, stage and corner |
 | `make port-clocks` | insertion delay and skew at the port registers and the two clocks' means, at both corners |
@@ -109,6 +109,7 @@ folder under /var/cache where results should outlive the checkout.
 | `make eco-timing` | setup and hold of the ECO's new paths in both modes at both corners |
 | `make eco-bench`, `make eco-unit-uci`, `make eco-bench-bad` | the patched benches, and six faulty variants of the patch that both must catch |
 | `make signoff-1.0`, `make release-1.0` | the former `make signoff` and `make release`, on the 1.0 layout |
+| `make views-1.0`, `make view-checks-1.0` | the same views and checks for the 1.0 layout, in `build/aulrx/views/` |
 
 `make test` runs its checks in two lanes side by side, with fixed thread
 counts that add up to at most 14:
