@@ -278,7 +278,8 @@ ECO steps, before the patch was written. No requirement was eased.
        extracted ECO layout. No repair was needed, so no buffer was added. A
        miss would be mended on the net of its endpoint and counted in the
        goals.
-     - sign-off slack on the ECO layout (run record ECO for release 1.1)
+     - ``make eco-timing`` and sign-off slack in the release 1.1 run: new
+       paths 94.8 ps setup, 21.1 ps hold at worst (run record Release 1.1)
    * - E7
      - "Near its connections" did not fix the place of the port register, and
        the port buffer of the neighbouring outputs was not mentioned.
@@ -325,7 +326,9 @@ ECO steps, before the patch was written. No requirement was eased.
        46 added, 0 removed, 0 moved and at most 91 rerouted nets, set from
        the plan before the whole run. The exceptions are the new pin and the
        new register. Nets are counted, not excepted.
-     - sign-off frozen and goals (run record ECO for release 1.1)
+     - sign-off frozen and goals (run record ECO for release 1.1); in the
+       release 1.1 run 46 added, 0 removed, 0 moved, 87 rerouted (run record
+       Release 1.1)
    * - E12
      - The ECO wrote no LEF, models, SDC, chain list or view checks, and the
        own checks were not run on it.
@@ -333,8 +336,10 @@ ECO steps, before the patch was written. No requirement was eased.
      - ``make signoff`` runs every own check, the views and the view checks
        on the ECO's results folder, then the whole sign-off of the ECO
        configuration.
-     - ``make eco-checks`` (run record ECO for release 1.1); the whole
-       ``make release`` has not run yet
+     - ``make eco-checks`` (run record ECO for release 1.1), and the whole
+       ``make release`` at c14e1ce: every own check, bad case, view and view
+       check passed on the ECO's layout, then SIGNOFF PASS (run record
+       Release 1.1)
    * - E13
      - The new port's output delay holds only if the constraints name the UCI
        outputs by pattern.

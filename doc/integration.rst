@@ -8,12 +8,13 @@ interface specification. These notes give what the top must know to place,
 time, feed and test the block.
 
 Every figure below names the make target or report that gives it. The
-figures of the ECO's layout, which adds ``uci_cot_share`` to release 1.0
-(section Moving from 1.0 to 1.1 below), come from ``make eco-checks`` (run
-record ECO for release 1.1). Release 1.1 is not cut yet. The others come
-from the release 1.0 run, ``make release`` from a clean checkout of commit
-39e2705 (run record Release 1.0), and the ECO does not change them. The same
-target renews a figure on a later layout.
+block is release 1.1, which adds ``uci_cot_share`` to release 1.0 as an ECO
+on its layout (section Moving from 1.0 to 1.1 below). The figures of the
+1.1 layout come from the release 1.1 run, ``make release`` from a clean
+checkout of commit c14e1ce (run record Release 1.1), whose own checks ran
+as ``make eco-checks``. Figures that name release 1.0 come from its run at
+commit 39e2705 (run record Release 1.0), and the release 1.1 run gave the
+same values for them. The same target renews a figure on a later layout.
 
 Views
 -----

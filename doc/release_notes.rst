@@ -1,8 +1,8 @@
 Release notes
 =============
 
-1.1 (not yet cut)
------------------
+1.1
+---
 
 Release 1.1 adds one output, ``uci_cot_share``, which carries the COT
 sharing indication ``a9`` of each detected AUL-UCI with ``uci_valid`` and
@@ -18,11 +18,32 @@ north edge, and scan chain 4 grows from 4,026 to 4,027 flops. The
 integration notes (section Moving from 1.0 to 1.1) list what a top with
 1.0 copies must redo.
 
-``make signoff`` builds the ECO, runs the own checks and view checks on it
-and then the whole sign-off of ``signoff/aulrx_eco.toml``. The ECO's own
-checks have passed and sign-off has judged it in part (run record ECO for
-release 1.1). The whole sign-off and ``make release`` have not been run, so
-1.1 is not released, and a top must keep using 1.0 until it is.
+Release 1.1 of ``aulrx`` is cut at commit c14e1ce. One ``make release``
+from a clean checkout of that commit rebuilt the 1.0 layout, made the ECO,
+built and checked the 1.1 views, ran every own check and bad case on the
+ECO's layout, and ended in SIGNOFF PASS with the release bars: 30 checks,
+the frozen check against the 1.0 final DEF, and every goal met (46 cells
+added, 0 removed, 0 moved, 87 nets rerouted of at most 91). Its figures and
+output are in the run record Release 1.1. In short, setup 24.2 ps and hold
+5.8 ps as in 1.0, 94.8 ps of setup and 21.1 ps of hold on the new paths at
+worst, 6,786 cycles a subframe, the same die, static IR drop 1.59% (VDD)
+and 1.55% (VSS), and 90.89 mW on the sustained workload.
+
+The chip's top takes the same views as for 1.0, built by ``make views``
+into ``build/aulrx_eco/views/`` and checked by ``make view-checks``. The
+abstract differs from 1.0's only by the new pin; each timing model has the
+new port's arcs (757 ports against 756).
+
+Known limits, beside those of 1.0 below:
+
+- Sign-off's equivalence check held the layout to the 1.0 synthesized
+  netlist with the ECO's cone, because against the resynthesized netlist it
+  gave no answer in 40 minutes. The own proof of the final netlist runs in
+  four steps, each EQUIVALENT; the direct proof against the patched RTL
+  gives no answer and stays a listed miss. Sign-off's rtl check held the
+  layout to the patched RTL.
+- The ID register reads 0x41554C01 as in 1.0.
+- The mutant draws of seeds 2 and 3 were not run on the patched design.
 
 1.0
 ---

@@ -2,10 +2,12 @@ ECO for release 1.1
 ===================
 
 Release 1.1 adds the output ``uci_cot_share`` (the AUL-UCI's ``a9``) as a
-functional ECO on the release 1.0 final database. The layout is built,
-checked by the own checks and judged in part by sign-off. The whole sign-off
-and ``make release`` have not been run on it yet, so release 1.1 is not cut.
-Figures below name the commit and target that made them.
+functional ECO on the release 1.0 final database. This record gives how the
+ECO was planned, built and judged while it was made, in working copies and
+partial sign-off runs. Release 1.1 was then cut by one ``make release`` from
+a clean checkout of commit c14e1ce, which ended in SIGNOFF PASS with every
+check of sign-off (run record Release 1.1). Figures below name the commit
+and target that made them.
 
 Plan
 ----
@@ -241,9 +243,8 @@ Before and after
 What did not run
 ----------------
 
-- The whole sign-off of ``signoff/aulrx_eco.toml`` and ``make release``.
-  Power, IR drop, DRC, routing, grid, macros, crossings, gate simulation,
-  the SDC and exception checks have not judged the ECO layout.
+- In these runs, the whole sign-off of ``signoff/aulrx_eco.toml``. It ran
+  later in the release (run record Release 1.1).
 - Mutant draws other than the default one on the patched design.
 - The own checks and sign-off checks above ran in a working copy, not in a
   clean checkout. The CI dry run of ca316b3 ran from a clean clone.

@@ -11,23 +11,37 @@ is built flat on ASAP7 with the stack trimmed to seven metals, at 1,075.2 MHz,
 with nine SRAM macros. The chip's top places four of them and takes the
 views described in the integration notes.
 
-Version 1.0, released from commit 39e2705. The Release notes (section
-1.0) give what is handed over and its known limits, and the run record
-Release 1.0 gives the release run. Release 1.1, which adds the
-`uci_cot_share` output as a functional ECO on the 1.0 layout, is built and
-checked by `make signoff` but not yet cut (run record ECO for release 1.1).
+Version 1.1, released from commit c14e1ce. It adds the output
+`uci_cot_share` to version 1.0 (released from commit 39e2705) as a
+functional ECO on the 1.0 layout. The Release notes give what each version
+hands over and its known limits; the run records Release 1.1 and Release
+1.0 give the release runs, and the run record ECO for release 1.1 gives
+how the ECO was built.
 
 ![Routed layout of aulrx](runs/layout.png)
 
+The ECO's region on the 1.1 layout, its 46 new cells highlighted among the
+1.0 cells, with the new port's net running to the north edge (`make
+runs/layout_eco.png`):
+
+![ECO region of release 1.1](runs/layout_eco.png)
+
 ## Status
 
-**SIGNOFF PASS** with the release bars: one `make release` from a clean
-checkout of commit 39e2705 built the layout and the hand-off views, passed
-the view checks and every own check, and ended in SIGNOFF PASS with 29
-checks passed in both modes at both corners, nothing pending and both goals
-judged (run record Release 1.0). The whole `make signoff` run of commit
-61ecf91 on the same layout wrote the recorded figures in `runs/signoff.csv`
-(output in `runs/signoff_run.txt`), and the release matched every one.
+**SIGNOFF PASS** with the release bars for release 1.1: one `make release`
+from a clean checkout of commit c14e1ce rebuilt the 1.0 layout, made the
+ECO, built and checked the 1.1 views, passed every own check and bad case on
+the ECO's layout, and ended in SIGNOFF PASS with 30 checks passed in both
+modes at both corners, nothing pending, the frozen check passed against the
+1.0 final DEF and all six goals met: 46 cells added, 0 removed, 0 moved, 87
+nets rerouted (at most 91), 6,786 cycles a subframe, die 59,449 um2 (run
+record Release 1.1, 2 h 48 min). Its figures matched the record in
+`runs/signoff.csv`.
+
+Release 1.0 ended in SIGNOFF PASS the same way from commit 39e2705 (run
+record Release 1.0). The whole `make signoff` run of commit 61ecf91 on that
+layout wrote the recorded figures in `runs/signoff.csv` (output in
+`runs/signoff_run.txt`).
 
 After the release, the findings on it (CI time, mutant survivors, DRC
 windows) were answered on the released layout. A `make signoff` from a
@@ -46,8 +60,8 @@ clock buffer and pin where it was, puts the register into the shortest
 scan chain of its clock leaf, and routes the 83 nets whose pins changed.
 `signoff/aulrx_eco.toml` judges the result, frozen against the 1.0 final
 DEF with goals on cells added (46), removed (0), moved (0) and nets rerouted
-(at most 91). The state of release 1.1 and what is still open are in the
-run record ECO for release 1.1.
+(at most 91). How the ECO was built is in the run record ECO for release
+1.1, and its release run in the run record Release 1.1.
 
 The RTL is frozen. An RTL change needs a reason from a report, a review or a
 failing test, written in its commit message.
@@ -56,22 +70,24 @@ failing test, written in its commit message.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock at SS | 930 ps, slack not negative | setup 24.2 ps, hold 5.8 ps, both modes and corners | sign-off, release 1.0 at 39e2705 |
-| | | setup 17.4 ps at the slow corner, by the flow's own timer; sign-off's slack check passed | `build/aulrx/reports/final_timing.txt`, release 1.0 at 39e2705 |
-| throughput, cycles per subframe | at most 7,056 | 6,786 (`FIGURE re_cycles`, workload run) | sign-off goals, release 1.0 at 39e2705 |
-| outline | 1.4 : 1 at 56%, die at most 59,449 um2 | core 283.122 x 202.500 um (57,332 um2), die 287.442 x 206.820 um (59,449 um2) | `make utilization`, release 1.0 at 39e2705 |
-| utilization, routed | at most 70% (own check) | 58.0% of the core | `make utilization`, release 1.0 at 39e2705 |
-| M7 / M6 strap share | at most 25% / 20% | 21.8% / 18.4% | `make strap-share`, release 1.0 at 39e2705 |
-| static IR drop, per rail | at most 2.5% | VDD 1.59%, VSS 1.55%, at the M7 feed points | sign-off, release 1.0 at 39e2705 |
-| power on the workload | | 90.90 mW, each SRAM at 3 mW | sign-off, release 1.0 at 39e2705 |
-| SLVT share | at most 28% of cells | 7.26% of 161,539 logic cells | `make slvt-share`, release 1.0 at 39e2705 |
-| M8/M9 shapes in the GDS | none | none | `make gds-layers`, release 1.0 at 39e2705 |
-| clock means, `axi_clk` less `clk` | within 10 ps (own check) | -5.0 ps slow, 6.0 ps fast | `make port-clocks`, release 1.0 at 39e2705 |
-| hand-off views against the layout | models within 3 ps (own check) | abstract agrees; models worst 1.13 ps slow, 0.59 ps fast | `make view-checks`, release 1.0 at 39e2705 |
-| hold buffers | | 1,989 (6,501 on the first pass) | `make hold-buffers`, layout of commit dfe5900 |
-| cells after synthesis | 1.5 x the `cells` setting of 300,000 | 149,383 | sign-off size check, release 1.0 at 39e2705 |
-| coverage | 90% of lines and branches | 99.6% of lines, 99.4% of branches | sign-off coverage check, release 1.0 at 39e2705 |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 (seeds 2 and 3 each miss one bar) | sign-off mutants check, default draw, release 1.0 at 39e2705; seeds 2 and 3 in the run record Mutant draws |
+| core clock at SS | 930 ps, slack not negative | setup 24.2 ps, hold 5.8 ps, both modes and corners | sign-off, release 1.1 at c14e1ce |
+| | | setup 17.4 ps at the slow corner, by the flow's own timer; sign-off's slack check passed | `build/aulrx_eco/reports/final_timing.txt`, release 1.1 at c14e1ce |
+| ECO, frozen against the 1.0 final DEF | outline, placement, clock tree and pins unchanged; cells added at most 46, removed 0, moved 0, nets rerouted at most 91 | unchanged but for the new pin and register; 46, 0, 0, 87 | sign-off frozen and goals, release 1.1 at c14e1ce |
+| ECO, new paths | slack not negative | setup 94.8 ps slow, hold 21.1 ps fast; to `uci_cot_share` 178.4 ps setup | `make eco-timing`, release 1.1 at c14e1ce |
+| throughput, cycles per subframe | at most 7,056 | 6,786 (`FIGURE re_cycles`, workload run) | sign-off goals, release 1.1 at c14e1ce |
+| outline | 1.4 : 1 at 56%, die at most 59,449 um2 | core 283.122 x 202.500 um (57,332 um2), die 287.442 x 206.820 um (59,449 um2) | `make utilization`, release 1.1 at c14e1ce |
+| utilization, routed | at most 70% (own check) | 58.0% of the core | `make utilization`, release 1.1 at c14e1ce |
+| M7 / M6 strap share | at most 25% / 20% | 21.8% / 18.4% | `make strap-share`, release 1.1 at c14e1ce |
+| static IR drop, per rail | at most 2.5% | VDD 1.59%, VSS 1.55%, at the M7 feed points | sign-off, release 1.1 at c14e1ce |
+| power on the workload | | 90.89 mW, each SRAM at 3 mW (1.0: 90.90 mW) | sign-off, release 1.1 at c14e1ce |
+| SLVT share | at most 28% of cells | 7.26% of 161,585 logic cells | `make slvt-share`, release 1.1 at c14e1ce |
+| M8/M9 shapes in the GDS | none | none | `make gds-layers`, release 1.1 at c14e1ce |
+| clock means, `axi_clk` less `clk` | within 10 ps (own check) | -5.0 ps slow, 6.0 ps fast | `make port-clocks`, release 1.1 at c14e1ce |
+| hand-off views against the layout | models within 3 ps (own check) | abstract agrees; models worst 1.13 ps slow, 0.59 ps fast | `make view-checks`, release 1.1 at c14e1ce |
+| hold buffers | | 1,989 (6,501 on the first pass); the ECO added none | `make hold-buffers`, layout of commit dfe5900 |
+| cells after synthesis | 1.5 x the `cells` setting of 300,000 | 149,429, the 1.0 netlist (149,383) with the ECO's cone | sign-off size check, release 1.1 at c14e1ce |
+| coverage | 90% of lines and branches | 99.59% of lines, 99.41% of branches, on the patched RTL | sign-off coverage check, release 1.1 at c14e1ce |
+| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 on the patched RTL (seeds 2 and 3 each miss one bar on 1.0) | sign-off mutants check, default draw, release 1.1 at c14e1ce; seeds 2 and 3 in the run record Mutant draws |
 
 The plan counted on about 50,000 cells. The full RTL needs about 150,000,
 because of the storage and the one-cycle add-compare-select that the plan
@@ -101,7 +117,7 @@ folder under /var/cache where results should outlive the checkout.
 | `make signoff` | the 1.0 layout from the committed files, the ECO on it, every own check and bad case on the ECO's layout, the views and their checks, the final netlist's equivalence proof, the scan flush, the reset check, the new paths' timing and the whole `signoff run signoff/aulrx_eco.toml --record` (the 1.0 run took about 3 hours at `-j 2` from a clean checkout of 0673674, with one process of 32 to 37 GB and up to 42 GB in all) |
 | `make views` | the hand-off views of the ECO's layout (release 1.1) in `build/aulrx_eco/views/` |
 | `make view-checks` | their abstract against the ECO's final DEF and each timing model against the flat layout |
-| `make release` | `make signoff` with the release bars instead of `--record` (2 h 33 min for release 1.0) |
+| `make release` | `make signoff` with the release bars instead of `--record` (2 h 48 min for release 1.1, 2 h 33 min for release 1.0) |
 | `make hold-buffers` | the final layout's hold buffers by path class, stage and corner |
 | `make port-clocks` | insertion delay and skew at the port registers and the two clocks' means, at both corners |
 | `make eco` | the release 1.1 ECO on the 1.0 layout, to GDS, in `build/aulrx_eco` |
@@ -128,23 +144,23 @@ The layout to GDS, the views and their checks, the final netlist's
 equivalence proof, the scan flush, the reset check and the bad cases that
 read the routed database run in `make signoff` and so in `make release`.
 
-A dry run of `.ci/run` on a clean clone of commit ca316b3, with an empty
-HOME on an otherwise idle machine, passed 10 of 10 checks in 677 s (11.3
-minutes, against the 20 aimed for). The first lane took 677 s and the
-second 508 s:
+A dry run of `.ci/run` on a clean clone of commit c14e1ce, the release 1.1
+commit, with an empty HOME on an otherwise idle machine, passed 10 of 10
+checks in 509 s (8.5 minutes, against the 20 aimed for). The first lane
+took 509 s and the second 365 s:
 
 | check | lane | time (s) |
 |---|---|---|
-| stack script's check | 1 | 3 |
-| unit benches | 1 | 5 |
-| mutant proofs | 1 | 16 |
-| top-level bench, four states | 1 | 8 |
-| sign-off function checks with mutants, `-j 6` | 1 | 617 |
-| bad cases without a routed database | 1 | 28 |
-| flow through placement | 2 | 76 |
-| equivalence of the stitched netlist, beside the early sign-off | 2 | 62 |
-| early sign-off, `-j 4` | 2 | 377 |
-| release 1.1 lock, design and bench, `-j 4` | 2 | 55 |
+| stack script's check | 1 | 1 |
+| unit benches | 1 | 3 |
+| mutant proofs | 1 | 10 |
+| top-level bench, four states | 1 | 4 |
+| sign-off function checks with mutants, `-j 6` | 1 | 471 |
+| bad cases without a routed database | 1 | 20 |
+| flow through placement | 2 | 50 |
+| equivalence of the stitched netlist, beside the early sign-off | 2 | 38 |
+| early sign-off, `-j 4` | 2 | 273 |
+| release 1.1 lock, design and bench, `-j 4` | 2 | 42 |
 
 ## Own checks
 
@@ -177,11 +193,6 @@ the own checks. `signoff/pending` is empty.
 
 Open:
 
-- Release 1.1 is not cut. The ECO's layout passed its own checks and the
-  sign-off checks listed in the run record ECO for release 1.1, but the
-  whole `make signoff` and `make release` of `signoff/aulrx_eco.toml` have
-  not run, so slack, power, IR drop, DRC and the other checks have not
-  judged it in full.
 - The ECO configuration names the 1.0 synthesized netlist with the ECO's
   cone as its synthesized netlist, not the resynthesized one, because
   sign-off's equivalence of the layout with the resynthesized netlist ran
@@ -213,9 +224,13 @@ the specification alone.
 ## What sign-off did not cover
 
 - DRC runs the flow's KLayout deck on sample windows only (122 of the die's
-  609 windows of 10 um in the release run). Seventeen draws on the released
+  609 windows of 10 um in each release run). Seventeen draws on the 1.0
   layout together judged 486 windows with no judged marker (run record DRC
-  draws). The other 123 ran through the same deck in `make drc-rest`, which
+  draws). The 26 windows that the ECO changed ran the deck on the 1.1
+  layout after its release, with no judged marker, by the drc-rest script
+  on a window list taken from the ECO's final DEF by a script that is not
+  committed (run record Release 1.1). The other 123
+  ran through the same deck in `make drc-rest`, which
   does not judge markers in the latch-up rule (it needs more context than
   the cut keeps) or on M4 and below inside the SRAMs, whose layouts the GDS
   lacks (run record Closure on the frozen outline, section Sampled checks).
@@ -226,7 +241,7 @@ the specification alone.
 - Power comes from a simulation without cell delays, so glitch power is
   left out.
 - Equivalence is proven with `scan_en` held low and the scan outputs left
-  out. The scan path is covered by the scan flush. In the release run,
-  1,833 of 98,168 compare points of the RTL-to-layout proof rested on
-  20,000 random cycles, not on a proof.
+  out. The scan path is covered by the scan flush. In the release 1.1 run,
+  1,826 of 98,172 compare points of the RTL-to-layout proof (1,833 of
+  98,168 in 1.0) rested on 20,000 random cycles, not on a proof.
 - The crossing search covered the functional mode only.
