@@ -343,5 +343,5 @@ period checks, because ``scan_en`` is held constant in both and every port
 meets the same registers. Every damaged case failed: the abstracts on the
 moved pin, the pin layer, 1 uncovered M6 shape, the M8 layer and the size,
 and the models with 4, 2 and 2,700 faults (the scaled arc by 68 ps, the
-missing arcs, and the slow delays under the fast model's name). The same five abstract damages applied by hand to the block's own
+missing arcs, and the slow delays under the fast model's name). The same five abstract damages, applied outside the bad-case target to the block's own
 abstract and checked against the final DEF failed in the same way.

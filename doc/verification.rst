@@ -284,7 +284,7 @@ Seeds 2 and 3
 ~~~~~~~~~~~~~
 
 Where the effect can reach a port we added stimulus or a check and saw it
-fail on a copy of the RTL with the mutation made by hand, outside the
+fail on a copy of the RTL with the mutation written into it, outside the
 repository. The other entries give the reason why no legal input reaches a
 port. For 93, 94 and 21 the reason is read from the mutated netlist that the
 draw writes into its folder (``mutants/mutated.v``), and not from the RTL
@@ -304,7 +304,7 @@ bench's inputs.
 
 The three IDFT survivors were also run in the IDFT unit testbench (random
 gaps, both sizes, mode 2, a change of size and a reset in mid-traffic) on
-copies of the RTL with the mutation made by hand. The clock enable and every
+copies of the RTL with the mutation written into them. The clock enable and every
 output matched the unmodified unit in every cycle, while a copy whose stage B
 loads 59 instead of 60 fails there at its first symbol. We also proved each
 mutated module equal to the original from a start of zeros. Each proof is a
