@@ -48,9 +48,9 @@ EQ_GOLDEN_NETLIST ?=
 EQ_DROP_PORTS ?=
 eq_drop = perl -0pe 's/(module\s+aulrx\s*\([^;]*?)\s*,\s*$(1)\b/$$1/s; s/\boutput\s+(\[[^\]]*\]\s*)?$(1)\s*;/wire $$1$(1);/'
 
-.PHONY: eqcheck-netlists
+.PHONY: netlist-equivalence
 
-eqcheck-netlists: $(EQ_GOLDEN_NETLIST) $(EQ_NETLIST)
+netlist-equivalence: $(EQ_GOLDEN_NETLIST) $(EQ_NETLIST)
 	test -n "$(realpath build)" && test -f "$(EQ_GOLDEN_NETLIST)"
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
