@@ -275,8 +275,8 @@ LAYOUT_CHECKS := own-checks port-clocks drc-rest block-views block-view-checks f
 # layout against the 1.0 RTL.
 final-equivalence: $(RESULTS_DIR)/6_final.v
 ifeq ($(RESULTS_DIR),$(ECO_DIR))
-	$(MAKE) --no-print-directory eqcheck-netlists EQ_GOLDEN_NETLIST=$(ECO_DIR)/1_synth_patched.v EQ_NETLIST=$(ECO_DIR)/6_final.v
-	$(MAKE) --no-print-directory eqcheck-netlists EQ_GOLDEN_NETLIST=$(BASE_DIR)/6_final.v EQ_NETLIST=$(ECO_DIR)/6_final.v \
+	$(MAKE) --no-print-directory netlist-equivalence EQ_GOLDEN_NETLIST=$(ECO_DIR)/1_synth_patched.v EQ_NETLIST=$(ECO_DIR)/6_final.v
+	$(MAKE) --no-print-directory netlist-equivalence EQ_GOLDEN_NETLIST=$(BASE_DIR)/6_final.v EQ_NETLIST=$(ECO_DIR)/6_final.v \
 	  EQ_DROP_PORTS=uci_cot_share
 	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(ECO_DIR)/1_synth.v
 	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(BASE_DIR)/6_final.v EQ_RTL="$(DESIGN_FILES)" \
