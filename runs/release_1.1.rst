@@ -3,22 +3,48 @@ Release 1.1
 
 Release 1.1 adds the output ``uci_cot_share`` to release 1.0 as a
 functional ECO on the 1.0 final database (run record ECO for release 1.1).
-It was cut by one ``make release`` from a clean clone of commit c14e1ce,
-with ``build/`` a link to an empty folder and nothing else heavy on the
-machine. The target rebuilt the 1.0 layout from the committed files,
-synthesized the patched RTL, made the ECO, ran every own check, bad case,
-view and view check on the ECO's layout, timed the new paths, and then ran
-``signoff run signoff/aulrx_eco.toml --release -j 2``. It took
-2 h 48 min (15:02 to 17:50 UTC), its largest process held 32.5 GB, and it
-ended in SIGNOFF PASS with exit 0, 30 checks passed and nothing pending.
+It was cut by one ``make release`` in a clean clone of commit b080472,
+whose ``build/`` held the 1.0 layout and the ECO that the first cut at that
+commit (below) had built there from an empty folder. Make found their
+inputs unchanged and rebuilt neither; the target ran every own check, bad
+case, view and view check on the ECO's layout, timed the new paths, and
+then ran ``signoff run signoff/aulrx_eco.toml --release -j 2``. It ended
+in SIGNOFF PASS with exit 0, 30 checks passed and nothing pending, after
+3 h 14 min (19:57 to 23:12 UTC), 10,654 s of it in sign-off. The machine
+held at most 42.4 GB in use and its largest process 32.7 GB; swap took up
+to 17.6 GB while a CI dry run of the same commit ran beside the sign-off
+(22:30 to 22:42 UTC).
 
-The 1.0 final DEF and netlist that the release rebuilt have the digests of
-release 1.0, and the ECO's final DEF, netlist and GDS have those of the
-working copy at the same commit, so both layouts rebuild from the committed
-files. The digests were taken after the run by ``scripts/layout_digest.py``
-on each results folder, as ``make layout-digest`` and ``make eco-digest``
-run it; the release does not write the 1.0 GDS, so only the 1.0 DEF and
-netlist were compared.
+Two cuts came before it:
+
+- At commit c14e1ce, on an earlier machine, ``make release`` from an empty
+  ``build/`` ended in SIGNOFF PASS in 2 h 48 min with the figures of this
+  record. Commit b080472 differs from c14e1ce in one make target's name
+  (the netlist-against-netlist equivalence rule that the ECO layout's
+  final equivalence calls) and in documents; its recipe is unchanged.
+- At commit b080472, on the machine of this run (15 cores, 47 GB, no
+  swap), ``make release`` from an empty ``build/`` (18:50 UTC) rebuilt the
+  1.0 layout from the committed files, made the ECO and passed every own
+  check and bad case, the four-step equivalence with the renamed target
+  included, and gave the same new-path timing. Its sign-off run was killed
+  by the kernel for want of memory at 19:41 UTC, 27 minutes in: sign-off's
+  own process held 34 GB while two synthesis processes of its checks held
+  8 and 7 GB. A 24 GB swap file was then added to the machine, and the
+  release above ran in the same clone, where make rebuilt neither layout,
+  since no input had changed, and ran every check again.
+
+The 1.0 final DEF and netlist that the first cut at b080472 rebuilt have
+the digests of release 1.0 given in the run record DRC draws. The ECO's
+final files have these digests, taken after the run by
+``scripts/layout_digest.py`` (``make eco-digest``)::
+
+  cbe28e4ee10ddc3ab0cd20b2cbbb6bf3bb472a6a09ae55c3a5a42e59471823a6  6_final.def
+  3b009f82367760138d42498a9b2245711f46a0631893c2b031dab31c983f14ee  6_final.v
+  5476a9669006713e22adb2d49856bcbc35748d9da561cf57343ac1aa1e471743  6_final.gds without its write times
+
+The release does not write the 1.0 GDS, so only the 1.0 DEF and netlist
+were compared. The cut at c14e1ce gave ECO files equal to those of its
+working copy; their digests were not kept.
 
 Sign-off output
 ---------------
@@ -29,44 +55,45 @@ Sign-off output
    N/A   rebuilt      no [[rebuilt]] view is listed
    PASS  lock         2 of 2 items passed, 0 s
    N/A   antenna      the kit has no antenna rules
-   PASS  size         2 of 2 items passed, 64 s
+   PASS  size         2 of 2 items passed, 71 s
            note: the design has 148962 of the 300000 cells planned
-   PASS  structure    7 of 7 items passed, 111 s
-   PASS  design       14 of 14 items passed, 213 s
-   PASS  placement    4 of 4 items passed, 338 s
-   PASS  frozen       5 of 5 items passed, 368 s
+   PASS  structure    7 of 7 items passed, 99 s
+   PASS  placement    4 of 4 items passed, 122 s
+   PASS  design       14 of 14 items passed, 168 s
+   PASS  lvs          7 of 7 items passed, 709 s
+           note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+   PASS  equiv        6 of 6 items passed, 709 s
+           note: compared only with scan_en = 0
+   PASS  grid         7 of 7 items passed, 712 s
+   PASS  crossings    4 of 4 items passed, 818 s
+           note: mode shift only shifts scan chains, and was not searched
+   PASS  frozen       5 of 5 items passed, 2852 s
            note: clock_tree: frozen.except allows 1 changes
            note: pins: frozen.except allows 1 changes
-   PASS  grid         7 of 7 items passed, 378 s
-   PASS  lvs          7 of 7 items passed, 547 s
-           note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
-   PASS  equiv        6 of 6 items passed, 952 s
-           note: compared only with scan_en = 0
-   PASS  crossings    4 of 4 items passed, 1132 s
-           note: mode shift only shifts scan chains, and was not searched
-   PASS  macros       11 of 11 items passed, 2157 s
-   PASS  bench        16 of 16 items passed, 2856 s
-   PASS  coverage     3 of 3 items passed, 2934 s
-   PASS  rtl          7 of 7 items passed, 3232 s
-           note: not a full proof: 1826 of 98172 compare points rest on 20000 random cycles (u_chan_est.g_lane[0].k_common[10], ...)
-   PASS  power        4 of 4 items passed, 3477 s
-           note: activity comes from a run without cell delays, so glitch power is left out
-   PASS  electrical   13 of 13 items passed, 3825 s
-   PASS  parasitics   3 of 3 items passed, 3829 s
-   PASS  slack        36 of 36 items passed, 3835 s
+   PASS  electrical   13 of 13 items passed, 3310 s
+   PASS  parasitics   3 of 3 items passed, 3312 s
+   PASS  slack        36 of 36 items passed, 3320 s
            note: paths that touch fakeram_256x128, fakeram_256x64 are estimates: the timing views are typical only
-   PASS  corners      11 of 11 items passed, 3835 s
-   PASS  ir           2 of 2 items passed, 5552 s
-   PASS  gatesim      24 of 24 items passed, 5654 s
-   PASS  exceptions   3 of 3 items passed, 6753 s
-   PASS  constrained  19 of 19 items passed, 6755 s
-   PASS  clocks       16 of 16 items passed, 6756 s
-   PASS  sdc          21 of 21 items passed, 6756 s
-   PASS  routing      6 of 6 items passed, 8211 s
-   PASS  drc          3 of 3 items passed, 8560 s
+   PASS  corners      11 of 11 items passed, 3320 s
+   PASS  macros       11 of 11 items passed, 3415 s
+   PASS  coverage     3 of 3 items passed, 3613 s
+   PASS  power        4 of 4 items passed, 3963 s
+           note: activity comes from a run without cell delays, so glitch power is left out
+   PASS  rtl          7 of 7 items passed, 4892 s
+           note: compared only with scan_en = 0
+           note: not a full proof: 1826 of 98172 compare points rest on 20000 random cycles (u_chan_est.g_lane[0].k_common[10], ...)
+   PASS  bench        16 of 16 items passed, 4962 s
+   PASS  ir           2 of 2 items passed, 6563 s
+   PASS  gatesim      24 of 24 items passed, 7038 s
+   PASS  exceptions   3 of 3 items passed, 7897 s
+   PASS  constrained  19 of 19 items passed, 7899 s
+   PASS  clocks       16 of 16 items passed, 7900 s
+   PASS  sdc          21 of 21 items passed, 7901 s
+   PASS  routing      6 of 6 items passed, 9365 s
+   PASS  drc          3 of 3 items passed, 10342 s
            note: the deck ran on 122 of the die's 609 windows; --seed draws others
            note: 197665 markers lie in 13 rules that stock blocks break too, and are not judged
-   PASS  mutants      2 of 2 items passed, 8932 s
+   PASS  mutants      2 of 2 items passed, 10654 s
    N/A   levels       no macro is a hardened block with a gds and no netlist
    PASS  goals        6 of 6 items passed, 0 s
    N/A   faults       no [[fault]] is listed for this run
@@ -287,8 +314,8 @@ eco-checks``; ``make views`` and ``make view-checks`` alone):
 The tolerance is 3 ps, derived in the document Own sign-off checks. The
 1.0 models compared 2,294 figures over 756 ports.
 
-``diff`` of the 1.0 abstract (``make views-1.0``) and the 1.1 abstract
-gives only the new pin; the die, every 1.0 pin and every obstruction are
+``diff`` of the 1.0 abstract (``make views-1.0``) and the 1.1 abstract,
+taken after the cut at c14e1ce, gives only the new pin; the die, every 1.0 pin and every obstruction are
 the same::
 
   6335a6336,6343
@@ -332,35 +359,40 @@ DRC of the windows the ECO changed
 Seventeen sign-off draws on the 1.0 layout judged 486 of the die's 609
 windows. In this release, ``make drc-rest`` ran the deck on the other 123
 windows of the ECO's layout. The drawn windows that the ECO touched were
-judged on the 1.0 layout only, so after the release the flow's deck ran on
-every window of the 10 um grid that holds a new cell or a wire of a
-rerouted net: 26 windows, centred at x 134 to 154 um and y 103 to 202 um.
-The windows were listed from the ECO's final DEF (the 46 new cells and
-the routed paths of the 83 nets of ``reports/eco_nets.txt``) by a short
-script that is not committed, and the run used the committed check with
-its window option::
+judged on the 1.0 layout only, so the flow's deck ran on every window of
+the 10 um grid that holds a new cell or a wire of a rerouted net: 26
+windows, centred at x 134 to 154 um and y 103 to 202 um. The windows were
+listed from the ECO's final DEF (the 46 new cells and the routed paths of
+the 83 nets of ``reports/eco_nets.txt``) by a short script that is not
+committed, and the run used the committed check with its window option.
+It ran after the cut at c14e1ce on that layout, in 3.5 minutes, and again
+on the layout of this release, while its sign-off ran (8.5 minutes at
+four jobs), with the same windows and the same result::
 
   $PYTHON_EXE scripts/drc_rest.py --gds build/aulrx_eco/6_final.gds \
     --def build/aulrx_eco/6_final.def --listing runs/drc_draws.rst \
     --layout dfe5900 --deck $FLOW_HOME/platforms/asap7/drc/asap7.lydrc \
-    --work WORK --jobs 6 --black-box-lef (the two SRAM LEFs) \
-    --window 133.809,103.410 ... --window 153.633,162.501   (26 windows)
+    --work WORK --jobs 4 --black-box-lef (the two SRAM LEFs) \
+    --window 133.809,103.410 ... --window 143.721,201.896   (26 windows)
 
   markers in rules that need more context than the cut, not judged: ACTIVE.LUP.1 38
+  markers inside a black box on a layer that its abstract obstructs, not judged: none
   judged markers: none
   DRC_REST PASS 26 of 26 windows given (of the die's 609) ran the deck, judged markers 0
 
-It took 3.5 minutes. Every window of the ECO's layout has therefore run
-the deck once with no judged marker: unchanged windows on the 1.0 layout
-by the draws, changed ones here, and the rest in ``make drc-rest``.
+Every window of the ECO's layout has therefore run the deck once with no
+judged marker: unchanged windows on the 1.0 layout by the draws, changed
+ones here, and the rest in ``make drc-rest``.
 
 What did not run
 ----------------
 
-- The release ran at commit c14e1ce. The commits after it add this
-  record and change the README, the release notes, the integration notes
-  and the review table; no RTL, constraint, script, flow setting or
-  configuration changed.
+- The release ran at commit b080472. The commits after it change this
+  record, the README, the release notes, the integration notes and the
+  review table; no RTL, constraint, script, flow setting or configuration
+  changed. The layouts of the release were built by the first cut at
+  b080472 in the same clone, from an empty folder, as the section above
+  says.
 - Sign-off's equivalence check judged the ECO's layout against the 1.0
   synthesized netlist with the ECO's cone (``1_synth_patched.v``), not
   against the resynthesized netlist, which ran 40 minutes without an
