@@ -337,7 +337,7 @@ ECO steps, before the patch was written. No requirement was eased.
        on the ECO's results folder, then the whole sign-off of the ECO
        configuration.
      - ``make eco-checks`` (run record ECO for release 1.1), and the whole
-       ``make release`` at c14e1ce: every own check, bad case, view and view
+       ``make release`` at b080472: every own check, bad case, view and view
        check passed on the ECO's layout, then SIGNOFF PASS (run record
        Release 1.1)
    * - E13

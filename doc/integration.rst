@@ -11,7 +11,7 @@ Every figure below names the make target or report that gives it. The
 block is release 1.1, which adds ``uci_cot_share`` to release 1.0 as an ECO
 on its layout (section Moving from 1.0 to 1.1 below). The figures of the
 1.1 layout come from the release 1.1 run, ``make release`` from a clean
-checkout of commit c14e1ce (run record Release 1.1), whose own checks ran
+checkout of commit b080472 (run record Release 1.1), whose own checks ran
 as ``make eco-checks``. Figures that name release 1.0 come from its run at
 commit 39e2705 (run record Release 1.0), and the release 1.1 run gave the
 same values for them. The same target renews a figure on a later layout.

@@ -18,10 +18,14 @@ north edge, and scan chain 4 grows from 4,026 to 4,027 flops. The
 integration notes (section Moving from 1.0 to 1.1) list what a top with
 1.0 copies must redo.
 
-Release 1.1 of ``aulrx`` is cut at commit c14e1ce. One ``make release``
-from a clean checkout of that commit rebuilt the 1.0 layout, made the ECO,
-built and checked the 1.1 views, ran every own check and bad case on the
-ECO's layout, and ended in SIGNOFF PASS with the release bars: 30 checks,
+Release 1.1 of ``aulrx`` is cut at commit b080472. It differs from
+commit c14e1ce, where release 1.1 was first cut with the same figures, in
+one make target's name and in documents. At b080472, ``make release`` in
+a clean checkout rebuilt the 1.0 layout and made the ECO, but its sign-off
+run was killed for want of memory; run again in the same checkout, with
+swap added to the machine, it built and checked the 1.1 views, ran every
+own check and bad case on the ECO's layout, and ended in SIGNOFF PASS with
+the release bars: 30 checks,
 the frozen check against the 1.0 final DEF, and every goal met (46 cells
 added, 0 removed, 0 moved, 87 nets rerouted of at most 91). Its figures and
 output are in the run record Release 1.1. In short, setup 24.2 ps and hold

@@ -5,7 +5,7 @@ Release 1.1 adds the output ``uci_cot_share`` (the AUL-UCI's ``a9``) as a
 functional ECO on the release 1.0 final database. This record gives how the
 ECO was planned, built and judged while it was made, in working copies and
 partial sign-off runs. Release 1.1 was then cut by one ``make release`` from
-a clean checkout of commit c14e1ce, which ended in SIGNOFF PASS with every
+a clean checkout of commit b080472, which ended in SIGNOFF PASS with every
 check of sign-off (run record Release 1.1). Figures below name the commit
 and target that made them.
 

@@ -11,7 +11,7 @@ is built flat on ASAP7 with the stack trimmed to seven metals, at 1,075.2 MHz,
 with nine SRAM macros. The chip's top places four of them and takes the
 views described in the integration notes.
 
-Version 1.1, released from commit c14e1ce. It adds the output
+Version 1.1, released from commit b080472. It adds the output
 `uci_cot_share` to version 1.0 (released from commit 39e2705) as a
 functional ECO on the 1.0 layout. The Release notes give what each version
 hands over and its known limits; the run records Release 1.1 and Release
@@ -29,14 +29,18 @@ runs/layout_eco.png`):
 ## Status
 
 **SIGNOFF PASS** with the release bars for release 1.1: one `make release`
-from a clean checkout of commit c14e1ce rebuilt the 1.0 layout, made the
+from a clean checkout of commit b080472 rebuilt the 1.0 layout, made the
 ECO, built and checked the 1.1 views, passed every own check and bad case on
 the ECO's layout, and ended in SIGNOFF PASS with 30 checks passed in both
 modes at both corners, nothing pending, the frozen check passed against the
 1.0 final DEF and all six goals met: 46 cells added, 0 removed, 0 moved, 87
 nets rerouted (at most 91), 6,786 cycles a subframe, die 59,449 um2 (run
-record Release 1.1, 2 h 48 min). Its figures matched the record in
-`runs/signoff.csv`.
+record Release 1.1, 3 h 14 min). Its figures matched the record in
+`runs/signoff.csv`. An earlier cut at c14e1ce, which differs only in one
+make target's name and in documents, passed with the same figures; a first
+try at b080472 on a new machine rebuilt both layouts and passed every own
+check, and its sign-off run was then killed for want of memory (see the
+memory note under Build and test).
 
 Release 1.0 ended in SIGNOFF PASS the same way from commit 39e2705 (run
 record Release 1.0). The whole `make signoff` run of commit 61ecf91 on that
@@ -70,24 +74,24 @@ failing test, written in its commit message.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock at SS | 930 ps, slack not negative | setup 24.2 ps, hold 5.8 ps, both modes and corners | sign-off, release 1.1 at c14e1ce |
-| | | setup 17.4 ps at the slow corner, by the flow's own timer; sign-off's slack check passed | `build/aulrx_eco/reports/final_timing.txt`, release 1.1 at c14e1ce |
-| ECO, frozen against the 1.0 final DEF | outline, placement, clock tree and pins unchanged; cells added at most 46, removed 0, moved 0, nets rerouted at most 91 | unchanged but for the new pin and register; 46, 0, 0, 87 | sign-off frozen and goals, release 1.1 at c14e1ce |
-| ECO, new paths | slack not negative | setup 94.8 ps slow, hold 21.1 ps fast; to `uci_cot_share` 178.4 ps setup | `make eco-timing`, release 1.1 at c14e1ce |
-| throughput, cycles per subframe | at most 7,056 | 6,786 (`FIGURE re_cycles`, workload run) | sign-off goals, release 1.1 at c14e1ce |
-| outline | 1.4 : 1 at 56%, die at most 59,449 um2 | core 283.122 x 202.500 um (57,332 um2), die 287.442 x 206.820 um (59,449 um2) | `make utilization`, release 1.1 at c14e1ce |
-| utilization, routed | at most 70% (own check) | 58.0% of the core | `make utilization`, release 1.1 at c14e1ce |
-| M7 / M6 strap share | at most 25% / 20% | 21.8% / 18.4% | `make strap-share`, release 1.1 at c14e1ce |
-| static IR drop, per rail | at most 2.5% | VDD 1.59%, VSS 1.55%, at the M7 feed points | sign-off, release 1.1 at c14e1ce |
-| power on the workload | | 90.89 mW, each SRAM at 3 mW (1.0: 90.90 mW) | sign-off, release 1.1 at c14e1ce |
-| SLVT share | at most 28% of cells | 7.26% of 161,585 logic cells | `make slvt-share`, release 1.1 at c14e1ce |
-| M8/M9 shapes in the GDS | none | none | `make gds-layers`, release 1.1 at c14e1ce |
-| clock means, `axi_clk` less `clk` | within 10 ps (own check) | -5.0 ps slow, 6.0 ps fast | `make port-clocks`, release 1.1 at c14e1ce |
-| hand-off views against the layout | models within 3 ps (own check) | abstract agrees; models worst 1.13 ps slow, 0.59 ps fast | `make view-checks`, release 1.1 at c14e1ce |
+| core clock at SS | 930 ps, slack not negative | setup 24.2 ps, hold 5.8 ps, both modes and corners | sign-off, release 1.1 at b080472 |
+| | | setup 17.4 ps at the slow corner, by the flow's own timer; sign-off's slack check passed | `build/aulrx_eco/reports/final_timing.txt`, release 1.1 at b080472 |
+| ECO, frozen against the 1.0 final DEF | outline, placement, clock tree and pins unchanged; cells added at most 46, removed 0, moved 0, nets rerouted at most 91 | unchanged but for the new pin and register; 46, 0, 0, 87 | sign-off frozen and goals, release 1.1 at b080472 |
+| ECO, new paths | slack not negative | setup 94.8 ps slow, hold 21.1 ps fast; to `uci_cot_share` 178.4 ps setup | `make eco-timing`, release 1.1 at b080472 |
+| throughput, cycles per subframe | at most 7,056 | 6,786 (`FIGURE re_cycles`, workload run) | sign-off goals, release 1.1 at b080472 |
+| outline | 1.4 : 1 at 56%, die at most 59,449 um2 | core 283.122 x 202.500 um (57,332 um2), die 287.442 x 206.820 um (59,449 um2) | `make utilization`, release 1.1 at b080472 |
+| utilization, routed | at most 70% (own check) | 58.0% of the core | `make utilization`, release 1.1 at b080472 |
+| M7 / M6 strap share | at most 25% / 20% | 21.8% / 18.4% | `make strap-share`, release 1.1 at b080472 |
+| static IR drop, per rail | at most 2.5% | VDD 1.59%, VSS 1.55%, at the M7 feed points | sign-off, release 1.1 at b080472 |
+| power on the workload | | 90.89 mW, each SRAM at 3 mW (1.0: 90.90 mW) | sign-off, release 1.1 at b080472 |
+| SLVT share | at most 28% of cells | 7.26% of 161,585 logic cells | `make slvt-share`, release 1.1 at b080472 |
+| M8/M9 shapes in the GDS | none | none | `make gds-layers`, release 1.1 at b080472 |
+| clock means, `axi_clk` less `clk` | within 10 ps (own check) | -5.0 ps slow, 6.0 ps fast | `make port-clocks`, release 1.1 at b080472 |
+| hand-off views against the layout | models within 3 ps (own check) | abstract agrees; models worst 1.13 ps slow, 0.59 ps fast | `make view-checks`, release 1.1 at b080472 |
 | hold buffers | | 1,989 (6,501 on the first pass); the ECO added none | `make hold-buffers`, layout of commit dfe5900 |
-| cells after synthesis | 1.5 x the `cells` setting of 300,000 | 149,429, the 1.0 netlist (149,383) with the ECO's cone | sign-off size check, release 1.1 at c14e1ce |
-| coverage | 90% of lines and branches | 99.59% of lines, 99.41% of branches, on the patched RTL | sign-off coverage check, release 1.1 at c14e1ce |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 on the patched RTL (seeds 2 and 3 each miss one bar on 1.0) | sign-off mutants check, default draw, release 1.1 at c14e1ce; seeds 2 and 3 in the run record Mutant draws |
+| cells after synthesis | 1.5 x the `cells` setting of 300,000 | 149,429, the 1.0 netlist (149,383) with the ECO's cone | sign-off size check, release 1.1 at b080472 |
+| coverage | 90% of lines and branches | 99.59% of lines, 99.41% of branches, on the patched RTL | sign-off coverage check, release 1.1 at b080472 |
+| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 on the patched RTL (seeds 2 and 3 each miss one bar on 1.0) | sign-off mutants check, default draw, release 1.1 at b080472; seeds 2 and 3 in the run record Mutant draws |
 
 The plan counted on about 50,000 cells. The full RTL needs about 150,000,
 because of the storage and the one-cycle add-compare-select that the plan
@@ -114,10 +118,10 @@ folder under /var/cache where results should outlive the checkout.
 |---|---|
 | `make gds` | synthesis where the RTL changed, then the layout from floorplan to GDS in `build/aulrx` |
 | `make test` | the test command of CI, ending in a line `N passed, N failed` |
-| `make signoff` | the 1.0 layout from the committed files, the ECO on it, every own check and bad case on the ECO's layout, the views and their checks, the final netlist's equivalence proof, the scan flush, the reset check, the new paths' timing and the whole `signoff run signoff/aulrx_eco.toml --record` (the 1.0 run took about 3 hours at `-j 2` from a clean checkout of 0673674, with one process of 32 to 37 GB and up to 42 GB in all) |
+| `make signoff` | the 1.0 layout from the committed files, the ECO on it, every own check and bad case on the ECO's layout, the views and their checks, the final netlist's equivalence proof, the scan flush, the reset check, the new paths' timing and the whole `signoff run signoff/aulrx_eco.toml --record` (the 1.0 run took about 3 hours at `-j 2` from a clean checkout of 0673674, with one process of 32 to 37 GB and up to 42 GB in all; release 1.1 held up to 42.4 GB in all) |
 | `make views` | the hand-off views of the ECO's layout (release 1.1) in `build/aulrx_eco/views/` |
 | `make view-checks` | their abstract against the ECO's final DEF and each timing model against the flat layout |
-| `make release` | `make signoff` with the release bars instead of `--record` (2 h 48 min for release 1.1, 2 h 33 min for release 1.0) |
+| `make release` | `make signoff` with the release bars instead of `--record` (3 h 14 min for release 1.1 at b080472, 2 h 48 min at c14e1ce, 2 h 33 min for release 1.0) |
 | `make hold-buffers` | the final layout's hold buffers by path class, stage and corner |
 | `make port-clocks` | insertion delay and skew at the port registers and the two clocks' means, at both corners |
 | `make eco` | the release 1.1 ECO on the 1.0 layout, to GDS, in `build/aulrx_eco` |
@@ -126,6 +130,13 @@ folder under /var/cache where results should outlive the checkout.
 | `make eco-bench`, `make eco-unit-uci`, `make eco-bench-bad` | the patched benches, and six faulty variants of the patch that both must catch |
 | `make signoff-1.0`, `make release-1.0` | the former `make signoff` and `make release`, on the 1.0 layout |
 | `make views-1.0`, `make view-checks-1.0` | the same views and checks for the 1.0 layout, in `build/aulrx/views/` |
+
+Memory: at `-j 2` the whole sign-off run held up to 42.4 GB in all in
+the release 1.1 run. On a machine of 47 GB without swap, one such run was
+killed by the kernel when sign-off's own process (34 GB) and two synthesis
+processes of its checks (8 and 7 GB) ran at once. Give such a machine swap
+(the release 1.1 run had a swap file of 24 GB) or run `make signoff
+SIGNOFF_RUN_JOBS=1`; the latter was not run on this design.
 
 `make test` runs its checks in two lanes side by side, with fixed thread
 counts that add up to at most 14:
@@ -144,23 +155,25 @@ The layout to GDS, the views and their checks, the final netlist's
 equivalence proof, the scan flush, the reset check and the bad cases that
 read the routed database run in `make signoff` and so in `make release`.
 
-A dry run of `.ci/run` on a clean clone of commit c14e1ce, the release 1.1
-commit, with an empty HOME on an otherwise idle machine, passed 10 of 10
-checks in 509 s (8.5 minutes, against the 20 aimed for). The first lane
-took 509 s and the second 365 s:
+A dry run of `.ci/run` on a clean clone of commit c14e1ce, with an empty
+HOME on an otherwise idle machine, passed 10 of 10 checks in 509 s (8.5
+minutes, against the 20 aimed for). The first lane took 509 s and the
+second 365 s. A dry run on a clean clone of b080472, the release 1.1
+commit, the same way but beside the release's sign-off run, passed 10 of
+10 in 735 s. Times by check, in s:
 
-| check | lane | time (s) |
-|---|---|---|
-| stack script's check | 1 | 1 |
-| unit benches | 1 | 3 |
-| mutant proofs | 1 | 10 |
-| top-level bench, four states | 1 | 4 |
-| sign-off function checks with mutants, `-j 6` | 1 | 471 |
-| bad cases without a routed database | 1 | 20 |
-| flow through placement | 2 | 50 |
-| equivalence of the stitched netlist, beside the early sign-off | 2 | 38 |
-| early sign-off, `-j 4` | 2 | 273 |
-| release 1.1 lock, design and bench, `-j 4` | 2 | 42 |
+| check | lane | c14e1ce, idle | b080472, beside sign-off |
+|---|---|---|---|
+| stack script's check | 1 | 1 | 2 |
+| unit benches | 1 | 3 | 5 |
+| mutant proofs | 1 | 10 | 15 |
+| top-level bench, four states | 1 | 4 | 7 |
+| sign-off function checks with mutants, `-j 6` | 1 | 471 | 671 |
+| bad cases without a routed database | 1 | 20 | 34 |
+| flow through placement | 2 | 50 | 83 |
+| equivalence of the stitched netlist, beside the early sign-off | 2 | 38 | 98 |
+| early sign-off, `-j 4` | 2 | 273 | 470 |
+| release 1.1 lock, design and bench, `-j 4` | 2 | 42 | 69 |
 
 ## Own checks
 
