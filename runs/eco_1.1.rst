@@ -153,7 +153,11 @@ Earlier partial runs:
    * - equiv against the resynthesized netlist
      - no answer. The solver ran 40 minutes on the miter and was stopped.
        The resynthesis builds the multipliers anew, which sign-off's
-       equivalence check does not decide.
+       equivalence check does not decide. Run again on the release 1.1
+       layout of b080472 (``--only equiv`` with a copy of the
+       configuration that names ``1_synth.v``, its own ``--out``), it
+       ended in ERROR after 2,559 s: 283 of 32,356 registers' next states
+       undecided, the first ``u_chan_est.g_lane[0].k_common[23]``.
    * - equiv against the 1.0 synthesized netlist with the ECO's cone
      - pass, 70 s. This is the netlist that ``signoff/aulrx_eco.toml``
        names, written by ``scripts/eco_plan.py``.

@@ -208,8 +208,10 @@ Open:
 
 - The ECO configuration names the 1.0 synthesized netlist with the ECO's
   cone as its synthesized netlist, not the resynthesized one, because
-  sign-off's equivalence of the layout with the resynthesized netlist ran
-  40 minutes without an answer (the multipliers are built anew). The
+  sign-off's equivalence of the layout with the resynthesized netlist gave
+  no answer: stopped after 40 minutes once, and ended in ERROR after 43
+  minutes on the release 1.1 layout, with 283 of 32,356 registers' next
+  states undecided (the multipliers are built anew). The
   resynthesized netlist is proved against the patched RTL by the own check.
 - The direct proof of the ECO's final netlist against the patched RTL
   (`make eco-equivalence-direct`) ends without an answer. `make signoff`
