@@ -75,7 +75,8 @@ class Receiver:
                 continue
             out["uci"].append({"alloc": alloc, "ue": result["ue"], "harq": result["harq"],
                                "rv": result["rv"], "ndi": result["ndi"],
-                               "start_sym": result["start"], "end_sym": 13 - result["end"]})
+                               "start_sym": result["start"], "end_sym": 13 - result["end"],
+                               "cot_share": result["cot"]})
 
         # Jobs run after every UCI of the subframe, allocation 0 first
         for alloc, m in enumerate(sizes):

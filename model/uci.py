@@ -158,12 +158,14 @@ def decode(uci_llrs, qam16, noise, thr_scale, ue_table):
         reason = "ok"
 
     result = {"detected": reason == "ok", "ue": 0, "harq": 0, "ndi": 0, "rv": 0,
-              "start": 0, "end": 0, "reason": reason, "rnti": rnti, "metric": metric}
+              "start": 0, "end": 0, "cot": 0, "reason": reason, "rnti": rnti, "metric": metric,
+              "payload": payload}
     if reason == "ok":
         result.update({"ue": match,
                        "harq": (payload[0] << 3) | (payload[1] << 2) | (payload[2] << 1) | payload[3],
                        "ndi": payload[4],
                        "rv": (payload[5] << 1) | payload[6],
                        "start": payload[7],
-                       "end": payload[8]})
+                       "end": payload[8],
+                       "cot": payload[9]})
     return result

@@ -67,6 +67,7 @@ module aulrx
   output logic                     uci_ndi,
   output logic [3:0]               uci_start_sym,
   output logic [3:0]               uci_end_sym,
+  output logic                     uci_cot_share,
 
   // SCAN
   input  logic                     scan_en,
@@ -525,6 +526,7 @@ module aulrx
     .uci_ndi       (uci_ndi),
     .uci_start_sym (uci_start_sym),
     .uci_end_sym   (uci_end_sym),
+    .uci_cot_share (uci_cot_share),
     .ev_uci_ok     (ev_uci_ok),
     .ev_crc_fail   (ev_crc_fail),
     .ev_no_match   (ev_no_match),

@@ -38,6 +38,7 @@ module uci_decoder
   output logic                              uci_ndi,
   output logic [3:0]                        uci_start_sym,
   output logic [3:0]                        uci_end_sym,
+  output logic                              uci_cot_share,
 
   output logic                              ev_uci_ok,
   output logic                              ev_crc_fail,
@@ -470,6 +471,7 @@ module uci_decoder
       uci_ndi <= 1'b0;
       uci_start_sym <= '0;
       uci_end_sym <= '0;
+      uci_cot_share <= 1'b0;
     end else begin
       uci_valid <= phase == REPORT && detected;
       if (phase == REPORT && detected) begin
@@ -480,6 +482,7 @@ module uci_decoder
         uci_ndi <= info[4];
         uci_start_sym <= info[7] ? 4'd1 : 4'd0;
         uci_end_sym <= info[8] ? 4'd12 : 4'd13;
+        uci_cot_share <= info[9];
       end
     end
   end

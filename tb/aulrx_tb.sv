@@ -135,6 +135,7 @@ module aulrx_tb;
   logic                   uci_ndi;
   logic [3:0]             uci_start_sym;
   logic [3:0]             uci_end_sym;
+  logic                   uci_cot_share;
   logic                   scan_en;
   logic [SCAN_CHAINS-1:0] scan_in;
   logic [SCAN_CHAINS-1:0] scan_out;
@@ -195,6 +196,7 @@ module aulrx_tb;
     .uci_ndi        (uci_ndi),
     .uci_start_sym  (uci_start_sym),
     .uci_end_sym    (uci_end_sym),
+    .uci_cot_share  (uci_cot_share),
     .scan_en        (scan_en),
     .scan_in        (scan_in),
     .scan_out       (scan_out)
@@ -280,7 +282,10 @@ module aulrx_tb;
 
   task automatic load_case(input string name);
     string base;
-    base = {"tests/cases/bench/", name};
+    if (!$value$plusargs("cases=%s", base)) begin
+      base = "tests/cases/bench";
+    end
+    base = {base, "/", name};
     for (int i = 0; i <= SF_MAX; i++) sf_mem[i] = '0;
     $readmemh({base, "_sf.hex"}, sf_mem);
     $readmemh({base, "_cfg.hex"}, cfg_mem);
@@ -422,9 +427,11 @@ module aulrx_tb;
   int wr_next;
   int wr_stop;
   longint last_output_cycle;
+  longint report_cycle;
 
   initial begin
     monitor_on = 1'b0;
+    report_cycle = -1;
     uci_next = 0;
     uci_stop = 0;
     dec_next = 0;
@@ -467,8 +474,9 @@ module aulrx_tb;
   always @(posedge clk) begin
     if (uci_valid && !outputs_ignored()) begin
       logic [31:0] got;
-      got = {10'd0, uci_end_sym, uci_start_sym, uci_ndi, uci_rv, uci_harq, uci_ue, uci_alloc};
+      got = {9'd0, uci_cot_share, uci_end_sym, uci_start_sym, uci_ndi, uci_rv, uci_harq, uci_ue, uci_alloc};
       last_output_cycle <= cycle;
+      report_cycle <= cycle;
       if (uci_next >= uci_stop) begin
         fail($sformatf("unexpected UCI report %h", got));
       end else begin
@@ -477,6 +485,35 @@ module aulrx_tb;
         end
         uci_next <= uci_next + 1;
       end
+    end
+  end
+
+  // COT SHARING MONITOR
+  // Between reports uci_cot_share holds the last reported a9. A core reset
+  // clears every uci_ output until the next report.
+  logic cot_reported;
+  bit   uci_cleared;
+
+  initial begin
+    cot_reported = 1'b0;
+    uci_cleared = 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (!uci_valid && !outputs_ignored()) begin
+      if (uci_cot_share !== cot_reported) begin
+        fail($sformatf("uci_cot_share is %b, last reported %b", uci_cot_share, cot_reported));
+      end
+      if (uci_cleared && {uci_alloc, uci_ue, uci_harq, uci_rv, uci_ndi, uci_start_sym, uci_end_sym} !== '0) begin
+        fail("uci_ outputs not cleared by the core reset");
+      end
+    end
+    if (!rst_n) begin
+      cot_reported <= 1'b0;
+      uci_cleared <= 1'b1;
+    end else if (uci_valid && !outputs_ignored()) begin
+      cot_reported <= uci_cot_share;
+      uci_cleared <= 1'b0;
     end
   end
 
@@ -1540,7 +1577,7 @@ module aulrx_tb;
   endtask
 
   task automatic test_uci_fail();
-    watchdog_cycles = 60000;
+    watchdog_cycles = 140000;
     wr_mode = READY_RANDOM;
     run_plain("uci_fail");
     end_checks();
@@ -1549,7 +1586,9 @@ module aulrx_tb;
   // Core reset half a symbol after the last UCI symbol of subframe 1, while
   // its AUL-UCI is decoded and its data symbols still stream in
   task automatic test_core_reset();
-    watchdog_cycles = 40000;
+    longint start;
+    longint delay;
+    watchdog_cycles = 110000;
     load_case("core_reset");
     apply_bad_expect();
     power_on(20);
@@ -1564,6 +1603,44 @@ module aulrx_tb;
     expect_subframes(2, 3);
     release_resets_after(16);
     play_after_release(2, 3);
+    wait_outputs(20000);
+
+    // Core resets from six cycles before the report of subframe 4 to three
+    // after it. The first play times the report from the first beat.
+    pulse_resets(1'b1, 1'b0, 0);
+    expect_subframes(4, 4);
+    sf_started[4] = 1'b0;
+    fork
+      play_after_release(4, 4);
+    join_none
+    wait (sf_started[4]);
+    start = cycle;
+    wait_outputs(20000);
+    delay = report_cycle - start;
+    $display("BENCH INFO report of subframe 4 %0d cycles after its first beat", delay);
+    pulse_resets(1'b1, 1'b0, 0);
+    for (int offset = -6; offset <= 3; offset++) begin
+      expect_subframes(4, 4);
+      sf_started[4] = 1'b0;
+      fork
+        play_after_release(4, 4);
+      join_none
+      wait (sf_started[4]);
+      start = cycle;
+      while (cycle < start + delay + offset) begin
+        @(posedge clk);
+      end
+      stop_play();
+      rst_n = 1'b0;
+      $display("BENCH INFO core reset %0d cycles from the report: %0d of 1 reports seen", cycle - start - delay,
+               uci_next - sf_field(4, SF_UCI_FIRST));
+      if (offset > 0 && uci_next != uci_stop) begin
+        fail($sformatf("report of subframe 4 not seen %0d cycles after its timed edge", offset));
+      end
+      release_resets_after(16);
+    end
+    expect_subframes(5, 5);
+    play_after_release(5, 5);
     wait_outputs(20000);
     end_checks();
   endtask

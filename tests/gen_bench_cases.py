@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
+import argparse
 import copy
 import os
+import random
 import sys
 
 import numpy as np
@@ -141,11 +143,14 @@ def channel(seed, snr_db, drift, gain=3000.0, sigma=None):
             "delay": list(rng.uniform(-0.3, 0.3, 4)), "drift": drift, "sigma": sigma}
 
 
-def ue(entry, harq, ndi, rv, cb_size, start=0, end=0, block=None):
+def ue(entry, harq, ndi, rv, cb_size, start=0, end=0, block=None, cot=None):
     """One transmission. Block names the transport block, so a retransmission repeats its bits."""
-    return {"entry": entry, "rnti": UE_TABLE[entry][1], "harq": harq,
-            "ndi": ndi, "rv": rv, "start": start, "end": end,
-            "w": transmit.soft_buffer_bits(cb_size, 1000 + (block if block is not None else 17 * entry + harq))}
+    transmission = {"entry": entry, "rnti": UE_TABLE[entry][1], "harq": harq,
+                    "ndi": ndi, "rv": rv, "start": start, "end": end,
+                    "w": transmit.soft_buffer_bits(cb_size, 1000 + (block if block is not None else 17 * entry + harq))}
+    if cot is not None:
+        transmission["cot"] = cot
+    return transmission
 
 
 class Case:
@@ -162,6 +167,7 @@ class Case:
         self.unknown = set()
         self.victims = False
         self.last_cfg = None
+        self.cot_random = random.Random(name)
 
     def preload_random(self, entry, harq, beats, seed):
         rng = np.random.default_rng(seed)
@@ -212,6 +218,8 @@ class Case:
     def subframe(self, cfg, ues, channels, seed, outcomes, with_table=False, victim=False,
                  spare=(), readback=False, write_config=True, bad_tag=None):
         """Adds one subframe. Outcomes lists the UCI result that each allocation must have."""
+        for transmission in ues:
+            transmission.setdefault("cot", self.cot_random.randint(0, 1))
         beats, tags = transmit.transmit_subframe(cfg, ues, channels, seed)
         set_llr_gains(cfg, beats)
         self.set_edge_thresholds(cfg, beats, with_table)
@@ -248,7 +256,8 @@ class Case:
             self.re.append((alloc << 132) | (sym << 128) | pack_beat(beat))
         for report in out["uci"]:
             self.uci.append(report["alloc"] | (report["ue"] << 1) | (report["harq"] << 7) | (report["rv"] << 11)
-                            | (report["ndi"] << 13) | (report["start_sym"] << 14) | (report["end_sym"] << 18))
+                            | (report["ndi"] << 13) | (report["start_sym"] << 14) | (report["end_sym"] << 18)
+                            | (report["cot_share"] << 22))
         for entry, harq, beat, last, data in out["dec"]:
             self.dec.append((entry << 144) | (harq << 140) | (int(last) << 139) | (beat << 128) | pack_soft(data))
         for (address, data, zeroed), mark in zip(out["writes"], write_marks(cfg, out)):
@@ -462,6 +471,33 @@ def uci_fail():
                         alloc_cfg(1, 21, 7, 3, 640, llr_gain=1)),
                   [ue(3, 13, 0, 0, 1024), ue(5, 14, 0, 0, 640)],
                   [channel(57, 12.0, 0.01), channel(58, 0.0, 0.0, gain=0.0, sigma=3.0)], 406, [OK, "crc"])
+
+    # COT SHARING
+    # A detected allocation is followed by one that fails with the other a9,
+    # which the port must not take. A silent allocation always decodes the
+    # all-zero word, so its a9 is 0 and it can only follow an a9 of 1.
+    failing = [("nomatch", 9, 16.0, {}, 1), ("threshold", 12, 2.0, {"thr_scale": 255}, 1),
+               ("crc", 12, None, {"llr_gain": 1}, 1), ("nomatch", 9, 16.0, {}, 0),
+               ("threshold", 12, 2.0, {"thr_scale": 255}, 0)]
+    for index, (reason, entry, snr, scales, cot) in enumerate(failing):
+        if snr is None:
+            link = channel(1310 + index, 0.0, 0.0, gain=0.0, sigma=3.0)
+        else:
+            link = channel(1310 + index, snr, 0.01)
+        out = case.subframe(mode2(alloc_cfg(index % 2, 2 + index, index, 4, 640),
+                                  alloc_cfg(0, 12 + index, 11 - index, 4, 640, **scales)),
+                            [ue(index, 7, 0, 0, 640, end=1 - cot, cot=cot), ue(entry, 6, 0, 0, 640, cot=1 - cot)],
+                            [channel(1300 + index, 16.0, 0.01), link], 1300 + index, [OK, reason])
+        decoded = out["results"][1]["payload"][9]
+        if decoded != 1 - cot:
+            raise SystemExit(f"uci_fail: the allocation that fails by {reason} decodes a9 as {decoded}")
+
+    # Two reports a subframe with opposite a9 and a8, and the reports of
+    # consecutive subframes differing across the boundary
+    for index, cot in enumerate([1, 0, 1]):
+        case.subframe(mode2(alloc_cfg(1, 20 + index, index, 2, 1024), alloc_cfg(0, 24 + index, 6 + index, 4, 640)),
+                      [ue(index, 8, 0, 0, 1024, end=1 - cot, cot=cot), ue(index + 3, 9, 0, 1, 640, end=cot, cot=1 - cot)],
+                      [channel(1320 + index, 20.0, 0.01), channel(1330 + index, 16.0, -0.01)], 1320 + index, [OK, OK])
     case.write(with_script=True)
 
 
@@ -471,13 +507,18 @@ def small_cfg(index):
 
 def core_reset():
     case = Case("core_reset")
-    case.subframe(small_cfg(0), [ue(1, 2, 1, 0, 512)], [channel(51, 15.0, 0.01)], 500, [OK],
+    case.subframe(small_cfg(0), [ue(1, 2, 1, 0, 512, cot=1)], [channel(51, 15.0, 0.01)], 500, [OK],
                   with_table=True, victim=True)
-    case.subframe(small_cfg(1), [ue(2, 0, 0, 0, 512)], [channel(52, 15.0, 0.0)], 501, [OK], victim=True)
+    case.subframe(small_cfg(1), [ue(2, 0, 0, 0, 512, cot=1)], [channel(52, 15.0, 0.0)], 501, [OK], victim=True)
     case.core_reset()
     case.subframe(small_cfg(2), [ue(1, 2, 1, 0, 512, block=9)], [channel(53, 12.5, -0.01)], 502, [OK],
                   with_table=True)
     case.subframe(small_cfg(2), [ue(1, 2, 1, 2, 512, block=9)], [channel(54, 13.0, 0.02)], 503, [OK])
+    # Subframe 4 is played again for each core reset around its report
+    case.subframe(small_cfg(3), [ue(4, 1, 0, 0, 512, cot=1)], [channel(55, 15.0, 0.0)], 504, [OK],
+                  with_table=True, victim=True)
+    case.core_reset()
+    case.subframe(small_cfg(4), [ue(5, 3, 0, 1, 512)], [channel(56, 15.0, 0.01)], 505, [OK], with_table=True)
     case.write()
 
 
@@ -511,8 +552,8 @@ def reset_phases():
 def idle_reset():
     case = Case("idle_reset")
     cfg = small_cfg(8)
-    case.subframe(cfg, [ue(1, 4, 0, 0, 512, block=3)], [channel(91, 10.0, 0.01)], 900, [OK], with_table=True,
-                  readback=True)
+    case.subframe(cfg, [ue(1, 4, 0, 0, 512, block=3, cot=1)], [channel(91, 10.0, 0.01)], 900, [OK],
+                  with_table=True, readback=True)
     case.core_reset()
     case.subframe(cfg, [ue(1, 4, 0, 0, 512, block=3)], [channel(92, 11.0, -0.01)], 901, [OK], with_table=True)
     case.write()
@@ -575,5 +616,10 @@ CASES = {"workload": workload, "alloc": alloc, "rates": rates, "uci_fail": uci_f
 
 
 if __name__ == "__main__":
-    for name in sys.argv[1:] or CASES:
+    parser = argparse.ArgumentParser()
+    parser.add_argument("cases", nargs="*", default=list(CASES))
+    parser.add_argument("--out", default=OUT_DIR)
+    args = parser.parse_args()
+    OUT_DIR = args.out
+    for name in args.cases:
         CASES[name]()

@@ -53,6 +53,7 @@
   logic                     uci_ndi;
   logic [3:0]               uci_start_sym;
   logic [3:0]               uci_end_sym;
+  logic                     uci_cot_share;
   logic                     scan_en;
   logic [SCAN_CHAINS-1:0]   scan_in;
   logic [SCAN_CHAINS-1:0]   scan_out;

@@ -43,6 +43,7 @@ def expect_word(bank, alloc, result):
     value = bank | (alloc << 1) | (int(result["detected"]) << 2) | (result["ue"] << 3)
     value |= (result["harq"] << 9) | (result["ndi"] << 13) | (result["rv"] << 14)
     value |= (result["start"] << 16) | (result["end"] << 17) | (EVENT[result["reason"]] << 18)
+    value |= result["cot"] << 22
     return word(OP_EXPECT, value)
 
 
@@ -56,13 +57,15 @@ def make_table(rng):
 
 
 class Allocation:
-    def __init__(self, rng, table, qam16, rows, amplitude, sigma, noise, thr_scale, rnti=None, zero=False):
+    def __init__(self, rng, table, qam16, rows, amplitude, sigma, noise, thr_scale, rnti=None, zero=False, cot=None):
         self.qam16 = qam16
         self.qm = 4 if qam16 else 2
         self.rows = rows
         self.noise = noise
         self.thr_scale = thr_scale
         self.payload = [rng.randint(0, 1) for _ in range(10)]
+        if cot is not None:
+            self.payload[9] = cot
         if rnti is None:
             valid = [entry for entry in table if entry[0]]
             rnti = rng.choice(valid)[1]
@@ -188,6 +191,15 @@ def main():
     for _ in range(8):
         add(Allocation(rng, table, rng.randint(0, 1), rng.randint(1, 15), 1, 4.0,
                        rng.randint(0, 65535), rng.randint(0, 255)))
+
+    # A report followed by a failing allocation with the other a9, which the
+    # COT sharing output must not take
+    for cot in (1, 0):
+        add(Allocation(rng, table, 0, 4, 6, 0.0, 500, 16, cot=cot),
+            Allocation(rng, table, 0, 4, 6, 0.5, 500, 16, rnti=absent, cot=1 - cot))
+        add(Allocation(rng, table, 1, 2, 6, 0.0, 500, 16, cot=cot),
+            Allocation(rng, table, 0, 4, 6, 0.5, 60000, 255, cot=1 - cot))
+    add(Allocation(rng, table, 0, 4, 6, 0.0, 500, 16, cot=1), Allocation(rng, table, 1, 4, 0, 0.0, 500, 0, zero=True))
 
     for _ in range(args.random):
         count = rng.randint(1, 2)

@@ -35,7 +35,7 @@ module tb_uci;
   // DESIGN, GATED AND FREE-RUNNING
   // The second copy runs on the ungated clock, so every output difference
   // points at a missing clock enable.
-  localparam int OUT_W = 1 + 1 + 1 + 1 + 6 + 4 + 1 + 2 + 1 + 1 + 1 + 1 + 6 + 4 + 2 + 1 + 4 + 4 + 4 + 1;
+  localparam int OUT_W = 1 + 1 + 1 + 1 + 6 + 4 + 1 + 2 + 1 + 1 + 1 + 1 + 6 + 4 + 2 + 1 + 4 + 4 + 1 + 4 + 1;
 
   logic [OUT_W-1:0] out_gated;
   logic [OUT_W-1:0] out_free;
@@ -63,6 +63,7 @@ module tb_uci;
   logic       uci_ndi;
   logic [3:0] uci_start_sym;
   logic [3:0] uci_end_sym;
+  logic       uci_cot_share;
   logic       ev_uci_ok;
   logic       ev_crc_fail;
   logic       ev_no_match;
@@ -101,6 +102,7 @@ module tb_uci;
     .uci_ndi       (uci_ndi),
     .uci_start_sym (uci_start_sym),
     .uci_end_sym   (uci_end_sym),
+    .uci_cot_share (uci_cot_share),
     .ev_uci_ok     (ev_uci_ok),
     .ev_crc_fail   (ev_crc_fail),
     .ev_no_match   (ev_no_match),
@@ -109,7 +111,7 @@ module tb_uci;
 
   assign out_gated = {res_valid, res_bank, res_alloc, res_detected, res_ue, res_harq, res_ndi, res_rv,
                       res_start, res_end, uci_valid, uci_alloc, uci_ue, uci_harq, uci_rv, uci_ndi,
-                      uci_start_sym, uci_end_sym, ev_uci_ok, ev_crc_fail, ev_no_match, ev_below_thr};
+                      uci_start_sym, uci_end_sym, uci_cot_share, ev_uci_ok, ev_crc_fail, ev_no_match, ev_below_thr};
 
   logic        res_valid_free;
   logic        res_bank_free;
@@ -129,6 +131,7 @@ module tb_uci;
   logic        uci_ndi_free;
   logic [3:0]  uci_start_sym_free;
   logic [3:0]  uci_end_sym_free;
+  logic        uci_cot_share_free;
   logic        ev_uci_ok_free;
   logic        ev_crc_fail_free;
   logic        ev_no_match_free;
@@ -167,13 +170,14 @@ module tb_uci;
     .uci_ndi       (uci_ndi_free),
     .uci_start_sym (uci_start_sym_free),
     .uci_end_sym   (uci_end_sym_free),
+    .uci_cot_share (uci_cot_share_free),
     .ev_uci_ok     (ev_uci_ok_free),
     .ev_crc_fail   (ev_crc_fail_free),
     .ev_no_match   (ev_no_match_free),
     .ev_below_thr  (ev_below_thr_free)
   );
 
-  assign out_free = {res_valid_free, res_bank_free, res_alloc_free, res_detected_free, res_ue_free, res_harq_free, res_ndi_free, res_rv_free, res_start_free, res_end_free, uci_valid_free, uci_alloc_free, uci_ue_free, uci_harq_free, uci_rv_free, uci_ndi_free, uci_start_sym_free, uci_end_sym_free, ev_uci_ok_free, ev_crc_fail_free, ev_no_match_free, ev_below_thr_free};
+  assign out_free = {res_valid_free, res_bank_free, res_alloc_free, res_detected_free, res_ue_free, res_harq_free, res_ndi_free, res_rv_free, res_start_free, res_end_free, uci_valid_free, uci_alloc_free, uci_ue_free, uci_harq_free, uci_rv_free, uci_ndi_free, uci_start_sym_free, uci_end_sym_free, uci_cot_share_free, ev_uci_ok_free, ev_crc_fail_free, ev_no_match_free, ev_below_thr_free};
 
   // CHECKS
   int          errors = 0;
@@ -183,6 +187,7 @@ module tb_uci;
   int          max_latency = 0;
   logic [63:0] expected [$];
   int          last_cycle [$];
+  logic        cot_reported = 1'b0;
 
   task automatic fail(input string message);
     errors++;
@@ -203,7 +208,9 @@ module tb_uci;
   end
 
   always @(negedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      cot_reported = 1'b0;
+    end else begin
       checks++;
       if (out_gated !== out_free) begin
         fail($sformatf("gated outputs %h differ from free-running %h", out_gated, out_free));
@@ -216,6 +223,11 @@ module tb_uci;
       end
       if ((uci_valid || ev_uci_ok || ev_crc_fail || ev_no_match || ev_below_thr) && !res_valid) begin
         fail("report or event without a result");
+      end
+      if (uci_valid) begin
+        cot_reported = uci_cot_share;
+      end else if (uci_cot_share !== cot_reported) begin
+        fail($sformatf("uci_cot_share is %b, last reported %b", uci_cot_share, cot_reported));
       end
       if (res_valid) begin
         if (expected.size() == 0) begin
@@ -251,6 +263,7 @@ module tb_uci;
             check_field("uci_rv", uci_rv, want[15:14]);
             check_field("uci_start_sym", uci_start_sym, want[16] ? 1 : 0);
             check_field("uci_end_sym", uci_end_sym, want[17] ? 12 : 13);
+            check_field("uci_cot_share", uci_cot_share, want[22]);
           end
         end
       end
