@@ -2,7 +2,6 @@ RESULTS_DIR ?= build/aulrx
 NETLIST ?= $(RESULTS_DIR)/1_synth.v
 FUNC_SDC ?= constraints/func.sdc
 STAMPS := build/stamps
-BASE_DIR := build/aulrx
 ECO_DIR := build/aulrx_eco
 
 PLATFORM_DIR ?= build/platform
@@ -13,7 +12,6 @@ PLATFORM_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 all: place
 
 include $(wildcard tools/*.mk)
-include $(wildcard eco/*.mk)
 
 # PLATFORM
 # The seven-metal stack is written from the installed ASAP7 set-up and
@@ -35,8 +33,8 @@ stamp = $(addprefix $(STAMPS)/,$(addsuffix .md5,$(1)))
 
 FLOW_COMMON := flow/settings.tcl $(FUNC_SDC) $(PLATFORM_LEF)
 
-# The stages below build the 1.0 layout. The ECO's folder, which the own
-# checks also take as RESULTS_DIR, is built by the rules of the ECO section.
+# The stages below build the layout from the RTL. An ECO's folder, which the
+# own checks also take as RESULTS_DIR, is built by the rules of the ECO section.
 ifneq ($(RESULTS_DIR),$(ECO_DIR))
 
 # FLOORPLAN
@@ -171,10 +169,10 @@ runs/layout.png: $(RESULTS_DIR)/6_final.def flow/image.tcl
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/image.tcl > $(RESULTS_DIR)/logs/layout_image.log 2>&1
 	convert $(RESULTS_DIR)/layout_full.png -resize 900x -colors 64 $@
 
-# The ECO's region on the ECO's layout: its new cells and register in
-# highlight among the 1.0 cells, and the new port's net
+# An ECO's region on the ECO's layout: its new cells and registers in
+# highlight among the released cells, and the new port's net
 runs/layout_eco.png: $(ECO_DIR)/6_final.def flow/eco_image.tcl
-	IMAGE_DEF=$(ECO_DIR)/6_final.def IMAGE_PNG=$(abspath $(ECO_DIR)/layout_eco_full.png) \
+	IMAGE_DEF=$(ECO_DIR)/6_final.def ECO_PLAN=$(ECO_DIR)/eco_plan.tcl IMAGE_PNG=$(abspath $(ECO_DIR)/layout_eco_full.png) \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/eco_image.tcl > $(ECO_DIR)/logs/layout_eco_image.log 2>&1
 	convert $(ECO_DIR)/layout_eco_full.png -resize 700x -colors 64 $@
 
@@ -195,10 +193,10 @@ runs/congestion.png: $(RESULTS_DIR)/6_final.def flow/congestion_image.tcl
 # earlier one failed, and the last line counts them.
 UNIT_BENCHES := idft combiner uci estimator ingress demap regs
 SIGNOFF_JOBS ?= 6
-CI_LANES := "stack units mutant-proofs bench signoff-function bad-cases" "ci-flow equivalence+early eco-function"
+CI_LANES := "stack units mutant-proofs bench signoff-function bad-cases" "ci-flow equivalence+early"
 CI_LOG_DIR := build/ci
 
-.PHONY: test mutant-proofs $(addprefix check-,stack units mutant-proofs bench signoff-function ci-flow equivalence early bad-cases eco-function)
+.PHONY: test mutant-proofs $(addprefix check-,stack units mutant-proofs bench signoff-function ci-flow equivalence early bad-cases)
 
 test:
 	@bash scripts/run_checks.sh $(CI_LOG_DIR) $(CI_LANES)
@@ -221,12 +219,6 @@ check-signoff-function:
 check-ci-flow:
 	$(MAKE) --no-print-directory ci-flow
 
-# The release 1.1 configuration's lock, design and bench checks, on the
-# patched copy of the RTL and bench
-check-eco-function:
-	$(MAKE) --no-print-directory eco-source eco-cases
-	signoff run signoff/aulrx_eco.toml --only lock,design,bench -j 4 --out build/signoff/eco-function
-
 check-equivalence:
 	$(MAKE) --no-print-directory equivalence
 
@@ -246,41 +238,68 @@ check-bad-cases:
 mutant-proofs:
 	bash tests/cases/mutant_proofs/prove_all.sh build/mutant_proofs
 
+# FAULTY RTL VARIANTS
+# Each patch in tests/cases/bench_faults breaks the UCI report on a copy of
+# rtl/. The top-level bench and the UCI unit bench must both give a BENCH
+# FAIL verdict on every one, so a variant that does not build counts as a
+# failure of this check.
+BENCH_FAULT_DIR := tests/cases/bench_faults
+BENCH_FAULTS := $(basename $(notdir $(wildcard $(BENCH_FAULT_DIR)/*.patch)))
+BENCH_BAD_DIR := build/bench_bad
+
+.PHONY: bench-bad
+
+bench-bad:
+	@status=0; \
+	for fault in $(BENCH_FAULTS); do \
+	  dir=$(BENCH_BAD_DIR)/$$fault; \
+	  rm -rf $$dir; mkdir -p $$dir/uci; cp -r rtl $$dir/; \
+	  patch -p1 --no-backup-if-mismatch -s -d $$dir < $(BENCH_FAULT_DIR)/$$fault.patch || { status=1; continue; }; \
+	  sed 's|"rtl/|"'$$dir'/rtl/|' design.json > $$dir/design.json; \
+	  $(MAKE) --no-print-directory bench DESIGN_JSON=$$dir/design.json BENCH_DIR=$$dir/sim > $$dir/bench.txt 2>&1; \
+	  caught=$$(grep -c ': BENCH FAIL' $$dir/bench.txt); \
+	  if [ $$caught -eq 0 ]; then \
+	    echo "bench-bad: $$fault not caught, see $$dir/bench.txt"; status=1; \
+	  else \
+	    echo "bench-bad: $$fault caught by $$caught of $$(grep -c '^+' $$dir/bench.txt) runs"; \
+	  fi; \
+	  sed "s|^rtl/|$$dir/rtl/|" tests/units/uci/files.f > $$dir/uci/files.f; \
+	  $(MAKE) --no-print-directory unit-uci UNIT_DIR=$$dir UNIT_CACHE=$$dir/unit_sim > $$dir/unit.txt 2>&1; \
+	  if grep -q '^BENCH FAIL' $$dir/unit.txt; then \
+	    echo "bench-bad: $$fault failed the UCI unit bench"; \
+	  else \
+	    echo "bench-bad: $$fault not caught by the UCI unit bench, see $$dir/unit.txt"; status=1; \
+	  fi; \
+	done; \
+	[ -n "$(BENCH_FAULTS)" ] || { echo "bench-bad: no variant in $(BENCH_FAULT_DIR)"; status=1; }; \
+	exit $$status
+
 # Line and branch coverage of the RTL by every bench run, as sign-off counts it
 coverage:
 	signoff run signoff/aulrx.toml --only coverage -j 4 --out build/coverage/signoff
 
 # WHOLE SIGN-OFF
-# The 1.0 layout is built to GDS from the committed files, the release 1.1
-# ECO is made on it, and the own checks, the hand-off views and their checks,
-# the final netlist's equivalence proof, the scan flush, the reset check and
-# every bad case run on the ECO's layout. Then every check of sign-off runs on
-# it in both modes at both corners. One whole run at a time: it needs most of
-# the machine's memory at this size. At -j 4 its tools can run beside its
-# 30 GB main process with more than 47 GB in all, which the kernel once ended,
-# so the whole run keeps to -j 2. signoff-1.0 runs the same on the 1.0 layout.
+# The layout is built to GDS from the committed files, and the own checks,
+# the hand-off views and their checks, the final netlist's equivalence proof,
+# the scan flush, the reset check and every bad case run on it. Then every
+# check of sign-off runs in both modes at both corners. One whole run at a
+# time: it needs most of the machine's memory at this size. At -j 4 its
+# tools can run beside its 30 GB main process with more than 47 GB in all,
+# which the kernel once ended, so the whole run keeps to -j 2.
 SIGNOFF_RUN_JOBS ?= 2
 SIGNOFF_ARGS ?= --record
 LAYOUT_CHECKS := own-checks port-clocks drc-rest block-views block-view-checks final-equivalence scan-flush reset-x \
   own-checks-bad view-checks-bad drc-rest-bad drc-union-bad scan-flush-broken reset-x-broken mutant-proofs
 
-.PHONY: signoff signoff-1.0 layout-checks final-equivalence port-clocks port-clocks-bad coverage
+.PHONY: signoff layout-checks final-equivalence port-clocks port-clocks-bad coverage
 
-# The ECO's final netlist is not proved against the patched RTL in one job:
-# that proof ran its hour without an answer, because the hints of the
-# resynthesized netlist do not fit the 1.0 gates. It is proved in four steps
-# instead: the layout against the 1.0 synthesized netlist with the ECO's cone,
-# the layout without the new port against the 1.0 layout, the resynthesized
-# netlist, whose cone the ECO copied, against the patched RTL, and the 1.0
-# layout against the 1.0 RTL.
+# After an ECO, the final netlist is proved against the netlist that the ECO
+# took its cone from, with that cone patched into the released one, and the
+# resynthesized netlist against the changed RTL.
 final-equivalence: $(RESULTS_DIR)/6_final.v
 ifeq ($(RESULTS_DIR),$(ECO_DIR))
 	$(MAKE) --no-print-directory netlist-equivalence EQ_GOLDEN_NETLIST=$(ECO_DIR)/1_synth_patched.v EQ_NETLIST=$(ECO_DIR)/6_final.v
-	$(MAKE) --no-print-directory netlist-equivalence EQ_GOLDEN_NETLIST=$(BASE_DIR)/6_final.v EQ_NETLIST=$(ECO_DIR)/6_final.v \
-	  EQ_DROP_PORTS=uci_cot_share
 	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(ECO_DIR)/1_synth.v
-	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(BASE_DIR)/6_final.v EQ_RTL="$(DESIGN_FILES)" \
-	  EQ_STAGES=$(BASE_DIR)/synth_stages
 else
 	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(RESULTS_DIR)/6_final.v
 endif
@@ -293,17 +312,10 @@ layout-checks: $(RESULTS_DIR)/6_final.gds $(RESULTS_DIR)/6_final.def
 	if [ $$status -eq 0 ]; then echo "layout checks: all passed"; else echo "layout checks: FAILED$$failed"; fi; \
 	exit $$status
 
-signoff: $(ECO_FINAL) eco-cases
-	@status=0; \
-	$(MAKE) --no-print-directory eco-checks || status=1; \
-	$(MAKE) --no-print-directory eco-timing || status=1; \
-	signoff run signoff/aulrx_eco.toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	exit $$status
-
-signoff-1.0: $(BASE_DIR)/6_final.gds $(BASE_DIR)/6_final.def
+signoff: $(RESULTS_DIR)/6_final.gds $(RESULTS_DIR)/6_final.def
 	@status=0; \
 	$(MAKE) --no-print-directory layout-checks || status=1; \
-	signoff run signoff/aulrx.toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_ARGS) --out build/signoff/aulrx-1.0 || status=1; \
+	signoff run signoff/aulrx.toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
 # HOLD BUFFERS
@@ -320,14 +332,12 @@ hold-buffers: $(RESULTS_DIR)/reports/hold_buffers.txt
 # RELEASE
 # The whole sign-off above, layout checks and views included, with the
 # release bars, under which nothing may stand open. A release compares its
-# figures with runs/signoff.csv. release-1.0 cuts release 1.0 again.
-.PHONY: release release-1.0
+# figures with runs/signoff.csv. Earlier releases are cut again by make
+# release in a checkout of their own commits.
+.PHONY: release
 
-release: $(ECO_FINAL) eco-cases
+release: $(RESULTS_DIR)/6_final.gds $(RESULTS_DIR)/6_final.def
 	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS=--release
-
-release-1.0: $(BASE_DIR)/6_final.gds $(BASE_DIR)/6_final.def
-	$(MAKE) --no-print-directory signoff-1.0 SIGNOFF_ARGS=--release
 
 # OWN SIGN-OFF CHECKS
 # Each runs beside sign-off on the final layout, and each has a -bad target
@@ -709,22 +719,50 @@ view-models-bad: $(VIEWS_DIR)/aulrx_func_slow.lib $(VIEW_CHECKS_DIR)/flat_func_s
 
 view-checks-bad: view-abstract-bad view-models-bad
 
-# RELEASE 1.1 ECO
-# The COT sharing output as a functional ECO on the release 1.0 layout. The
-# patched RTL is synthesized again, scripts/eco_plan.py takes the new register
-# and port with their cones from that netlist, and flow/eco.tcl adds them to
-# the 1.0 final database, places them on filler sites and routes the changed
-# nets. The final stage, the GDS, the own checks and the views then run on the
-# ECO's own results folder as on the 1.0 one.
+# ECO ON A RELEASED LAYOUT
+# A functional change to a layout that the chip's top has already placed.
+# ECO_BASE names the results folder of that layout, built by make in a
+# checkout of its release commit. The change is a set of patches in eco/
+# that make applies to a copy of rtl/. The patched RTL is synthesized again,
+# scripts/eco_plan.py takes the new registers and ports with their cones from
+# that netlist, and flow/eco.tcl adds them to the released final database,
+# places them on filler sites and routes the changed nets. The final stage,
+# the GDS, the own checks and the views then run on the ECO's own results
+# folder.
+ECO_BASE ?=
+ECO_PATCHES := $(wildcard eco/*.patch)
+
+ifneq ($(filter eco eco-%,$(MAKECMDGOALS)),)
+ifeq ($(ECO_BASE),)
+$(error ECO_BASE must name the results folder of the released layout that the ECO changes)
+endif
+endif
 ECO_SRC := build/eco/src
 ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(DESIGN_FILES))
 ECO_FINAL := $(addprefix $(ECO_DIR)/6_final.,odb def v spef gds) $(ECO_DIR)/1_synth_patched.v
 
 eco_stage = mkdir -p $(ECO_DIR)/logs && \
-  RESULTS_DIR=$(ECO_DIR) ECO_BASE=$(BASE_DIR) ECO_PLAN=$(ECO_DIR)/eco_plan.tcl FINAL_FROM=$(3) \
+  RESULTS_DIR=$(ECO_DIR) ECO_BASE=$(ECO_BASE) ECO_PLAN=$(ECO_DIR)/eco_plan.tcl FINAL_FROM=$(3) \
   $(PNR) -log $(ECO_DIR)/logs/$(2).log $(1) > /dev/null || { tail -30 $(ECO_DIR)/logs/$(2).log; exit 1; }
 
-.PHONY: eco eco-synth eco-checks eco-views eco-digest eco-equivalence-direct
+.PHONY: eco eco-source eco-synth eco-checks eco-views eco-digest
+
+# The copy is made again whenever the sum of the RTL or a patch changes
+$(ECO_SRC)/inputs.md5: FORCE
+	@mkdir -p $(dir $@)
+	@find rtl $(ECO_PATCHES) -type f | sort | xargs md5sum | cmp -s - $@ || \
+	  find rtl $(ECO_PATCHES) -type f | sort | xargs md5sum > $@
+
+$(ECO_SRC)/patched: $(ECO_SRC)/inputs.md5
+	test -n "$(ECO_BASE)" && test -f $(ECO_BASE)/6_final.odb
+	rm -rf $(ECO_SRC)/rtl
+	cp -r rtl $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	  patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; \
+	done
+	touch $@
+
+eco-source: $(ECO_SRC)/patched
 
 # Synthesis of the patched copy runs in a make of its own, where the rule of
 # the synthesis include makes this netlist.
@@ -735,15 +773,15 @@ endif
 
 eco-synth: $(ECO_DIR)/1_synth.v
 
-$(ECO_DIR)/eco_plan.tcl: $(call stamp,scripts/eco_plan.py $(ECO_DIR)/1_synth.v $(BASE_DIR)/1_synth.v $(BASE_DIR)/6_final.v)
+$(ECO_DIR)/eco_plan.tcl: $(call stamp,scripts/eco_plan.py $(ECO_DIR)/1_synth.v $(ECO_BASE)/1_synth.v $(ECO_BASE)/6_final.v)
 	mkdir -p $(ECO_DIR)/reports
-	python3 scripts/eco_plan.py --base-synth $(BASE_DIR)/1_synth.v --new-synth $(ECO_DIR)/1_synth.v \
-	  --base-final $(BASE_DIR)/6_final.v --out $@ --report $(ECO_DIR)/reports/eco_plan.txt \
+	python3 scripts/eco_plan.py --base-synth $(ECO_BASE)/1_synth.v --new-synth $(ECO_DIR)/1_synth.v \
+	  --base-final $(ECO_BASE)/6_final.v --out $@ --report $(ECO_DIR)/reports/eco_plan.txt \
 	  --patched-synth $(ECO_DIR)/1_synth_patched.v
 
 $(ECO_DIR)/1_synth_patched.v: $(ECO_DIR)/eco_plan.tcl
 
-$(ECO_DIR)/7_2_eco_route.odb: $(call stamp,flow/eco.tcl $(FLOW_COMMON) $(ECO_DIR)/eco_plan.tcl $(BASE_DIR)/6_final.odb)
+$(ECO_DIR)/7_2_eco_route.odb: $(call stamp,flow/eco.tcl $(FLOW_COMMON) $(ECO_DIR)/eco_plan.tcl $(ECO_BASE)/6_final.odb)
 	$(call eco_stage,flow/eco.tcl,7_eco,)
 
 $(ECO_DIR)/6_final.odb: $(call stamp,flow/final.tcl $(FLOW_COMMON) $(ECO_DIR)/7_2_eco_route.odb)
@@ -767,37 +805,23 @@ eco: $(ECO_FINAL)
 	cat $(ECO_DIR)/reports/eco_plan.txt
 	grep -E 'worst slack|taken out|routed again|enters|joins|port ' $(ECO_DIR)/reports/eco_edit.txt
 
-# Every own check and view of the 1.0 layout, on the ECO's folder
-ECO_AS_RESULTS = RESULTS_DIR=$(ECO_DIR) SYNTH_OUT=$(ECO_DIR) RTL_FILES="$(ECO_RTL_FILES)" EQ_RTL="$(ECO_RTL_FILES)" \
-  NETLIST_BENCH_DIR=$(ECO_SRC)/tests/scan
+# Every own check and view of the layout, on the ECO's folder
+ECO_AS_RESULTS = RESULTS_DIR=$(ECO_DIR) SYNTH_OUT=$(ECO_DIR) RTL_FILES="$(ECO_RTL_FILES)" EQ_RTL="$(ECO_RTL_FILES)"
 
 eco-checks: $(ECO_FINAL) $(ECO_DIR)/reports/strap_share.txt $(ECO_DIR)/reports/feed_points.toml
 	$(MAKE) --no-print-directory layout-checks $(ECO_AS_RESULTS)
 
-# The direct proof of the ECO's final netlist against the patched RTL, which
-# ends without an answer (see final-equivalence)
-eco-equivalence-direct: $(ECO_FINAL)
-	$(MAKE) --no-print-directory equivalence $(ECO_AS_RESULTS) EQ_NETLIST=$(ECO_DIR)/6_final.v
-
-# The hand-off views are those of release 1.1, from the ECO's final database,
-# in build/aulrx_eco/views/. The 1.0 views stay buildable from the 1.0
-# database, in build/aulrx/views/.
-.PHONY: views view-checks views-1.0 view-checks-1.0
-
-views: $(ECO_FINAL)
-	$(MAKE) --no-print-directory block-views $(ECO_AS_RESULTS)
-
-view-checks: $(ECO_FINAL)
-	$(MAKE) --no-print-directory block-view-checks $(ECO_AS_RESULTS)
-
 eco-views: $(ECO_FINAL)
 	$(MAKE) --no-print-directory block-views block-view-checks $(ECO_AS_RESULTS)
 
-views-1.0: $(BASE_DIR)/6_final.gds
-	$(MAKE) --no-print-directory block-views RESULTS_DIR=$(BASE_DIR)
+# The hand-off views of the layout and their checks
+.PHONY: views view-checks
 
-view-checks-1.0: $(BASE_DIR)/6_final.gds
-	$(MAKE) --no-print-directory block-view-checks RESULTS_DIR=$(BASE_DIR)
+views: $(RESULTS_DIR)/6_final.gds
+	$(MAKE) --no-print-directory block-views
+
+view-checks: $(RESULTS_DIR)/6_final.gds
+	$(MAKE) --no-print-directory block-view-checks
 
 # Setup and hold of the ECO's new paths, one corner a session
 ECO_TIMING := $(foreach name,$(VIEW_NAMES),$(ECO_DIR)/reports/eco_timing_$(name).txt)

@@ -453,7 +453,7 @@ save_stage 7_1_eco_place
 # The wires of each net whose pins changed are taken up; the router's
 # incremental mode routes those nets again and leaves the rest.
 foreach inst [$block getInsts] {
-  if {![string match *eco_* [$inst getName]] && [string first {uci_cot_share} [$inst getName]] < 0} continue
+  if {![string match *eco_* [$inst getName]]} continue
   foreach iterm [$inst getITerms] {
     if {[is_signal_pin $iterm] && [$iterm getNet] ne "NULL"} {
       dict set touched [[$iterm getNet] getName] 1

@@ -1,5 +1,5 @@
-# Picture of the ECO's region: the new cells and the new register in
-# highlight among the 1.0 cells, with the new port's net, up to the new pin.
+# Picture of the ECO's region: the plan's new cells and registers in
+# highlight among the released cells, with the new ports' nets up to their pins.
 # Other wires are left out, and so are filler and decap cells, so the sites
 # that the ECO took are the highlighted ones.
 source flow/settings.tcl
@@ -11,12 +11,22 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 read_def $::env(IMAGE_DEF)
 
 set block [ord::get_db_block]
+source $::env(ECO_PLAN)
+set new_names {}
+foreach entry [concat $eco_cells $eco_registers] {
+  lappend new_names [lindex $entry 0]
+}
+set new_ports {}
+foreach entry $eco_ports {
+  lappend new_ports [lindex $entry 0]
+}
+
 set names {}
 set x0 1e9; set y0 1e9; set x1 -1e9; set y1 -1e9
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![regexp {^(u_uci\.)?eco_[0-9]+$} $name] && $name ne {u_uci.uci_cot_share$_DFFE_PP_}} {
-    continue
+foreach name $new_names {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "ECO cell $name is not in $::env(IMAGE_DEF)"
   }
   lappend names $name
   set box [$inst getBBox]
@@ -24,11 +34,11 @@ foreach inst [$block getInsts] {
   set x1 [expr {max($x1, [$box xMax])}]; set y1 [expr {max($y1, [$box yMax])}]
 }
 if {[llength $names] == 0} {
-  error "no ECO cell in $::env(IMAGE_DEF)"
+  error "no ECO cell in $::env(ECO_PLAN)"
 }
-foreach bterm [$block getBTerms] {
-  if {[$bterm getName] ne "uci_cot_share"} { continue }
-  set box [$bterm getBBox]
+foreach port $new_ports {
+  set box [[$block findBTerm $port] getBBox]
+  set x0 [expr {min($x0, [$box xMin])}]; set y0 [expr {min($y0, [$box yMin])}]
   set x1 [expr {max($x1, [$box xMax])}]; set y1 [expr {max($y1, [$box yMax])}]
 }
 set dbu [$block getDbUnitsPerMicron]
@@ -43,14 +53,16 @@ puts "ECO cells: [llength $names], area $area"
 
 # Highlighting needs the GUI itself, so the picture is drawn by a script
 # that the offscreen GUI runs and then leaves.
-proc eco_image {names area} {
+proc eco_image {names ports area} {
   foreach name $names {
     select -type Inst -name $name -highlight 0
   }
-  select -type Net -name uci_cot_share -highlight 1
+  foreach port $ports {
+    select -type Net -name $port -highlight 1
+  }
   save_image -area $area -width 1400 \
     -display_option {Nets/* false} \
     -display_option {Instances/Physical/* false} \
     $::env(IMAGE_PNG)
 }
-gui::show [list eco_image $names $area] false
+gui::show [list eco_image $names $new_ports $area] false
