@@ -732,7 +732,7 @@ view-checks-bad: view-abstract-bad view-models-bad
 ECO_BASE ?=
 ECO_PATCHES := $(wildcard eco/*.patch)
 
-ifneq ($(filter eco eco-%,$(MAKECMDGOALS)),)
+ifneq ($(filter eco eco-source eco-synth eco-checks eco-views eco-timing eco-digest,$(MAKECMDGOALS)),)
 ifeq ($(ECO_BASE),)
 $(error ECO_BASE must name the results folder of the released layout that the ECO changes)
 endif
