@@ -45,6 +45,44 @@ foreach item $swap {
 }
 global_connect
 
+# CLOCK GATES OF SYNTHESIS
+# Synthesis ties the test enable of the gates that it infers low. Every gate
+# must pass the clock in shift mode, so their test enables join the scan
+# enable, and a tie cell left without loads goes.
+set gates_joined 0
+set ties_removed 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set test_enable [$inst findITerm SE]
+  set old_net [$test_enable getNet]
+  if {$old_net ne "NULL" && [$old_net getName] eq [$scan_enable getName]} {
+    continue
+  }
+  $test_enable disconnect
+  $test_enable connect $scan_enable
+  incr gates_joined
+  if {$old_net eq "NULL"} {
+    continue
+  }
+  set loads 0
+  set driver ""
+  foreach iterm [$old_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads == 0 && [llength [$old_net getBTerms]] == 0 && $driver ne ""
+      && [string match TIE* [[$driver getMaster] getName]]} {
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $old_net
+    incr ties_removed
+  }
+}
+
 # The scan enable keeps its thousands of loads until the stitch builds its
 # tree, so the placer's own repairs must leave it alone.
 $scan_enable setDoNotTouch 1
@@ -52,6 +90,8 @@ $scan_enable setDoNotTouch 1
 set report [open $reports_dir/scan_swap.txt w]
 puts $report "swapped [llength $swap]"
 puts $report "kept [llength $kept]"
+puts $report "clock gates joined to the scan enable $gates_joined"
+puts $report "tie cells removed $ties_removed"
 foreach name [lsort $kept] {
   puts $report "  $name"
 }
