@@ -1,6 +1,12 @@
 Release notes
 =============
 
+Each release is rebuilt by ``make release`` in a clean checkout of its own
+commit: 39e2705 for 1.0 and b080472 for 1.1. From 1.2 on, the change that
+1.1 made as an ECO is part of the RTL, so the current tree builds the layout
+of the RTL itself and no longer holds the 1.1 patches or the ECO's
+configuration.
+
 1.1
 ---
 

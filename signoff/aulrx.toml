@@ -10,3 +10,22 @@ synth = "$results/1_synth.v"
 def = "$results/6_final.def"
 gds = "$results/6_final.gds"
 
+
+# POWER GOALS
+# Release 1.2 takes 15% off the logic power of the baseline (the folded
+# release 1.1 RTL laid out by the released flow: 22.992 sequential, 10.338
+# combinational and 8.813 mW clock, 42.143 mW; 90.691 mW in all), and the
+# same 6.32 mW off the whole, so that the SRAM figure cannot rise. Clock
+# gating changes no cycle at a port, so the workload's cycle count stays.
+[[goal]]
+figure = "logic_power_mw"
+value = "sequential_power_mw + combinational_power_mw + clock_power_mw"
+max = 35.82
+
+[[goal]]
+figure = "power_mw"
+max = 84.37
+
+[[goal]]
+figure = "bench_re_cycles"
+max = 6786
