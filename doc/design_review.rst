@@ -13,7 +13,10 @@ the released layout, with the RTL, constraints and layout scripts as
 released. E1 to E20 come from a reading of the release 1.1 change (the
 ``uci_cot_share`` output as a functional ECO) by a reader who had only the
 requirements, the specification and the proposed specification text and
-ECO steps, before the patch was written. No requirement was eased.
+ECO steps, before the patch was written. P1 to P10 come from a reading of
+the release 1.2 power plan (run record Power analysis, section Plan) by a
+reader who had only the requirements, the specification and the plan,
+before any RTL change for it. No requirement was eased.
 
 .. list-table::
    :header-rows: 1
@@ -399,3 +402,100 @@ ECO steps, before the patch was written. No requirement was eased.
        is SDFHx1 RVT, as its neighbours). The SLVT share is measured on the
        ECO layout.
      - ``make eco-checks`` (SLVT 7.26%)
+   * - P1
+     - An SRAM gate's enable is the chip enable of the same cycle, which
+       reaches the gate ahead of the macro's clock by the gate's delay, so
+       the enable path has less time than the chip enable had. A registered
+       enable would pass the edge after the access, and a lone read would
+       return the old word.
+     - medium
+     - The enable stays the chip enable of the access cycle. Its setup at
+       the gate is timed at the slow corner, and a macro whose gate misses
+       it goes back to its unit's gate.
+     - sign-off slack on the 1.2 layout; combiner unit bench with gated
+       macros
+   * - P2
+     - The trial's 5.1 mW was counted as measured with only the flow's
+       timer behind it. Each enable that ends at a gate loses the gate's
+       delay and the tree behind it, and larger gate sets put more of the
+       tree behind the gates, which costs OCV on paths between gated and
+       free branches.
+     - medium
+     - Every step is judged by sign-off's slack check in both modes at both
+       corners before its saving is counted, and the record names the
+       figures that are only estimates.
+     - sign-off slack on the 1.2 layout
+   * - P3
+     - The radix-3 stage reads three taps and writes two results back into
+       its chain in a step, and the radix-5 stage reads a whole block, so a
+       circular buffer with one write at the pointer does not fit them; with
+       a free-running pointer the radix-5 block start depends on the steps
+       between symbols.
+     - medium
+     - The circular buffer is used in the four radix-2 stages only (8,250
+       of the 8,950 line flops). The radix-3 and radix-5 chains stay shift
+       registers, and the plan says so.
+     - IDFT unit bench (22,536 points at both sizes); top-level bench
+   * - P4
+     - The radix-2 line's output was a flop and is now a multiplexer of up
+       to 120 inputs in front of the butterfly and the rotation, on one-cycle
+       paths. Its area (about 10,400 two-input equivalents over all lines)
+       was not counted.
+     - medium
+     - The paths are timed on the layout. A read register per stage,
+       loaded in the cycle after each step, is the fallback if they miss.
+       The cell count is taken from synthesis.
+     - sign-off slack on the 1.2 layout; synthesis cell count
+   * - P5
+     - The SRAM gates' saving was taken as the abstract's part less the
+       chip-enable share, which counts 0.13 to 0.14 mW a macro that the
+       clock edges do not explain and mixes the RE window with the whole
+       workload.
+     - low
+     - The estimate is about 14.8 mW, from the clock edges saved at 2.69 to
+       2.70 pJ each, and is recorded apart as an estimate on the abstract.
+     - sign-off power on the 1.2 layout
+   * - P6
+     - Steps 1 to 3 give 84.8% to 85.3% of the baseline, not about 86%; the
+       gate count was 1,856 with the RTL's nine; the unit table left out
+       two units; the trial stood on a smaller outline than 1.1's.
+     - low
+     - The record is corrected, and the saving is measured again on 1.1's
+       outline.
+     - run record Power analysis; sign-off power on the 1.2 layout
+   * - P7
+     - On 1.1's outline the smaller netlist starts at about 54%, so the
+       floorplan check's band of 54% to 58% fails or passes by the order in
+       which the steps land.
+     - medium
+     - The check holds the die to the outline file and faults only a
+       utilization more than 2 points over 56%.
+     - floorplan check in CI
+   * - P8
+     - Spare flops added after stitching are on no chain, which the
+       interface specification's scan section did not allow.
+     - low
+     - The interface specification names the spare flops, which have tied
+       clocks and inputs, as the only flops of no chain besides the
+       synchronizers. The chain checks count the function's flops.
+     - scan flush; structure check
+   * - P9
+     - With release 1.1's change folded into the source, a clean checkout
+       can no longer rebuild the 1.0 layout and the ECO as ``make signoff``
+       did.
+     - medium
+     - Releases 1.0 and 1.1 are rebuilt by ``make release`` in a checkout of
+       their own commits. ``make signoff`` rebuilds release 1.1's final DEF
+       from its commit, for the frozen check and the outline and grid
+       comparisons.
+     - release notes; ``make outline-pins-match``, ``make grid-match`` and
+       sign-off frozen in ``make signoff``
+   * - P10
+     - The specification's rule of one gate per unit, enabled by the unit or
+       by ``core_block``, no longer holds, and the SRAM gates had no reset
+       term.
+     - low
+     - The rule now reads that a gate passes every edge at which a flop
+       behind it takes its reset value, and names every kind of gate. The
+       SRAM gates open on the unit's reset too.
+     - bench reset runs; four-state reset check on the netlist

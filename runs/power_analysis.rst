@@ -27,8 +27,8 @@ was run on it with ``--only power,slack,placement,routing`` and its own
 
 Its die is 300 um2 smaller than release 1.1's, because the released
 floorplan sizes the outline from the synthesized area and the folded RTL
-synthesizes to 147,915 cells (the 1.0 netlist had 149,383). Release 1.2 keeps
-1.1's outline instead (see the plan).
+synthesizes to 147,915 cells (the 1.0 netlist in the sign-off record had
+149,383). Release 1.2 keeps 1.1's outline instead (see the plan).
 
 The tables below come from ``make power-tables``, which reads sign-off's
 ``power/instances.tsv`` and its activity, classes each instance as sign-off
@@ -113,6 +113,11 @@ to 25,490.8 ns, 27,144 cycles, which is 4 x 6,786).
      - 0.178
      - 0.071
      - 0.081
+     - 0
+   * - ``u_axi_if``, ``u_reset_ctrl``
+     - 0.099
+     - 0
+     - 0.031
      - 0
    * - top-level buffers, hold cells and shared clock tree
      - 0
@@ -339,7 +344,10 @@ corner after routing.
      - 85.544
      - -5.147
 
-The clock network grew because its 1,848 gate cells (0.69 mW) count there.
+The clock network grew because its 1,856 gate cells (1,847 inserted and the
+RTL's nine, 0.69 mW) count there. The trial's outline was sized to its own
+netlist (55,200 um2 of core against release 1.1's 57,332 um2), so its saving
+is measured again on 1.1's outline.
 The IDFT kept 9.7 mW of sequential power, since its delay lines have no enable
 to gate, and ``u_comb.seen`` and ``last_ndi`` kept 0.81 mW, since each of their
 bits has an enable of its own.
@@ -370,18 +378,22 @@ are estimates from the tables above.
        enabled when a job's state is written, and held open in reset.
      - 0.75 mW (estimate, 2,048 flops at 0.01% loads)
    * - 4
-     - The IDFT's delay lines become circular buffers: each step writes one
-       entry at a pointer and reads the oldest through a multiplexer, so one
-       entry a step takes a clock edge behind its gate instead of the whole
-       line. The unit's latency, order and arithmetic stay as they are.
-     - about 6 mW: 7.7 mW in the lines today, less about 1 mW for the read
-       multiplexers and the entries' gates (estimate)
+     - The four radix-2 delay lines of the IDFT become circular buffers:
+       each step writes one entry at a pointer and reads the oldest through
+       a multiplexer, so one entry a step takes a clock edge behind its gate
+       instead of the whole line. The radix-3 and radix-5 chains read taps
+       and write results back along their length, so they stay shift
+       registers. The unit's latency, order and arithmetic stay as they are.
+     - about 6 mW: 7.1 mW in the radix-2 lines today (8,250 flops), less
+       about 1 mW for the read multiplexers and the entries' gates
+       (estimate)
    * - 5
      - Each SRAM wrapper gets a gate enabled by the macro's chip enable, with
        ``scan_en`` as test enable. The macro's model holds its output while
        it is not enabled, so function does not change.
-     - about 15.9 mW of macro power, all of it on the abstract's charge at
-       every clock edge (estimate, recorded apart)
+     - about 14.8 mW of macro power, the clock edges saved at 2.69 to 2.70
+       pJ each, all of it on the abstract's charge at every clock edge
+       (estimate, recorded apart)
    * - \-
      - No operand isolation logic of its own: the operand registers of the
        IDFT rotations and the demapper products get gates in step 1 and hold
@@ -390,11 +402,13 @@ are estimates from the tables above.
      - included in step 1
 
 Steps 1 to 4 together are expected to take logic power to about 30 mW, 71%
-of the baseline. Every new gate follows the architecture's rule for clock
-gates: it is open while its domain's reset is asserted (synthesis's gates take
-the reset term of their registers' load condition, and the RTL's gates have
-it in their enable) and open while ``scan_en`` is high. The SRAM gates need no
-reset term, because the macros have no reset state.
+of the baseline. Each step's saving counts as measured only once sign-off's
+slack check has passed on the layout that carries it, since an enable that
+ends at a gate loses the gate's delay and the tree behind it. Every new gate follows the architecture's rule for clock
+gates: it passes every edge at which a flop behind it takes its reset value
+(synthesis's gates take the reset term of their registers' load condition,
+and the RTL's gates have the reset in their enable, the SRAM gates too), and
+it is open while ``scan_en`` is high.
 
 The layout keeps release 1.1's die, core, pins, power grid and feed points.
 The floorplan takes them from an outline-and-pins DEF written from release
@@ -426,8 +440,18 @@ Set in ``signoff/aulrx.toml`` before the first RTL change, from the baseline:
 The plan expects more than the logic goal asks. The goal stays at 85%,
 because step 4 is the largest part of the expected saving and rests on an
 estimate of the read multiplexers' power, and steps 1 to 3 alone are expected
-at about 86%. The power goal is met with room even without step 5, whose
+at 84.8% to 85.3%. The power goal is met with room even without step 5, whose
 saving rests on the SRAM abstract.
+
+Review
+------
+
+The plan was read before any RTL change by a reader who had only the
+requirements, the specification and the plan. Findings P1 to P10 in the
+design review table changed it: the circular buffers stand in the radix-2
+stages only, the SRAM gates open in reset, every saving waits for sign-off's
+slack check, the floorplan check follows the frozen outline, and the
+specification now states the rule for every kind of gate.
 
 What was not run
 ----------------
