@@ -25,19 +25,28 @@ module idft_radix2 #(
   localparam int PEND_W = $clog2(DELAY + 1);
 
   // DELAY LINE
-  // Element DELAY-1 is the oldest. The line shifts on every step, bubbles
-  // included, so that a symbol's tail drains when no input follows.
-  // Odd elements hold the complement, so that each flop takes its
-  // neighbour's inverted output and the line needs no inverters.
-  localparam bit HEAD_INVERTED = (DELAY - 1) % 2 == 1;
+  // A circular buffer: each step reads the oldest element at the pointer and
+  // writes the new one in its place, so only one element takes a clock edge
+  // a step. The pointer moves on every step, bubbles included, so that a
+  // symbol's tail drains when no input follows.
+  localparam int POINT_W = $clog2(DELAY);
 
   logic signed [OUT_W-1:0] line_i [DELAY];
   logic signed [OUT_W-1:0] line_q [DELAY];
+  logic [POINT_W-1:0]      point;
   logic signed [OUT_W-1:0] head_i;
   logic signed [OUT_W-1:0] head_q;
 
-  assign head_i = HEAD_INVERTED ? ~line_i[DELAY-1] : line_i[DELAY-1];
-  assign head_q = HEAD_INVERTED ? ~line_q[DELAY-1] : line_q[DELAY-1];
+  assign head_i = line_i[point];
+  assign head_q = line_q[point];
+
+  always_ff @(posedge clk) begin
+    if (rst || point == POINT_W'(DELAY - 1)) begin
+      point <= '0;
+    end else begin
+      point <= point + 1'b1;
+    end
+  end
 
   // CONTROL
   logic [CNT_W-1:0]  count;         // valid inputs within the group
@@ -101,16 +110,12 @@ module idft_radix2 #(
   assign diff_q = rotate ? head_q + operand_q : head_q - operand_q;
 
   always_ff @(posedge clk) begin
-    for (int k = DELAY - 1; k > 0; k--) begin
-      line_i[k] <= ~line_i[k-1];
-      line_q[k] <= ~line_q[k-1];
-    end
     if (active && second_half) begin
-      line_i[0] <= diff_i;
-      line_q[0] <= diff_q;
+      line_i[point] <= diff_i;
+      line_q[point] <= diff_q;
     end else begin
-      line_i[0] <= x_i;
-      line_q[0] <= x_q;
+      line_i[point] <= x_i;
+      line_q[point] <= x_q;
     end
   end
 

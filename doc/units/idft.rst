@@ -159,13 +159,21 @@ symbol drains without waiting for the next one. A point that arrives waits
 at most one cycle for its step.
 
 The registers of the stages take the step clock, which the unit's own clock
-gate makes from ``step`` (a register) and opens during reset, so the delay
-lines need no enable multiplexer. Only the rotations' coefficients and first
-products, which also change in the cycle after a step, use the unit clock.
-The QN-only flops of the kit would need an inverter on each line element as
-well, so every second element holds the complement of its value (the odd
-ones in the radix-2 lines, the even ones in the radix-3 and radix-5 chains,
-where this saves more inverters at the taps).
+gate makes from ``step`` (a register) and opens during reset. Only the
+rotations' coefficients and first products, which also change in the cycle
+after a step, use the unit clock.
+
+Each radix-2 line is a circular buffer. A pointer, reset to 0, moves on
+every step and wraps at the line's length. In each step the element at the
+pointer is read as the line's oldest and the new element is written in its
+place, so each element holds its value for a whole round of the pointer and
+only one element a step is written. Synthesis gives each element a clock
+gate of its own, which cuts the lines' clock and data power to about one
+part in the line's length. The radix-3 and radix-5 chains read taps along
+their length and write results back into them, so they stay shift
+registers. The QN-only flops of the kit would need an inverter on each of
+their elements, so every second element holds the complement of its value
+(the even ones), which saves inverters at the taps.
 
 Stage A is bypassed for 120 points and must be empty when such a symbol
 starts. It empties 120 steps (240 cycles) after the last point of a
