@@ -360,7 +360,8 @@ Scan
 ``scan_en`` selects shift in every scan flop. ``scan_in[7:0]`` and
 ``scan_out[7:0]`` are the chains on ``clk``, and ``scan_in[8]`` and
 ``scan_out[8]`` the chain on ``axi_clk``. Shift runs at 100 MHz on both
-clocks. Every flop but the four reset synchronizer stages is on a chain.
+clocks. Every flop of the function but the four reset synchronizer stages is on a
+chain. The spare flops, whose clocks and inputs are tied low, are on none.
 ``scan_en`` also opens every clock gate. In functional mode ``scan_en`` is
 held low.
 

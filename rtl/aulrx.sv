@@ -307,6 +307,7 @@ module aulrx
 
   chan_est u_chan_est (
     .clk        (gclk_est),
+    .scan_en    (scan_en),
     .rst        (core_rst),
     .clk_en     (en_chan),
     .sc_valid   (sc_valid & sc_dmrs),
@@ -550,6 +551,7 @@ module aulrx
 
   llr_stage u_stage (
     .clk          (gclk_stage),
+    .scan_en      (scan_en),
     .rst          (core_rst),
     .clk_en       (en_stage),
     .sf_start     (sf_start),
@@ -580,6 +582,7 @@ module aulrx
   // SOFT COMBINER
   soft_combiner u_comb (
     .clk            (gclk_comb),
+    .scan_en        (scan_en),
     .rst            (core_rst),
     .block          (core_block),
     .clk_en         (en_comb),

@@ -5,6 +5,7 @@ module chan_est
   parameter int LANES = COMBINER_LANES
 ) (
   input  logic              clk,
+  input  logic              scan_en,
   input  logic              rst,
   output logic              clk_en,
 
@@ -359,7 +360,9 @@ module chan_est
   assign addr1 = we1 ? wr_addr : wt_rd_addr;
 
   sram_256x128 u_weights0 (
-    .clk   (clk),
+    .clk     (clk),
+    .rst     (rst),
+    .test_en (scan_en),
     .ce    (ce0),
     .we    (we0),
     .addr  (addr0),
@@ -368,7 +371,9 @@ module chan_est
   );
 
   sram_256x128 u_weights1 (
-    .clk   (clk),
+    .clk     (clk),
+    .rst     (rst),
+    .test_en (scan_en),
     .ce    (ce1),
     .we    (we1),
     .addr  (addr1),

@@ -269,6 +269,7 @@ module idft
 
   idft_reorder u_reorder (
     .clk        (clk),
+    .scan_en    (scan_en),
     .rst        (rst),
     .after_step (after_step),
     .tag_push   (in_valid && in_index == 8'd0),

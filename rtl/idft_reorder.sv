@@ -1,6 +1,7 @@
 // Output reorder of the IDFT through the single-port 256 x 64 buffer.
 module idft_reorder (
   input  logic               clk,
+  input  logic               scan_en,
   input  logic               rst,
   input  logic               after_step,
   input  logic               tag_push,
@@ -267,7 +268,9 @@ module idft_reorder (
   assign ram_addr = read_now ? rd_word : pair_addr;
 
   sram_256x64 u_buffer (
-    .clk   (clk),
+    .clk     (clk),
+    .rst     (rst),
+    .test_en (scan_en),
     .ce    (ram_ce),
     .we    (ram_we),
     .addr  (ram_addr),

@@ -1,6 +1,7 @@
 // Two banks of data LLR staging, three macros each, written by the demapper and read by the combiner.
 module llr_stage (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        rst,
   output logic        clk_en,
 
@@ -154,7 +155,9 @@ module llr_stage (
 
   for (genvar m = 0; m < 6; m++) begin : g_macro
     sram_256x64 u_macro (
-      .clk   (clk),
+      .clk     (clk),
+      .rst     (rst),
+      .test_en (scan_en),
       .ce    (mem_ce[m]),
       .we    (mem_we[m]),
       .addr  (mem_addr[m]),

@@ -3,6 +3,7 @@ module soft_combiner
   import aulrx_pkg::*;
 (
   input  logic                   clk,
+  input  logic                   scan_en,
   input  logic                   rst,
   input  logic                   block,
   output logic                   clk_en,
@@ -195,15 +196,32 @@ module soft_combiner
   logic [15:0]   seen_row;
   logic [15:0]   ndi_row;
 
-  always_ff @(posedge clk) begin
+  // These flops change only when a job is taken or in reset, so they take a
+  // clock of their own that ticks only then.
+  logic job_write;
+  logic job_clk;
+
+  assign job_write = setup_done && !refused;
+
+  clock_gate u_job_gate (
+    .clk     (clk),
+    .en      (job_write || rst),
+    .test_en (scan_en),
+    .gclk    (job_clk)
+  );
+
+  always_ff @(posedge job_clk) begin
     if (rst) begin
       seen <= '0;
-    end else if (setup_done && !refused) begin
+    end else if (job_write) begin
       seen[{job_ue, job_harq}] <= 1'b1;
     end
-    if (setup_done && !refused) begin
+    if (job_write) begin
       last_ndi[{job_ue, job_harq}] <= job_ndi;
     end
+  end
+
+  always_ff @(posedge clk) begin
     seen_row <= seen[16*job_ue +: 16];
     ndi_row <= last_ndi[16*job_ue +: 16];
     if (setup_done) begin

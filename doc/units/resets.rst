@@ -53,6 +53,14 @@ held open by ``core_block``, so the flops behind an idle unit see the reset
 edges. The AXI reset needs 2 ``axi_clk`` edges for its synchronizer and 2 for
 its two steps; we require 8 ``axi_clk`` cycles.
 
-Every clock gate is the kit's integrated clock gate behind ``clock_gate``,
-one per unit, enabled by the unit's ``clk_en`` or by ``core_block``, and
-opened by ``scan_en`` in test.
+Every clock gate is the kit's integrated clock gate, opened by ``scan_en``
+in test. The rule for all of them is that a gate passes every edge at which
+a flop behind it takes its reset value. The RTL's gates sit behind
+``clock_gate``: one per unit, enabled by the unit's ``clk_en`` or by
+``core_block``, the IDFT's step and block gates, the combiner's gate for its
+new-data state, and one in each SRAM wrapper, enabled by the macro's chip
+enable or the unit's reset. Synthesis adds a gate to every enable of 8
+register bits or more. Its enable is the registers' own load condition,
+which holds the synchronous reset term of registers that have one, so those
+gates open in reset too. Registers without a reset are written before they
+are read and need no reset edge.

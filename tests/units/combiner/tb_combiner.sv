@@ -121,6 +121,7 @@ module tb_combiner;
 
   llr_stage u_stage (
     .clk          (gclk_stage),
+    .scan_en      (1'b0),
     .rst          (rst),
     .clk_en       (en_stage),
     .sf_start     (sf_start),
@@ -150,6 +151,7 @@ module tb_combiner;
 
   soft_combiner u_comb (
     .clk            (gclk_comb),
+    .scan_en        (1'b0),
     .rst            (rst),
     .block          (block),
     .clk_en         (en_comb),

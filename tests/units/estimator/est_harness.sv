@@ -140,6 +140,7 @@ module est_harness
 
   chan_est #(.LANES(LANES)) u_chan_est (
     .clk        (gclk_est),
+    .scan_en    (1'b0),
     .rst        (unit_rst),
     .clk_en     (en_chan),
     .sc_valid   (sc_valid & sc_dmrs),
