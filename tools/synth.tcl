@@ -29,8 +29,11 @@ set_layout_estimate -figures {latency 0}
 
 # CELLS
 # The platform's bars, and every flop without a rising-edge scan twin: the scan
-# swap replaces DFFHQN by SDFH after the floorplan.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+# swap replaces DFFHQN by SDFH after the floorplan. Of the clock gates only the
+# one that the RTL's wrapper names stays free, for the gates that synthesis
+# inserts.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF*}
+set_dont_use {ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* ICGx1_ASAP7_75t_R ICGx1_ASAP7_75t_SL}
 set_dont_use {DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
 
 # FAx1 carries its own V1 cuts and M2, and the router's vias to its pins
@@ -46,6 +49,13 @@ set_design_rules -same_polarity
 
 # The IDFT's symbol store and the HARQ FIFO are registers by design.
 set_memory_limit 32768
+
+# CLOCK GATES
+# Every enable of 8 register bits or more becomes a clock gate. One gate may
+# serve up to 256 bits, so that a whole bank shares one gate and the tree
+# behind it. The gates' test enables are tied low here and join scan_en in
+# the scan-swap stage.
+set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 8 -max_bits 256
 
 # Each unit stays a module for the counts, with logic optimised across the borders.
 set_keep_hierarchy -all -across
