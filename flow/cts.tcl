@@ -6,15 +6,23 @@ set block [ord::get_db_block]
 
 # SRAM CLOCK PINS
 # The tree builder would give the SRAMs a tree of their own, clocked well
-# ahead of the flops. Their pins come off the net here and go back onto the
-# register tree's nearest leaf once it is built.
+# ahead of the flops. Each SRAM is clocked through a gate of its own, whose
+# clock pin comes off the net here and goes back onto the register tree's
+# nearest leaf once it is built. An SRAM without its own gate is treated so
+# with its own clock pin.
 set sram_clocks {}
 foreach inst [$block getInsts] {
-  if {[string match fakeram* [[$inst getMaster] getName]]} {
-    set iterm [$inst findITerm clk]
-    lappend sram_clocks [list $inst [$iterm getNet]]
-    $iterm disconnect
+  if {![string match fakeram* [[$inst getMaster] getName]]} {
+    continue
   }
+  set iterm [$inst findITerm clk]
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal] && [string match ICG* [[[$other getInst] getMaster] getName]]} {
+      set iterm [[$other getInst] findITerm CLK]
+    }
+  }
+  lappend sram_clocks [list $inst $iterm [$iterm getNet]]
+  $iterm disconnect
 }
 
 # TREE
@@ -68,8 +76,8 @@ foreach net [$block getNets] {
 set report [open $reports_dir/cts_srams.txt w]
 set taken {}
 foreach entry $sram_clocks {
-  lassign $entry inst old_net
-  set pin [[$inst findITerm clk] getBBox]
+  lassign $entry inst clock_pin old_net
+  set pin [$clock_pin getBBox]
   set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
   set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
   set best {}
@@ -89,7 +97,7 @@ foreach entry $sram_clocks {
   if {$best eq ""} {
     error "no leaf of the register tree for [$inst getName]"
   }
-  [$inst findITerm clk] connect $best
+  $clock_pin connect $best
   lappend taken [$best getName]
   replace_cell [$best_driver getName] $sram_leaf_buffer
 
@@ -100,10 +108,11 @@ foreach entry $sram_clocks {
   # the SRAM's 50 ps hold then took hold buffers on every input.
   set units [$block getDefUnits]
   if {$best_distance > $sram_buffer_distance * $units} {
-    insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_pins "[$inst getName]/clk"] \
+    insert_buffer -buffer_cell $sram_clock_buffer \
+      -load_pins [get_pins "[[$clock_pin getInst] getName]/[[$clock_pin getMTerm] getName]"] \
       -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
       -buffer_name sram_clock -net_name sram_clock
-    foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
+    foreach iterm [[$clock_pin getNet] getITerms] {
       if {[$iterm isOutputSignal]} {
         set pin_buffer_input [[$iterm getInst] findITerm A]
       }
