@@ -33,12 +33,16 @@ stamp = $(addprefix $(STAMPS)/,$(addsuffix .md5,$(1)))
 
 FLOW_COMMON := flow/settings.tcl $(FUNC_SDC) $(PLATFORM_LEF)
 
+# Die, rows and pins of release 1.1, which the chip's top is wired to. The
+# file is written from that release's final DEF.
+OUTLINE_PINS_DEF := flow/outline_pins_1.1.def
+
 # The stages below build the layout from the RTL. An ECO's folder, which the
 # own checks also take as RESULTS_DIR, is built by the rules of the ECO section.
 ifneq ($(RESULTS_DIR),$(ECO_DIR))
 
 # FLOORPLAN
-$(RESULTS_DIR)/2_1_floorplan.odb: $(call stamp,flow/floorplan.tcl $(FLOW_COMMON) $(NETLIST))
+$(RESULTS_DIR)/2_1_floorplan.odb: $(call stamp,flow/floorplan.tcl $(OUTLINE_PINS_DEF) $(FLOW_COMMON) $(NETLIST))
 	$(call pnr_stage,flow/floorplan.tcl,2_1_floorplan)
 
 $(RESULTS_DIR)/2_2_power_grid.odb: $(call stamp,flow/power_grid.tcl $(FLOW_COMMON) $(RESULTS_DIR)/2_1_floorplan.odb)
@@ -66,7 +70,7 @@ $(RESULTS_DIR)/reports/check_placed.txt: $(call stamp,flow/check_placed.tcl $(FL
 	$(call pnr_stage,flow/check_placed.tcl,3_3_check_placed)
 
 # DETAILED PLACEMENT
-$(RESULTS_DIR)/3_3_detail_place.odb: $(call stamp,flow/detail_place.tcl $(FLOW_COMMON) $(RESULTS_DIR)/3_2_scan_stitch.odb) \
+$(RESULTS_DIR)/3_3_detail_place.odb: $(call stamp,flow/detail_place.tcl flow/spares.tcl $(FLOW_COMMON) $(RESULTS_DIR)/3_2_scan_stitch.odb) \
   $(RESULTS_DIR)/reports/check_placed.txt
 	$(call pnr_stage,flow/detail_place.tcl,3_3_detail_place)
 
@@ -123,7 +127,7 @@ gds: $(RESULTS_DIR)/6_final.gds
 $(RESULTS_DIR)/reports/strap_share.txt: $(call stamp,scripts/strap_share.tcl flow/settings.tcl $(RESULTS_DIR)/2_2_power_grid.odb)
 	$(call pnr_stage,scripts/strap_share.tcl,strap_share)
 
-$(RESULTS_DIR)/reports/check_floorplan_3_2_scan_stitch.txt: $(call stamp,scripts/check_floorplan.tcl flow/settings.tcl $(RESULTS_DIR)/3_2_scan_stitch.odb)
+$(RESULTS_DIR)/reports/check_floorplan_3_2_scan_stitch.txt: $(call stamp,scripts/check_floorplan.tcl flow/settings.tcl $(OUTLINE_PINS_DEF) $(RESULTS_DIR)/3_2_scan_stitch.odb)
 	$(call pnr_stage,scripts/check_floorplan.tcl,check_floorplan)
 
 # Feed points of the chip's M7 supply grid, for sign-off's power sources
@@ -143,6 +147,40 @@ feed-points-match: $(RESULTS_DIR)/reports/feed_points.toml
 
 check-floorplan: $(RESULTS_DIR)/reports/check_floorplan_3_2_scan_stitch.txt $(RESULTS_DIR)/reports/strap_share.txt
 	cat $^
+
+# RELEASE 1.1 LAYOUT
+# Release 1.1's final DEF is rebuilt from its release commit in a folder of
+# its own. The outline file is written from it, and the layout's frozen
+# outline, pins and supply grid are held to it.
+RELEASE_1_1_COMMIT := b080472
+RELEASE_1_1_DIR := build/release_1.1
+RELEASE_1_1_DEF := $(RELEASE_1_1_DIR)/build/aulrx_eco/6_final.def
+
+$(RELEASE_1_1_DEF):
+	rm -rf $(RELEASE_1_1_DIR)
+	mkdir -p $(RELEASE_1_1_DIR)
+	git archive $(RELEASE_1_1_COMMIT) | tar -x -C $(RELEASE_1_1_DIR)
+	cd $(RELEASE_1_1_DIR) && env -u MAKEFLAGS -u MAKEOVERRIDES -u MFLAGS $(MAKE) --no-print-directory eco
+
+.PHONY: outline-pins-1.1 outline-pins-match grid-match
+
+outline-pins-1.1: $(RELEASE_1_1_DEF)
+	python3 scripts/outline_pins.py --def $(RELEASE_1_1_DEF) --source "release 1.1's final DEF, commit $(RELEASE_1_1_COMMIT)" \
+	  --out $(OUTLINE_PINS_DEF)
+
+# The committed outline file must be what the script writes from the rebuilt
+# release 1.1 layout.
+outline-pins-match: $(RELEASE_1_1_DEF)
+	mkdir -p $(CHECKS_DIR)/outline_pins
+	python3 scripts/outline_pins.py --def $(RELEASE_1_1_DEF) --source "release 1.1's final DEF, commit $(RELEASE_1_1_COMMIT)" \
+	  --out $(CHECKS_DIR)/outline_pins/rebuilt.def
+	cmp $(CHECKS_DIR)/outline_pins/rebuilt.def $(OUTLINE_PINS_DEF) && echo "OUTLINE_PINS PASS $(OUTLINE_PINS_DEF) is the rebuilt release 1.1 outline"
+
+# The chip's top feeds the block on release 1.1's M7 straps, so the supply
+# nets' wiring of a final layout must be that of release 1.1.
+grid-match: $(RESULTS_DIR)/6_final.def $(RELEASE_1_1_DEF)
+	python3 scripts/grid_match.py --reference $(RELEASE_1_1_DEF) --layout $(RESULTS_DIR)/6_final.def \
+	  --report $(RESULTS_DIR)/reports/grid_match.txt
 
 # TARGETS
 place: $(RESULTS_DIR)/3_3_detail_place.odb $(RESULTS_DIR)/reports/strap_share.txt
@@ -229,7 +267,7 @@ check-early: $(RESULTS_DIR)/reports/check_placed.txt
 # read the final layout and run in make signoff.
 check-bad-cases:
 	@status=0; for case in slvt-share-bad utilization-bad gds-layers-bad stack-resistance-bad view-abstract-bad drc-union-bad drc-rest-bad \
-	  eco-plan-bad; do \
+	  eco-plan-bad grid-match-bad; do \
 	  $(MAKE) --no-print-directory $$case || status=1; \
 	done; exit $$status
 
@@ -352,7 +390,7 @@ bad_case = rm -f $(CHECKS_DIR)/$(2).txt && ! $(1) --report $(CHECKS_DIR)/$(2).tx
   && tail -1 $(CHECKS_DIR)/$(2).txt | grep '^$(3) FAIL'
 
 .PHONY: slvt-share utilization gds-layers stack-resistance own-checks strap-share feed-points-match
-.PHONY: slvt-share-bad utilization-bad gds-layers-bad stack-resistance-bad own-checks-bad
+.PHONY: slvt-share-bad utilization-bad gds-layers-bad stack-resistance-bad own-checks-bad grid-match-bad
 
 slvt-share: $(CHECK_DEF) $(PLATFORM_LEF)
 	python3 scripts/slvt_share.py --def $(CHECK_DEF) --lef-dir $(LEF_DIR) --report $(RESULTS_DIR)/reports/slvt_share.txt
@@ -373,7 +411,8 @@ strap-share: $(RESULTS_DIR)/reports/strap_share.txt
 	cat $<
 
 own-checks:
-	@status=0; for check in slvt-share utilization gds-layers stack-resistance strap-share feed-points-match; do \
+	@status=0; for check in slvt-share utilization gds-layers stack-resistance strap-share feed-points-match \
+	  outline-pins-match grid-match; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; exit $$status
 
@@ -384,6 +423,12 @@ slvt-share-bad: $(PLATFORM_LEF)
 	$(call bad_case,python3 scripts/slvt_share.py --def tests/cases/slvt_share/garbled.def --lef-dir $(LEF_DIR),slvt_share/garbled,SLVT_SHARE)
 	$(call bad_case,python3 scripts/slvt_share.py --def tests/cases/slvt_share/empty.def --lef-dir $(LEF_DIR),slvt_share/empty,SLVT_SHARE)
 	$(call bad_case,python3 scripts/slvt_share.py --def $(CHECKS_DIR)/missing.def --lef-dir $(LEF_DIR),slvt_share/missing,SLVT_SHARE)
+
+grid-match-bad:
+	python3 scripts/grid_match.py --reference tests/cases/grid_match/reference.def --layout tests/cases/grid_match/reference.def \
+	  --report $(CHECKS_DIR)/grid_match/same.txt > /dev/null
+	$(call bad_case,python3 scripts/grid_match.py --reference tests/cases/grid_match/reference.def \
+	  --layout tests/cases/grid_match/strap_moved.def,grid_match/strap_moved,GRID_MATCH)
 
 utilization-bad: $(PLATFORM_LEF)
 	python3 scripts/utilization.py --def tests/cases/utilization/under.def --lef-dir $(LEF_DIR) \

@@ -2,6 +2,10 @@ source flow/settings.tcl
 open_stage 3_2_scan_stitch
 read_constraints
 
+# SPARE CELLS
+# Added after the chains are stitched, so that no chain takes a spare flop
+source flow/spares.tcl
+
 # PORT BUFFERS
 # Every port that switches gets a buffer of its own next to its pin.
 buffer_ports -inputs -outputs -buffer_cell $port_buffer

@@ -40,13 +40,45 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [expr {[$site_object getWidth] / double($dbu)}]
 set row_height [expr {[$site_object getHeight] / double($dbu)}]
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_width [expr {sqrt($core_area * $core_aspect)}]
-set core_height [expr {$core_width / $core_aspect}]
-set sites [expr {int(ceil($core_width / $site_width))}]
-set rows [expr {2 * int(ceil($core_height / $row_height / 2))}]
-set core_width [expr {$sites * $site_width}]
-set core_height [expr {$rows * $row_height}]
+
+# FROZEN OUTLINE
+# The chip's top has placed release 1.1, so die and core are its own, read
+# from the outline-and-pins file, whose rows give the core, whatever the
+# netlist's area.
+set file [open $outline_pins_def]
+set frozen [read $file]
+close $file
+if {![regexp {\nUNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;} $frozen -> frozen_dbu] || $frozen_dbu != $dbu} {
+  error "$outline_pins_def: its UNITS are missing or differ from the database's $dbu"
+}
+if {![regexp {\nDIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*;} $frozen -> \
+        die_x0 die_y0 die_x1 die_y1]} {
+  error "$outline_pins_def has no rectangular DIEAREA"
+}
+set frozen_die [list $die_x0 $die_y0 $die_x1 $die_y1]
+set row_height_dbu [$site_object getHeight]
+set row_edges {}
+foreach {- row_x row_y sites step} [regexp -all -inline \
+    {\nROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+1\s+STEP\s+(\d+)\s+0\s*;} $frozen] {
+  lappend row_edges [list $row_x $row_y [expr {$row_x + $sites * $step}] [expr {$row_y + $row_height_dbu}]]
+}
+if {[llength $row_edges] == 0} {
+  error "$outline_pins_def has no rows, so its core is not defined"
+}
+set frozen_core [list \
+  [tcl::mathfunc::min {*}[lmap edges $row_edges {lindex $edges 0}]] \
+  [tcl::mathfunc::min {*}[lmap edges $row_edges {lindex $edges 1}]] \
+  [tcl::mathfunc::max {*}[lmap edges $row_edges {lindex $edges 2}]] \
+  [tcl::mathfunc::max {*}[lmap edges $row_edges {lindex $edges 3}]]]
+if {![regexp {\nPINS\s+\d+\s*;(.*)\nEND PINS} $frozen -> frozen_pins]} {
+  error "$outline_pins_def has no PINS section"
+}
+
+set core_width [expr {([lindex $frozen_core 2] - [lindex $frozen_core 0]) / double($dbu)}]
+set core_height [expr {([lindex $frozen_core 3] - [lindex $frozen_core 1]) / double($dbu)}]
+if {[lindex $frozen_core 0] != round($core_margin * $dbu) || [lindex $frozen_core 1] != round($core_margin * $dbu)} {
+  error "$outline_pins_def: the core does not start at the core margin of $core_margin um"
+}
 
 set report [open $reports_dir/floorplan_area.txt w]
 puts $report [format "cells after scan swap  %10.1f um2" $cell_area]
@@ -66,6 +98,15 @@ initialize_floorplan -site $site \
   -die_area [list 0 0 [expr {$x1 + $core_margin}] [expr {$y1 + $core_margin}]] \
   -core_area [list $x0 $y0 $x1 $y1]
 source $platform_dir/openRoad/make_tracks.tcl
+
+# The outline built must be the file's to the database unit.
+set built_die [lmap edge {xMin yMin xMax yMax} {[$block getDieArea] $edge}]
+set built_core [lmap edge {xMin yMin xMax yMax} {[$block getCoreArea] $edge}]
+if {$built_die ne $frozen_die || $built_core ne $frozen_core} {
+  set um {apply {{box} {lmap value $box {format %.3f [expr {$value / double($::dbu)}]}}}}
+  error "the outline built for this netlist (die [{*}$um $built_die], core [{*}$um $built_core] um)\
+    is not that of $outline_pins_def (die [{*}$um $frozen_die], core [{*}$um $frozen_core] um)"
+}
 
 # MACROS
 proc macros_of {master_name {name_pattern .*}} {
@@ -131,104 +172,51 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # PINS
-set die_width [expr {$x1 + $core_margin}]
-set die_height [expr {$y1 + $core_margin}]
-
-proc ports_like {pattern} {
-  set names {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    if {[string match $pattern [$bterm getName]]} {
-      lappend names [$bterm getName]
+# The chip's top is wired to the pins of release 1.1, so every signal and
+# clock pin takes its layer, shape and place from that layout. The supply
+# pins are the grid's M7 straps and come with the grid.
+set tech [ord::get_db_tech]
+set placed 0
+foreach statement [split $frozen_pins ";"] {
+  if {![regexp {^\s*-\s+(\S+)\s+\+\s+NET\s+\S+(.*)$} $statement -> name options]} {
+    if {[string trim $statement] ne ""} {
+      error "$outline_pins_def: cannot read the pin statement '[string trim $statement]'"
     }
-  }
-  return [lsort -dictionary $names]
-}
-
-proc edge_span {edge span length} {
-  lassign $span from to
-  return [format "%s:%.2f-%.2f" $edge [expr {$from * $length}] [expr {$to * $length}]]
-}
-
-set_io_pin_constraint -region left:* -pin_names [ports_like re_*]
-set_io_pin_constraint -region right:* -pin_names [concat [ports_like harq_*] [ports_like dec_*]]
-set_io_pin_constraint -region [edge_span top $axi_pin_span $die_width] -pin_names [ports_like s_axi_*]
-set_io_pin_constraint -region [edge_span top $uci_pin_span $die_width] -pin_names [ports_like uci_*]
-set_io_pin_constraint -region [edge_span top $reset_pin_span $die_width] -pin_names {rst_n axi_rst_n}
-foreach bus {re_data harq_rsp_data harq_wr_data dec_data s_axi_wdata s_axi_rdata} {
-  set_io_pin_constraint -group -order -pin_names [ports_like [string cat $bus {\[*}]]
-}
-
-# The clock pins sit together at the middle of the north edge, so that both
-# trees start half a core height from the macros' clock pins and the axi_clk
-# tree can be matched to the clk tree from one point.
-# Pins placed by location are put on a vertical track, since the router
-# takes a wire off the grid for a rule violation.
-proc on_track {x} {
-  set track [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $::pin_layer_vertical]]
-  set origin [expr {[lindex [$track getGridX] 0] / double([[ord::get_db_block] getDefUnits])}]
-  set pitch [expr {([lindex [$track getGridX] 1] - [lindex [$track getGridX] 0]) / double([[ord::get_db_block] getDefUnits])}]
-  return [expr {$origin + round(($x - $origin) / $pitch) * $pitch}]
-}
-
-set pin_depth 0.5
-place_pin -pin_name clk -layer $pin_layer_vertical -pin_size [list 0.024 $pin_depth] \
-  -location [list [on_track [expr {$die_width / 2 - 0.48}]] [expr {$die_height - $pin_depth / 2}]]
-place_pin -pin_name axi_clk -layer $pin_layer_vertical -pin_size [list 0.024 $pin_depth] \
-  -location [list [on_track [expr {$die_width / 2 + 0.48}]] [expr {$die_height - $pin_depth / 2}]]
-
-# Scan pins spread along the stretches of the south edge that no macro
-# covers, chain by chain from west to east with the axi_clk chain first.
-set free_spans [list [list $x0 $x1]]
-foreach inst $macros {
-  set box [$inst getBBox]
-  set left [expr {[$box xMin] / double($dbu) - $macro_halo}]
-  set right [expr {[$box xMax] / double($dbu) + $macro_halo}]
-  if {[$box yMin] / double($dbu) > $y0 + 1.0} {
     continue
   }
-  set remaining {}
-  foreach span $free_spans {
-    lassign $span from to
-    if {$right <= $from || $left >= $to} {
-      lappend remaining $span
-      continue
-    }
-    if {$left > $from} {
-      lappend remaining [list $from $left]
-    }
-    if {$right < $to} {
-      lappend remaining [list $right $to]
-    }
+  if {[regexp {\+\s+SPECIAL\M|\+\s+USE\s+(POWER|GROUND)} $options]} {
+    continue
   }
-  set free_spans $remaining
-}
-
-set scan_pins [list scan_in\[$clk_chains\] scan_out\[$clk_chains\]]
-for {set chain 0} {$chain < $clk_chains} {incr chain} {
-  lappend scan_pins scan_in\[$chain\] scan_out\[$chain\]
-}
-lappend scan_pins scan_en
-
-set free_length 0.0
-foreach span $free_spans {
-  set free_length [expr {$free_length + [lindex $span 1] - [lindex $span 0]}]
-}
-set step [expr {$free_length / [llength $scan_pins]}]
-set along [expr {$step / 2}]
-foreach pin $scan_pins {
-  set position $along
-  foreach span $free_spans {
-    lassign $span from to
-    if {$position <= $to - $from} {
-      break
-    }
-    set position [expr {$position - ($to - $from)}]
+  if {[regexp -all {\+\s+LAYER} $options] != 1
+      || ![regexp {\+\s+DIRECTION\s+(\S+).*\+\s+LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\+\s+(PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)\s*$} \
+             $options -> direction layer_name left bottom right top status x y orient]} {
+    error "$outline_pins_def: pin $name is not one placed rectangle with a direction"
   }
-  place_pin -pin_name $pin -layer $pin_layer_vertical -pin_size [list 0.024 $pin_depth] \
-    -location [list [on_track [expr {$from + $position}]] [expr {$pin_depth / 2}]] -force_to_die_boundary
-  set along [expr {$along + $step}]
+  if {$orient ne "N"} {
+    error "$outline_pins_def: pin $name has orientation $orient, and only N is taken"
+  }
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "$outline_pins_def: pin $name is no port of the netlist"
+  }
+  if {[$bterm getIoType] ne $direction} {
+    error "$outline_pins_def: pin $name is an $direction, and the netlist's port an [$bterm getIoType]"
+  }
+  set layer [$tech findLayer $layer_name]
+  if {$layer eq "NULL"} {
+    error "$outline_pins_def: pin $name is on $layer_name, which the technology lacks"
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin $layer [expr {$x + $left}] [expr {$y + $bottom}] [expr {$x + $right}] [expr {$y + $top}]
+  $bpin setPlacementStatus LOCKED
+  incr placed
 }
 
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] == 0} {
+    error "port [$bterm getName] has no pin in $outline_pins_def"
+  }
+}
+puts "placed $placed pins from $outline_pins_def"
 
 save_stage 2_1_floorplan

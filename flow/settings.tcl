@@ -61,6 +61,7 @@ set staging_strip 20.0        ;# east column to the east core edge
 set tap_distance 25
 
 # PINS
+set outline_pins_def flow/outline_pins_1.1.def  ;# die, rows and pins of release 1.1
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set axi_pin_span {0.02 0.45}  ;# shares of the die width
@@ -88,6 +89,26 @@ set scan_column 8.0           ;# width of a column of a chain's snake
 set scan_en_fanout 24         ;# loads of one buffer of the scan_en tree
 set scan_en_buffer BUFx4f_ASAP7_75t_L
 set scan_out_buffer BUFx2_ASAP7_75t_L
+
+# SPARE CELLS
+# Groups stand on a grid of points over the core, and a point that falls on
+# a macro or its keep-out gets none. The kinds are LVT and of the sizes that
+# the repairs may use, because the smallest cells are barred above.
+set spare_columns 8
+set spare_rows 5
+set spare_kinds {
+  inv  INVx1_ASAP7_75t_L    2
+  buf  BUFx2_ASAP7_75t_L    2
+  nand NAND2x1_ASAP7_75t_L  2
+  nor  NOR2x1_ASAP7_75t_L   2
+  and  AND2x2_ASAP7_75t_L   1
+  or   OR2x2_ASAP7_75t_L    1
+  xor  XOR2x1_ASAP7_75t_L   1
+  aoi  AOI22x1_ASAP7_75t_L  1
+  oai  OAI22x1_ASAP7_75t_L  1
+  dff  DFFHQNx1_ASAP7_75t_L 2
+}
+set spare_tie TIELOx1_ASAP7_75t_L
 
 # PLACEMENT
 set routing_layers M2-M7

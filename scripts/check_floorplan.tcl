@@ -79,8 +79,20 @@ foreach inst [$block getInsts] {
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {($cell_area + $macro_area) / $core_area}]
 set aspect [expr {double([$core dx]) / [$core dy]}]
-if {abs($utilization - $core_utilization) > 0.02} {
-  fault [format "utilization %.3f is not within 0.02 of %.2f" $utilization $core_utilization]
+# The outline is release 1.1's, fixed when the 1.0 RTL was frozen at the
+# target utilization, so a smaller netlist starts below it and only a
+# larger one is a fault.
+if {$utilization > $core_utilization + 0.02} {
+  fault [format "utilization %.3f is more than 0.02 over %.2f" $utilization $core_utilization]
+}
+set file [open $outline_pins_def]
+set frozen [read $file]
+close $file
+if {![regexp {\nDIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*;} $frozen -> \
+        die_x0 die_y0 die_x1 die_y1]} {
+  fault "$outline_pins_def has no rectangular DIEAREA"
+} elseif {[list $die_x0 $die_y0 $die_x1 $die_y1] ne [lmap edge {xMin yMin xMax yMax} {[$block getDieArea] $edge}]} {
+  fault "the die is not that of $outline_pins_def"
 }
 if {abs($aspect - $core_aspect) > 0.01} {
   fault [format "core aspect %.3f is not %.2f" $aspect $core_aspect]
@@ -241,7 +253,8 @@ set scan_flops 0
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
     incr scan_flops
-  } elseif {[string match DFF* [[$inst getMaster] getName]] && ![regexp $sync_pattern [$inst getName]]} {
+  } elseif {[string match DFF* [[$inst getMaster] getName]] && ![regexp $sync_pattern [$inst getName]]
+            && ![string match spare_* [$inst getName]]} {
     fault "flop [$inst getName] is not a scan flop"
   }
 }

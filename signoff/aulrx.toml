@@ -4,12 +4,20 @@ design = "design.json"
 # A trial layout in another results folder is judged with -D results=FOLDER.
 [vars]
 results = "build/aulrx"
+release_1_1 = "build/release_1.1/build/aulrx_eco"
 
 [files]
 synth = "$results/1_synth.v"
 def = "$results/6_final.def"
 gds = "$results/6_final.gds"
 
+# FROZEN
+# The chip's top has placed release 1.1, so the layout keeps its die, core
+# and pin shapes. make rebuilds release 1.1's final DEF from its commit.
+[frozen]
+start = "$release_1_1/6_final.def"
+keep = ["outline", "pins"]
+reason = "release 1.2 replaces release 1.1 in a top that has placed and wired it"
 
 # POWER GOALS
 # Release 1.2 takes 15% off the logic power of the baseline (the folded

@@ -17,9 +17,15 @@ outline when the netlist grows.
 Core size
 ~~~~~~~~~
 
+The chip's top has placed release 1.1, so from release 1.2 on the die,
+the rows and every pin are read from ``flow/outline_pins_1.1.def``, which
+``scripts/outline_pins.py`` writes from release 1.1's final DEF, and the
+flow stops if the outline it builds differs. The outline was sized at the
+1.0 RTL freeze as follows, so a smaller netlist now starts below 56%.
+
 The core is 1.4 wide to 1 tall and sized for 56% utilization, which counts
 the standard cells after scan insertion and the macros over the core. The
-script measures the synthesized netlist and counts every flop at the area of its
+script measured the synthesized netlist and counted every flop at the area of its
 scan twin (0.3645 um2 for ``SDFHx1``), except the four reset synchronizer
 stages, which stay plain flops. Taps and end caps are not counted. Then
 
@@ -137,6 +143,11 @@ Pins
      - south
      - spread over the stretches that no macro covers
 
+The table gives the sides and spans as they were planned for release 1.0.
+From release 1.2 on, every pin takes its layer, shape and place from
+release 1.1's layout through the outline file, which holds 1.1's new
+``uci_cot_share`` pin on M5 among the UCI pins.
+
 Pins on the west and east edges are on M4, those on the north and south
 edges on M5. The two clock pins stand together at the middle of the north
 edge. Both trees then start half a core height from the macros' clock pins,
@@ -219,6 +230,19 @@ shift order from ``scan_in``, one netlist name a line. ``scan_en`` reaches the
 flops and the clock gates through a tree of ``BUFx4f`` buffers with at most
 24 loads each, each buffer at the centre of its group.
 
+Spare cells
+~~~~~~~~~~~
+
+Spare cells for later metal-only fixes are added once the chains are
+stitched, in 40 groups on an 8 x 5 grid of points over the core, each group
+at the free sites nearest its point. A group holds two each of ``INVx1``,
+``BUFx2``, ``NAND2x1`` and ``NOR2x1``, one each of ``AND2x2``, ``OR2x2``,
+``XOR2x1``, ``AOI22x1`` and ``OAI22x1``, two ``DFFHQNx1`` flops, and a
+``TIELOx1`` that ties every input, the flops' clocks included, low. All are
+LVT. They are named ``spare_<group>_<kind><n>``, marked so that no repair
+step changes them, and are on no scan chain and no clock tree.
+``reports/spares.txt`` lists each with its place.
+
 Checks
 ~~~~~~
 
@@ -233,8 +257,8 @@ After global placement and stitching the flow stops on any of these:
 - a supply pin that is not on a supply net, or a grid that is not connected.
 
 A separate check holds the placed design and the flow's settings to the
-targets of this section. It covers utilization within 2 points of 56%, the
-aspect ratio, the keep-outs, pin sides and pin layers, macro orientations
+targets of this section. It covers the die against the outline file,
+utilization at most 2 points over 56%, the aspect ratio, the keep-outs, pin sides and pin layers, macro orientations
 and pairs, the strip width, the chains (count, domain, balance, ends) and the
 layers up to M7. Detailed placement checks legality and the grid with every
 cell.
