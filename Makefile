@@ -611,12 +611,14 @@ scan-flush-broken: $(NETLIST_CHECK_DIR)/cell_variants.v
 	@mkdir -p $(BROKEN_DIR)
 	python3 tests/scan/break_netlist.py $(NETLIST_FINAL) --chains $(SCAN_CHAIN_ORDER) --cut-si 2:1500 -o $(BROKEN_DIR)/cut.v
 	python3 tests/scan/break_netlist.py $(NETLIST_FINAL) --chains $(SCAN_CHAIN_ORDER) --swap-si 0:100,5:2000 -o $(BROKEN_DIR)/swap.v
-	@for fault in cut swap; do \
+	python3 tests/scan/break_netlist.py $(NETLIST_FINAL) --clock-spare spare_0_dff0,$$(sed -n 2p $(SCAN_CHAIN_ORDER) | tr -d " ") \
+	  -o $(BROKEN_DIR)/spare.v
+	@for fault in cut swap spare; do \
 	  if ( $(call scan_flush_check,$(BROKEN_DIR)/$$fault.v,$(BROKEN_DIR)/flush_$$fault,$(BROKEN_DIR)/scan_flush_$$fault.txt) ); then \
 	    echo "scan-flush-broken: the check passed on $(BROKEN_DIR)/$$fault.v"; exit 1; \
 	  fi; \
 	done; \
-	echo "scan-flush-broken: the check failed on both broken copies, as it must"
+	echo "scan-flush-broken: the check failed on every broken copy, as it must"
 
 reset-x-broken: $(NETLIST_CHECK_DIR)/cell_variants.v
 	@mkdir -p $(BROKEN_DIR)

@@ -12,6 +12,8 @@ parser.add_argument("--cut-si", metavar="CHAIN:POSITION", action="append", defau
                     help="leave the SI pin of this flop open")
 parser.add_argument("--swap-si", metavar="CHAIN:POSITION,CHAIN:POSITION", action="append", default=[],
                     help="swap the nets on the SI pins of these two flops")
+parser.add_argument("--clock-spare", metavar="SPARE,FLOP", action="append", default=[],
+                    help="give a spare flop the clock of a chain flop")
 parser.add_argument("--tie-enable", metavar="INSTANCE", action="append", default=[],
                     help="tie the ENA pin of this clock gate low")
 args = parser.parse_args()
@@ -82,6 +84,11 @@ for pair in args.swap_si:
     set_pin(first, "SI", second_net)
     set_pin(second, "SI", first_net)
     changes.append(f"SI nets of {first} and {second} swapped ({pair})")
+
+for pair in args.clock_spare:
+    spare, flop = pair.split(",")
+    set_pin(spare, "CLK", pin_net(flop, "CLK"))
+    changes.append(f"CLK of {spare} on the clock of {flop}")
 
 for gate in args.tie_enable:
     set_pin(gate, "ENA", "1'b0")

@@ -282,8 +282,11 @@ for chain in range(chain_count):
             break
 
 # FLOPS OFF THE CHAINS
+# Spare flops stay off the chains, but only while their clock is tied low.
 sync_pattern = re.compile(args.sync_pattern)
+spare_pattern = re.compile(r"^spare_\d+_dff\d+$")
 synchronizers = []
+spares = []
 left_off = []
 for name, master in sorted(masters.items()):
     if re.match(r"^(DHL|DLL)", master):
@@ -292,6 +295,12 @@ for name, master in sorted(masters.items()):
         continue
     elif sync_pattern.search(name):
         synchronizers.append(name)
+    elif spare_pattern.match(name):
+        clock_driver = drivers.get(pins[name].get("CLK"), (None, None))[0]
+        if clock_driver is not None and masters.get(clock_driver, "").startswith("TIELO"):
+            spares.append(name)
+        else:
+            left_off.append(f"{name} ({master}, a spare flop with a live clock)")
     else:
         left_off.append(f"{name} ({master})")
 if left_off:
@@ -316,7 +325,8 @@ args.case.write_text("\n".join(lines) + "\n")
 # REPORT
 flop_count = sum(1 for master in masters.values() if is_flop(master))
 print(f"netlist {args.netlist}")
-print(f"flops {flop_count}, on chains {len(owner)}, synchronizers off the chains {len(synchronizers)}")
+print(f"flops {flop_count}, on chains {len(owner)}, synchronizers off the chains {len(synchronizers)}, "
+      f"spare flops with tied clocks {len(spares)}")
 for name in synchronizers:
     print(f"  {name}")
 print(f"{'chain':>5} {'clock':>8} {'traced':>7} {'listed':>7} {'inversions':>10} {'polarity':>8}  end")
