@@ -101,6 +101,14 @@ foreach entry $sram_clocks {
   lappend taken [$best getName]
   replace_cell [$best_driver getName] $sram_leaf_buffer
 
+  # The SRAM's clock pin loads its gate as much as twenty flops do, which
+  # the smallest gate cannot drive within the slew limit, and the repairs
+  # leave clock gates alone.
+  set gate [$clock_pin getInst]
+  if {[string match ICG* [[$gate getMaster] getName]]} {
+    replace_cell [$gate getName] $sram_gate_cell
+  }
+
   # A gate whose flops lie far from its SRAM has no leaf nearby, so the
   # long wire gets a buffer of its own at the SRAM's clock pin. That buffer
   # is fed from the net above the leaf and so stands in for the leaf buffer.

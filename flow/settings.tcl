@@ -123,6 +123,7 @@ set cts_max_skew 25
 set cts_cluster_size 20
 set cts_cluster_diameter 30
 set sram_leaf_buffer BUFx16f_ASAP7_75t_L
+set sram_gate_cell ICGx3_ASAP7_75t_L
 set sram_clock_buffer BUFx8_ASAP7_75t_L
 set sram_buffer_distance 20.0  ;# um from the leaf's buffer
 set cts_setup_margin 5
