@@ -311,7 +311,7 @@ class Analysis:
         # input hardly toggle, so that nearly all of their internal power is
         # drawn by the clock pin.
         energy_samples = defaultdict(list)
-        flops = [i for i in design.instances if self.kind[i.name] == "sequential"]
+        flops = [i for i in design.instances if self.kind[i.name] == "sequential" and i.name in design.clock_sinks]
         for flop in flops:
             cell = design.cells[flop.cell]
             clock_pin = next(iter(cell.clock_pins))

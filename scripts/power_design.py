@@ -193,6 +193,7 @@ def read_netlist(path):
 # DESIGN
 
 CONSTANT = re.compile(r"^\d+'[bdhBDH]")
+SPARE = re.compile(r"^spare_\d+_\w+$")
 REGISTER_SUFFIX = re.compile(r"\$_[A-Z0-9_]+_$")
 BIT_INDEX = re.compile(r"\[\d+\]$")
 
@@ -275,9 +276,10 @@ class Design:
                     for output in cell.outputs:
                         for out_net in instance.pins.get(output, []):
                             pending.append((out_net, instance.name, below))
+        # Spare flops have their clocks tied low and belong to no clock.
         unclocked = [i.name for i in self.instances
                      if self.cells.get(i.cell) and (self.cells[i.cell].is_sequential or self.cells[i.cell].is_macro)
-                     and i.name not in self.clock_sinks]
+                     and i.name not in self.clock_sinks and not SPARE.match(i.name)]
         if unclocked:
             raise Unreadable(f"{len(unclocked)} registers or macros are reached by no clock of "
                              f"{', '.join(clocks)}, first {unclocked[0]}")
@@ -315,7 +317,7 @@ class Design:
         banks = defaultdict(list)
         for instance in self.instances:
             cell = self.cells.get(instance.cell)
-            if cell is not None and cell.is_sequential:
+            if cell is not None and cell.is_sequential and not SPARE.match(instance.name):
                 banks[register_name(instance.name)].append(instance)
         return banks
 
