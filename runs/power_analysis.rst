@@ -453,6 +453,83 @@ stages only, the SRAM gates open in reset, every saving waits for sign-off's
 slack check, the floorplan check follows the frozen outline, and the
 specification now states the rule for every kind of gate.
 
+Release 1.2 layout, first pass
+------------------------------
+
+The plan's steps 1 and 3 to 5 were laid out together with the flow of
+commit 99c8d02 (release 1.1's outline and pins, spare cells), in
+``build/trial12``, and judged by sign-off with ``--only
+power,slack,clocks,electrical,structure,placement,frozen,goals`` and its
+own ``--out``. Step 2 was taken as the synthesis setting of 256 bits a gate:
+516 gates for 21,943 bits, against 1,847 gates in the trial, with 19 more in
+the RTL. Cells after synthesis fell to 131,536.
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed, 90 s
+   PASS  structure    7 of 7 items passed, 121 s
+   PASS  frozen       2 of 2 items passed, 311 s
+   FAIL  electrical   11 of 13 items passed, 910 s
+     fail slew/func/SS: 2 pins over; worst u_stage.g_macro[3].u_macro.u_gate.u_icg/GCLK
+       0.3298 ns (at most 0.32), u_idft.u_reorder.u_buffer.u_gate.u_icg/GCLK 0.3269 ns
+   PASS  slack        36 of 36 items passed, 913 s
+   PASS  power        4 of 4 items passed, 1316 s
+   figures: die_area_um2=59449 core_area_um2=57332 cell_area_um2=25091 power_mw=60.874
+     period_ns=0.93 setup_slack_ns=0.021345 hold_slack_ns=0.004646 logic_power_mw=27.426
+
+The goals check failed only because that run measured no cycle count (the
+bench was not in it). The two SRAM gates that broke the slew limit drive
+the macro's clock pin with the x1 gate cell, which the repairs may not
+resize, so the flow now gives every SRAM gate the x3 cell once it hangs on
+its leaf (commit 333b0da).
+
+.. list-table:: Baseline against the first pass (mW)
+   :header-rows: 1
+
+   * - class
+     - baseline
+     - first pass
+     - change
+   * - sequential
+     - 22.992
+     - 10.964
+     - -12.028
+   * - combinational
+     - 10.338
+     - 10.902
+     - +0.564
+   * - clock network
+     - 8.813
+     - 5.561
+     - -3.252
+   * - logic
+     - 42.143
+     - 27.426
+     - -14.717 (-34.9%)
+   * - SRAM macros (estimate on the abstract)
+     - 48.547
+     - 33.448
+     - -15.099
+   * - total
+     - 90.691
+     - 60.874
+     - -29.817
+
+The logic power came out at 65% of the baseline, against the 71% that the
+plan expected and the goal's 85%. Most of the difference from the plan is in
+the IDFT, whose sequential power fell from 9.98 to 3.88 mW and its clock
+tree's from 2.97 to 1.44 mW, and in the combiner, whose new-data gate and
+FIFO gates took its sequential power from 3.60 to 1.01 mW. Combinational
+power rose by 0.56 mW, less than the 1 mW allowed for the read multiplexers,
+and hold cells drew 0.26 mW more. The SRAM figure fell by 15.1 mW against
+the 14.8 mW estimated, all of it on the abstract's charge per clock edge.
+
+Setup slack at the slow corner is 21.3 ps against 24.2 ps in release 1.1,
+and hold at the fast corner 4.6 ps against 5.8 ps. Both losses follow the
+clock gates: enables now end at gates whose clocks arrive earlier than
+their registers', and more of the tree stands behind gates, where launch
+and capture share less of it.
+
 What was not run
 ----------------
 

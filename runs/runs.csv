@@ -19,3 +19,4 @@ findings_1.0,GDS and whole sign-off after the release findings,full RTL at 06736
 release_1.1,ECO and whole sign-off with the release bars,patched RTL at b080472 (ECO on the layout of dfe5900),,25509,24.2,0,5.8,0,0,"sign-off --release, both modes and corners, -j 2",runs/release_1.1.rst
 baseline_1.2,GDS and sign-off placement slack routing power,folded RTL at de7de86 (released flow),161136,25464,30.8,0,5.65,0,0,"sign-off, both modes and corners",runs/power_analysis.rst
 clock_gating_trial,GDS and sign-off power,folded RTL with synthesis's clock-gate insertion,146057,,24.0,0,,,,"flow's timer, slow corner",runs/power_analysis.rst
+layout_1.2_first,GDS and sign-off power slack clocks electrical structure placement frozen,RTL and flow of 99c8d02,131536,25091,21.3,0,4.6,0,,"sign-off, both modes and corners",runs/power_analysis.rst
