@@ -779,7 +779,7 @@ view-checks-bad: view-abstract-bad view-models-bad
 ECO_BASE ?=
 ECO_PATCHES := $(wildcard eco/*.patch)
 
-ifneq ($(filter eco eco-source eco-synth eco-checks eco-views eco-timing eco-digest,$(MAKECMDGOALS)),)
+ifneq ($(filter eco eco-source eco-synth eco-checks eco-views eco-timing eco-digest eco-windows,$(MAKECMDGOALS)),)
 ifeq ($(ECO_BASE),)
 $(error ECO_BASE must name the results folder of the released layout that the ECO changes)
 endif
@@ -792,7 +792,7 @@ eco_stage = mkdir -p $(ECO_DIR)/logs && \
   RESULTS_DIR=$(ECO_DIR) ECO_BASE=$(ECO_BASE) ECO_PLAN=$(ECO_DIR)/eco_plan.tcl FINAL_FROM=$(3) \
   $(PNR) -log $(ECO_DIR)/logs/$(2).log $(1) > /dev/null || { tail -30 $(ECO_DIR)/logs/$(2).log; exit 1; }
 
-.PHONY: eco eco-source eco-synth eco-checks eco-views eco-digest
+.PHONY: eco eco-source eco-synth eco-checks eco-views eco-digest eco-windows
 
 # The copy is made again whenever the sum of the RTL or a patch changes
 $(ECO_SRC)/inputs.md5: FORCE
@@ -884,6 +884,12 @@ eco-timing: $(ECO_TIMING)
 
 eco-digest: $(ECO_FINAL)
 	python3 scripts/layout_digest.py $(ECO_DIR)
+
+# The DRC windows that hold a new cell or a wire of a net routed again, for
+# the DRC script's window option
+eco-windows: $(ECO_FINAL)
+	python3 scripts/eco_windows.py --eco-def $(ECO_DIR)/6_final.def --base-def $(ECO_BASE)/6_final.def \
+	  --nets $(ECO_DIR)/reports/eco_nets.txt --out $(ECO_DIR)/reports/eco_windows.txt
 
 # The plan must stop on a patch that removes a register, on one whose new
 # register feeds a released one, and on one that adds nothing, and must take

@@ -384,6 +384,10 @@ Every window of the ECO's layout has therefore run the deck once with no
 judged marker: unchanged windows on the 1.0 layout by the draws, changed
 ones here, and the rest in ``make drc-rest``.
 
+The script that listed the windows was committed after the release as
+``scripts/eco_windows.py`` (``make eco-windows``). Run on release 1.1's
+layout rebuilt from b080472, it lists the same 26 windows, byte for byte.
+
 What did not run
 ----------------
 
