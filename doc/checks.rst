@@ -185,9 +185,10 @@ Hand-off views
 --------------
 
 The chip's top places four blocks and takes its views of the signed-off
-layout from ``build/aulrx_eco/views/``, which ``make views`` writes from the
-ECO's final database (``make views-1.0`` writes those of the 1.0 layout into
-``build/aulrx/views/``). The views are never committed.
+layout from ``build/aulrx/views/``, which ``make views`` writes from the
+final database. For releases 1.0 and 1.1 the same target in a checkout of
+their commits writes them (1.1's from the ECO's database into
+``build/aulrx_eco/views/``). The views are never committed.
 
 .. list-table::
    :header-rows: 1

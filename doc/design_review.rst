@@ -16,7 +16,9 @@ requirements, the specification and the proposed specification text and
 ECO steps, before the patch was written. P1 to P10 come from a reading of
 the release 1.2 power plan (run record Power analysis, section Plan) by a
 reader who had only the requirements, the specification and the plan,
-before any RTL change for it. No requirement was eased.
+before any RTL change for it. Make targets in rows up to E20 are named as
+they stood when the row was written; the ECO's targets are those of commit
+b080472. No requirement was eased.
 
 .. list-table::
    :header-rows: 1

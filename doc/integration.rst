@@ -12,17 +12,19 @@ block is release 1.1, which adds ``uci_cot_share`` to release 1.0 as an ECO
 on its layout (section Moving from 1.0 to 1.1 below). The figures of the
 1.1 layout come from the release 1.1 run, ``make release`` from a clean
 checkout of commit b080472 (run record Release 1.1), whose own checks ran
-as ``make eco-checks``. Figures that name release 1.0 come from its run at
+as ``make eco-checks`` of that commit. Release 1.2 is under way (section
+Moving from 1.1 to 1.2). Figures that name release 1.0 come from its run at
 commit 39e2705 (run record Release 1.0), and the release 1.1 run gave the
 same values for them. The same target renews a figure on a later layout.
 
 Views
 -----
 
-``make views`` writes the views from the ECO's final database into
-``build/aulrx_eco/views/``, and ``make view-checks`` holds them to the flat
-layout; ``make signoff`` runs both. ``make views-1.0`` and ``make
-view-checks-1.0`` do the same for the 1.0 layout in ``build/aulrx/views/``.
+For release 1.1, ``make views`` in a checkout of commit b080472 writes the
+views from the ECO's final database into ``build/aulrx_eco/views/``, and
+``make view-checks`` holds them to the flat layout; ``make signoff`` runs
+both. From release 1.2 on, the same targets write and check the views of
+the layout in ``build/aulrx/views/``.
 Both are described in the document Own sign-off checks, sections Hand-off
 views and Checks of the views, which also derive the checks' tolerances.
 The views are never committed.
@@ -352,6 +354,52 @@ placed copies and the chip's grid stay where they are. A top that moves to
 
 The ID register still reads 0x41554C01, so software cannot tell the two
 releases apart by it.
+
+Moving from 1.1 to 1.2
+----------------------
+
+Release 1.2 is under way and not released. It keeps release 1.1's
+function, die, core, every pin's layer, shape and place, the supply grid
+and the M7 feed points, so a top with 1.1 copies keeps its floorplan, its
+wiring to the pins and its grid. Sign-off holds the layout to release
+1.1's final DEF on outline and pins, and ``make grid-match`` compares the
+supply nets' wiring with it. What changes inside is the clocking: clock
+gates on most register banks and on each SRAM, so insertion delays, the
+models' clock arcs and the block's power change. A top must take every 1.2
+view once it is released and time the block again; the figures of these
+notes are then renewed from the release run.
+
+Spare cells
+-----------
+
+From release 1.2 on, the layout carries spare cells for metal-only fixes,
+in 40 groups on an 8 x 5 grid of points over the core, each group at the
+free sites nearest its point (``reports/spares.txt`` beside the layout
+lists every cell with its place). Each group holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell (LVT)
+     - in a group
+     - in all
+   * - ``INVx1``, ``BUFx2``, ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - 80 each
+   * - ``AND2x2``, ``OR2x2``, ``XOR2x1``, ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - 40 each
+   * - ``DFFHQNx1`` (Q inverted, no scan input)
+     - 2
+     - 80
+   * - ``TIELOx1``, which ties every input of the group low
+     - 1
+     - 40
+
+The groups' points stand about 35 um apart in x and 40 um in y, from
+(19.9, 22.4) um to (267.6, 184.4) um. The spare flops' clocks are tied low,
+so they are on no scan chain and no clock tree; a fix that uses one must
+connect its clock to a leaf of the tree near it.
 
 Stack script
 ------------

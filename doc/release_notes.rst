@@ -66,8 +66,8 @@ setup slack 24.2 ps and hold slack 5.8 ps over both modes and corners at
 930 ps, 6,786 cycles a subframe, die 59,448.8 um2, static IR drop 1.59%
 (VDD) and 1.55% (VSS), and 90.90 mW on the sustained workload.
 
-The chip's top takes these from the release, all built by ``make views-1.0``
-into ``build/aulrx/views/``:
+The chip's top takes these from the release, all built by ``make views``
+at that commit into ``build/aulrx/views/``:
 
 .. list-table::
    :header-rows: 1

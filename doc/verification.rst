@@ -637,8 +637,11 @@ a metric that is not positive, and since every generator polynomial has odd
 weight the complement of a codeword is a codeword, so a best metric of 0
 means every word scores 0 and the decoder takes the all-zero word.
 
-``make eco-bench-bad`` applies six faulty variants of the RTL patch from
-``tests/cases/eco_bench`` and needs both benches to fail on each:
+``make bench-bad`` applies six faulty variants of the UCI report from
+``tests/cases/bench_faults`` to a copy of the RTL and needs both benches to
+fail on each. They were written as variants of the release 1.1 patch
+(``make eco-bench-bad`` at b080472) and apply to the RTL since 1.1 was
+folded into it; on the release 1.2 RTL they are caught as before:
 
 .. list-table::
    :header-rows: 1
