@@ -509,9 +509,11 @@ drc_rest = $(PYTHON_EXE) scripts/drc_rest.py --gds $(1) --def $(2) --listing $(3
 .PHONY: drc-rest drc-rest-bad
 
 drc-rest: $(CHECK_GDS) $(CHECK_DEF)
+	mkdir -p $(CHECKS_DIR)/drc_rest
 	$(call drc_rest,$(CHECK_GDS),$(CHECK_DEF),runs/drc_draws.rst,$(DRC_DRAWS_LAYOUT),$(CHECKS_DIR)/drc_rest/windows) \
 	  --black-box-lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
-	  --report $(RESULTS_DIR)/reports/drc_rest.txt | tail -5
+	  --report $(RESULTS_DIR)/reports/drc_rest.txt > $(CHECKS_DIR)/drc_rest/run.log; \
+	  status=$$?; tail -5 $(RESULTS_DIR)/reports/drc_rest.txt; exit $$status
 
 drc-rest-bad:
 	$(PYTHON_EXE) $(DRC_REST_CASES)/write_cases.py $(CHECKS_DIR)/drc_rest/cases
