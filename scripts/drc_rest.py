@@ -148,10 +148,11 @@ def markers(report):
         rule = (item.findtext("category") or "").strip().strip("'")
         # The deck names one rule as its name twice and its description,
         # "LIG.LISD.S.7LIG.LISD.S.7 : Min. corner-to-corner ...".
-        rule = rule.split(" : ", 1)[0].strip()
-        half = len(rule) // 2
-        if len(rule) % 2 == 0 and rule[:half] == rule[half:]:
-            rule = rule[:half]
+        if " : " in rule:
+            rule = rule.split(" : ", 1)[0].strip()
+            half = len(rule) // 2
+            if half and len(rule) % 2 == 0 and rule[:half] == rule[half:]:
+                rule = rule[:half]
         values = item.find("values")
         if not rule or values is None:
             raise ValueError(f"{report}: an item without rule or values")
