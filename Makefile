@@ -271,8 +271,9 @@ check-bad-cases:
 	  $(MAKE) --no-print-directory $$case || status=1; \
 	done; exit $$status
 
-# Proofs that three mutant survivors of the IDFT reach no output of their
-# modules, each beside a fault that must fail the same proof
+# Proofs that mutant survivors (three of the IDFT, one of the combiner's
+# walker) reach no output of their modules, each beside a fault that must
+# fail the same proof
 mutant-proofs:
 	bash tests/cases/mutant_proofs/prove_all.sh build/mutant_proofs
 

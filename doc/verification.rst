@@ -457,8 +457,11 @@ were not kept.
        until the report, which is the only cycle that reads ``threshold``.
    * - 3: 102
      - ``soft_combiner.sv`` 608, ``job_ndi`` inverted
-     - The same register value is stored in the NDI table and compared with
-       it, so the new-data decision does not change.
+     - The mutant inverts every reader, the register's own hold path too,
+       so the register toggles. A job's setup always takes exactly 8 edges
+       of the same clock, so the compare and the table write both see the
+       same inverted value, and the new-data decision does not change (run
+       record Mutant draws, section Release 1.2 RTL).
    * - 3: 103
      - ``chan_est.sv`` 968, the linger term of the clock enable stuck at 1
      - The estimator's clock is always on, which changes power only.

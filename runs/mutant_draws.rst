@@ -418,3 +418,306 @@ Left open
   netlist and were confirmed only on the bench's inputs, by recording. 21
   is proved for the radix-3 and radix-5 stages given whole blocks of 15, not
   from the inputs of the IDFT.
+
+Release 1.2 RTL
+---------------
+
+Release 1.2 made each radix-2 delay line of the IDFT a circular buffer and
+put a clock gate in each SRAM wrapper and on the combiner's seen and NDI
+state. The draw follows the expressions of the RTL, so seeds 2 and 3 drew
+new sets of mutants on it, and we ran both again with the locked bench,
+one at a time at ``-j 3`` with the commands above. The default draw ran in
+a CI dry run of the sign-off function checks at ``-j 6``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - all modules (bar 26)
+     - control (bar 14)
+     - time
+   * - default
+     - 29 of 30
+     - 17 of 20
+     - 10 min
+   * - seed 2
+     - 27 of 30, 1 proved equivalent
+     - 13 of 20 (fail)
+     - 19 min
+   * - seed 3
+     - 22 of 30 (fail), 1 set aside
+     - 17 of 20, 1 proved equivalent
+     - 20 min
+
+::
+
+  FAIL  mutants      1 of 2 items passed, 1128 s
+          fail control: 65 % (at least 70), 13 of 20 caught (0 others proved equivalent)
+  FAIL  mutants      1 of 2 items passed, 1171 s
+          fail all: 73.333 % (at least 85), 22 of 30 caught (0 others proved equivalent, 1 set aside)
+          note: all: set aside by rule, without proof, and redrawn: 24. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+
+The default draw keeps the four survivors of release 1.0 (9, 91, 95 and
+96), which the verification notes answer. Seed 2 keeps 5, 18 and 24 over
+all modules and 93, 94, 95, 99, 101, 105 and 107 in control logic. Seed 3
+keeps 3, 7, 8, 11, 18, 21, 22 and 30 over all modules and 91, 102 and 103
+in control logic. Mutant 24 of seed 3, which sign-off set aside, holds the
+reorder buffer's SRAM gate open.
+
+Seventeen survivors are the mutants of release 1.0 under new numbers or
+lines. Their modules are unchanged since then, but for the SRAM ports of
+the estimator and the ``uci_cot_share`` register of the UCI decoder, so
+the reasons of the verification notes (Survivors, Seeds 2 and 3) still
+hold. Two of them sit
+in changed code: 94 in the radix-2 stage and 102 in the combiner's job
+state. Four are new: the gate enables of two staging macros (seed 2, 24
+and seed 3, 22), the bank state of the staging (seed 3, 8) and a walker
+address (seed 3, 30).
+
+We checked every survivor in two ways besides the reasoning below:
+
+- The draw's bench was built again from its own file list, with a copy of
+  the testbench that writes the cycle and the value of every block output
+  but ``scan_out`` whenever one changes, sampled at the falling edge of
+  ``clk``. All twelve runs were recorded with the draw's options for no
+  mutant (150), for every survivor, for seed 3's 24 and for mutant 0. The
+  copy, build and records stayed under ``build/mutant_work/``. Each build
+  took under a minute and each set of twelve runs about 9 s.
+- ``make mutant-proofs`` proves 93, 94 and 21 on the release 1.2 RTL, since
+  it writes its copies from ``rtl/``, and now also 30 (below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - mutant
+     - runs whose record differs
+     - runs that fail
+   * - seed 2
+     - 5, 18, 24, 93, 94, 95, 99, 101, 105, 107
+     - none
+     - none
+   * - seed 2
+     - 0 (caught)
+     - alloc, groups, rates, uci_fail
+     - the same four
+   * - seed 3
+     - 3, 7, 8, 11, 18, 21, 22, 24, 30, 91, 102, 103
+     - none
+     - none
+   * - seed 3
+     - 0 (caught)
+     - all twelve
+     - all twelve
+
+Survivors answered
+~~~~~~~~~~~~~~~~~~
+
+No survivor can change a port under the inputs that the specification
+allows, so no unit bench gained a case and no other test catches one.
+"Record" in the table below is the recording above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 6 18 20 34 16
+
+   * - seed
+     - number
+     - place
+     - mutation
+     - answer
+     - evidence
+   * - 2
+     - 5
+     - ``comb_walker.sv:372``
+     - bit 1 of a ``candidate_offset`` index inverted
+     - Equivalent for every job that is not refused. The changed read is
+       of a candidate that no legal R puts in span, as seed 2, 6 of
+       release 1.0.
+     - reasoning, record
+   * - 2
+     - 18
+     - ``idft_radix5.sv:61``
+     - ``chain_first`` loaded during reset
+     - Equivalent. Stage 2 takes stage 1, itself in reset, so it is 0 from
+       the second edge of a 16-cycle reset, as seed 2, 19 of release 1.0.
+     - reasoning, record
+   * - 2
+     - 24
+     - ``sram_256x64.sv:20``
+     - the gate of staging macro 3 held open
+     - Equivalent, power only. The macro acts only on an edge with
+       ``ce_in`` high, and ``ce_in`` is unchanged, so the extra edges do
+       nothing.
+     - reasoning, record
+   * - 2
+     - 93
+     - ``idft_rotate.sv:132``
+     - bit 0 of ``run`` inverted on its hold path
+     - Equivalent, as in release 1.0.
+     - proof, record
+   * - 2
+     - 94
+     - ``idft_radix2.sv:85``
+     - stage B's ``pending`` counts down in a second-half step
+     - Equivalent. The circular buffer left ``count`` and ``pending`` as
+       they were, and the proof of stage B passes on the new module.
+     - proof, record
+   * - 2
+     - 95
+     - ``mrc_combiner.sv:391``
+     - ``z_bank`` loaded when ``z_load`` is low
+     - Equivalent on legal input. Subcarriers of different banks are never
+       adjacent, as in release 1.0.
+     - reasoning, record
+   * - 2
+     - 99
+     - ``mrc_combiner.sv:168``
+     - ``eng_busy`` set in every cycle
+     - Equivalent, power only. ``eng_busy`` feeds only the clock enable.
+     - reasoning, record
+   * - 2
+     - 101
+     - ``comb_walker.sv:281``
+     - reset dropped from the load of ``visit_r``
+     - Equivalent. Every job loads ``visit_r`` before a visit reads it.
+     - reasoning, record
+   * - 2
+     - 105
+     - ``uci_decoder.sv:103``
+     - a decode started whatever the phase
+     - Equivalent on legal input. The second allocation's last AUL-UCI RE
+       comes at least 212 cycles after the first's, and a decode takes 176.
+     - reasoning, record
+   * - 2
+     - 107
+     - ``mrc_combiner.sv:175``
+     - ``eng_sym`` loaded in every cycle
+     - Equivalent. Its source changes only while the rotation engine is
+       idle.
+     - reasoning, record
+   * - 3
+     - 3
+     - ``comb_walker.sv:374``
+     - bit 1 of a ``candidate_offset`` index inverted
+     - Equivalent for every job that is not refused, as seed 3, 3 of
+       release 1.0.
+     - reasoning, record
+   * - 3
+     - 7
+     - ``chan_est.sv:973``
+     - ``held_valid`` inverted in the clock enable
+     - Equivalent. While an estimate is held the estimator waits for the
+       second allocation, whose REs enable the clock again, as in release
+       1.0.
+     - reasoning, record
+   * - 3
+     - 8
+     - ``llr_stage.sv:206``
+     - ``in_bank`` compare inverted in the term that marks a bank full
+       after a plain write
+     - Equivalent. The demapper sets ``stg_wr_last`` only with column 11,
+       and ``s6_final`` travels with ``s6_col`` through every stage, so a
+       last write is always group 3 of its word and never plain. The term
+       is 0 whatever the bank.
+     - reasoning, record
+   * - 3
+     - 11
+     - ``soft_combiner.sv:371``
+     - ``ev_tag_err`` reset to 1
+     - Equivalent. The register file's own reset comes two edges later
+       and clears the status, as seed 3, 11 of release 1.0.
+     - reasoning, record
+   * - 3
+     - 18
+     - ``uci_accum.sv:143``
+     - pair 26 of allocation 1 written only when ``sum_valid`` is low
+     - Equivalent on legal input. The late write carries the same data and
+       REs never come in adjacent cycles.
+     - reasoning, record
+   * - 3
+     - 21
+     - ``idft_radix5.sv:257``
+     - chain element 0 left out of ``busy``
+     - Equivalent for unbroken blocks of 15, as in release 1.0.
+     - proof, record
+   * - 3
+     - 22
+     - ``clock_gate.sv:9``
+     - the gate of staging macro 2 held open
+     - Equivalent, power only, as seed 2, 24.
+     - reasoning, record
+   * - 3
+     - 30
+     - ``comb_walker.sv:497``
+     - ``walk_address1`` also loaded in a step that starts a run
+     - Equivalent. A run starts only from an empty walker pipeline, so
+       ``walk_valid`` is 0 then, and the next advance that sets it loads
+       ``walk_address1`` again in both.
+     - proof, record
+   * - 3
+     - 91
+     - ``uci_decoder.sv:408``
+     - ``threshold`` loaded in every cycle
+     - Equivalent. Its inputs are held from the start of a decode to the
+       report, the only cycle that reads it.
+     - reasoning, record
+   * - 3
+     - 102
+     - ``soft_combiner.sv:626``
+     - ``job_ndi`` inverted at every reader, its own hold path included
+     - Equivalent. The register now toggles on each edge it holds, and the
+       walker's setup takes exactly eight edges of the same clock after
+       the load, so the value read at ``setup_done`` is always the inverted
+       NDI. The compare and the table write read it in that one cycle, so
+       the table holds inverted NDIs and compares like with like.
+     - reasoning, record
+   * - 3
+     - 103
+     - ``chan_est.sv:973``
+     - the linger term of the clock enable stuck at 1
+     - Equivalent, power only. The estimator's clock stays on.
+     - reasoning, record
+
+The staging macro ``fakeram_256x64`` does nothing on an edge with
+``ce_in`` low, in its simulation model and by the wrapper's rule that a
+macro that is not enabled holds its output. Sign-off set aside the same
+mutation on the reorder buffer (seed 3, 24) but drew and ran it on the
+staging macros (seed 2, 24 and seed 3, 22).
+
+Proof of survivor 30
+~~~~~~~~~~~~~~~~~~~~
+
+The mutated netlist holds ``walk_address1`` in a reset and otherwise loads
+it in every advance step, while the RTL also holds it in the step that
+starts a run. ``tests/cases/mutant_proofs/miter30.sv`` compares every
+output of the walker and its mutated copy from a start of zeros, with the
+job inputs, ``start``, ``desc_pop`` and the reset free and the code block
+size held at 1,024. The same miter with all inputs free had no answer
+after 10 minutes, because the multipliers of the setup stay in the model.
+The proof took 29 s. Its fault, the same copy with ``walk_address1`` also
+held in steps that keep a word, fails after 16 steps. The script that
+``make mutant-proofs`` runs now proves four survivors and fails four faults
+in about 67 s, here with its work folder under ``build/mutant_work/``::
+
+  30_survivors: proved, as expected
+  30_faults: failed, asserted in frame 16, as expected
+  MUTANT_PROOFS PASS
+
+Left open
+~~~~~~~~~
+
+- Seed 2 stays at 13 of 20 in control logic and seed 3 has 22 of 30 over
+  all modules, so both draws miss a bar on the release 1.2 RTL as they did
+  on 1.0. Seed 3 had 24 of 30 on release 1.0. Its new draw no longer
+  holds the estimator's gate mutant (23 of 1.0) but holds a staging gate
+  held open (22) and two masked mutants (8 and 30), and sign-off proved
+  none of its mutants over all modules equivalent, against two before. We
+  know of no test that would raise either figure. The default draw meets
+  both bars.
+- The proof of 30 holds for a code block of 1,024 only. The reasons for 8,
+  102 and the SRAM gates rest on the RTL and the mutated netlist and were
+  confirmed only on the bench's inputs, by recording. The proof of 21 still
+  assumes whole blocks of 15.
+- No single mutant was run again through sign-off, and the draws were not
+  repeated.

@@ -53,6 +53,9 @@ for set in survivors faults; do
 
   # SEED 3, SURVIVOR 21
   prove miter21 $expect 21_$set $idft $copies/$set/idft_radix5_mut.sv $cases/miter21.sv
+
+  # RELEASE 1.2, SEED 3, SURVIVOR 30
+  prove miter30 $expect 30_$set $copies/originals/walker_orig.sv $copies/$set/walker_mut.sv $cases/miter30.sv
 done
 
 if [ $status -eq 0 ]; then echo "MUTANT_PROOFS PASS"; else echo "MUTANT_PROOFS FAIL"; fi
