@@ -11,64 +11,49 @@ is built flat on ASAP7 with the stack trimmed to seven metals, at 1,075.2 MHz,
 with nine SRAM macros. The chip's top places four of them and takes the
 views described in the integration notes.
 
-Version 1.1, released from commit b080472. It adds the output
-`uci_cot_share` to version 1.0 (released from commit 39e2705) as a
-functional ECO on the 1.0 layout. The Release notes give what each version
-hands over and its known limits; the run records Release 1.1 and Release
-1.0 give the release runs, and the run record ECO for release 1.1 gives
-how the ECO was built.
+Version 1.1, released from commit b080472, is the current release. It
+added the output `uci_cot_share` to version 1.0 (released from commit
+39e2705) as a functional ECO on the 1.0 layout. Each release is rebuilt by
+`make release` in a checkout of its own commit. The Release notes give what
+each version hands over and its known limits, and the run records Release
+1.1 and Release 1.0 give the release runs.
+
+Release 1.2, under way on this branch, recovers logic and clock power on a
+new layout that the chip's top can take in place of 1.1: the same function,
+outline, pins and supply grid. It is not signed off yet.
 
 ![Routed layout of aulrx](runs/layout.png)
 
-The ECO's region on the 1.1 layout, its 46 new cells highlighted among the
-1.0 cells, with the new port's net running to the north edge (`make
-runs/layout_eco.png`):
-
-![ECO region of release 1.1](runs/layout_eco.png)
-
 ## Status
 
-**SIGNOFF PASS** with the release bars for release 1.1: one `make release`
-from a clean checkout of commit b080472 rebuilt the 1.0 layout, made the
-ECO, built and checked the 1.1 views, passed every own check and bad case on
-the ECO's layout, and ended in SIGNOFF PASS with 30 checks passed in both
-modes at both corners, nothing pending, the frozen check passed against the
-1.0 final DEF and all six goals met: 46 cells added, 0 removed, 0 moved, 87
-nets rerouted (at most 91), 6,786 cycles a subframe, die 59,449 um2 (run
-record Release 1.1, 3 h 14 min). Its figures matched the record in
-`runs/signoff.csv`. An earlier cut at c14e1ce, which differs only in one
-make target's name and in documents, passed with the same figures; a first
-try at b080472 on a new machine rebuilt both layouts and passed every own
-check, and its sign-off run was then killed for want of memory (see the
-memory note under Build and test).
+Release 1.2 is not signed off. What stands now:
 
-Release 1.0 ended in SIGNOFF PASS the same way from commit 39e2705 (run
-record Release 1.0). The whole `make signoff` run of commit 61ecf91 on that
-layout wrote the recorded figures in `runs/signoff.csv` (output in
-`runs/signoff_run.txt`).
+- Release 1.1's change is folded into the RTL, model and benches, and the
+  project's bench and cases equal the locked release 1.1 bench. The ECO
+  lane of release 1.1 is retired, and its stage scripts stay as general
+  ECO rules (`make eco ECO_BASE=FOLDER`).
+- The baseline, the folded RTL laid out by the released flow, draws 90.69
+  mW on the sustained workload, 42.14 mW of it logic power (sequential,
+  combinational and clock). The run record Power analysis gives the power
+  by unit, class, register bank, clock branch and SRAM, the plan that
+  follows from it, and its review (design review P1 to P10). The goals
+  were set in `signoff/aulrx.toml` before the first RTL change: logic power
+  at most 35.82 mW (85%), power at most 84.37 mW, and 6,786 cycles a
+  subframe.
+- The RTL now has circular buffers in the IDFT's four radix-2 delay lines,
+  a gate for the combiner's new-data state and a gate in each SRAM
+  wrapper, and synthesis inserts a clock gate on every enable of 8 bits or
+  more (535 gates in all). The layout keeps release 1.1's outline, pins and
+  grid, read from `flow/outline_pins_1.1.def`, and carries 640 spare cells
+  in 40 groups.
+- TRIAL_SUMMARY
 
-After the release, the findings on it (CI time, mutant survivors, DRC
-windows) were answered on the released layout. A `make signoff` from a
-clean checkout of 0673674 rebuilt the same layout, passed every own check
-and bad case, and ended in SIGNOFF PASS with 28 checks passed and every
-recorded figure unchanged (run record Release 1.0, section Whole run after
-the findings).
+Release 1.1 ended in SIGNOFF PASS with the release bars from commit b080472
+(run record Release 1.1, 3 h 14 min), and release 1.0 from commit 39e2705
+(run record Release 1.0).
 
-Release 1.1 is made as a functional ECO, because the chip's top has placed
-four copies of the 1.0 block. The RTL, model and bench changes are patches
-in `eco/` that make applies to a copy in `build/eco`. The patched RTL is
-synthesized again, and `scripts/eco_plan.py` takes the new register and
-port with their cone (46 cells) from that netlist. `flow/eco.tcl` adds
-them to the 1.0 final database on filler sites, with every 1.0 cell,
-clock buffer and pin where it was, puts the register into the shortest
-scan chain of its clock leaf, and routes the 83 nets whose pins changed.
-`signoff/aulrx_eco.toml` judges the result, frozen against the 1.0 final
-DEF with goals on cells added (46), removed (0), moved (0) and nets rerouted
-(at most 91). How the ECO was built is in the run record ECO for release
-1.1, and its release run in the run record Release 1.1.
-
-The RTL is frozen. An RTL change needs a reason from a report, a review or a
-failing test, written in its commit message.
+An RTL change needs a reason from a report, a review or a failing test,
+written in its commit message.
 
 ## Targets and results
 
@@ -118,18 +103,15 @@ folder under /var/cache where results should outlive the checkout.
 |---|---|
 | `make gds` | synthesis where the RTL changed, then the layout from floorplan to GDS in `build/aulrx` |
 | `make test` | the test command of CI, ending in a line `N passed, N failed` |
-| `make signoff` | the 1.0 layout from the committed files, the ECO on it, every own check and bad case on the ECO's layout, the views and their checks, the final netlist's equivalence proof, the scan flush, the reset check, the new paths' timing and the whole `signoff run signoff/aulrx_eco.toml --record` (the 1.0 run took about 3 hours at `-j 2` from a clean checkout of 0673674, with one process of 32 to 37 GB and up to 42 GB in all; release 1.1 held up to 42.4 GB in all) |
-| `make views` | the hand-off views of the ECO's layout (release 1.1) in `build/aulrx_eco/views/` |
-| `make view-checks` | their abstract against the ECO's final DEF and each timing model against the flat layout |
-| `make release` | `make signoff` with the release bars instead of `--record` (3 h 14 min for release 1.1 at b080472, 2 h 48 min at c14e1ce, 2 h 33 min for release 1.0) |
+| `make signoff` | the layout from the committed files, release 1.1's final DEF rebuilt from b080472 for the frozen outline and pins, every own check and bad case, the views and their checks, the final netlist's equivalence proof, the scan flush, the reset check and the whole `signoff run signoff/aulrx.toml --record` (release 1.1's run took 3 h 14 min at `-j 2` and held up to 42.4 GB in all) |
+| `make release` | `make signoff` with the release bars instead of `--record` |
+| `make views` | the hand-off views of the layout in `build/aulrx/views/` |
+| `make view-checks` | their abstract against the final DEF and each timing model against the flat layout |
+| `make power-tables` | the power tables of a sign-off power run (`POWER_SIGNOFF`) and its netlist (`POWER_NETLIST`), with the RTL monitor's load and enable shares, in `build/power` |
 | `make hold-buffers` | the final layout's hold buffers by path class, stage and corner |
 | `make port-clocks` | insertion delay and skew at the port registers and the two clocks' means, at both corners |
-| `make eco` | the release 1.1 ECO on the 1.0 layout, to GDS, in `build/aulrx_eco` |
-| `make eco-checks` | every own check, bad case and view check of the list above on the ECO's layout |
-| `make eco-timing` | setup and hold of the ECO's new paths in both modes at both corners |
-| `make eco-bench`, `make eco-unit-uci`, `make eco-bench-bad` | the patched benches, and six faulty variants of the patch that both must catch |
-| `make signoff-1.0`, `make release-1.0` | the former `make signoff` and `make release`, on the 1.0 layout |
-| `make views-1.0`, `make view-checks-1.0` | the same views and checks for the 1.0 layout, in `build/aulrx/views/` |
+| `make bench-bad` | six faulty variants of the UCI report that the top-level and UCI benches must both catch |
+| `make eco ECO_BASE=FOLDER` | a functional ECO from the patches in `eco/` on the released layout in FOLDER, to GDS in `build/aulrx_eco`, with `make eco-checks`, `make eco-timing` and `make eco-views` on it |
 
 Memory: at `-j 2` the whole sign-off run held up to 42.4 GB in all in
 the release 1.1 run. On a machine of 47 GB without swap, one such run was
@@ -147,33 +129,27 @@ counts that add up to at most 14:
   need no routed database
 - the flow through placement with its floorplan and scan checks, then the
   equivalence proof of the stitched netlist beside `signoff run --early`
-  on the placed design, then the release 1.1 configuration's lock, design
-  and bench checks on the patched copy (`--only lock,design,bench` at
-  `-j 4`)
+  on the placed design
 
 The layout to GDS, the views and their checks, the final netlist's
 equivalence proof, the scan flush, the reset check and the bad cases that
 read the routed database run in `make signoff` and so in `make release`.
 
-A dry run of `.ci/run` on a clean clone of commit c14e1ce, with an empty
-HOME on an otherwise idle machine, passed 10 of 10 checks in 509 s (8.5
-minutes, against the 20 aimed for). The first lane took 509 s and the
-second 365 s. A dry run on a clean clone of b080472, the release 1.1
-commit, the same way but beside the release's sign-off run, passed 10 of
-10 in 735 s. Times by check, in s:
+A dry run of `.ci/run` on a clean clone of commit 99c8d02, with an empty
+HOME, passed 9 of 9 checks in 658 s (11 minutes, against the 20 aimed for)
+while a sign-off run of a trial layout ran beside it. Times by check, in s:
 
-| check | lane | c14e1ce, idle | b080472, beside sign-off |
-|---|---|---|---|
-| stack script's check | 1 | 1 | 2 |
-| unit benches | 1 | 3 | 5 |
-| mutant proofs | 1 | 10 | 15 |
-| top-level bench, four states | 1 | 4 | 7 |
-| sign-off function checks with mutants, `-j 6` | 1 | 471 | 671 |
-| bad cases without a routed database | 1 | 20 | 34 |
-| flow through placement | 2 | 50 | 83 |
-| equivalence of the stitched netlist, beside the early sign-off | 2 | 38 | 98 |
-| early sign-off, `-j 4` | 2 | 273 | 470 |
-| release 1.1 lock, design and bench, `-j 4` | 2 | 42 | 69 |
+| check | lane | 99c8d02 |
+|---|---|---|
+| stack script's check | 1 | 3 |
+| unit benches | 1 | 8 |
+| mutant proofs | 1 | 17 |
+| top-level bench, four states | 1 | 9 |
+| sign-off function checks with mutants, `-j 6` | 1 | 588 |
+| bad cases without a routed database | 1 | 33 |
+| flow through placement | 2 | 79 |
+| equivalence of the stitched netlist, beside the early sign-off | 2 | 104 |
+| early sign-off, `-j 4` | 2 | 467 |
 
 ## Own checks
 
@@ -182,7 +158,7 @@ requirements ask beyond it, and each is seen to fail on its bad cases.
 
 | check | target | bad cases |
 |---|---|---|
-| scan flush through every chain of the final netlist | `make scan-flush` | `make scan-flush-broken` |
+| scan flush through every chain of the final netlist, spare flops off the chains only with tied clocks | `make scan-flush` | `make scan-flush-broken` |
 | no control output unknown after reset, four states | `make reset-x` | `make reset-x-broken` |
 | SLVT share at most 28% | `make slvt-share` | `make slvt-share-bad` |
 | utilization, die and core figures | `make utilization` | `make utilization-bad` |
@@ -192,44 +168,26 @@ requirements ask beyond it, and each is seen to fail on its bad cases.
 | the two clocks' means within 10 ps at both corners | `make port-clocks` | `make port-clocks-bad` |
 | abstract and timing models against the layout | `make view-checks` | `make view-checks-bad` |
 | the flow's DRC deck finds no judged marker in any window that no sign-off draw judged | `make drc-rest` | `make drc-rest-bad` |
-| three IDFT mutant survivors reach no output of their modules | `make mutant-proofs` | its own failing miters |
-| the ECO plan stops on a removed register, a changed released register and an empty patch | `make eco` | `make eco-plan-bad` |
-| the patched benches catch wrong versions of the change | `make eco-bench` | `make eco-bench-bad` |
+| four mutant survivors (three of the IDFT, one of the combiner's walker) reach no output of their modules | `make mutant-proofs` | its own failing miters |
+| the committed outline file is the one written from the rebuilt release 1.1 layout | `make outline-pins-match` | the frozen check of sign-off on the same file |
+| the supply grid's special wiring equals release 1.1's | `make grid-match` | `make grid-match-bad` |
+| the benches catch wrong versions of the UCI report | `make bench-bad` | its six variants |
+| the ECO plan stops on a removed register, a changed released register and an empty patch | `make eco ECO_BASE=FOLDER` | `make eco-plan-bad` |
 
 ## Closed and open
 
-Closed: the specification, the reference model, the full RTL (frozen), the
-top-level bench and unit benches, constraints for both modes, the stack
+Closed for release 1.1 and kept: the specification, the reference model,
+the top-level bench and unit benches, constraints for both modes, the stack
 script, synthesis, the layout flow from floorplan to GDS, the post-route
 trim of the `axi_clk` delay chain, the hand-off views and their checks, and
-the own checks. `signoff/pending` is empty.
+the own checks. For release 1.2: the fold of 1.1 into the source, the
+baseline, the power analysis, plan, review and goals, the RTL and synthesis
+changes of the plan, the frozen outline and pins, and the spare cells.
 
-Open:
+Open for release 1.2 (the locked open-items list holds the row `*` while
+the work goes on):
 
-- The ECO configuration names the 1.0 synthesized netlist with the ECO's
-  cone as its synthesized netlist, not the resynthesized one, because
-  sign-off's equivalence of the layout with the resynthesized netlist gave
-  no answer: stopped after 40 minutes once, and ended in ERROR after 43
-  minutes on the release 1.1 layout, with 283 of 32,356 registers' next
-  states undecided (the multipliers are built anew). The
-  resynthesized netlist is proved against the patched RTL by the own check.
-- The direct proof of the ECO's final netlist against the patched RTL
-  (`make eco-equivalence-direct`) ends without an answer. `make signoff`
-  proves it in four steps instead, and the new output rests on the copied
-  cone and on sign-off's rtl check.
-- The ECO cannot be made in metal only, because the 1.0 layout has no spare
-  cells.
-- The mutant draws of seeds 2 and 3 each miss one bar (13 of 20 in control
-  logic, 24 of 30 over all modules). Every survivor of both was answered
-  and none reaches a port, so no test could be added (run record Mutant
-  draws).
-- Sign-off's DRC draws on the released layout judged 486 of the 609
-  windows (79.8%, counted by `make drc-union`, whose bad cases are
-  `make drc-union-bad`), short of the 90% aimed for, because the draw
-  seldom reaches windows with few cells. `make drc-rest` runs the flow's
-  deck on the other 123 windows instead, with no judged marker.
-- The tightest global-route area beside the staging SRAMs reads 95% of
-  what detailed routing can fill, against 90% aimed for.
+- OPEN_LIST
 
 The reference model of each unit was written beside that unit's RTL, from
 the unit's section of the specification, so a misreading of that section can
@@ -239,16 +197,15 @@ the specification alone.
 ## What sign-off did not cover
 
 - DRC runs the flow's KLayout deck on sample windows only (122 of the die's
-  609 windows of 10 um in each release run). Seventeen draws on the 1.0
-  layout together judged 486 windows with no judged marker (run record DRC
-  draws). The 26 windows that the ECO changed ran the deck on the 1.1
-  layout after its release, with no judged marker, by the drc-rest script
-  on a window list taken from the ECO's final DEF by a script that is not
-  committed (run record Release 1.1). The other 123
-  ran through the same deck in `make drc-rest`, which
-  does not judge markers in the latch-up rule (it needs more context than
-  the cut keeps) or on M4 and below inside the SRAMs, whose layouts the GDS
-  lacks (run record Closure on the frozen outline, section Sampled checks).
+  609 windows of 10 um in each run). Seventeen draws on the 1.0 layout
+  together judged 486 windows with no judged marker (run record DRC
+  draws), and `make drc-rest` ran the same deck on the other 123. The
+  release 1.2 layout has had no draw of its own yet, so `make drc-rest`
+  on it still takes the 1.0 draws' list and covers only those 123 windows.
+  The script does not judge markers in the latch-up rule (it needs more
+  context than the cut keeps) or on M4 and below inside the SRAMs, whose
+  layouts the GDS lacks (run record Closure on the frozen outline, section
+  Sampled checks).
 - LVS holds each cell's layout to its library's and traces metal to every
   pin. No device is extracted, since ASAP7 has no LVS deck.
 - The SRAMs are black boxes with typical-only timing views, so paths
@@ -259,4 +216,9 @@ the specification alone.
   out. The scan path is covered by the scan flush. In the release 1.1 run,
   1,826 of 98,172 compare points of the RTL-to-layout proof (1,833 of
   98,168 in 1.0) rested on 20,000 random cycles, not on a proof.
+- The SRAM gates save power only on the SRAM abstract's charge at every
+  clock edge, so that saving is an estimate. The gates change no value the
+  logic sees because the macro model holds its output while not enabled,
+  which the equivalence checks cannot see, since they compare the macros
+  at their pins.
 - The crossing search covered the functional mode only.
