@@ -22,6 +22,9 @@ Release 1.2, under way on this branch, recovers logic and clock power on a
 new layout that the chip's top can take in place of 1.1: the same function,
 outline, pins and supply grid. It is not signed off yet.
 
+The routed layout of the release 1.2 work at commit 333b0da, from the
+whole sign-off run below (`make runs/layout.png`):
+
 ![Routed layout of aulrx](runs/layout.png)
 
 ## Status
@@ -46,7 +49,16 @@ Release 1.2 is not signed off. What stands now:
   more (535 gates in all). The layout keeps release 1.1's outline, pins and
   grid, read from `flow/outline_pins_1.1.def`, and carries 640 spare cells
   in 40 groups.
-- TRIAL_SUMMARY
+- The first layout of these changes (commit 99c8d02, run record Power
+  analysis, section Release 1.2 layout, first pass) drew 60.87 mW on the
+  workload, 27.43 mW of it logic power (65% of the baseline, against the
+  goal's 85%), with sign-off's slack check passed at 21.3 ps of setup and
+  4.6 ps of hold (release 1.1: 24.2 and 5.8 ps, the loss caused by enables
+  that now end at clock gates and by the tree behind them), and the frozen
+  outline and pins passed. Its SRAM figure fell by 15.1 mW, an estimate on
+  the SRAM abstract. Two SRAM gates broke the slew limit there, which
+  commit 333b0da answers.
+- SIGNOFF_SUMMARY
 
 Release 1.1 ended in SIGNOFF PASS with the release bars from commit b080472
 (run record Release 1.1, 3 h 14 min), and release 1.0 from commit 39e2705
@@ -135,21 +147,22 @@ The layout to GDS, the views and their checks, the final netlist's
 equivalence proof, the scan flush, the reset check and the bad cases that
 read the routed database run in `make signoff` and so in `make release`.
 
-A dry run of `.ci/run` on a clean clone of commit 99c8d02, with an empty
-HOME, passed 9 of 9 checks in 658 s (11 minutes, against the 20 aimed for)
-while a sign-off run of a trial layout ran beside it. Times by check, in s:
+A dry run of `.ci/run` on a clean clone of commit 929f9d7, with an empty
+HOME, passed 9 of 9 checks in 722 s (12 minutes, against the 20 aimed for)
+while the whole sign-off of the release 1.2 layout ran beside it. Times by
+check, in s:
 
-| check | lane | 99c8d02 |
+| check | lane | 929f9d7 |
 |---|---|---|
 | stack script's check | 1 | 3 |
-| unit benches | 1 | 8 |
-| mutant proofs | 1 | 17 |
+| unit benches | 1 | 6 |
+| mutant proofs | 1 | 73 |
 | top-level bench, four states | 1 | 9 |
-| sign-off function checks with mutants, `-j 6` | 1 | 588 |
-| bad cases without a routed database | 1 | 33 |
-| flow through placement | 2 | 79 |
-| equivalence of the stitched netlist, beside the early sign-off | 2 | 104 |
-| early sign-off, `-j 4` | 2 | 467 |
+| sign-off function checks with mutants, `-j 6` | 1 | 590 |
+| bad cases without a routed database | 1 | 41 |
+| flow through placement | 2 | 71 |
+| equivalence of the stitched netlist, beside the early sign-off | 2 | 111 |
+| early sign-off, `-j 4` | 2 | 448 |
 
 ## Own checks
 
@@ -187,7 +200,32 @@ changes of the plan, the frozen outline and pins, and the spare cells.
 Open for release 1.2 (the locked open-items list holds the row `*` while
 the work goes on):
 
-- OPEN_LIST
+- The whole sign-off of the release 1.2 layout and its record (see the
+  status above), sign-off's DRC draws on the new layout and `make
+  drc-rest` with their list, the views of 1.2 and their difference from
+  1.1's, and the release run with its notes and record.
+- The proof of the 1.2 RTL against the folded 1.1 RTL with the clock gates
+  read as enables gave no full answer. Against the 1.1 RTL, the 1.2
+  netlist differs only at the nine SRAM clock pins, which the new SRAM
+  gates drive by design (the macros are compared at their pins, and the
+  gates change no value the logic sees because a macro holds its output
+  while not enabled); 18,045 registers found no partner, the IDFT's 8,250
+  radix-2 line flops and the registers whose values follow from them.
+  With the 1.2 gates put into the 1.1 RTL, the proof ended without an
+  answer, with 18,035 registers unpaired. The IDFT unit bench (22,536
+  points against the model), the top-level bench on the RTL and the
+  netlists, and the proof of each netlist against the 1.2 RTL cover them
+  instead.
+- The mutant draws of seeds 2 and 3 each miss one bar on the 1.2 RTL (13
+  of 20 in control logic, 22 of 30 over all modules). All 21 survivors
+  were answered as equivalent on legal inputs (run record Mutant draws,
+  section Release 1.2 RTL); the default draw passes both bars (29 of 30,
+  17 of 20).
+- Setup slack at the slow corner and hold slack at the fast corner are
+  below release 1.1's (21.3 against 24.2 ps and 4.6 against 5.8 ps in the
+  first layout), because enables now end at clock gates, whose clocks
+  arrive ahead of their registers', and more of the tree stands behind
+  gates.
 
 The reference model of each unit was written beside that unit's RTL, from
 the unit's section of the specification, so a misreading of that section can
