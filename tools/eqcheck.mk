@@ -61,3 +61,38 @@ netlist-equivalence: $(EQ_GOLDEN_NETLIST) $(EQ_NETLIST)
 	  -e "s|\['in/net.v', 'in/ref.v.boxes'\]|'in/net.v'|" -e '/^hints:/d' tools/eqcheck.job > $(EQ_DIR)/job.yaml
 	cd $(EQ_DIR) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
 	  grep -h 'Verdict' run.log; exit $$status
+
+# THE RTL AGAINST RELEASE 1.1'S
+# The synthesized netlist of the RTL is proved against release 1.1's RTL as
+# folded into the source, with the clock gates read as enables, and against
+# that RTL with release 1.2's clock gates put in (the gate commit's changes
+# but for the IDFT lines). Each job's verdict is printed, and the target
+# fails unless both are EQUIVALENT.
+RTL_1_1_COMMIT := de7de86
+RTL_GATES_COMMIT := ae2557f
+RTL_EQ_DIR = $(realpath build)/rtleq_1.1
+
+.PHONY: rtl-1.1-equivalence
+
+rtl-1.1-equivalence: $(SYNTH_OUT)/1_synth.v
+	test -n "$(realpath build)"
+	@status=0; \
+	for variant in folded gates; do \
+	  dir=$(RTL_EQ_DIR)/$$variant; \
+	  rm -rf $$dir; mkdir -p $$dir/in $$dir/src; \
+	  git archive $(RTL_1_1_COMMIT) rtl | tar -x -C $$dir/src || exit 1; \
+	  if [ $$variant = gates ]; then \
+	    git diff $(RTL_1_1_COMMIT) $(RTL_GATES_COMMIT) -- rtl ':!rtl/idft_radix2.sv' | patch -p1 -s -d $$dir/src || exit 1; \
+	  fi; \
+	  gatesyn ref --top aulrx $(addprefix --lib ,$(EQ_LIBS)) --ignore-assertions --remove-port scan_out \
+	    -o $$dir/in/ref.v $(addprefix $$dir/src/,$(DESIGN_FILES)) > $$dir/ref.log 2>&1 || { tail -20 $$dir/ref.log; exit 1; }; \
+	  perl -0pe 's/(module\s+aulrx\s*\([^;]*?)\s*,\s*scan_out\b/$$1/s; s/\boutput\s+(\[[^\]]*\]\s*)?scan_out\s*;/wire $$1scan_out;/' \
+	    $(SYNTH_OUT)/1_synth.v > $$dir/in/net.v; \
+	  cp -r $(SYNTH_OUT)/synth_stages $$dir/in/stages; \
+	  sed -e 's|@LIBS@|$(EQ_LIB_LIST)|' -e 's|budget_wall_s: 3600|budget_wall_s: 2400|' tools/eqcheck.job > $$dir/job.yaml; \
+	  (cd $$dir && eqcheck --config job.yaml > run.log 2>&1); result=$$?; \
+	  echo "$$variant: $$(grep -h 'Verdict' $$dir/run.log)"; \
+	  grep -h 'diagnosis' $$dir/run.log | head -4; \
+	  [ $$result -eq 0 ] || status=1; \
+	done; \
+	exit $$status
