@@ -20,3 +20,4 @@ release_1.1,ECO and whole sign-off with the release bars,patched RTL at b080472 
 baseline_1.2,GDS and sign-off placement slack routing power,folded RTL at de7de86 (released flow),161136,25464,30.8,0,5.65,0,0,"sign-off, both modes and corners",runs/power_analysis.rst
 clock_gating_trial,GDS and sign-off power,folded RTL with synthesis's clock-gate insertion,146057,,24.0,0,,,,"flow's timer, slow corner",runs/power_analysis.rst
 layout_1.2_first,GDS and sign-off power slack clocks electrical structure placement frozen,RTL and flow of 99c8d02,131536,25091,21.3,0,4.6,0,,"sign-off, both modes and corners",runs/power_analysis.rst
+signoff_1.2,GDS and whole sign-off,RTL and flow of 333b0da,131527,24884,23.2,0,3.8,0,0,"sign-off, both modes and corners, -j 2",runs/signoff_1.2.rst

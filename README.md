@@ -58,7 +58,15 @@ Release 1.2 is not signed off. What stands now:
   outline and pins passed. Its SRAM figure fell by 15.1 mW, an estimate on
   the SRAM abstract. Two SRAM gates broke the slew limit there, which
   commit 333b0da answers.
-- SIGNOFF_SUMMARY
+- **SIGNOFF PASS** for the release 1.2 layout in a whole `make signoff`
+  from a clean clone of commit 333b0da (run record Whole sign-off of the
+  release 1.2 layout, 3 h 43 min): every own check and bad case passed, and
+  sign-off passed 29 checks with the frozen outline and pins and all five
+  goals met. Logic power is 27.14 mW (64% of the baseline, goal at most
+  35.82 mW), power 60.58 mW (goal at most 84.37 mW), 6,786 cycles a
+  subframe, setup slack 23.2 ps and hold slack 3.8 ps. The figures are
+  recorded in `runs/signoff.csv`. This is not yet the release: the release
+  run, its DRC draws and its record are open (below).
 
 Release 1.1 ended in SIGNOFF PASS with the release bars from commit b080472
 (run record Release 1.1, 3 h 14 min), and release 1.0 from commit 39e2705
@@ -71,6 +79,10 @@ written in its commit message.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
+| release 1.2: logic power (sequential, combinational, clock) on the workload | at most 35.82 mW (85% of the baseline's 42.14) | 27.14 mW | sign-off goals, whole run of 333b0da |
+| release 1.2: power on the workload | at most 84.37 mW | 60.58 mW, of it 33.45 mW in the SRAMs (estimate on the abstract) | sign-off goals, whole run of 333b0da |
+| release 1.2: core clock at SS, cycles a subframe, outline and pins | slack not negative; at most 6,786; release 1.1's | setup 23.2 ps, hold 3.8 ps; 6,786; frozen check passed | sign-off, whole run of 333b0da |
+| release 1.2: static IR drop, SLVT share, routed utilization | 2.5%; 28%; 70% | 1.14% VDD, 1.08% VSS; 10.95%; 56.9% | sign-off and own checks, whole run of 333b0da |
 | core clock at SS | 930 ps, slack not negative | setup 24.2 ps, hold 5.8 ps, both modes and corners | sign-off, release 1.1 at b080472 |
 | | | setup 17.4 ps at the slow corner, by the flow's own timer; sign-off's slack check passed | `build/aulrx_eco/reports/final_timing.txt`, release 1.1 at b080472 |
 | ECO, frozen against the 1.0 final DEF | outline, placement, clock tree and pins unchanged; cells added at most 46, removed 0, moved 0, nets rerouted at most 91 | unchanged but for the new pin and register; 46, 0, 0, 87 | sign-off frozen and goals, release 1.1 at b080472 |
@@ -200,12 +212,12 @@ changes of the plan, the frozen outline and pins, and the spare cells.
 Open for release 1.2 (the locked open-items list holds the row `*` while
 the work goes on):
 
-- The whole sign-off of the release 1.2 layout and its record (see the
-  status above), sign-off's DRC draws on the new layout and `make
-  drc-rest` with their list, the views of 1.2 and their difference from
-  1.1's, and the release run with its notes and record.
+- Sign-off's DRC draws of other seeds on the new layout and `make
+  drc-rest` with their list (it still takes the 1.0 draws' list), the
+  difference of the 1.2 views from 1.1's in a record, and the release run
+  with its notes and record.
 - The proof of the 1.2 RTL against the folded 1.1 RTL with the clock gates
-  read as enables gave no full answer. Against the 1.1 RTL, the 1.2
+  read as enables (`make rtl-1.1-equivalence`) gave no full answer. Against the 1.1 RTL, the 1.2
   netlist differs only at the nine SRAM clock pins, which the new SRAM
   gates drive by design (the macros are compared at their pins, and the
   gates change no value the logic sees because a macro holds its output
@@ -221,11 +233,10 @@ the work goes on):
   were answered as equivalent on legal inputs (run record Mutant draws,
   section Release 1.2 RTL); the default draw passes both bars (29 of 30,
   17 of 20).
-- Setup slack at the slow corner and hold slack at the fast corner are
-  below release 1.1's (21.3 against 24.2 ps and 4.6 against 5.8 ps in the
-  first layout), because enables now end at clock gates, whose clocks
-  arrive ahead of their registers', and more of the tree stands behind
-  gates.
+- Setup and hold slack are below release 1.1's (23.2 against 24.2 ps and
+  3.8 against 5.8 ps in the whole sign-off), because enables now end at
+  clock gates, whose clocks arrive ahead of their registers', and more of
+  the tree stands behind gates.
 
 The reference model of each unit was written beside that unit's RTL, from
 the unit's section of the specification, so a misreading of that section can
