@@ -20,7 +20,8 @@ each version hands over and its known limits, and the run records Release
 
 Release 1.2, under way on this branch, recovers logic and clock power on a
 new layout that the chip's top can take in place of 1.1: the same function,
-outline, pins and supply grid. It is not signed off yet.
+outline, pins and supply grid. Its layout passed a whole sign-off (below);
+the release run is still to come.
 
 The routed layout of the release 1.2 work at commit 333b0da, from the
 whole sign-off run below (`make runs/layout.png`):
@@ -29,7 +30,7 @@ whole sign-off run below (`make runs/layout.png`):
 
 ## Status
 
-Release 1.2 is not signed off. What stands now:
+Release 1.2 is not released yet. What stands now:
 
 - Release 1.1's change is folded into the RTL, model and benches, and the
   project's bench and cases equal the locked release 1.1 bench. The ECO
