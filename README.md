@@ -160,22 +160,22 @@ The layout to GDS, the views and their checks, the final netlist's
 equivalence proof, the scan flush, the reset check and the bad cases that
 read the routed database run in `make signoff` and so in `make release`.
 
-A dry run of `.ci/run` on a clean clone of commit 929f9d7, with an empty
-HOME, passed 9 of 9 checks in 722 s (12 minutes, against the 20 aimed for)
-while the whole sign-off of the release 1.2 layout ran beside it. Times by
-check, in s:
+A dry run of `.ci/run` on a clean clone of commit 38a4472, with an empty
+HOME on an otherwise idle machine, passed 9 of 9 checks in 664 s (11
+minutes, against the 20 aimed for); one of 929f9d7, beside the whole
+sign-off run, took 722 s. Times by check, in s:
 
-| check | lane | 929f9d7 |
-|---|---|---|
-| stack script's check | 1 | 3 |
-| unit benches | 1 | 6 |
-| mutant proofs | 1 | 73 |
-| top-level bench, four states | 1 | 9 |
-| sign-off function checks with mutants, `-j 6` | 1 | 590 |
-| bad cases without a routed database | 1 | 41 |
-| flow through placement | 2 | 71 |
-| equivalence of the stitched netlist, beside the early sign-off | 2 | 111 |
-| early sign-off, `-j 4` | 2 | 448 |
+| check | lane | 38a4472, idle | 929f9d7, beside sign-off |
+|---|---|---|---|
+| stack script's check | 1 | 2 | 3 |
+| unit benches | 1 | 6 | 6 |
+| mutant proofs | 1 | 69 | 73 |
+| top-level bench, four states | 1 | 8 | 9 |
+| sign-off function checks with mutants, `-j 6` | 1 | 545 | 590 |
+| bad cases without a routed database | 1 | 33 | 41 |
+| flow through placement | 2 | 69 | 71 |
+| equivalence of the stitched netlist, beside the early sign-off | 2 | 84 | 111 |
+| early sign-off, `-j 4` | 2 | 400 | 448 |
 
 ## Own checks
 
