@@ -25,7 +25,7 @@ Own checks
    PORT_CLOCKS PASS fast: the clocks' means lie within 10 ps
    VIEW_ABSTRACT PASS die, pins and obstructions agree with the layout
    VIEW_MODEL PASS every port agrees with the layout          (four models)
-   eqcheck Verdict: EQUIVALENT (exit 0)                        (final netlist against the RTL)
+   final netlist against the RTL: EQUIVALENT                   (make final-equivalence)
    SCAN PASS
    RESETX PASS
    layout checks: all passed
