@@ -99,7 +99,10 @@ The read requests follow the visits in bursts:
 - The burst of the last visit of the first beat is issued only after the
   first write of the pass has been accepted.
 - ``harq_rd_addr`` is ``{ue, harq, beat}`` of the first beat and
-  ``harq_rd_len`` the beats less one. ``harq_rd_tag`` counts bursts modulo 16.
+  ``harq_rd_len`` the beats less one. ``harq_rd_tag`` counts bursts modulo 16,
+  from 0 after a core reset.
+
+Each burst is as long as these rules allow.
 
 Credit rule
 ~~~~~~~~~~~
@@ -112,12 +115,12 @@ at most 32. Every beat that can still arrive has a free entry waiting, so
 four bursts are outstanding, which keeps the tags of outstanding bursts
 distinct.
 
-A response beat is taken when its tag is that of the oldest outstanding
-burst. Any other beat is dropped and pulses ``ev_tag_err``. Each taken beat
-pops one descriptor from the walker. A request is issued only while the
-walker is ahead (two descriptors queued, or every remaining descriptor
-queued), and the walker makes one descriptor a cycle, so a descriptor is
-always waiting when a beat arrives.
+A response beat is taken when its tag is that of the oldest burst whose
+beats have not all been taken. Any other beat is dropped and pulses
+``ev_tag_err``. Each taken beat pops one descriptor from the walker. A
+request is issued only while the walker is ahead (two descriptors queued, or
+every remaining descriptor queued), and the walker makes one descriptor a
+cycle, so a descriptor is always waiting when a beat arrives.
 
 The request timing that the interface specification gives (HARQ
 soft-buffer store, read request timing) follows from ``issue``. A taken

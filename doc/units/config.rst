@@ -55,9 +55,10 @@ A request is pending while ``req_toggle`` and ``ack_toggle`` differ:
 - The front end sees the answer at its next ``axi_clk`` edge and raises
   ``s_axi_bvalid`` or ``s_axi_rvalid``.
 
-An access is answered three ``axi_clk`` cycles after the front end has
-taken its last channel (address and data for a write), and a write changes
-the configuration one ``axi_clk`` cycle after it is issued.
+``s_axi_bvalid`` or ``s_axi_rvalid`` rises at the third ``axi_clk`` edge
+after the edge that takes the access's last channel (address and data for a
+write), and a write changes the configuration one ``axi_clk`` cycle after it
+is issued.
 
 Front end
 ~~~~~~~~~
@@ -81,12 +82,13 @@ address that is not mapped, and a read that is answered SLVERR returns 0.
 Register file
 ~~~~~~~~~~~~~
 
-Writes honour the byte strobes. A write with no strobe set has no effect and
-is answered OKAY, as is a write to a read-only register. The configuration
-goes to the ingress as ``cfg_enable`` and ``cfg_ctx`` in the ``aulrx_pkg``
-layout, with the noise and ``est_valid`` fields zero, and the ingress copies
-it at the first beat of each subframe. The UE table goes to the UCI decoder
-as ``ue_table``, entry i in bits ``17i+16:17i``.
+Writes honour the byte strobes. A write with no strobe set to a mapped
+address has no effect and is answered OKAY, as is a write to a read-only
+register. The configuration goes to the ingress as ``cfg_enable`` and
+``cfg_ctx`` in the ``aulrx_pkg`` layout, with the noise and ``est_valid``
+fields zero, and the ingress copies it at the first beat of each subframe.
+The UE table goes to the UCI decoder as ``ue_table``, entry i in bits
+``17i+16:17i``.
 
 The status bits and counters take the one-cycle event pulses of the units.
 An event in the cycle in which a write clears its status bit or counter is

@@ -53,7 +53,8 @@ Data symbols 0 and 11 of rows below U carry no data. The UCI LLR with bit
 ``k = ((r * 10 + c - 1) * Qm + b)``, and it belongs to position ``k mod 78``
 of the coded UCI sequence, so positions beyond 78 repeat the code and are
 added. U x 10 x Qm should be at least 78 (U at least 4 in QPSK and 2 in
-16QAM).
+16QAM). U = 0 is not allowed: a subframe with U = 0 holds its staging bank
+until a core reset.
 
 AUL-UCI code
 ~~~~~~~~~~~~

@@ -117,9 +117,9 @@ Phase-Only Data" (University of Arkansas, 1999). Angles are carried in
        -8,192 to 8,191, turned back by a multiple of 90 degrees at the end
      - x and y rounded by 2 and saturated to 16 bits
    * - ``est_vector``
-     - vectoring, direction by the sign of y
+     - vectoring, direction by the sign of y, y = 0 turns as y > 0
      - 12, two per stage
-     - 18-bit input, 20 bits inside
+     - 18-bit input sign-extended to 20 bits
      - a vector with x < 0 is negated and z starts at half a turn
      - ``(z + 8) >> 4`` as a signed 16-bit turn
 
