@@ -211,8 +211,8 @@ edge of a core reset until the block is out of reset. After a core reset the
 block holds ``harq_rsp_ready`` high and drops every response beat for 256
 cycles before it issues its first request, so that responses left
 outstanding by the reset are drained. A response beat whose tag is not that
-of the oldest outstanding burst is dropped and sets the ``tag_err`` status
-bit.
+of the oldest burst whose beats have not all been taken is dropped and sets
+the ``tag_err`` status bit.
 
 Before a pass starts (the first pass of a job included), every earlier write
 has been accepted. ``harq_wr_ready`` may stay low for any time; the block
@@ -222,15 +222,17 @@ Read request timing
 ~~~~~~~~~~~~~~~~~~~
 
 Within a pass the block issues each read burst as soon as its credit allows,
-so the timing of the requests can be checked at the ports. The counts below
-are taken at the pins and start at zero when a core reset ends:
+so the timing of the requests can be checked at the ports. A transfer is
+taken in the cycle in which its valid and ready are both high, at the edge
+that ends that cycle. The counts below are taken at the pins and start at
+zero when a core reset ends:
 
 - The beats in flight are the beats of every request presented so far, less
   every beat presented on ``harq_wr_valid`` so far.
-- A burst is outstanding from its request until the second edge after its
-  last response beat was taken.
-- A response beat counts as taken when its tag is that of the oldest
-  outstanding burst.
+- A burst is outstanding from the edge at which its request is first
+  presented until the second edge after its last response beat was taken.
+- A response beat counts as taken when its tag is that of the oldest burst
+  whose beats have not all been taken.
 
 A burst other than the first of its pass is issued no later than the first
 cycle in which all of these hold, and ``harq_rd_valid`` rises at the next
@@ -375,8 +377,10 @@ Requests that meet
      - outcome
    * - AXI read and write of one register, both pending
      - served one at a time in the order given in the configuration section
-   * - configuration write while a subframe is in flight
-     - takes effect at the next subframe's first beat
+   * - configuration write and a subframe's first beat
+     - a write answered before the first beat is taken applies to that
+       subframe, a write taken after that beat applies to the next, and one
+       in between applies to either
    * - UE table write while an AUL-UCI is matched
      - the match uses the table as it was at the start of the match or as
        written, the order is free
