@@ -1,11 +1,12 @@
 Register map
 ~~~~~~~~~~~~
 
-Addresses are byte addresses of 32-bit words. Every address not listed is
-unmapped: a read returns 0 with SLVERR, and a write has no effect and is
-answered SLVERR. Writes honour ``s_axi_wstrb``, and bits not listed read as
-0 and ignore writes. Every register is reset by the core reset and by no
-other.
+Addresses are byte addresses of 32-bit words. Address bits 1:0 are ignored.
+Every address not listed is unmapped: a read returns 0 with SLVERR, and a
+write has no effect and is answered SLVERR. Writes honour ``s_axi_wstrb``. A
+write with no strobe set to a mapped address has no effect and is answered
+OKAY. Bits not listed read as 0 and ignore writes. Every register is reset
+by the core reset and by no other.
 
 .. list-table::
    :header-rows: 1
@@ -169,7 +170,8 @@ Fields
    * - ALLOCa_MOD
      - 27:24
      - ``uci_rows``
-     - U, AUL-UCI rows, 1 to 15
+     - U, AUL-UCI rows, 1 to 15. 0 is not allowed: a subframe with U = 0
+       holds its staging bank until a core reset.
    * - ALLOCa_CB
      - 12:0
      - ``cb_size``
@@ -193,11 +195,11 @@ Fields
    * - EST_VALID
      - 1:0
      - ``bank0``
-     - ``est_valid`` of allocations 0 and 1 in bank 0
+     - ``est_valid`` of bank 0, where bit 2b + a is allocation a of bank b
    * - EST_VALID
      - 3:2
      - ``bank1``
-     - ``est_valid`` of allocations 0 and 1 in bank 1
+     - ``est_valid`` of bank 1, where bit 2b + a is allocation a of bank b
    * - UE(i)
      - 15:0
      - ``rnti``
