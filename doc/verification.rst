@@ -41,7 +41,8 @@ existing run.
        step that drives the combiner and IDFT outputs to their limits,
        thresholds equal to the metric in QPSK and in 16QAM with two to five
        UCI rows, a 16QAM allocation 1 that sends nothing beside a detected
-       allocation 0, and the register script (unmapped addresses, strobes,
+       allocation 0, an exactly zero 16QAM subframe while a UE entry holds
+       RNTI 0, and the register script (unmapped addresses, strobes,
        clearing writes)
    * - core_reset
      - a core reset while an AUL-UCI is decoded and data symbols stream in

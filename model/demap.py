@@ -27,6 +27,8 @@ def scale(metric, shift):
 
 def point_llrs(i, q, qam16, noise, llr_gain):
     """LLRs of one IDFT output, bit 0 first (2 for QPSK, 4 for 16QAM)."""
+    if i == 0 and q == 0:
+        return [0] * (4 if qam16 else 2)
     product, shift = noise_gain(noise, llr_gain)
     metrics = [i * product, q * product]
     if qam16:

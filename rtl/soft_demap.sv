@@ -52,6 +52,7 @@ module soft_demap
   logic [7:0]         s1_gain;
   logic [15:0]        s1_noise;
   logic               s1_final_alloc;
+  logic               s1_zero;
 
   assign ctx = in_bank ? ctx1 : ctx0;
 
@@ -68,6 +69,7 @@ module soft_demap
     s1_gain <= ctx_llr_gain(ctx, in_alloc);
     s1_noise <= ctx_noise(ctx, in_alloc);
     s1_final_alloc <= ~ctx_two_allocs(ctx) | in_alloc;
+    s1_zero <= (in_i == 16'd0) && (in_q == 16'd0);
   end
 
   // STAGE 2: NOISE RECIPROCAL AND ROUTING
@@ -144,6 +146,7 @@ module soft_demap
   logic               s2_uci_last;
   logic [7:0]         s2_row;
   logic               s2_final;
+  logic               s2_zero;
   logic               uci_row;
 
   assign uci_row = s1_row < {4'd0, s1_uci_rows};
@@ -165,6 +168,7 @@ module soft_demap
     s2_uci_last <= (s1_row == {4'd0, s1_uci_rows} - 8'd1) & (s1_col == 4'd10);
     s2_row <= s1_row + (s1_alloc ? 8'd120 : 8'd0);
     s2_final <= s1_last & s1_final_alloc & (s1_col == 4'd11);
+    s2_zero <= s1_zero;
   end
 
   // STAGE 3: GAIN AND UCI INDEX
@@ -184,10 +188,13 @@ module soft_demap
   logic [7:0]         s3_row;
   logic               s3_final;
 
+  // A point of exactly zero carries no signal, and a zero gain gives it LLRs
+  // of 0 on every bit. Without this the 16QAM level bits of an empty
+  // allocation would be strongly positive.
   always_ff @(posedge clk) begin
     s3_i <= s2_i;
     s3_q <= s2_q;
-    s3_gain <= s2_gain * s2_recip;
+    s3_gain <= s2_zero ? 15'd0 : s2_gain * s2_recip;
     s3_shift <= s2_shift;
     s3_qam16 <= s2_qam16;
     s3_bank <= s2_bank;

@@ -216,14 +216,19 @@ class Case:
         return writes
 
     def subframe(self, cfg, ues, channels, seed, outcomes, with_table=False, victim=False,
-                 spare=(), readback=False, write_config=True, bad_tag=None):
-        """Adds one subframe. Outcomes lists the UCI result that each allocation must have."""
+                 spare=(), readback=False, write_config=True, bad_tag=None, table=()):
+        """Adds one subframe. Outcomes lists the UCI result that each allocation must have.
+
+        Table gives UE entries (index, valid, RNTI) written with the configuration."""
         for transmission in ues:
             transmission.setdefault("cot", self.cot_random.randint(0, 1))
         beats, tags = transmit.transmit_subframe(cfg, ues, channels, seed)
         set_llr_gains(cfg, beats)
         self.set_edge_thresholds(cfg, beats, with_table)
         writes = self.config_writes(cfg, with_table) if write_config else []
+        for index, valid, rnti in table:
+            writes.append((REG_UE_TABLE + 4 * index, ue_word(valid, rnti)))
+            self.receiver.set_ue(index, valid, rnti)
         for address, data in spare:
             index = (address - REG_UE_TABLE) // 4
             if address >= REG_UE_TABLE:
@@ -498,6 +503,13 @@ def uci_fail():
         case.subframe(mode2(alloc_cfg(1, 20 + index, index, 2, 1024), alloc_cfg(0, 24 + index, 6 + index, 4, 640)),
                       [ue(index, 8, 0, 0, 1024, end=1 - cot, cot=cot), ue(index + 3, 9, 0, 1, 640, end=cot, cot=1 - cot)],
                       [channel(1320 + index, 20.0, 0.01), channel(1330 + index, 16.0, -0.01)], 1320 + index, [OK, OK])
+
+    # An exactly zero 16QAM allocation, DMRS included, while entry 12 holds
+    # RNTI 0. The zero noise estimate gives the largest LLR gain, and the
+    # decode must still fail.
+    empty = channel(1340, 0.0, 0.0, gain=0.0, sigma=0.0)
+    case.subframe(mode1(1, 29, 0, 5, 6144, thr_scale=255, llr_gain=1), [ue(12, 0, 0, 0, 6144)], [empty],
+                  1340, ["crc"], table=[(12, 1, 0x0000), (13, 1, 0x4D2A)])
     case.write(with_script=True)
 
 

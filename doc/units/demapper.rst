@@ -107,6 +107,12 @@ The gain is the reciprocal of the noise estimate n times ``llr_gain`` g:
 The gain is therefore close to g / (32 n). The table and the shift are in
 ``model/demap.py`` (``noise_gain``), which the RTL follows bit for bit.
 
+A point with I = Q = 0 carries no signal and gets a gain of 0, so all its
+LLRs are 0. Without this rule the 16QAM metrics of bits 2 and 3 would give
+such a point large positive LLRs, strongest at n = 0. An allocation with
+zero DMRS has zero weights and every point at 0, so it gives zero LLRs in
+either modulation.
+
 .. list-table::
    :header-rows: 1
 
@@ -140,6 +146,12 @@ The gain is therefore close to g / (32 n). The table and the shift are in
      - 255
      - 32,640, 12
      - 7, -8, -8, -8
+   * - 0, 0
+     - 16QAM
+     - 0
+     - 1
+     - 0, 12
+     - 0, 0, 0, 0
 
 UCI split
 ~~~~~~~~~
@@ -176,7 +188,7 @@ Pipeline
    * - 2
      - leading one and table, routing of the RE, UCI row position
    * - 3
-     - P = g x T, UCI index times Qm
+     - P = g x T (0 for a zero point), UCI index times Qm
    * - 4
      - products I x P, Q x P and 2,590 x P, index modulo 78
    * - 5
@@ -193,12 +205,14 @@ or output valid is high.
 Verification
 ~~~~~~~~~~~~
 
-``tests/units/demap/gen_demap_cases.py`` draws five subframes through
+``tests/units/demap/gen_demap_cases.py`` draws six subframes through
 ``demap_subframe`` of ``model/demap.py`` and writes the inputs and the
 expected UCI and staging writes, in output order, to ``tests/cases/demap/``.
 The cases cover QPSK and 16QAM, modes 0, 1 and 2 with both allocations,
 banks 0 and 1, U from 1 to 15, noise 0, 9, 37 and 65,535, ``llr_gain`` 1 and
-255, and 2% of samples at or near full scale. ``make unit-demap`` runs
+255, and 2% of samples at or near full scale. The sixth subframe is 16QAM at
+noise 0 and ``llr_gain`` 1 with values of 0, 1, -1 and 1,295, so a quarter
+of its points are exactly zero and others are zero in I or Q alone. ``make unit-demap`` runs
 ``tb_demap``, which feeds the points with random gaps of at least one cycle,
 clocks the unit through a clock gate driven by its ``clk_en``, and compares
 every output write.
@@ -212,19 +226,19 @@ every output write.
      - staging writes
      - result
    * - simulator, seed 1
-     - 12,960
-     - 370
-     - 12,516
+     - 14,400
+     - 420
+     - 13,896
      - pass
    * - Verilator 5.046, seed 1
-     - 12,960
-     - 370
-     - 12,516
+     - 14,400
+     - 420
+     - 13,896
      - pass
    * - simulator, ``+corrupt`` (one expected LLR changed)
-     - 12,960
-     - 370
-     - 12,516
+     - 14,400
+     - 420
+     - 13,896
      - fails on staging write 100, as it must
 
 The simulator run also passes from a random two-state start of

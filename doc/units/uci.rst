@@ -276,9 +276,11 @@ The outcome is decided in this order:
      - ``ev_uci_ok``
 
 A CRC that fails for the UE that sent it gives an RNTI of no configured UE,
-so it is counted as no match. The first row keeps an empty allocation
-(all LLRs zero, which decodes to the all-zero word and an RNTI of 0) from
-being detected when a UE with RNTI 0 is configured.
+so it is counted as no match. An allocation that carries no signal has all
+LLRs zero in either modulation, because the soft demapper gives a zero point
+zero LLRs. It decodes to the all-zero word and an RNTI of 0 with a metric of
+0, and the first row keeps it from being detected when a UE with RNTI 0 is
+configured.
 
 Results
 ~~~~~~~

@@ -35,6 +35,7 @@ CASES = [
     (2, 0, [(0, 15, 200, 65535), (1, 3, 255, 0)], 400),
     (1, 1, [(1, 7, 9, 37)], 1500),
     (2, 1, [(1, 1, 128, 300), (0, 5, 1, 9)], 900),
+    (1, 0, [(1, 5, 1, 0)], 0),
 ]
 
 
@@ -54,7 +55,9 @@ def context(mode, allocs):
 
 
 def sample(rng, qam16, spread):
-    """A noisy constellation value, with a few at full scale."""
+    """A noisy constellation value, with a few at full scale. A spread of 0 gives values near zero."""
+    if spread == 0:
+        return rng.choice([0, 0, 0, 1, -1, 1295])
     if rng.random() < 0.02:
         return rng.choice([-32768, -32767, 32767, rng.randint(-32768, 32767)])
     level = rng.choice(QAM16_LEVELS) if qam16 else QPSK_LEVEL
