@@ -264,10 +264,11 @@ check-early: $(RESULTS_DIR)/reports/check_placed.txt
 	signoff run signoff/aulrx.toml --early $(RESULTS_DIR)/3_2_scan_stitch.def -j 4 --out build/signoff/aulrx.early
 
 # The bad cases of the own checks that need no routed database. The others
-# read the final layout and run in make signoff.
+# read the final layout and run in make signoff. The ECO plan's cases stay
+# out, because no layout of this tree is made by an ECO.
 check-bad-cases:
 	@status=0; for case in slvt-share-bad utilization-bad gds-layers-bad stack-resistance-bad view-abstract-bad drc-union-bad drc-rest-bad \
-	  eco-plan-bad grid-match-bad; do \
+	  grid-match-bad; do \
 	  $(MAKE) --no-print-directory $$case || status=1; \
 	done; exit $$status
 

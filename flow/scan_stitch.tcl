@@ -251,6 +251,7 @@ set scan_enable [port_net scan_en]
 $scan_enable setDoNotTouch 0
 set loads [lmap iterm [$scan_enable getITerms] {set iterm}]
 set level 0
+set scan_en_buffers {}
 while {[llength $loads] > $scan_en_fanout} {
   set next {}
   set index 0
@@ -265,6 +266,7 @@ while {[llength $loads] > $scan_en_fanout} {
     }
     set count [llength $group]
     set buffer [new_instance $scan_en_buffer scan_en_buffer_${level}_$index [expr {$x / $count}] [expr {$y / $count}]]
+    lappend scan_en_buffers $buffer
     set net [odb::dbNet_create $block scan_en_net_${level}_$index]
     [$buffer findITerm Y] connect $net
     foreach load $group {
@@ -277,6 +279,14 @@ while {[llength $loads] > $scan_en_fanout} {
   }
   set loads $next
   incr level
+}
+
+# Setup repair after the clock tree removed whole groups of this tree and
+# hung up to 75 enables on one upper buffer, whose slew then broke the limit
+# at sign-off. The buffers stay as built, and repair may still buffer their
+# nets.
+foreach buffer $scan_en_buffers {
+  $buffer setDoNotTouch 1
 }
 
 global_connect
