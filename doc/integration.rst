@@ -63,7 +63,7 @@ The views are never committed.
      - copies of the block's constraints
      - See below. They serve the block's own timing only.
 
-Three limits of the models matter at the top:
+Four limits of the models matter at the top:
 
 - Paths through the SRAMs rest on the macros' typical-only Liberty views,
   so every arc that depends on an SRAM is an estimate.
@@ -74,6 +74,11 @@ Three limits of the models matter at the top:
 - A Liberty model cannot hold the ``set_max_delay -ignore_clock_latency``
   of the reset inputs. The models time ``rst_n`` and ``axi_rst_n`` against
   the clocks, and the top must constrain both inputs itself (see Resets).
+- The models hold only port arcs and port checks, so the paths between
+  ``clk`` and ``axi_clk`` inside the block (the register file's handshake
+  with the AXI front end) are not in them. A timing run of the top on the
+  models cannot see these paths whatever skew its trees put between the two
+  pins, and the top must hold the window given in Clocks.
 
 The SDCs source the sign-off command's helper file (``/opt/signoff/sdc.tcl``)
 and set the port delays with its ``at_mean_arrival``, which names a register
@@ -110,10 +115,57 @@ Clocks
 
 ``clk`` (930 ps) and ``axi_clk`` (1,860 ps) come from one divider in the
 chip's clock controller, and ``axi_clk`` rises with every second rising edge
-of ``clk``. Paths between the two domains are timed in one ``clk`` period
-with no synchronizer, so the two roots must arrive at the block's pins in
-phase. The block balances its two trees to each other from there. In shift
-mode both pins carry the 100 MHz scan clock.
+of ``clk``. The register file and the AXI front end exchange their toggle
+handshake with no synchronizer, timed in one ``clk`` period, and the
+constraints take the two clocks as rising together at the pins. The block
+balances its two trees to each other from there. In shift mode both pins
+carry the 100 MHz scan clock.
+
+The top must therefore hold the arrival of each ``axi_clk`` rising edge at
+the block's pin, less that of the ``clk`` edge it rises with, inside the
+window below, at each corner and with its own variation included. An
+``axi_clk`` that arrives late by d takes d from the hold slack of the paths
+from ``clk`` to ``axi_clk`` and from the setup slack of the paths the other
+way, and one that arrives early does the opposite. So the window runs from
+minus the smaller of the ``axi_clk`` to ``clk`` hold slack and the ``clk``
+to ``axi_clk`` setup slack, to the smaller of the ``clk`` to ``axi_clk``
+hold slack and the ``axi_clk`` to ``clk`` setup slack. The slacks are the
+worst of each group, with the block's uncertainty and derates, from the
+final stage's own extraction (``reports/final_crossings.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - corner
+     - ``clk`` to ``axi_clk``, setup / hold
+     - ``axi_clk`` to ``clk``, setup / hold
+     - window of ``axi_clk`` less ``clk``
+   * - release 1.1 (``build/aulrx_eco``, commit b080472)
+     - slow
+     - 229.8 / 84.0
+     - 278.7 / 54.3
+     - -54.3 to +84.0 ps
+   * - release 1.1 (``build/aulrx_eco``, commit b080472)
+     - fast
+     - 584.4 / 23.6
+     - 582.0 / 25.3
+     - -25.3 to +23.6 ps
+   * - release 1.2 work (``build/aulrx``, commit 0cc949a)
+     - slow
+     - 373.1 / 59.3
+     - 323.3 / 87.9
+     - -87.9 to +59.3 ps
+   * - release 1.2 work (``build/aulrx``, commit 0cc949a)
+     - fast
+     - 625.5 / 26.5
+     - 620.4 / 29.1
+     - -29.1 to +26.5 ps
+
+The hold slacks set both ends of every window, and the fast corner's is the
+narrowest. The timing models cannot show a miss here (see Views), so a top
+that breaks the window misses hold on the handshake while every top-level
+report is clean.
 
 Insertion delay from ``make port-clocks`` on the ECO's layout,
 in ps, with extracted wires, midway between the early and late edge:

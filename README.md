@@ -20,11 +20,12 @@ each version hands over and its known limits, and the run records Release
 
 Release 1.2, under way on this branch, recovers logic and clock power on a
 new layout that the chip's top can take in place of 1.1: the same function,
-outline, pins and supply grid. Its layout passed a whole sign-off (below);
-the release run is still to come.
+outline, pins and supply grid. Its layout of commit 333b0da passed a whole
+sign-off, and the current layout, with a fix since, has passed part of one
+(below). The release run is still to come.
 
-The routed layout of the release 1.2 work at commit 333b0da, from the
-whole sign-off run below (`make runs/layout.png`):
+The routed layout of the release 1.2 work at commit 0cc949a, the last
+layout below (`make runs/layout.png`):
 
 ![Routed layout of aulrx](runs/layout.png)
 
@@ -59,15 +60,33 @@ Release 1.2 is not released yet. What stands now:
   outline and pins passed. Its SRAM figure fell by 15.1 mW, an estimate on
   the SRAM abstract. Two SRAM gates broke the slew limit there, which
   commit 333b0da answers.
-- **SIGNOFF PASS** for the release 1.2 layout in a whole `make signoff`
-  from a clean clone of commit 333b0da (run record Whole sign-off of the
-  release 1.2 layout, 3 h 43 min): every own check and bad case passed, and
+- **SIGNOFF PASS** for the release 1.2 layout of commit 333b0da, before
+  the change below, in a whole `make signoff` from a clean clone (run
+  record Whole sign-off of the release 1.2 layout, 3 h 43 min): every own
+  check and bad case passed, and
   sign-off passed 29 checks with the frozen outline and pins and all five
   goals met. Logic power is 27.14 mW (64% of the baseline, goal at most
   35.82 mW), power 60.58 mW (goal at most 84.37 mW), 6,786 cycles a
   subframe, setup slack 23.2 ps and hold slack 3.8 ps. The figures are
   recorded in `runs/signoff.csv`. This is not yet the release: the release
   run, its DRC draws and its record are open (below).
+- An allocation that carries no signal is no longer detected in 16QAM: the
+  soft demapper gives a point of exactly zero LLRs of 0, so an empty
+  allocation fails as `crc_fail` in both modulations whatever the UE table
+  holds (run record Empty 16QAM allocation and the clock window). The
+  whole `make signoff` of that RTL at commit 686e129 ended in **SIGNOFF
+  FAIL** on one item: the slew of one `scan_en` net (0.348 ns against
+  0.32 ns), after setup repair had merged seven groups of the `scan_en`
+  tree into it. Every other check, the frozen outline and pins and all
+  five goals passed there. Commit 0cc949a keeps that tree as built; its
+  layout passed sign-off's structure, placement, grid, equivalence,
+  frozen, LVS, electrical, parasitics, slack, corners and routing checks,
+  run alone (setup slack 24.3 ps at SS, hold slack 5.8 ps at FF), the scan
+  flush and the final netlist's proof. A whole sign-off of it has not run yet, so this layout is
+  not signed off.
+- The integration notes (Clocks) give the window of `axi_clk` pin arrival
+  against `clk` that the chip's top must hold at each corner, from the
+  crossing slacks of release 1.1's layout and of 0cc949a's.
 
 Release 1.1 ended in SIGNOFF PASS with the release bars from commit b080472
 (run record Release 1.1, 3 h 14 min), and release 1.0 from commit 39e2705
@@ -80,10 +99,12 @@ written in its commit message.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| release 1.2: logic power (sequential, combinational, clock) on the workload | at most 35.82 mW (85% of the baseline's 42.14) | 27.14 mW | sign-off goals, whole run of 333b0da |
-| release 1.2: power on the workload | at most 84.37 mW | 60.58 mW, of it 33.45 mW in the SRAMs (estimate on the abstract) | sign-off goals, whole run of 333b0da |
-| release 1.2: core clock at SS, cycles a subframe, outline and pins | slack not negative; at most 6,786; release 1.1's | setup 23.2 ps, hold 3.8 ps; 6,786; frozen check passed | sign-off, whole run of 333b0da |
-| release 1.2: static IR drop, SLVT share, routed utilization | 2.5%; 28%; 70% | 1.14% VDD, 1.08% VSS; 10.95%; 56.9% | sign-off and own checks, whole run of 333b0da |
+| release 1.2: logic power (sequential, combinational, clock) on the workload | at most 35.82 mW (85% of the baseline's 42.14) | 27.19 mW | sign-off goals, whole run of 686e129 (SIGNOFF FAIL on electrical) |
+| release 1.2: power on the workload | at most 84.37 mW | 60.64 mW (estimate for the SRAMs on their abstract) | sign-off goals, whole run of 686e129 |
+| release 1.2: core clock at SS, cycles a subframe, outline and pins | slack not negative; at most 6,786; release 1.1's | setup 24.3 ps, hold 5.8 ps; 6,786 (686e129); frozen check passed | sign-off's slack and frozen checks alone on 0cc949a; cycles from the whole run of 686e129 |
+| release 1.2: slew, capacitance and fanout | the libraries' limits | passed, every scan_en net at most 24 loads (686e129: 92 pins over the 0.32 ns slew limit) | sign-off's electrical check alone on 0cc949a |
+| release 1.2: static IR drop, SLVT share, routed utilization | 2.5%; 28%; 70% | 1.13% VDD, 1.08% VSS (686e129); 11.18%; 57.1% | sign-off, whole run of 686e129; own checks on 0cc949a |
+| release 1.2: `axi_clk` pin arrival less `clk` | inside the window of the integration notes (Clocks) | window -29.1 to +26.5 ps fast, -87.9 to +59.3 ps slow | final stage's crossing slacks, 0cc949a |
 | core clock at SS | 930 ps, slack not negative | setup 24.2 ps, hold 5.8 ps, both modes and corners | sign-off, release 1.1 at b080472 |
 | | | setup 17.4 ps at the slow corner, by the flow's own timer; sign-off's slack check passed | `build/aulrx_eco/reports/final_timing.txt`, release 1.1 at b080472 |
 | ECO, frozen against the 1.0 final DEF | outline, placement, clock tree and pins unchanged; cells added at most 46, removed 0, moved 0, nets rerouted at most 91 | unchanged but for the new pin and register; 46, 0, 0, 87 | sign-off frozen and goals, release 1.1 at b080472 |
@@ -136,7 +157,7 @@ folder under /var/cache where results should outlive the checkout.
 | `make hold-buffers` | the final layout's hold buffers by path class, stage and corner |
 | `make port-clocks` | insertion delay and skew at the port registers and the two clocks' means, at both corners |
 | `make bench-bad` | six faulty variants of the UCI report that the top-level and UCI benches must both catch |
-| `make eco ECO_BASE=FOLDER` | a functional ECO from the patches in `eco/` on the released layout in FOLDER, to GDS in `build/aulrx_eco`, with `make eco-checks`, `make eco-timing` and `make eco-views` on it |
+| `make eco ECO_BASE=FOLDER` | a functional ECO from the patches in `eco/` on the released layout in FOLDER, to GDS in `build/aulrx_eco`, with `make eco-checks`, `make eco-timing` and `make eco-views` on it. No layout of this tree is made by it, and neither `make signoff` nor CI runs it or its bad cases (`make eco-plan-bad`). The ECO scripts made release 1.1 and run as released at commit b080472, where `make release` runs them |
 
 Memory: at `-j 2` the whole sign-off run held up to 42.4 GB in all in
 the release 1.1 run. On a machine of 47 GB without swap, one such run was
@@ -162,20 +183,20 @@ read the routed database run in `make signoff` and so in `make release`.
 
 A dry run of `.ci/run` on a clean clone of commit 38a4472, with an empty
 HOME on an otherwise idle machine, passed 9 of 9 checks in 664 s (11
-minutes, against the 20 aimed for); one of 929f9d7, beside the whole
-sign-off run, took 722 s. Times by check, in s:
+minutes, against the 20 aimed for). One of 0cc949a, beside a partial
+sign-off run and own checks, took 903 s. Times by check, in s:
 
-| check | lane | 38a4472, idle | 929f9d7, beside sign-off |
+| check | lane | 38a4472, idle | 0cc949a, beside sign-off |
 |---|---|---|---|
 | stack script's check | 1 | 2 | 3 |
-| unit benches | 1 | 6 | 6 |
-| mutant proofs | 1 | 69 | 73 |
-| top-level bench, four states | 1 | 8 | 9 |
-| sign-off function checks with mutants, `-j 6` | 1 | 545 | 590 |
-| bad cases without a routed database | 1 | 33 | 41 |
-| flow through placement | 2 | 69 | 71 |
-| equivalence of the stitched netlist, beside the early sign-off | 2 | 84 | 111 |
-| early sign-off, `-j 4` | 2 | 400 | 448 |
+| unit benches | 1 | 6 | 7 |
+| mutant proofs | 1 | 69 | 97 |
+| top-level bench, four states | 1 | 8 | 10 |
+| sign-off function checks with mutants, `-j 6` | 1 | 545 | 742 |
+| bad cases without a routed database | 1 | 33 | 43 |
+| flow through placement | 2 | 69 | 88 |
+| equivalence of the stitched netlist, beside the early sign-off | 2 | 84 | 129 |
+| early sign-off, `-j 4` | 2 | 400 | 600 |
 
 ## Own checks
 
