@@ -113,6 +113,8 @@ structure,grid,equiv,placement,frozen,electrical,parasitics,slack,corners,clocks
    PASS  slack        36 of 36 items passed, 1197 s
    PASS  corners      11 of 11 items passed, 1198 s
    PASS  routing      6 of 6 items passed, 2063 s
+   PASS  clocks       16 of 16 items passed, 3313 s
+   SIGNOFF PARTIAL aulrx (not signed off): 12 passed; not run: lock, design, bench, ...
 
 The slack check's worst figures are 24.3 ps of setup at SS and 5.8 ps of
 hold at FF, in both modes (686e129: 21.9 and 6.5 ps; 333b0da: 23.2 and 3.8
@@ -120,8 +122,6 @@ ps). The own checks run again on it passed: SLVT 11.18% of 148,783 logic
 cells, utilization 57.1%, straps 21.8% (M7) and 18.4% (M6), grid match,
 GDS layers, stack resistance, and port clocks (``axi_clk``'s mean 2.6 ps
 after ``clk``'s at the slow corner and 2.3 ps before it at the fast one).
-Sign-off's clocks check, in the same run, had not ended when this record
-was written.
 
 Crossing slacks
 ---------------

@@ -80,10 +80,10 @@ Release 1.2 is not released yet. What stands now:
   tree into it. Every other check, the frozen outline and pins and all
   five goals passed there. Commit 0cc949a keeps that tree as built; its
   layout passed sign-off's structure, placement, grid, equivalence,
-  frozen, LVS, electrical, parasitics, slack, corners and routing checks,
-  run alone (setup slack 24.3 ps at SS, hold slack 5.8 ps at FF), the scan
-  flush and the final netlist's proof. A whole sign-off of it has not run yet, so this layout is
-  not signed off.
+  frozen, LVS, electrical, parasitics, slack, corners, routing and clocks
+  checks, run alone (setup slack 24.3 ps at SS, hold slack 5.8 ps at FF),
+  the scan flush and the final netlist's proof. A whole sign-off of it has
+  not run yet, so this layout is not signed off.
 - The integration notes (Clocks) give the window of `axi_clk` pin arrival
   against `clk` that the chip's top must hold at each corner, from the
   crossing slacks of release 1.1's layout and of 0cc949a's.
