@@ -4,7 +4,7 @@ Empty 16QAM allocation and the clock window
 An exactly zero 16QAM allocation was detected as an AUL-UCI of the UE with
 RNTI 0 when such a UE was configured, and counted as no match when none
 was. This record gives the cause, the fix, the tests before and after, and
-the whole sign-off of the new layout with its crossing slacks, from which
+the whole sign-off runs of the new layout with its crossing slacks, from which
 the integration notes (section Clocks) derive the window of ``axi_clk`` pin
 arrival against ``clk``.
 
@@ -58,8 +58,8 @@ I or Q alone. On the old RTL it gave 366 errors, and on the new it passes
 in the simulator, in Verilator 5.046 and from random starts of
 ``soft_demap`` (seeds 3 and 7); ``+corrupt`` fails it as before.
 
-Whole sign-off
---------------
+First whole sign-off, 686e129
+-----------------------------
 
 One ``make signoff SIGNOFF_ARGS=--record`` ran from a clean clone of commit
 686e129, beside the locked files, with ``build`` a link to a new folder under
@@ -123,12 +123,93 @@ cells, utilization 57.1%, straps 21.8% (M7) and 18.4% (M6), grid match,
 GDS layers, stack resistance, and port clocks (``axi_clk``'s mean 2.6 ps
 after ``clk``'s at the slow corner and 2.3 ps before it at the fast one).
 
+Whole sign-off of the 0cc949a layout
+------------------------------------
+
+One ``make signoff SIGNOFF_ARGS=--record`` ran from a clean clone of commit
+e2c2e19, beside the locked files, with ``build`` a link to a new folder
+under /var/cache. The commits after 0cc949a change only documents and
+records, and the final DEF that this run built from the committed files is
+byte for byte the one of the 0cc949a layout above; the GDS differs in its
+bytes only. The run took 3 h 43 min (13,402 s), its sign-off run 11,736 s
+at ``-j 2``, with nothing beside it. Every own check and bad case passed:
+
+.. code-block:: text
+
+   SLVT_SHARE PASS 11.18% of 148783 logic cells are SLVT, limit 28%
+   UTILIZATION PASS 57.1% of the core, +1.1 points from the floorplan's 56%, routing limit 70%
+   M6 straps take 18.4% of the tracks, limit 20%
+   M7 straps take 21.8% of the tracks, limit 25%
+   OUTLINE_PINS PASS flow/outline_pins_1.1.def is the rebuilt release 1.1 outline
+   GRID_MATCH PASS the supply nets' special wiring is the same
+   PORT_CLOCKS PASS slow: the clocks' means lie within 10 ps
+   PORT_CLOCKS PASS fast: the clocks' means lie within 10 ps
+   DRC_REST PASS 123 of 123 windows that no draw judged (of the die's 609) ran the deck, judged markers 0
+   VIEW_ABSTRACT PASS die, pins and obstructions agree with the layout
+   VIEW_MODEL PASS every port agrees with the layout          (four models)
+   final netlist against the RTL: EQUIVALENT                   (make final-equivalence)
+   SCAN PASS
+   RESETX PASS
+   layout checks: all passed
+
+Sign-off passed:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  size         2 of 2 items passed, 85 s
+   PASS  structure    7 of 7 items passed, 104 s
+   PASS  design       14 of 14 items passed, 105 s
+   PASS  placement    4 of 4 items passed, 203 s
+   PASS  frozen       2 of 2 items passed, 412 s
+   PASS  equiv        6 of 6 items passed, 493 s
+   PASS  grid         7 of 7 items passed, 776 s
+   PASS  lvs          7 of 7 items passed, 854 s
+   PASS  crossings    4 of 4 items passed, 1528 s
+   PASS  bench        16 of 16 items passed, 1631 s
+   PASS  power        4 of 4 items passed, 3417 s
+   PASS  rtl          7 of 7 items passed, 3639 s
+   PASS  electrical   13 of 13 items passed, 3724 s
+   PASS  parasitics   3 of 3 items passed, 3727 s
+   PASS  slack        36 of 36 items passed, 3734 s
+   PASS  corners      11 of 11 items passed, 3735 s
+   PASS  ir           2 of 2 items passed, 3891 s
+   PASS  macros       11 of 11 items passed, 3958 s
+   PASS  coverage     3 of 3 items passed, 4139 s
+   PASS  exceptions   3 of 3 items passed, 7901 s
+   PASS  constrained  19 of 19 items passed, 7902 s
+   PASS  clocks       16 of 16 items passed, 7903 s
+   PASS  sdc          21 of 21 items passed, 7904 s
+   PASS  gatesim      24 of 24 items passed, 9380 s
+   PASS  routing      6 of 6 items passed, 10298 s
+   PASS  drc          3 of 3 items passed, 11465 s
+   PASS  mutants      2 of 2 items passed, 11736 s
+   PASS  goals        5 of 5 items passed, 0 s
+   figures: bench_re_cycles=6786 synth_cells=1.3257e+05 die_area_um2=59449 core_area_um2=57332
+     cell_area_um2=24990 wire_length_um=8.4497e+05 power_mw=60.953 period_ns=0.93
+     setup_slack_ns=0.024282 hold_slack_ns=0.005784 ... logic_power_mw=27.508
+   SIGNOFF PASS aulrx: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The goals: 6,786 cycles a subframe (at most 7,056, and at most 6,786), die
+59,449 um2 (at most 59,449), logic power 27.508 mW (at most 35.82), power
+60.953 mW (at most 84.37). Sequential 11.003, combinational 10.668 and
+clock 5.837 mW: logic power is 65.3% of the baseline's 42.14 mW. The SRAMs
+drew 33.445 mW, an estimate on the SRAM abstract. Static IR drop is 1.138%
+on VDD and 1.079% on VSS. Setup slack is 24.3 ps at SS and hold slack 5.8
+ps at FF, in both modes, as in the checks run alone above. The default
+mutant draw caught 29 of 30 and 17 of 20 in control logic, and coverage was
+99.59% of lines and 99.33% of branches. The rtl check left 1,986 of 98,253
+compare points to 20,000 random cycles. DRC judged no marker in its 122
+windows; 204,235 markers lie in the 13 stock rules that it does not judge.
+The recorded figures replace those of 333b0da in ``runs/signoff.csv``.
+
 Crossing slacks
 ---------------
 
 The final stage times the paths between the two clocks on its own
 extraction, with the block's uncertainty and derates
-(``reports/final_crossings.txt``), in ps:
+(``reports/final_crossings.txt``), in ps. The whole run of e2c2e19 wrote
+that report byte for byte as the 0cc949a layout's run did (``cmp``):
 
 .. list-table::
    :header-rows: 1
@@ -186,14 +267,8 @@ What did not run
 
 - The timing models hold no path between the clocks, so the window rests
   on the block's own slacks. No timing run of a top was made.
-- No whole sign-off has run on the 0cc949a layout. Power and its goals,
-  IR drop, crossings, macros, DRC, gate-level simulation, the timing
-  exception, constraint and SDC checks were last run on the 686e129 layout,
-  which differs from it from the scan stitch on, and so was the rtl check.
-  The bench, coverage and mutants checks read the RTL alone and passed
-  there.
-- DRC draws beyond sign-off's own, and ``make drc-rest`` on 0cc949a, have
-  not run.
-- The views and their checks and the reset check ran on 686e129 in ``make
-  signoff``, not on 0cc949a. The scan flush and the final netlist's proof
-  against the RTL (EQUIVALENT) ran again on 0cc949a and passed.
+- Sign-off's DRC drew its own 122 windows only, and ``make drc-rest`` ran
+  the 123 windows that the draws on the 1.0 layout left out. Draws of other
+  seeds on this layout have not run.
+- The release bars (``--release``) were not applied; the whole run of
+  e2c2e19 records. The release run of 1.2 has not run.

@@ -23,3 +23,4 @@ layout_1.2_first,GDS and sign-off power slack clocks electrical structure placem
 signoff_1.2,GDS and whole sign-off,RTL and flow of 333b0da,131527,24884,23.2,0,3.8,0,0,"sign-off, both modes and corners, -j 2",runs/signoff_1.2.rst
 signoff_686e129,GDS and whole sign-off (failed electrical),RTL and flow of 686e129,132570,24864,21.9,0,6.5,0,0,"sign-off, both modes and corners, -j 2",runs/empty_allocation.rst
 layout_0cc949a,GDS and sign-off structure grid equiv placement frozen lvs electrical parasitics slack corners,RTL and flow of 0cc949a,132570,,24.3,0,5.8,,,"sign-off, both modes and corners, -j 4",runs/empty_allocation.rst
+signoff_e2c2e19,GDS and whole sign-off,RTL and flow of e2c2e19 (layout of 0cc949a),132572,24990,24.3,0,5.8,0,0,"sign-off, both modes and corners, -j 2",runs/empty_allocation.rst

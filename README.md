@@ -20,12 +20,11 @@ each version hands over and its known limits, and the run records Release
 
 Release 1.2, under way on this branch, recovers logic and clock power on a
 new layout that the chip's top can take in place of 1.1: the same function,
-outline, pins and supply grid. Its layout of commit 333b0da passed a whole
-sign-off, and the current layout, with a fix since, has passed part of one
-(below). The release run is still to come.
+outline, pins and supply grid. Its current layout, of commit 0cc949a,
+passed a whole sign-off (below). The release run is still to come.
 
-The routed layout of the release 1.2 work at commit 0cc949a, the last
-layout below (`make runs/layout.png`):
+The routed layout of the release 1.2 work at commit 0cc949a, signed off
+below (`make runs/layout.png`):
 
 ![Routed layout of aulrx](runs/layout.png)
 
@@ -60,16 +59,16 @@ Release 1.2 is not released yet. What stands now:
   outline and pins passed. Its SRAM figure fell by 15.1 mW, an estimate on
   the SRAM abstract. Two SRAM gates broke the slew limit there, which
   commit 333b0da answers.
-- **SIGNOFF PASS** for the release 1.2 layout of commit 333b0da, before
-  the change below, in a whole `make signoff` from a clean clone (run
+- SIGNOFF PASS for the earlier release 1.2 layout of commit 333b0da,
+  before the change below, in a whole `make signoff` from a clean clone (run
   record Whole sign-off of the release 1.2 layout, 3 h 43 min): every own
   check and bad case passed, and
   sign-off passed 29 checks with the frozen outline and pins and all five
   goals met. Logic power is 27.14 mW (64% of the baseline, goal at most
   35.82 mW), power 60.58 mW (goal at most 84.37 mW), 6,786 cycles a
   subframe, setup slack 23.2 ps and hold slack 3.8 ps. The figures are
-  recorded in `runs/signoff.csv`. This is not yet the release: the release
-  run, its DRC draws and its record are open (below).
+  recorded in `runs/signoff.csv` until the run of the current layout
+  replaced them.
 - An allocation that carries no signal is no longer detected in 16QAM: the
   soft demapper gives a point of exactly zero LLRs of 0, so an empty
   allocation fails as `crc_fail` in both modulations whatever the UE table
@@ -82,8 +81,18 @@ Release 1.2 is not released yet. What stands now:
   layout passed sign-off's structure, placement, grid, equivalence,
   frozen, LVS, electrical, parasitics, slack, corners, routing and clocks
   checks, run alone (setup slack 24.3 ps at SS, hold slack 5.8 ps at FF),
-  the scan flush and the final netlist's proof. A whole sign-off of it has
-  not run yet, so this layout is not signed off.
+  the scan flush and the final netlist's proof.
+- **SIGNOFF PASS** for the current release 1.2 layout, of commit 0cc949a,
+  in a whole `make signoff` from a clean clone of commit e2c2e19 (run
+  record Empty 16QAM allocation and the clock window, 3 h 43 min), whose
+  final DEF is byte for byte the 0cc949a layout's: every own check and bad
+  case passed, and sign-off passed 29 checks with the frozen outline and
+  pins and all five goals met. Logic power is 27.51 mW (65% of the
+  baseline, goal at most 35.82 mW), power 60.95 mW (goal at most 84.37
+  mW), 6,786 cycles a subframe, setup slack 24.3 ps and hold slack 5.8 ps,
+  release 1.1's margins again (24.2 and 5.8 ps). The figures are recorded in
+  `runs/signoff.csv`. This is not yet the release: the release run, its
+  DRC draws and its record are open (below).
 - The integration notes (Clocks) give the window of `axi_clk` pin arrival
   against `clk` that the chip's top must hold at each corner, from the
   crossing slacks of release 1.1's layout and of 0cc949a's.
@@ -99,11 +108,11 @@ written in its commit message.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| release 1.2: logic power (sequential, combinational, clock) on the workload | at most 35.82 mW (85% of the baseline's 42.14) | 27.19 mW | sign-off goals, whole run of 686e129 (SIGNOFF FAIL on electrical) |
-| release 1.2: power on the workload | at most 84.37 mW | 60.64 mW (estimate for the SRAMs on their abstract) | sign-off goals, whole run of 686e129 |
-| release 1.2: core clock at SS, cycles a subframe, outline and pins | slack not negative; at most 6,786; release 1.1's | setup 24.3 ps, hold 5.8 ps; 6,786 (686e129); frozen check passed | sign-off's slack and frozen checks alone on 0cc949a; cycles from the whole run of 686e129 |
-| release 1.2: slew, capacitance and fanout | the libraries' limits | passed, every scan_en net at most 24 loads (686e129: 92 pins over the 0.32 ns slew limit) | sign-off's electrical check alone on 0cc949a |
-| release 1.2: static IR drop, SLVT share, routed utilization | 2.5%; 28%; 70% | 1.13% VDD, 1.08% VSS (686e129); 11.18%; 57.1% | sign-off, whole run of 686e129; own checks on 0cc949a |
+| release 1.2: logic power (sequential, combinational, clock) on the workload | at most 35.82 mW (85% of the baseline's 42.14) | 27.51 mW | sign-off goals, whole run of e2c2e19 (layout of 0cc949a), SIGNOFF PASS |
+| release 1.2: power on the workload | at most 84.37 mW | 60.95 mW (estimate for the SRAMs on their abstract) | sign-off goals, whole run of e2c2e19 |
+| release 1.2: core clock at SS, cycles a subframe, outline and pins | slack not negative; at most 6,786; release 1.1's | setup 24.3 ps, hold 5.8 ps; 6,786; frozen check passed | sign-off, whole run of e2c2e19 |
+| release 1.2: slew, capacitance and fanout | the libraries' limits | passed, every scan_en net at most 24 loads (686e129: 92 pins over the 0.32 ns slew limit) | sign-off's electrical check, whole run of e2c2e19 |
+| release 1.2: static IR drop, SLVT share, routed utilization | 2.5%; 28%; 70% | 1.14% VDD, 1.08% VSS; 11.18%; 57.1% | sign-off and own checks, whole run of e2c2e19 |
 | release 1.2: `axi_clk` pin arrival less `clk` | inside the window of the integration notes (Clocks) | window -29.1 to +26.5 ps fast, -87.9 to +59.3 ps slow | final stage's crossing slacks, 0cc949a |
 | core clock at SS | 930 ps, slack not negative | setup 24.2 ps, hold 5.8 ps, both modes and corners | sign-off, release 1.1 at b080472 |
 | | | setup 17.4 ps at the slow corner, by the flow's own timer; sign-off's slack check passed | `build/aulrx_eco/reports/final_timing.txt`, release 1.1 at b080472 |
@@ -255,10 +264,6 @@ the work goes on):
   were answered as equivalent on legal inputs (run record Mutant draws,
   section Release 1.2 RTL); the default draw passes both bars (29 of 30,
   17 of 20).
-- Setup and hold slack are below release 1.1's (23.2 against 24.2 ps and
-  3.8 against 5.8 ps in the whole sign-off), because enables now end at
-  clock gates, whose clocks arrive ahead of their registers', and more of
-  the tree stands behind gates.
 
 The reference model of each unit was written beside that unit's RTL, from
 the unit's section of the specification, so a misreading of that section can
@@ -284,7 +289,9 @@ the specification alone.
 - Power comes from a simulation without cell delays, so glitch power is
   left out.
 - Equivalence is proven with `scan_en` held low and the scan outputs left
-  out. The scan path is covered by the scan flush. In the release 1.1 run,
+  out. The scan path is covered by the scan flush. In the whole run of
+  e2c2e19, 1,986 of 98,253 compare points of the RTL-to-layout proof rested
+  on 20,000 random cycles. In the release 1.1 run,
   1,826 of 98,172 compare points of the RTL-to-layout proof (1,833 of
   98,168 in 1.0) rested on 20,000 random cycles, not on a proof.
 - The SRAM gates save power only on the SRAM abstract's charge at every
