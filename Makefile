@@ -6,6 +6,9 @@ ECO_DIR := build/aulrx_eco
 
 PLATFORM_DIR ?= build/platform
 PYTHON_EXE ?= /opt/eda/bin/python
+# The installed flow, where the kit's deck and cell models lie; the same
+# default as the stack and check scripts take when it is not set.
+FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 
 .PHONY: all platform floorplan power_grid place ci-flow early check-floorplan feed-points gds FORCE
