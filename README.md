@@ -91,8 +91,10 @@ Release 1.2 is not released yet. What stands now:
   baseline, goal at most 35.82 mW), power 60.95 mW (goal at most 84.37
   mW), 6,786 cycles a subframe, setup slack 24.3 ps and hold slack 5.8 ps,
   release 1.1's margins again (24.2 and 5.8 ps). The figures are recorded in
-  `runs/signoff.csv`. This is not yet the release: the release run, its
-  DRC draws and its record are open (below).
+  `runs/signoff.csv`. The commits after e2c2e19 change records and the
+  Makefile's default for FLOW_HOME, which that run's environment set to
+  the same folder. This is not yet the release: the release run, its DRC
+  draws and its record are open (below).
 - The integration notes (Clocks) give the window of `axi_clk` pin arrival
   against `clk` that the chip's top must hold at each corner, from the
   crossing slacks of release 1.1's layout and of 0cc949a's.
@@ -193,19 +195,21 @@ read the routed database run in `make signoff` and so in `make release`.
 A dry run of `.ci/run` on a clean clone of commit 38a4472, with an empty
 HOME on an otherwise idle machine, passed 9 of 9 checks in 664 s (11
 minutes, against the 20 aimed for). One of 0cc949a, beside a partial
-sign-off run and own checks, took 903 s. Times by check, in s:
+sign-off run and own checks, took 903 s. One of 868a47f, on an idle
+machine with the environment cleared but for PATH and an empty HOME,
+passed 9 of 9 in 643 s. Times by check, in s:
 
-| check | lane | 38a4472, idle | 0cc949a, beside sign-off |
-|---|---|---|---|
-| stack script's check | 1 | 2 | 3 |
-| unit benches | 1 | 6 | 7 |
-| mutant proofs | 1 | 69 | 97 |
-| top-level bench, four states | 1 | 8 | 10 |
-| sign-off function checks with mutants, `-j 6` | 1 | 545 | 742 |
-| bad cases without a routed database | 1 | 33 | 43 |
-| flow through placement | 2 | 69 | 88 |
-| equivalence of the stitched netlist, beside the early sign-off | 2 | 84 | 129 |
-| early sign-off, `-j 4` | 2 | 400 | 600 |
+| check | lane | 38a4472, idle | 0cc949a, beside sign-off | 868a47f, idle, environment cleared |
+|---|---|---|---|---|
+| stack script's check | 1 | 2 | 3 | 2 |
+| unit benches | 1 | 6 | 7 | 4 |
+| mutant proofs | 1 | 69 | 97 | 62 |
+| top-level bench, four states | 1 | 8 | 10 | 8 |
+| sign-off function checks with mutants, `-j 6` | 1 | 545 | 742 | 542 |
+| bad cases without a routed database | 1 | 33 | 43 | 25 |
+| flow through placement | 2 | 69 | 88 | 57 |
+| equivalence of the stitched netlist, beside the early sign-off | 2 | 84 | 129 | 89 |
+| early sign-off, `-j 4` | 2 | 400 | 600 | 365 |
 
 ## Own checks
 
