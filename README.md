@@ -20,8 +20,7 @@ each version hands over and its known limits, and the run records Release
 
 Release 1.2, under way on this branch, recovers logic and clock power on a
 new layout that the chip's top can take in place of 1.1: the same function,
-outline, pins and supply grid. Its current layout, of commit 0cc949a,
-passed a whole sign-off (below). The release run is still to come.
+outline, pins and supply grid. The release run is still to come.
 
 The routed layout of the release 1.2 work at commit 0cc949a, signed off
 below (`make runs/layout.png`):
@@ -50,54 +49,26 @@ Release 1.2 is not released yet. What stands now:
   more (535 gates in all). The layout keeps release 1.1's outline, pins and
   grid, read from `flow/outline_pins_1.1.def`, and carries 640 spare cells
   in 40 groups.
-- The first layout of these changes (commit 99c8d02, run record Power
-  analysis, section Release 1.2 layout, first pass) drew 60.87 mW on the
-  workload, 27.43 mW of it logic power (65% of the baseline, against the
-  goal's 85%), with sign-off's slack check passed at 21.3 ps of setup and
-  4.6 ps of hold (release 1.1: 24.2 and 5.8 ps, the loss caused by enables
-  that now end at clock gates and by the tree behind them), and the frozen
-  outline and pins passed. Its SRAM figure fell by 15.1 mW, an estimate on
-  the SRAM abstract. Two SRAM gates broke the slew limit there, which
-  commit 333b0da answers.
-- SIGNOFF PASS for the earlier release 1.2 layout of commit 333b0da,
-  before the change below, in a whole `make signoff` from a clean clone (run
-  record Whole sign-off of the release 1.2 layout, 3 h 43 min): every own
-  check and bad case passed, and
-  sign-off passed 29 checks with the frozen outline and pins and all five
-  goals met. Logic power is 27.14 mW (64% of the baseline, goal at most
-  35.82 mW), power 60.58 mW (goal at most 84.37 mW), 6,786 cycles a
-  subframe, setup slack 23.2 ps and hold slack 3.8 ps. The figures are
-  recorded in `runs/signoff.csv` until the run of the current layout
-  replaced them.
-- An allocation that carries no signal is no longer detected in 16QAM: the
-  soft demapper gives a point of exactly zero LLRs of 0, so an empty
-  allocation fails as `crc_fail` in both modulations whatever the UE table
-  holds (run record Empty 16QAM allocation and the clock window). The
-  whole `make signoff` of that RTL at commit 686e129 ended in **SIGNOFF
-  FAIL** on one item: the slew of one `scan_en` net (0.348 ns against
-  0.32 ns), after setup repair had merged seven groups of the `scan_en`
-  tree into it. Every other check, the frozen outline and pins and all
-  five goals passed there. Commit 0cc949a keeps that tree as built; its
-  layout passed sign-off's structure, placement, grid, equivalence,
-  frozen, LVS, electrical, parasitics, slack, corners, routing and clocks
-  checks, run alone (setup slack 24.3 ps at SS, hold slack 5.8 ps at FF),
-  the scan flush and the final netlist's proof.
-- **SIGNOFF PASS** for the current release 1.2 layout, of commit 0cc949a,
-  in a whole `make signoff` from a clean clone of commit e2c2e19 (run
-  record Empty 16QAM allocation and the clock window, 3 h 43 min), whose
-  final DEF is byte for byte the 0cc949a layout's: every own check and bad
-  case passed, and sign-off passed 29 checks with the frozen outline and
-  pins and all five goals met. Logic power is 27.51 mW (65% of the
-  baseline, goal at most 35.82 mW), power 60.95 mW (goal at most 84.37
-  mW), 6,786 cycles a subframe, setup slack 24.3 ps and hold slack 5.8 ps,
-  release 1.1's margins again (24.2 and 5.8 ps). The figures are recorded in
-  `runs/signoff.csv`. The commits after e2c2e19 change records and the
-  Makefile's default for FLOW_HOME, which that run's environment set to
-  the same folder. This is not yet the release: the release run, its DRC
-  draws and its record are open (below).
+- A point of exactly zero gets LLRs of 0 from the soft demapper, so an
+  empty allocation fails as `crc_fail` in both modulations whatever the UE
+  table holds.
+- The current layout is that of commit 0cc949a. It is signed off:
+  **SIGNOFF PASS** in a whole `make signoff` from a clean clone of commit
+  e2c2e19 (run record Empty 16QAM allocation and the clock window, 3 h 43
+  min), whose final DEF is byte for byte the 0cc949a layout's. Every own
+  check and bad case passed, and sign-off passed 29 checks with the frozen
+  outline and pins and all five goals met: logic power 27.51 mW (65% of
+  the baseline, goal at most 35.82 mW), power 60.95 mW (goal at most 84.37
+  mW), 6,786 cycles a subframe, setup slack 24.3 ps at SS and hold slack
+  5.8 ps at FF. Its figures are in `runs/signoff.csv`. The commits after
+  e2c2e19 change records and the Makefile's default for FLOW_HOME, which
+  that run's environment set to the same folder.
 - The integration notes (Clocks) give the window of `axi_clk` pin arrival
   against `clk` that the chip's top must hold at each corner, from the
   crossing slacks of release 1.1's layout and of 0cc949a's.
+- Open: the release run and its record, sign-off's DRC draws of other
+  seeds on this layout, and the difference of the 1.2 views from 1.1's
+  (Closed and open, below).
 
 Release 1.1 ended in SIGNOFF PASS with the release bars from commit b080472
 (run record Release 1.1, 3 h 14 min), and release 1.0 from commit 39e2705
@@ -113,7 +84,7 @@ written in its commit message.
 | release 1.2: logic power (sequential, combinational, clock) on the workload | at most 35.82 mW (85% of the baseline's 42.14) | 27.51 mW | sign-off goals, whole run of e2c2e19 (layout of 0cc949a), SIGNOFF PASS |
 | release 1.2: power on the workload | at most 84.37 mW | 60.95 mW (estimate for the SRAMs on their abstract) | sign-off goals, whole run of e2c2e19 |
 | release 1.2: core clock at SS, cycles a subframe, outline and pins | slack not negative; at most 6,786; release 1.1's | setup 24.3 ps, hold 5.8 ps; 6,786; frozen check passed | sign-off, whole run of e2c2e19 |
-| release 1.2: slew, capacitance and fanout | the libraries' limits | passed, every scan_en net at most 24 loads (686e129: 92 pins over the 0.32 ns slew limit) | sign-off's electrical check, whole run of e2c2e19 |
+| release 1.2: slew, capacitance and fanout | the libraries' limits | passed, every scan_en net at most 24 loads | sign-off's electrical check, whole run of e2c2e19 |
 | release 1.2: static IR drop, SLVT share, routed utilization | 2.5%; 28%; 70% | 1.14% VDD, 1.08% VSS; 11.18%; 57.1% | sign-off and own checks, whole run of e2c2e19 |
 | release 1.2: `axi_clk` pin arrival less `clk` | inside the window of the integration notes (Clocks) | window -29.1 to +26.5 ps fast, -87.9 to +59.3 ps slow | final stage's crossing slacks, 0cc949a |
 | core clock at SS | 930 ps, slack not negative | setup 24.2 ps, hold 5.8 ps, both modes and corners | sign-off, release 1.1 at b080472 |
